@@ -1,0 +1,502 @@
+Interface of tigress-tmu
+========================
+
+tigress-tmu pairs each compare edge of a pin with the drive edge that caused
+it and keeps per-pin delay statistics. The top level ``tigress_tmu`` holds four
+copies of the partition ``tmu_group`` (``u_group0`` to ``u_group3``). Group g
+serves chip pins 8g to 8g+7. This note gives what is seen at the ports and
+registers of both levels. It is the reference for the testbench and for the
+Python model in ``model/``.
+
+All times below are counted in rising edges of ``mclk`` unless a sentence
+names ``hclk``. "Edge e" is the edge that samples a port or takes a register
+write.
+
+Records
+-------
+
+Drive and compare records share one 64-bit layout.
+
+====== ========== ==============================================
+Bits   Field      Meaning
+====== ========== ==============================================
+63:59  pin        chip pin, a partition reads bits 61:59 only
+58     polarity   1 for a rising edge
+57:54  tset       timing set
+53:38  vector     vector number
+37:8   coarse     tester clock periods
+7:0    fine       1/256 of a tester clock period
+====== ========== ==============================================
+
+The time of a record is the 38-bit value {coarse, fine} in fine units. All
+time arithmetic is taken modulo 2^38. Deskew entries are signed 32-bit
+values in fine units and are sign-extended to 38 bits.
+
+* Corrected drive time: (drive time - drive deskew) mod 2^38.
+* Corrected compare time: (compare time - compare deskew) mod 2^38.
+* Raw delay: (corrected compare time - corrected drive time) mod 2^38, read as
+  a signed 38-bit number.
+* Delay: the raw delay clamped to 0 to 65535. A raw delay outside that range
+  sets the range flag of the measurement.
+
+The drive deskew entry is read at index {pin[2:0], polarity, tset} of the
+drive record, and the compare deskew entry at the same index of the compare
+record.
+
+A measurement with the range flag set is not folded into any bin. It still
+leaves on ``res_*``, counts as a limit fail at the top and can be logged.
+
+Runs
+----
+
+A run is opened by a one-cycle pulse on ``run_start`` and closed by one on
+``run_stop``, both sampled by ``mclk``. Let t be the edge that samples
+``run_start`` high and u the edge that samples ``run_stop`` high. If both are
+high at one edge, ``run_stop`` is ignored. A pulse of ``run_start`` during a
+run starts a new run. A pulse of ``run_stop`` outside a run does nothing.
+
+The run state reaches the partitions three edges later than the run pins,
+so the run as seen at the stream ports is shifted by three edges:
+
+* A drive record accepted at edge e belongs to the run when t+3 <= e <= u+2.
+  Other drives are accepted and dropped.
+* A compare record belongs to the run when t+3 <= e, up to the end of the
+  drain that follows the run. Other compares are accepted and dropped.
+* The drain starts at edge u+3. It ends at the first edge, no earlier than
+  u+6, that finds no pending bit set in the pair table, and at the latest at
+  edge u+3+1024. A compare accepted at an edge before the drain ends belongs
+  to the run. If no drive is left pending at ``run_stop``, the drain ends at
+  edge u+6, so compares accepted up to edge u+5 are measured.
+* When the drain ends by its time limit with pending bits still set, the
+  sticky status bit ``pending_left`` of the partition is set. Those drives are
+  not counted as missing edges.
+
+Every per-run statistic (pending bits, bins, missing-edge and
+unmatched-compare counters, the top's fail counters and the log timestamps)
+starts afresh with the run. Each is cleared at the edge at which the run's
+first record reaches it, so a statistic holds exactly the records of its own
+run. The host must read the statistics of a run before it starts the next
+one. A new ``run_start`` during a drain ends the drain at once.
+
+Pairing
+-------
+
+Each partition keeps a pending store with one slot for each {pin[2:0],
+vector[5:0]}, which is 64 vectors a pin, and one pending bit a slot.
+
+Within one partition, records take effect in acceptance order, and within
+one edge the compare is taken before the drive.
+
+* A drive of the run writes its slot: vector[15:6], the corrected drive time,
+  its polarity and its tset. If the slot's pending bit was already set, the
+  older drive is a missing edge and the pin's missing-edge counter counts it.
+  The pending bit is then set.
+* A compare of the run looks at its slot. If the pending bit is set and the
+  stored vector[15:6] equals the compare's vector[15:6], the compare is
+  matched, the pending bit is cleared and one measurement is made from the
+  stored drive. Otherwise the compare is unmatched. The pin's
+  unmatched-compare counter counts it, no measurement is made and the pending
+  bit is left as it was.
+
+A compare therefore pairs with the youngest drive to its slot accepted at an
+earlier edge. This holds whatever the distance between them.
+
+* A compare accepted at the same edge as a drive to its slot is taken first
+  and does not see that drive.
+* A compare accepted one edge or more after the drive sees it. There is no
+  shortest distance, so a compare one edge behind its drive is measured.
+* A second drive to a slot before the compare of the first overwrites it, so
+  the first is counted missing and the compare finds the second drive's
+  vector. If the vectors differ in bits 15:6 the compare is unmatched and the
+  second drive stays pending.
+
+Every drive of the run is thus either measured, counted missing, or still
+pending at the end of the drain, and never more than one of these.
+
+Accumulator bins
+----------------
+
+A measurement without the range flag goes to the bin given by the bin map at
+{pin[2:0], drive polarity}. A partition has ``TMU_BINS`` bins (16 in this
+build, set in ``rtl/tmu_pkg.sv``). The bin map has 16 entries of 4 bits, and
+entry i resets to (i mod ``TMU_BINS``), which is (2 x pin + polarity) mod
+``TMU_BINS``. A measurement whose map entry is ``TMU_BINS`` or more goes to no
+bin.
+
+Each bin holds:
+
+============ ======= ============================================
+Field        Bits    Update by a measurement of delay d
+============ ======= ============================================
+min          16      min(min, d), cleared to 65535
+max          16      max(max, d), cleared to 0
+sum          40      sum + d, cleared to 0
+count        24      count + 1, cleared to 0
+overflow     1       set when count reaches 2^24-1, cleared to 0
+============ ======= ============================================
+
+When count reads 2^24-1, sum and count hold and the overflow flag is set,
+so the mean sum / count stays exact for the measurements that were counted.
+min and max go on being updated. A bin can take a measurement at every edge.
+
+Partition ports
+---------------
+
+============== ===== ===== ====================================================
+Port           Dir   Width Meaning
+============== ===== ===== ====================================================
+mclk           in    1     measurement clock
+mrst_n         in    1     asynchronous reset, low active
+scan_en        in    1     scan shift enable
+test_mode      in    1     bypasses the reset synchroniser
+scan_in        in    7     scan chain inputs
+scan_out       out   7     scan chain outputs
+drv_valid      in    1     drive record valid
+drv_data       in    64    drive record
+drv_ready      out   1     high when the partition is out of reset
+cmp_valid      in    1     compare record valid
+cmp_data       in    64    compare record
+cmp_ready      out   1     high when the partition is out of reset
+run_start      in    1     run start, three edges behind the top's pin
+run_stop       in    1     run stop, three edges behind the top's pin
+cfg_req        in    1     configuration request, one cycle
+cfg_write      in    1     write when 1
+cfg_addr       in    10    word address
+cfg_wdata      in    32    write data
+cfg_ack        out   1     one-cycle acknowledge
+cfg_error      out   1     error flag, valid with cfg_ack
+cfg_rdata      out   32    read data, valid with cfg_ack
+res_valid      out   1     measurement valid
+res_data       out   41    measurement
+============== ===== ===== ====================================================
+
+A record is accepted at an edge where valid and ready are both high. Ready
+is a registered output. It is low while the partition is in reset and rises
+within three edges after ``mrst_n`` rises.
+
+The partition's ``run_start`` and ``run_stop`` come from the top, which
+registers the pins and passes them over one more stage, so the partition
+samples them at edges t+2 and u+2.
+
+The configuration bus carries one request at a time. ``cfg_req`` is high for
+one cycle with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata``. ``cfg_ack`` is
+high for exactly one cycle, one to four edges after the edge that samples
+the request, with ``cfg_error`` and ``cfg_rdata``. ``cfg_rdata`` is zero on
+a write or an error. The master sends no new request before the
+acknowledge, and none to a partition whose ``drv_ready`` is low.
+
+``res_data`` carries one measurement at an edge where ``res_valid`` is high.
+There is no back-pressure. The compare accepted at edge e gives its result
+at edge e+4.
+
+======== ======= ===========================================
+Bits     Field   Meaning
+======== ======= ===========================================
+40       range   raw delay was outside 0 to 65535
+39:24    vector  compare vector
+23:8     delay   clamped delay
+7:4      tset    drive timing set
+3        pol     drive polarity
+2:0      pin     pin within the group
+======== ======= ===========================================
+
+Partition configuration space
+-----------------------------
+
+============= ====== =========================================================
+Word address  Access Contents
+============= ====== =========================================================
+0x000-0x0FF   RW*    drive deskew table, entry {pin, polarity, tset}
+0x100-0x1FF   RW*    compare deskew table, same index
+0x200-0x20F   RW*    bin map, entry {pin, polarity}, bits 3:0
+0x240-0x27F   RW*    bin b at 0x240 + 4b, words 0 to 3 as below
+0x280-0x287   RO     missing-edge counter of pin 0 to 7, bits 15:0
+0x288-0x28F   RO     unmatched-compare counter of pin 0 to 7, bits 15:0
+0x290         RO     status
+============= ====== =========================================================
+
+Accesses marked RW* are accepted only while the partition is idle: no run,
+no drain, and no accepted record of the run still to read a table. Bin and
+counter reads are accepted at any time. At other times, and at any other
+address, and for a write to an RO word, the acknowledge carries
+``cfg_error`` and nothing changes.
+
+A bin with b of ``TMU_BINS`` or more does not exist, so its words give an
+error.
+
+==== ========================================================================
+Word Bin contents
+==== ========================================================================
+0    bit 31 overflow, bits 23:0 count
+1    bits 31:16 max, bits 15:0 min
+2    sum bits 31:0
+3    sum bits 39:32 in bits 7:0
+==== ========================================================================
+
+A read of word 0 copies the whole bin into a snapshot register in the same
+edge, and words 1 to 3 read that snapshot. So words 0 to 3 read in that
+order always belong together, even while the bin is being updated. The
+snapshot holds the bin as it stood before any update taken at the same edge.
+A write to word w sets those bits of the bin (word 0 sets overflow and
+count) and does not touch the snapshot.
+
+Status word:
+
+==== ============= ==========================================================
+Bit  Name          Meaning
+==== ============= ==========================================================
+0    running       the partition's run state
+1    draining      the drain after a run
+2    idle          RW* accesses are accepted
+3    pending_left  sticky, set when a drain ended by its time limit, cleared
+                   at run start
+==== ============= ==========================================================
+
+Table access at run start and run stop
+--------------------------------------
+
+A deskew table is single-port and is read by every record of a run, so a
+table access through the configuration bus goes ahead only while the
+partition is idle. The partition, not the top, decides this.
+
+* With the last run over, a request sampled by the partition at edge t+2 or
+  earlier is still accepted. One sampled at edge t+3 or later gets an error
+  until the run and its drain are over.
+* After ``run_stop`` with no drive left pending, the drain ends at edge u+6.
+  A request sampled by the partition at edge u+8 or later is accepted.
+
+Through the clock-domain bridge the host sees this as: an access that gets
+an OKAY response has taken effect, an access that gets an error has changed
+nothing, and every measurement of the run used the entries as they stood at
+its start.
+
+Top ports
+---------
+
+============== ===== ===== ====================================================
+Port           Dir   Width Meaning
+============== ===== ===== ====================================================
+mclk           in    1     measurement clock, 115 MHz
+hclk           in    1     AHB clock, 50 MHz, asynchronous to mclk
+mrst_n         in    1     mclk domain reset, asynchronous, low active
+hrst_n         in    1     hclk domain reset, asynchronous, low active
+scan_en        in    1     scan shift enable
+test_mode      in    1     bypasses the reset synchronisers
+scan_in        in    35    scan chain inputs
+scan_out       out   35    scan chain outputs
+drv<g>_valid   in    1     group g drive stream, g = 0 to 3
+drv<g>_data    in    64
+drv<g>_ready   out   1
+cmp<g>_valid   in    1     group g compare stream
+cmp<g>_data    in    64
+cmp<g>_ready   out   1
+run_start      in    1     run start pulse
+run_stop       in    1     run stop pulse
+ahb_hsel       in    1     AHB-Lite slave select
+ahb_haddr      in    16    byte address
+ahb_htrans     in    2
+ahb_hwrite     in    1
+ahb_hsize      in    3
+ahb_hwdata     in    32
+ahb_hready     in    1
+ahb_hreadyout  out   1
+ahb_hresp      out   1
+ahb_hrdata     out   32
+irq            out   1     interrupt, high active, hclk domain
+============== ===== ===== ====================================================
+
+The stream ports of group g connect straight to partition g, so the stream
+handshake and timing are those of the partition. ``scan_in[7g+6:7g]`` and
+``scan_out[7g+6:7g]`` are the chains of group g, bits 33:28 the top's mclk
+chains and bit 34 the top's hclk chain.
+
+AHB-Lite slave
+--------------
+
+The slave accepts 32-bit accesses only. A transfer (``ahb_hsel`` high,
+``ahb_htrans`` NONSEQ or SEQ, ``ahb_hready`` high) with ``ahb_hsize`` other
+than 2, an address not word aligned, an unmapped address, or a write to a
+read-only register gets an ERROR response and changes nothing. IDLE and BUSY
+transfers get a zero-wait OKAY.
+
+Every register lives in the mclk domain, so each valid transfer crosses the
+clock-domain bridge and ``ahb_hreadyout`` is low in its data phase until the
+answer is back. An ERROR response is the usual two cycles, ``ahb_hresp``
+high with ``ahb_hreadyout`` low and then high. ``ahb_hrdata`` is zero except
+in the cycle that ends a read with OKAY.
+
+Register map, byte addresses:
+
+=============== ====== ====================================================
+Address         Access Register
+=============== ====== ====================================================
+0x0000          RO     ID, 0x746D01 in bits 31:8, ``TMU_BINS`` in bits 7:0
+0x0004          RW     CAPTURE
+0x0008          RO     STATUS
+0x000C          W1C    IRQ_STATUS
+0x0010          RW     IRQ_MASK, bits 2:0, reset 0
+0x0014          RW     DESKEW_ADDR
+0x0018          RW     DESKEW_DATA
+0x0100-0x017C   RW     LIMIT of pin p at 0x0100 + 4p
+0x0200-0x027C   RO     FAIL counter of pin p at 0x0200 + 4p, bits 15:0
+0x1000-0x4FFF   cfg    group g window at 0x1000 + 0x1000 g, word address
+                       haddr[11:2] of that partition's configuration space
+0x8000-0x8FFF   RO     capture log, entry i word w at 0x8000 + 8i + 4w
+=============== ====== ====================================================
+
+An access to a group window is passed to that partition's configuration bus
+and answered with its ``cfg_error`` and ``cfg_rdata``. An access to a group
+whose partition is in reset gets an ERROR.
+
+CAPTURE, reset 0:
+
+==== =========== ============================================================
+Bit  Name        Meaning
+==== =========== ============================================================
+0    enable      results of the selected group go to the log
+2:1  group       selected group
+3    fails_only  log only results that fail their limit check
+==== =========== ============================================================
+
+STATUS:
+
+====== ============ ==========================================================
+Bits   Name         Meaning
+====== ============ ==========================================================
+0      running      the top's run state, from t+1 to u
+1      capturing    enable is set and the log is not full
+2      full         the log holds 512 entries
+3      idle         the log writer is idle, so the log can be read
+13:4   count        entries written since capture was enabled, 0 to 512
+19:16  overflow     sticky, a group FIFO was full when a result came
+====== ============ ==========================================================
+
+IRQ_STATUS bits, each set by its event and cleared by writing 1: bit 0 the
+log became full, bit 1 a FIFO overflowed, bit 2 a result failed its limit
+check. ``irq`` is high while any bit of IRQ_STATUS AND IRQ_MASK is set. It is
+an hclk flop and follows the register within four hclk cycles.
+
+LIMIT of pin p, reset 0xFFFF0000: bits 31:16 high, bits 15:0 low. A result
+fails when its range flag is set, or delay < low, or delay > high. The
+pin's FAIL counter then counts it, saturating at 65535. A result takes the
+limit that stood two edges before it reached the check, so a limit written
+while results flow applies from some result within two edges of the write.
+
+DESKEW_ADDR, reset 0: bits 7:0 entry, bit 8 table (0 drive, 1 compare),
+bits 10:9 group. A read or write of DESKEW_DATA is passed to that table
+entry of that group and, when it is answered OKAY, the entry field counts up
+by one, wrapping from 255 to 0. An ERROR leaves DESKEW_ADDR as it was.
+
+Capture log
+-----------
+
+The log holds 512 entries of 64 bits.
+
+====== ====== ==============================================================
+Word   Bits   Field
+====== ====== ==============================================================
+0      31:16  vector
+0      15:0   delay
+1      31:12  timestamp, edges from t to the edge that wrote the entry
+1      11     fail
+1      10     range
+1      9:6    tset
+1      5      polarity
+1      4:0    pin, 8g + pin within the group
+====== ====== ==============================================================
+
+Writing CAPTURE with enable set, when it was clear, empties the log (count
+0, full 0) and clears the overflow bits. Writing it with enable set when it
+was already set changes group and mode and keeps the log. From then on each
+result of the selected group (or each failing one, with fails_only) is put
+into that group's FIFO, and the log writer moves one entry a cycle from the
+FIFOs into the log at the next free index.
+
+* A compare accepted at edge e, without contention, is written to the log at
+  edge e+7. Its timestamp is then e+7-t, modulo 2^20.
+* After a change of group, entries already in the old group's FIFO are
+  still written. Entries of one group keep their order. Where two groups'
+  FIFOs both hold entries, the order between them in the log is free.
+* When the log becomes full it freezes. The FIFOs are emptied and nothing
+  more is taken until capture is enabled again. A result that finds its FIFO
+  full is dropped and sets that group's overflow bit.
+* Clearing enable stops new results. Entries already in the FIFOs are still
+  written.
+* The log writer is idle when enable is clear and every FIFO is empty, or
+  when the log is full. A read of the log is answered only then. A read while
+  the writer is busy gets an ERROR, so the host can never slow the writer.
+
+Resets
+------
+
+Each domain has its own reset. ``mrst_n`` resets every mclk register of the
+top and every partition, and ``hrst_n`` every hclk register. Each asserts
+asynchronously and is released through a two-flop synchroniser in its own
+domain (each partition has its own). With ``test_mode`` high the
+synchronisers are bypassed. SRAM contents (deskew tables, pending store data
+and the log) are kept through a reset. The bin map, limits and registers
+take their reset values.
+
+A reset of the mclk domain alone:
+
+* clears the run, the pending bits, the bins, the counters and the FIFOs, and
+  drops every record and result in flight;
+* holds ``drv<g>_ready`` and ``cmp<g>_ready`` low until it is released;
+* answers every AHB transfer with an ERROR as soon as the hclk side sees the
+  reset, and ends a transfer that is waiting for the mclk side with an
+  ERROR. A write that had already been taken by the mclk side before the
+  reset has taken effect, and no write is ever performed twice or at
+  another address.
+
+A reset of the hclk domain alone:
+
+* leaves the run, the statistics and every mclk register alone;
+* holds ``ahb_hreadyout`` low and ``ahb_hresp`` and ``irq`` low while the
+  slave is in reset, so no transfer is taken until the slave is out of
+  reset;
+* drops a transfer in progress. A write that had reached the mclk side takes
+  effect, one that had not does not, and no access is performed twice or at
+  another address.
+
+Each side of the bridge sees the other side's reset through a synchroniser
+of its own, so no register of one domain is cleared asynchronously by the
+other domain's reset. While a side sees the other in reset, it takes no
+request and keeps its handshake toggles equal to the other side's reset
+values.
+
+The minimum length of each reset is 16 hclk periods (320 ns, which is 37
+mclk periods), for both ``mrst_n`` and ``hrst_n``, alone or together. It
+covers the other side's synchroniser (three cycles of its clock), the
+longest mclk access (eight mclk cycles) and the own synchroniser's release,
+with margin. Both clocks must run during a reset.
+
+The first AHB transfer after ``hrst_n`` rises is taken at the first edge at
+which ``ahb_hreadyout`` is high, three hclk edges after the rise at the
+latest. The first stream record after ``mrst_n`` rises is taken at the first
+edge at which ready is high.
+
+Requests that meet
+------------------
+
+================================== ===========================================
+Case                               Outcome
+================================== ===========================================
+drive and compare to one slot at   compare first, then drive
+one edge
+drive to a pending slot            old drive counted missing, new one pending
+compare 0 edges after its drive    does not see it (see Pairing)
+compare 1 or more edges after      sees it, measured when the vectors agree
+deskew access against a run        accepted only while idle, else ERROR
+bin read during its update         word 0 snapshot before that edge's update
+bin, bin map or table write in a   ERROR, nothing changes
+run
+limit write while results flow     applies from a result within two edges
+log read during capture            ERROR
+FIFO full                          result dropped, sticky overflow bit
+change of capture group            old FIFO drains, order between groups
+                                   free
+reset of one domain during a       see Resets
+bridge transfer
+run_start and run_stop at one edge run_stop ignored
+run_start during a drain           drain ends, new run starts
+================================== ===========================================
