@@ -1,0 +1,72 @@
+import os
+import sys
+
+import odb
+
+KIT = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_stdcell", "lef")
+
+
+def um(value):
+    return round(value * 1000)
+
+
+def place(block, master_name, name, x_um, y_um, lib):
+    inst = odb.dbInst_create(block, lib.findMaster(master_name), name)
+    inst.setLocation(um(x_um), um(y_um))
+    inst.setPlacementStatus("PLACED")
+    return inst
+
+
+def route(net, layer, points):
+    wire = odb.dbWire_create(net)
+    encoder = odb.dbWireEncoder()
+    encoder.begin(wire)
+    encoder.newPath(layer, "ROUTED")
+    for x_um, y_um in points:
+        encoder.addPoint(um(x_um), um(y_um))
+    encoder.end()
+
+
+def connect(net, inst, pin):
+    odb.dbITerm.connect(inst.findITerm(pin), net)
+
+
+def main():
+    mode, out = sys.argv[1], sys.argv[2]
+    faulty = mode == "faulty"
+    db = odb.dbDatabase.create()
+    odb.read_lef(db, os.path.join(KIT, "sg13g2_tech.lef"))
+    lib = odb.read_lef(db, os.path.join(KIT, "sg13g2_stdcell.lef"))
+    tech = db.getTech()
+    chip = odb.dbChip_create(db, tech)
+    block = odb.dbBlock_create(chip, "rules_case")
+    block.setDieArea(odb.Rect(0, 0, um(96.0), um(37.8)))
+    site = lib.findSite("CoreSite")
+    odb.dbRow_create(block, "row0", site, um(4.8), um(3.78), "R0", "HORIZONTAL", 180, site.getWidth())
+
+    # SCAN FLOPS, padded or abutting
+    first = place(block, "sg13g2_sdfbbp_1", "first_flop", 4.8 + 0.48, 3.78, lib)
+    second_x = first.getBBox().xMax() / 1000 + (0.0 if faulty else 0.96)
+    second = place(block, "sg13g2_sdfbbp_1", "second_flop", second_x, 3.78, lib)
+
+    # CLOCK TRUNK, port to a buffer to the flops
+    buffer = place(block, "sg13g2_buf_8", "clock_buffer", 72.0, 3.78, lib)
+    root = odb.dbNet_create(block, "mclk")
+    odb.dbBTerm_create(root, "mclk").setIoType("INPUT")
+    connect(root, buffer, "A")
+    trunk_layer = tech.findLayer("Metal2" if faulty else "Metal4")
+    route(root, trunk_layer, [(76.0, 37.0), (76.0, 20.0)])
+    leaf = odb.dbNet_create(block, "clock_leaf")
+    connect(leaf, buffer, "X")
+    connect(leaf, first, "CLK")
+    connect(leaf, second, "CLK")
+
+    # METAL5 WIRE, on or off a reserved centreline
+    signal = odb.dbNet_create(block, "signal")
+    y_um = 0.21 + 1.68 * 10 + (0.0 if faulty else 0.84)
+    route(signal, tech.findLayer("Metal5"), [(6.0, y_um), (30.0, y_um)])
+
+    odb.write_db(db, out)
+
+
+main()
