@@ -73,7 +73,8 @@ so the run as seen at the stream ports is shifted by three edges:
 
 Every per-run statistic (pending bits, bins, missing-edge and
 unmatched-compare counters, the top's fail counters and the log timestamps)
-starts afresh with the run. Each is cleared at the edge at which the run's
+starts afresh with the run. The bins are kept instead when the partition's
+``keep_bins`` control bit is set. Each is cleared at the edge at which the run's
 first record reaches it, so a statistic holds exactly the records of its own
 run. The host must read the statistics of a run before it starts the next
 one. A new ``run_start`` during a drain ends the drain at once.
@@ -213,6 +214,7 @@ Word address  Access Contents
 0x280-0x287   RO     missing-edge counter of pin 0 to 7, bits 15:0
 0x288-0x28F   RO     unmatched-compare counter of pin 0 to 7, bits 15:0
 0x290         RO     status
+0x291         RW*    control
 ============= ====== =========================================================
 
 Accesses marked RW* are accepted only while the partition is idle: no run,
@@ -251,6 +253,18 @@ Bit  Name          Meaning
 3    pending_left  sticky, set when a drain ended by its time limit, cleared
                    at run start
 ==== ============= ==========================================================
+
+Control word, reset 0:
+
+==== ============= ==========================================================
+Bit  Name          Meaning
+==== ============= ==========================================================
+0    keep_bins     run start leaves the bins as they are, so they go on
+                   accumulating over several runs
+==== ============= ==========================================================
+
+With ``keep_bins`` set, a bin can also be preloaded between runs through its
+words, for example to bring its count near 2^24-1.
 
 Table access at run start and run stop
 --------------------------------------
@@ -409,8 +423,8 @@ Writing CAPTURE with enable set, when it was clear, empties the log (count
 0, full 0) and clears the overflow bits. Writing it with enable set when it
 was already set changes group and mode and keeps the log. From then on each
 result of the selected group (or each failing one, with fails_only) is put
-into that group's FIFO, and the log writer moves one entry a cycle from the
-FIFOs into the log at the next free index.
+into that group's FIFO, which holds four entries, and the log writer moves
+one entry a cycle from the FIFOs into the log at the next free index.
 
 * A compare accepted at edge e, without contention, is written to the log at
   edge e+7. Its timestamp is then e+7-t, modulo 2^20.
