@@ -68,6 +68,7 @@ BIN_BASE = 0x240
 MISSING_BASE = 0x280
 UNMATCHED_BASE = 0x288
 GROUP_STATUS = 0x290
+GROUP_CONTROL = 0x291
 
 
 # TIME ARITHMETIC
@@ -331,6 +332,7 @@ class TmuPartition:
 
         self.missing = [0] * PINS
         self.unmatched = [0] * PINS
+        self.keep_bins = False
 
         # run state seen by the next edge
         self.run_on = False
@@ -398,8 +400,9 @@ class TmuPartition:
         events = sorted(self.events.pop(edge, []), key=lambda event: event[0] != "clear")
         for kind, value in events:
             if kind == "clear":
-                for accumulator in self.bins:
-                    accumulator.clear()
+                if not self.keep_bins:
+                    for accumulator in self.bins:
+                        accumulator.clear()
                 self.missing = [0] * PINS
                 self.unmatched = [0] * PINS
             elif kind == "missing":
@@ -496,6 +499,15 @@ class TmuPartition:
             if word == 0:
                 self.snapshot = self.bins[index].copy()
             return False, self.snapshot.read_word(word)
+
+        # control
+        if address == GROUP_CONTROL:
+            if not idle:
+                return error
+            if write:
+                self.keep_bins = bool(data & 1)
+                return False, 0
+            return False, int(self.keep_bins)
 
         # counters and status
         if write:

@@ -535,6 +535,36 @@ def test_bin_words_through_configuration_space():
     assert partition.cfg_read(bin_word(5, 3)) == (False, 0xFF)
 
 
+def test_count_overflow_through_the_ports_with_keep_bins():
+    partition = TmuPartition()
+    assert partition.cfg_write(0x291, 1) == (False, 0)
+    assert partition.cfg_read(0x291) == (False, 1)
+    assert partition.cfg_write(bin_word(0, 0), COUNT_MAX - 1) == (False, 0)
+    assert partition.cfg_write(bin_word(0, 1), 0 << 16 | 0xFFFF) == (False, 0)
+    partition.step(run_start=True)
+    assert partition.cfg_write(0x291, 0) == (True, 0)
+    for edge in range(3):
+        partition.step()
+    for index in range(3):
+        partition.step(drive=Record.timed(0, pin=0, polarity=0, vector=index))
+        partition.step(compare=Record.timed(100 + index, pin=0, polarity=0, vector=index))
+    partition.step(run_stop=True)
+    for _ in range(12):
+        partition.step()
+    assert partition.cfg_read(bin_word(0, 0)) == (False, 1 << 31 | COUNT_MAX)
+    assert partition.cfg_read(bin_word(0, 1)) == (False, 102 << 16 | 100)
+    assert partition.cfg_read(bin_word(0, 2)) == (False, 100)
+
+
+def test_run_start_clears_bins_without_keep_bins():
+    partition = TmuPartition()
+    assert partition.cfg_write(bin_word(0, 0), 77) == (False, 0)
+    partition.step(run_start=True)
+    for _ in range(8):
+        partition.step()
+    assert partition.cfg_read(bin_word(0, 0)) == (False, 0)
+
+
 COUNT_SATURATION = 0x10000 + 3
 
 
@@ -609,7 +639,7 @@ def test_bin_map_entry_beyond_bins_folds_nowhere():
 # CONFIGURATION SPACE RULES
 def test_partition_address_rules():
     partition = TmuPartition()
-    for address in (0x210, 0x23F, 0x291, 0x2FF, 0x3FF):
+    for address in (0x210, 0x23F, 0x292, 0x2FF, 0x3FF):
         assert partition.cfg_read(address) == (True, 0)
         assert partition.cfg_write(address, 1) == (True, 0)
     for address in (0x280, 0x287, 0x288, 0x28F, 0x290):
