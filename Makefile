@@ -1,0 +1,117 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+include flow/common/platform.mk
+
+.PHONY: all FORCE
+all: group-place
+
+FORCE:
+
+# STAGE HELPERS
+# $(call stamp,FILE,INPUTS,SETTINGS) rewrites FILE only when the digest of
+# INPUTS and SETTINGS changes, so a stage reruns on content and not on dates.
+stamp = $(STAMP) $(1) $(2) --value='$(strip $(3))'
+
+# $(call log,DIR,NAME) sends a step's output to DIR/logs/NAME.log and shows
+# the log's end when the step fails.
+log = > $(1)/logs/$(2).log 2>&1 || { tail -30 $(1)/logs/$(2).log; exit 1; }
+
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+
+# PARTITION tmu_group
+include flow/tmu_group/config.mk
+
+GROUP_DIR := build/$(GROUP)
+GROUP_RTL ?= $(call design_files,designs/$(GROUP).json)
+GROUP_SDC := flow/$(GROUP)/func.sdc flow/$(GROUP)/shift.sdc
+GROUP_MACRO_LIBS := $(foreach macro,$(GROUP_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+
+group_env = $(platform_env) DONT_USE="$(DONT_USE)" DESIGN=$(GROUP) MACROS="$(GROUP_MACROS)" BUILD_DIR=$(GROUP_DIR) \
+  FUNC_SDC=flow/$(GROUP)/func.sdc SHIFT_SDC=flow/$(GROUP)/shift.sdc ASYNC_INPUTS=mrst_n
+
+.PHONY: group-synth group-floorplan group-place group-early group-image group-clean
+group-synth: $(GROUP_DIR)/1_synth.v
+group-floorplan: $(GROUP_DIR)/2_floorplan.odb
+group-place: $(GROUP_DIR)/3_place.odb
+group-image: $(GROUP_DIR)/3_place.png
+
+$(GROUP_DIR)/logs $(GROUP_DIR)/reports:
+	mkdir -p $@
+
+# Synthesis
+$(GROUP_DIR)/1_synth.inputs: FORCE | $(GROUP_DIR)/logs $(GROUP_DIR)/reports
+	$(call stamp,$@,$(GROUP_RTL) $(FLOW_COMMON)/synth.tcl $(FLOW_COMMON)/abc_delay.script $(KIT_SLOW_LIB) \
+	  $(GROUP_MACRO_LIBS),$(group_synth_env) $(DONT_USE))
+
+$(GROUP_DIR)/1_synth.v: $(GROUP_DIR)/1_synth.inputs
+	env $(group_env) $(group_synth_env) SYNTH_DIR=$(GROUP_DIR)/reports SYNTH_NETLIST=$@.tmp \
+	  SYNTH_FILES="$(GROUP_RTL)" SYNTH_LIBERTY=$(KIT_SLOW_LIB) SYNTH_MACRO_LIBS="$(GROUP_MACRO_LIBS)" \
+	  SYNTH_DONT_USE="$(DONT_USE) sg13g2_slgcp_1" \
+	  $(YOSYS) -c $(FLOW_COMMON)/synth.tcl $(call log,$(GROUP_DIR),1_synth)
+	python3 scripts/synth_report.py $(GROUP_DIR)/reports/synth_stat.json $(KIT_SLOW_LIB) $(GROUP_MACRO_LIBS) | tee $(GROUP_DIR)/reports/1_synth.txt
+	mv $@.tmp $@
+
+# Floorplan: netlist, outline and macros, rules, pins, scan flops, grid
+group_floorplan_scripts = $(FLOW_COMMON)/libs.tcl $(FLOW_COMMON)/rc.tcl $(FLOW_COMMON)/checks.tcl $(FLOW_COMMON)/netlist.tcl scripts/floorplan.py \
+  scripts/rules.py scripts/pins.py flow/$(GROUP)/floorplan.tcl scripts/check_floorplan.py $(GROUP_SDC)
+
+$(GROUP_DIR)/2_floorplan.inputs: $(GROUP_DIR)/1_synth.v FORCE
+	$(call stamp,$@,$< $(group_floorplan_scripts),$(group_floorplan_env) $(group_rules_env) $(group_pins_env) \
+	  $(group_scan_env))
+
+$(GROUP_DIR)/2_floorplan.odb: $(GROUP_DIR)/2_floorplan.inputs
+	env $(group_env) STAGE_INPUT=$(GROUP_DIR)/1_synth.v STAGE_OUTPUT=$(GROUP_DIR)/2_1_netlist.odb \
+	  $(OPENROAD) $(FLOW_COMMON)/netlist.tcl $(call log,$(GROUP_DIR),2_1_netlist)
+	env $(group_env) $(group_floorplan_env) $(OPENROAD_PYTHON) scripts/floorplan.py \
+	  $(GROUP_DIR)/2_1_netlist.odb $(GROUP_DIR)/2_2_outline.odb --report $(GROUP_DIR)/reports/2_2_outline.txt \
+	  $(call log,$(GROUP_DIR),2_2_outline)
+	env $(group_env) $(group_rules_env) $(OPENROAD_PYTHON) scripts/rules.py tracks \
+	  $(GROUP_DIR)/2_2_outline.odb $(GROUP_DIR)/2_3_tracks.odb --report $(GROUP_DIR)/reports/2_3_tracks.txt \
+	  $(call log,$(GROUP_DIR),2_3_tracks)
+	env $(group_env) $(group_pins_env) $(OPENROAD_PYTHON) scripts/pins.py \
+	  $(GROUP_DIR)/2_3_tracks.odb $(GROUP_DIR)/2_4_pins.odb --report $(GROUP_DIR)/reports/2_4_pins.txt \
+	  $(call log,$(GROUP_DIR),2_4_pins)
+	env $(group_env) $(group_scan_env) STAGE_INPUT=$(GROUP_DIR)/2_4_pins.odb STAGE_OUTPUT=$(GROUP_DIR)/2_5_grid.odb \
+	  $(OPENROAD) flow/$(GROUP)/floorplan.tcl $(call log,$(GROUP_DIR),2_5_grid)
+	env $(group_env) $(group_rules_env) $(OPENROAD_PYTHON) scripts/rules.py lanes \
+	  $(GROUP_DIR)/2_5_grid.odb $@.tmp --report $(GROUP_DIR)/reports/2_6_lanes.txt \
+	  $(call log,$(GROUP_DIR),2_6_lanes)
+	env $(group_env) $(group_floorplan_env) $(group_rules_env) $(group_pins_env) $(OPENROAD_PYTHON) \
+	  scripts/check_floorplan.py $@.tmp --report $(GROUP_DIR)/reports/2_7_checks.txt \
+	  $(call log,$(GROUP_DIR),2_7_checks)
+	mv $@.tmp $@
+
+# Placement: global placement, scan chains, detailed placement, placed timing
+group_place_scripts = $(FLOW_COMMON)/libs.tcl $(FLOW_COMMON)/rc.tcl flow/$(GROUP)/place.tcl scripts/padding.py scripts/scan_chains.py \
+  flow/$(GROUP)/timing.tcl $(FLOW_COMMON)/checks.tcl scripts/check_floorplan.py $(GROUP_SDC)
+
+$(GROUP_DIR)/3_place.inputs: $(GROUP_DIR)/2_floorplan.odb FORCE
+	$(call stamp,$@,$< $(group_place_scripts),$(group_place_env) $(group_scan_env))
+
+$(GROUP_DIR)/3_place.odb: $(GROUP_DIR)/3_place.inputs
+	env $(group_env) $(group_place_env) STAGE_INPUT=$(GROUP_DIR)/2_floorplan.odb \
+	  STAGE_OUTPUT=$(GROUP_DIR)/3_1_global.odb $(OPENROAD) flow/$(GROUP)/place.tcl \
+	  $(call log,$(GROUP_DIR),3_1_global)
+	env $(group_env) $(group_scan_env) $(OPENROAD_PYTHON) scripts/scan_chains.py \
+	  $(GROUP_DIR)/3_1_global.odb $(GROUP_DIR)/3_2_scan.odb --report $(GROUP_DIR)/reports/3_2_scan.txt \
+	  $(call log,$(GROUP_DIR),3_2_scan)
+	env $(group_env) $(group_place_env) STAGE_INPUT=$(GROUP_DIR)/3_2_scan.odb STAGE_OUTPUT=$@.tmp \
+	  $(OPENROAD) flow/$(GROUP)/timing.tcl $(call log,$(GROUP_DIR),3_3_timing)
+	mv $@.tmp $@
+
+$(GROUP_DIR)/3_place.png: $(GROUP_DIR)/3_place.odb scripts/layout_image.py
+	env $(group_env) $(OPENROAD_PYTHON) scripts/layout_image.py $< $(GROUP_DIR)/3_place.def \
+	  $(call log,$(GROUP_DIR),3_image)
+	klayout -zz -r scripts/layout_image.py -rd def=$(GROUP_DIR)/3_place.def -rd png=$@ \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEF) $(foreach macro,$(GROUP_MACROS),$(SRAM_DIR)/lef/$(macro).lef)" \
+	  -rd layers=$(LAYER_PROPERTIES) $(call log,$(GROUP_DIR),3_image_render)
+
+# Early sign-off: constraints in every mode on the placed database
+group-early: $(GROUP_DIR)/3_place.odb
+	signoff run signoff/$(GROUP).toml --early $<
+
+group-clean:
+	rm -rf $(GROUP_DIR)

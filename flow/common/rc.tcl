@@ -1,0 +1,3 @@
+# WIRES
+# Layer and wire parasitics of the platform, for estimates before extraction.
+source [file join $::env(PLATFORM_DIR) setRC.tcl]

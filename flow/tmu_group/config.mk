@@ -1,0 +1,32 @@
+GROUP := tmu_group
+GROUP_MACROS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+
+# SYNTHESIS
+group_synth_env = SYNTH_TOP=$(GROUP) SYNTH_PERIOD_PS=8695 SYNTH_DRIVER=sg13g2_buf_4 SYNTH_LOAD=10.0 \
+  SYNTH_ABC_SCRIPT=$(FLOW_COMMON)/abc_delay.script
+
+# FLOORPLAN
+# The core is sized for the synthesized cell area plus growth for scan and
+# repair, at the target utilization of the free area.
+group_floorplan_env = FP_DIE_WIDTH=760 FP_CORE_MARGIN_SITES=10 FP_CORE_MARGIN_ROWS=1 \
+  FP_UTILIZATION=0.56 FP_GROWTH=1.15 FP_MACRO_HALO=10 FP_MACRO_GAP=11.34 \
+  FP_WEST_MACROS="u_store_low:RM_IHPSG13_2P_512x32_c2_bm_bist u_drive_deskew:RM_IHPSG13_1P_256x32_c2_bm_bist" \
+  FP_EAST_MACROS="u_store_high:RM_IHPSG13_2P_512x32_c2_bm_bist u_compare_deskew:RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# RULES
+group_rules_env = SIGNAL_LAYERS="Metal1 Metal2 Metal3 Metal4 Metal5" RESERVED_LAYER=Metal5 \
+  TRUNK_LAYERS="Metal4 Metal5" TRUNK_NDR=clock_trunk
+
+# PINS
+group_pins_env = PIN_LAYERS="Metal2 Metal4" PIN_PITCH=1.92 PIN_STREAM_GAP=3.84 \
+  PIN_CLOCK=mclk PIN_CLOCK_LAYER=Metal5 PIN_CLOCK_WIDTH=1.0 \
+  PIN_SOUTH_WEST="drv_valid drv_ready drv_data*" PIN_SOUTH_EAST="cmp_valid cmp_ready cmp_data*" \
+  PIN_NORTH="mrst_n test_mode scan_en scan_in* scan_out* run_start run_stop cfg_req cfg_write cfg_addr* \
+    cfg_wdata* cfg_ack cfg_error cfg_rdata* res_valid res_data*"
+
+# SCAN
+group_scan_env = SCAN_CHAINS=7 SCAN_ENABLE=scan_en SCAN_IN=scan_in SCAN_OUT=scan_out \
+  SCAN_AVOID_LAST="u_reset_sync.stage1*"
+
+# PLACEMENT
+group_place_env = PLACE_DENSITY=0.70 PAD_SIGNAL_PINS=5 PAD_SITES=1
