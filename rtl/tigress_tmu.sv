@@ -1,0 +1,532 @@
+// Top level of tigress-tmu with four pin-group partitions.
+module tigress_tmu (
+  input  logic        mclk,
+  input  logic        hclk,
+  input  logic        mrst_n,
+  input  logic        hrst_n,
+  input  logic        scan_en,
+  input  logic        test_mode,
+  input  logic [34:0] scan_in,
+  output logic [34:0] scan_out,
+
+  // STREAMS
+  input  logic        drv0_valid,
+  input  logic [63:0] drv0_data,
+  output logic        drv0_ready,
+  input  logic        cmp0_valid,
+  input  logic [63:0] cmp0_data,
+  output logic        cmp0_ready,
+  input  logic        drv1_valid,
+  input  logic [63:0] drv1_data,
+  output logic        drv1_ready,
+  input  logic        cmp1_valid,
+  input  logic [63:0] cmp1_data,
+  output logic        cmp1_ready,
+  input  logic        drv2_valid,
+  input  logic [63:0] drv2_data,
+  output logic        drv2_ready,
+  input  logic        cmp2_valid,
+  input  logic [63:0] cmp2_data,
+  output logic        cmp2_ready,
+  input  logic        drv3_valid,
+  input  logic [63:0] drv3_data,
+  output logic        drv3_ready,
+  input  logic        cmp3_valid,
+  input  logic [63:0] cmp3_data,
+  output logic        cmp3_ready,
+
+  // RUN CONTROL
+  input  logic        run_start,
+  input  logic        run_stop,
+
+  // AHB-LITE
+  input  logic        ahb_hsel,
+  input  logic [15:0] ahb_haddr,
+  input  logic [1:0]  ahb_htrans,
+  input  logic        ahb_hwrite,
+  input  logic [2:0]  ahb_hsize,
+  input  logic [31:0] ahb_hwdata,
+  input  logic        ahb_hready,
+  output logic        ahb_hreadyout,
+  output logic        ahb_hresp,
+  output logic [31:0] ahb_hrdata,
+
+  output logic        irq
+);
+
+  // RESETS
+  logic mclk_rst_n;
+  logic hclk_rst_n;
+
+  // RUN CONTROL
+  logic [3:0] group_run_start;
+  logic [3:0] group_run_stop;
+  logic       running;
+  logic       run_clear;
+
+  // PARTITION PORTS
+  logic [3:0]        group_ready;
+  logic [3:0]        group_cfg_req;
+  logic [3:0]        group_cfg_write;
+  logic [3:0][9:0]   group_cfg_addr;
+  logic [3:0][31:0]  group_cfg_wdata;
+  logic [3:0]        group_cfg_ack;
+  logic [3:0]        group_cfg_error;
+  logic [3:0][31:0]  group_cfg_rdata;
+  logic [3:0]        group_res_valid;
+  logic [3:0][40:0]  group_res_data;
+
+  // HCLK SIDE
+  logic        hclk_reset_flag;
+  logic        mclk_in_reset;
+  logic        request;
+  logic [15:2] request_addr;
+  logic        request_write;
+  logic        reply_valid;
+  logic        reply_error;
+  logic [31:0] reply_data;
+  logic        request_toggle;
+  logic [15:2] held_addr;
+  logic        held_write;
+  logic [31:0] held_wdata;
+
+  // MCLK SIDE
+  logic        mclk_reset_flag;
+  logic        ack_toggle;
+  logic        result_error;
+  logic [31:0] result_data;
+  logic        access_start;
+  logic [15:2] access_addr;
+  logic        access_write;
+  logic [31:0] access_wdata;
+  logic        access_done;
+  logic        done_error;
+  logic [31:0] done_data;
+
+  // REGISTERS
+  logic [31:0][31:0] limit;
+  logic [31:0][15:0] fail_count;
+  logic              capture_write;
+  logic              irq_status_write;
+  logic              irq_mask_write;
+  logic              deskew_addr_write;
+  logic [2:0]        irq_status;
+  logic [2:0]        irq_mask;
+  logic [10:0]       deskew_addr;
+  logic [1:0]        deskew_group;
+  logic [8:0]        deskew_word;
+  logic              deskew_advance;
+  logic [3:0]        cfg_send;
+  logic [9:0]        cfg_addr;
+  logic [3:0]        port_ack;
+  logic [3:0]        port_error;
+  logic [3:0][31:0]  port_rdata;
+
+  // CAPTURE PATH
+  logic [3:0]        result_valid;
+  logic [3:0]        result_fail;
+  logic [3:0][41:0]  result_entry;
+  logic [3:0]        group_selected;
+  logic              fails_only;
+  logic              flush;
+  logic [3:0]        fifo_not_empty;
+  logic [3:0][41:0]  fifo_head;
+  logic [3:0]        fifo_overflow;
+  logic [3:0]        fifo_pop;
+  logic [3:0]        capture_value;
+  logic              capturing;
+  logic              log_full;
+  logic              writer_idle;
+  logic [9:0]        log_count;
+  logic [3:0]        overflow;
+  logic              full_event;
+  logic              overflow_event;
+  logic              log_read;
+  logic [31:0]       log_low_data;
+  logic [31:0]       log_high_data;
+  logic              low_enable;
+  logic              high_enable;
+  logic              log_write;
+  logic [8:0]        log_addr;
+  logic [31:0]       low_wdata;
+  logic [31:0]       high_wdata;
+  logic [31:0]       low_rdata;
+  logic [31:0]       high_rdata;
+
+  // RESET SYNCHRONISERS
+  tmu_reset_sync u_mclk_reset_sync (
+    .clk       (mclk),
+    .rst_n_in  (mrst_n),
+    .test_mode (test_mode),
+    .rst_n_out (mclk_rst_n)
+  );
+
+  tmu_reset_sync u_hclk_reset_sync (
+    .clk       (hclk),
+    .rst_n_in  (hrst_n),
+    .test_mode (test_mode),
+    .rst_n_out (hclk_rst_n)
+  );
+
+  // PARTITIONS
+  tmu_group u_group0 (
+    .mclk      (mclk),
+    .mrst_n    (mrst_n),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .scan_in   (scan_in[6:0]),
+    .scan_out  (scan_out[6:0]),
+    .drv_valid (drv0_valid),
+    .drv_data  (drv0_data),
+    .drv_ready (drv0_ready),
+    .cmp_valid (cmp0_valid),
+    .cmp_data  (cmp0_data),
+    .cmp_ready (cmp0_ready),
+    .run_start (group_run_start[0]),
+    .run_stop  (group_run_stop[0]),
+    .cfg_req   (group_cfg_req[0]),
+    .cfg_write (group_cfg_write[0]),
+    .cfg_addr  (group_cfg_addr[0]),
+    .cfg_wdata (group_cfg_wdata[0]),
+    .cfg_ack   (group_cfg_ack[0]),
+    .cfg_error (group_cfg_error[0]),
+    .cfg_rdata (group_cfg_rdata[0]),
+    .res_valid (group_res_valid[0]),
+    .res_data  (group_res_data[0])
+  );
+
+  tmu_group u_group1 (
+    .mclk      (mclk),
+    .mrst_n    (mrst_n),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .scan_in   (scan_in[13:7]),
+    .scan_out  (scan_out[13:7]),
+    .drv_valid (drv1_valid),
+    .drv_data  (drv1_data),
+    .drv_ready (drv1_ready),
+    .cmp_valid (cmp1_valid),
+    .cmp_data  (cmp1_data),
+    .cmp_ready (cmp1_ready),
+    .run_start (group_run_start[1]),
+    .run_stop  (group_run_stop[1]),
+    .cfg_req   (group_cfg_req[1]),
+    .cfg_write (group_cfg_write[1]),
+    .cfg_addr  (group_cfg_addr[1]),
+    .cfg_wdata (group_cfg_wdata[1]),
+    .cfg_ack   (group_cfg_ack[1]),
+    .cfg_error (group_cfg_error[1]),
+    .cfg_rdata (group_cfg_rdata[1]),
+    .res_valid (group_res_valid[1]),
+    .res_data  (group_res_data[1])
+  );
+
+  tmu_group u_group2 (
+    .mclk      (mclk),
+    .mrst_n    (mrst_n),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .scan_in   (scan_in[20:14]),
+    .scan_out  (scan_out[20:14]),
+    .drv_valid (drv2_valid),
+    .drv_data  (drv2_data),
+    .drv_ready (drv2_ready),
+    .cmp_valid (cmp2_valid),
+    .cmp_data  (cmp2_data),
+    .cmp_ready (cmp2_ready),
+    .run_start (group_run_start[2]),
+    .run_stop  (group_run_stop[2]),
+    .cfg_req   (group_cfg_req[2]),
+    .cfg_write (group_cfg_write[2]),
+    .cfg_addr  (group_cfg_addr[2]),
+    .cfg_wdata (group_cfg_wdata[2]),
+    .cfg_ack   (group_cfg_ack[2]),
+    .cfg_error (group_cfg_error[2]),
+    .cfg_rdata (group_cfg_rdata[2]),
+    .res_valid (group_res_valid[2]),
+    .res_data  (group_res_data[2])
+  );
+
+  tmu_group u_group3 (
+    .mclk      (mclk),
+    .mrst_n    (mrst_n),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .scan_in   (scan_in[27:21]),
+    .scan_out  (scan_out[27:21]),
+    .drv_valid (drv3_valid),
+    .drv_data  (drv3_data),
+    .drv_ready (drv3_ready),
+    .cmp_valid (cmp3_valid),
+    .cmp_data  (cmp3_data),
+    .cmp_ready (cmp3_ready),
+    .run_start (group_run_start[3]),
+    .run_stop  (group_run_stop[3]),
+    .cfg_req   (group_cfg_req[3]),
+    .cfg_write (group_cfg_write[3]),
+    .cfg_addr  (group_cfg_addr[3]),
+    .cfg_wdata (group_cfg_wdata[3]),
+    .cfg_ack   (group_cfg_ack[3]),
+    .cfg_error (group_cfg_error[3]),
+    .cfg_rdata (group_cfg_rdata[3]),
+    .res_valid (group_res_valid[3]),
+    .res_data  (group_res_data[3])
+  );
+
+  assign group_ready = {drv3_ready, drv2_ready, drv1_ready, drv0_ready};
+
+  // The chains of the top's own flops are stitched in by the scan flow.
+  assign scan_out[34:28] = '0;
+
+  // RUN CONTROL
+  tmu_run_control u_run_control (
+    .clk             (mclk),
+    .rst_n           (mclk_rst_n),
+    .run_start       (run_start),
+    .run_stop        (run_stop),
+    .group_run_start (group_run_start),
+    .group_run_stop  (group_run_stop),
+    .running         (running),
+    .run_clear       (run_clear)
+  );
+
+  // AHB SLAVE AND BRIDGE
+  tmu_ahb_slave u_ahb_slave (
+    .clk           (hclk),
+    .rst_n         (hclk_rst_n),
+    .in_reset      (hclk_reset_flag),
+    .mclk_in_reset (mclk_in_reset),
+    .hsel          (ahb_hsel),
+    .haddr         (ahb_haddr),
+    .htrans        (ahb_htrans),
+    .hwrite        (ahb_hwrite),
+    .hsize         (ahb_hsize),
+    .hready        (ahb_hready),
+    .hreadyout     (ahb_hreadyout),
+    .hresp         (ahb_hresp),
+    .hrdata        (ahb_hrdata),
+    .request       (request),
+    .request_addr  (request_addr),
+    .request_write (request_write),
+    .reply_valid   (reply_valid),
+    .reply_error   (reply_error),
+    .reply_data    (reply_data)
+  );
+
+  tmu_bridge_hclk u_bridge_hclk (
+    .clk             (hclk),
+    .rst_n           (hclk_rst_n),
+    .in_reset        (hclk_reset_flag),
+    .mclk_in_reset   (mclk_in_reset),
+    .request         (request),
+    .request_addr    (request_addr),
+    .request_write   (request_write),
+    .request_wdata   (ahb_hwdata),
+    .reply_valid     (reply_valid),
+    .reply_error     (reply_error),
+    .reply_data      (reply_data),
+    .request_toggle  (request_toggle),
+    .held_addr       (held_addr),
+    .held_write      (held_write),
+    .held_wdata      (held_wdata),
+    .mclk_reset_flag (mclk_reset_flag),
+    .ack_toggle      (ack_toggle),
+    .result_error    (result_error),
+    .result_data     (result_data)
+  );
+
+  tmu_bridge_mclk u_bridge_mclk (
+    .clk             (mclk),
+    .rst_n           (mclk_rst_n),
+    .in_reset        (mclk_reset_flag),
+    .hclk_reset_flag (hclk_reset_flag),
+    .request_toggle  (request_toggle),
+    .held_addr       (held_addr),
+    .held_write      (held_write),
+    .held_wdata      (held_wdata),
+    .ack_toggle      (ack_toggle),
+    .result_error    (result_error),
+    .result_data     (result_data),
+    .access_start    (access_start),
+    .access_addr     (access_addr),
+    .access_write    (access_write),
+    .access_wdata    (access_wdata),
+    .access_done     (access_done),
+    .done_error      (done_error),
+    .done_data       (done_data)
+  );
+
+  // REGISTER FILE
+  tmu_register_file u_register_file (
+    .clk               (mclk),
+    .rst_n             (mclk_rst_n),
+    .scan_en           (scan_en),
+    .access_start      (access_start),
+    .access_addr       (access_addr),
+    .access_write      (access_write),
+    .access_wdata      (access_wdata),
+    .access_done       (access_done),
+    .done_error        (done_error),
+    .done_data         (done_data),
+    .capture_value     (capture_value),
+    .running           (running),
+    .capturing         (capturing),
+    .full              (log_full),
+    .writer_idle       (writer_idle),
+    .count             (log_count),
+    .overflow          (overflow),
+    .irq_status        (irq_status),
+    .irq_mask          (irq_mask),
+    .deskew_addr       (deskew_addr),
+    .fail_count        (fail_count),
+    .limit             (limit),
+    .capture_write     (capture_write),
+    .irq_status_write  (irq_status_write),
+    .irq_mask_write    (irq_mask_write),
+    .deskew_addr_write (deskew_addr_write),
+    .deskew_group      (deskew_group),
+    .deskew_word       (deskew_word),
+    .deskew_advance    (deskew_advance),
+    .group_ready       (group_ready),
+    .cfg_send          (cfg_send),
+    .cfg_addr          (cfg_addr),
+    .cfg_ack           (port_ack),
+    .cfg_error         (port_error),
+    .cfg_rdata         (port_rdata),
+    .log_read          (log_read),
+    .log_low_data      (log_low_data),
+    .log_high_data     (log_high_data)
+  );
+
+  tmu_deskew_loader u_deskew_loader (
+    .clk         (mclk),
+    .rst_n       (mclk_rst_n),
+    .write       (deskew_addr_write),
+    .write_data  (access_wdata[10:0]),
+    .advance     (deskew_advance),
+    .deskew_addr (deskew_addr),
+    .group       (deskew_group),
+    .word        (deskew_word)
+  );
+
+  tmu_interrupt u_interrupt (
+    .mclk         (mclk),
+    .mclk_rst_n   (mclk_rst_n),
+    .hclk         (hclk),
+    .hclk_rst_n   (hclk_rst_n),
+    .status_write (irq_status_write),
+    .mask_write   (irq_mask_write),
+    .write_data   (access_wdata[2:0]),
+    .events       ({|(result_valid & result_fail), overflow_event, full_event}),
+    .irq_status   (irq_status),
+    .irq_mask     (irq_mask),
+    .irq          (irq)
+  );
+
+  // GROUP UNITS
+  for (genvar g = 0; g < 4; g++) begin : g_group
+    tmu_cfg_port u_cfg_port (
+      .clk       (mclk),
+      .rst_n     (mclk_rst_n),
+      .send      (cfg_send[g]),
+      .write     (access_write),
+      .addr      (cfg_addr),
+      .wdata     (access_wdata),
+      .ack       (port_ack[g]),
+      .error     (port_error[g]),
+      .rdata     (port_rdata[g]),
+      .cfg_req   (group_cfg_req[g]),
+      .cfg_write (group_cfg_write[g]),
+      .cfg_addr  (group_cfg_addr[g]),
+      .cfg_wdata (group_cfg_wdata[g]),
+      .cfg_ack   (group_cfg_ack[g]),
+      .cfg_error (group_cfg_error[g]),
+      .cfg_rdata (group_cfg_rdata[g])
+    );
+
+    tmu_limit_check u_limit_check (
+      .clk          (mclk),
+      .rst_n        (mclk_rst_n),
+      .scan_en      (scan_en),
+      .run_clear    (run_clear),
+      .limit        (limit[8*g +: 8]),
+      .res_valid    (group_res_valid[g]),
+      .res_data     (group_res_data[g]),
+      .result_valid (result_valid[g]),
+      .result_fail  (result_fail[g]),
+      .result_entry (result_entry[g]),
+      .fail_count   (fail_count[8*g +: 8])
+    );
+
+    tmu_capture_fifo u_capture_fifo (
+      .clk          (mclk),
+      .rst_n        (mclk_rst_n),
+      .selected     (group_selected[g]),
+      .fails_only   (fails_only),
+      .flush        (flush),
+      .result_valid (result_valid[g]),
+      .result_fail  (result_fail[g]),
+      .result_entry (result_entry[g]),
+      .pop          (fifo_pop[g]),
+      .not_empty    (fifo_not_empty[g]),
+      .head         (fifo_head[g]),
+      .overflow     (fifo_overflow[g])
+    );
+  end
+
+  // CAPTURE LOG
+  tmu_log_writer u_log_writer (
+    .clk            (mclk),
+    .rst_n          (mclk_rst_n),
+    .run_clear      (run_clear),
+    .capture_write  (capture_write),
+    .capture_data   (access_wdata[3:0]),
+    .capture_value  (capture_value),
+    .capturing      (capturing),
+    .full           (log_full),
+    .idle           (writer_idle),
+    .count          (log_count),
+    .overflow       (overflow),
+    .full_event     (full_event),
+    .overflow_event (overflow_event),
+    .group_selected (group_selected),
+    .fails_only     (fails_only),
+    .flush          (flush),
+    .fifo_not_empty (fifo_not_empty),
+    .fifo_head      (fifo_head),
+    .fifo_overflow  (fifo_overflow),
+    .fifo_pop       (fifo_pop),
+    .log_read       (log_read),
+    .log_read_entry (access_addr[11:3]),
+    .log_read_word  (access_addr[2]),
+    .log_low_data   (log_low_data),
+    .log_high_data  (log_high_data),
+    .low_enable     (low_enable),
+    .high_enable    (high_enable),
+    .log_write      (log_write),
+    .log_addr       (log_addr),
+    .low_wdata      (low_wdata),
+    .high_wdata     (high_wdata),
+    .low_rdata      (low_rdata),
+    .high_rdata     (high_rdata)
+  );
+
+  tmu_sram_1p512x32 u_log_low (
+    .clk        (mclk),
+    .enable     (low_enable),
+    .write      (log_write),
+    .addr       (log_addr),
+    .write_data (low_wdata),
+    .read_data  (low_rdata)
+  );
+
+  tmu_sram_1p512x32 u_log_high (
+    .clk        (mclk),
+    .enable     (high_enable),
+    .write      (log_write),
+    .addr       (log_addr),
+    .write_data (high_wdata),
+    .read_data  (high_rdata)
+  );
+
+endmodule
