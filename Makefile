@@ -115,3 +115,5 @@ group-early: $(GROUP_DIR)/3_place.odb
 
 group-clean:
 	rm -rf $(GROUP_DIR)
+
+include flow/tigress_tmu.mk

@@ -1,0 +1,47 @@
+set_thread_count $::env(FLOW_THREADS)
+read_db $::env(VIEW_INPUT)
+
+# ABSTRACT
+# Every layer that holds a shape of the partition is covered whole, except
+# TopMetal1, which carries only the supply straps. Those are pins, and the
+# top's straps run over them.
+if {$::env(VIEW_LEF) ne ""} {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF).cover
+  exec python3 scripts/top_abstract.py $::env(VIEW_LEF).cover $::env(VIEW_LEF) --open-layer TopMetal1
+  file delete $::env(VIEW_LEF).cover
+  exit
+}
+
+# ONE CORNER
+# Only the view's own corner is loaded. With several, every view gets the
+# slow corner's clock-to-output.
+set corner $::env(VIEW_CORNER)
+set cell_libs {
+  slow sg13g2_stdcell_slow_1p08V_125C
+  typ sg13g2_stdcell_typ_1p20V_25C
+  fast sg13g2_stdcell_fast_1p32V_m40C
+}
+set sram_libs {
+  slow slow_1p08V_125C
+  typ typ_1p20V_25C
+  fast fast_1p32V_m55C
+}
+define_corners $corner
+read_liberty -corner $corner [file join $::env(PLATFORM_DIR) lib [dict get $cell_libs $corner].lib]
+foreach macro $::env(MACROS) {
+  read_liberty -corner $corner [file join $::env(SRAM_DIR) lib ${macro}_[dict get $sram_libs $corner].lib]
+}
+
+# PARASITICS
+source [file join $::env(FLOW_COMMON) rc.tcl]
+if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
+  read_spef -corner $corner $::env(VIEW_SPEF)
+} else {
+  estimate_parasitics -placement
+}
+
+read_sdc $::env(VIEW_SDC)
+report_clock_min_period
+
+# TIMING MODEL
+write_timing_model -library_name $::env(DESIGN)_$corner -cell_name $::env(DESIGN) $::env(VIEW_LIB)
