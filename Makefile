@@ -55,7 +55,7 @@ $(GROUP_DIR)/1_synth.v: $(GROUP_DIR)/1_synth.inputs
 	mv $@.tmp $@
 
 # Floorplan: netlist, outline and macros, rules, pins, scan flops, grid
-group_floorplan_scripts = $(FLOW_COMMON)/libs.tcl $(FLOW_COMMON)/rc.tcl $(FLOW_COMMON)/checks.tcl $(FLOW_COMMON)/netlist.tcl scripts/floorplan.py \
+group_floorplan_scripts = $(FLOW_COMMON)/libs.tcl $(FLOW_COMMON)/rc.tcl $(FLOW_COMMON)/checks.tcl $(FLOW_COMMON)/netlist.tcl $(FLOW_COMMON)/pdn.tcl scripts/floorplan.py \
   scripts/rules.py scripts/pins.py flow/$(GROUP)/floorplan.tcl scripts/check_floorplan.py $(GROUP_SDC)
 
 $(GROUP_DIR)/2_floorplan.inputs: $(GROUP_DIR)/1_synth.v FORCE
@@ -86,7 +86,7 @@ $(GROUP_DIR)/2_floorplan.odb: $(GROUP_DIR)/2_floorplan.inputs
 
 # Placement: global placement, scan chains, detailed placement, placed timing
 group_place_scripts = $(FLOW_COMMON)/libs.tcl $(FLOW_COMMON)/rc.tcl flow/$(GROUP)/place.tcl scripts/padding.py scripts/scan_chains.py \
-  flow/$(GROUP)/timing.tcl $(FLOW_COMMON)/checks.tcl scripts/check_floorplan.py $(GROUP_SDC)
+  flow/$(GROUP)/timing.tcl $(FLOW_COMMON)/checks.tcl $(FLOW_COMMON)/repair.tcl $(FLOW_COMMON)/check_sdc.tcl scripts/check_floorplan.py $(GROUP_SDC)
 
 $(GROUP_DIR)/3_place.inputs: $(GROUP_DIR)/2_floorplan.odb FORCE
 	$(call stamp,$@,$< $(group_place_scripts),$(group_place_env) $(group_scan_env))
@@ -100,14 +100,21 @@ $(GROUP_DIR)/3_place.odb: $(GROUP_DIR)/3_place.inputs
 	  $(call log,$(GROUP_DIR),3_2_scan)
 	env $(group_env) $(group_place_env) STAGE_INPUT=$(GROUP_DIR)/3_2_scan.odb STAGE_OUTPUT=$@.tmp \
 	  $(OPENROAD) flow/$(GROUP)/timing.tcl $(call log,$(GROUP_DIR),3_3_timing)
+	env $(group_env) $(group_floorplan_env) $(group_rules_env) $(group_pins_env) $(OPENROAD_PYTHON) \
+	  scripts/check_floorplan.py $@.tmp --report $(GROUP_DIR)/reports/3_4_checks.txt \
+	  $(call log,$(GROUP_DIR),3_4_checks)
+	for mode in func shift; do \
+	  env $(group_env) STAGE_INPUT=$@.tmp CHECK_SDC=flow/$(GROUP)/$$mode.sdc \
+	    $(OPENROAD) $(FLOW_COMMON)/check_sdc.tcl $(call log,$(GROUP_DIR),3_5_sdc_$$mode); \
+	done
 	mv $@.tmp $@
 
 $(GROUP_DIR)/3_place.png: $(GROUP_DIR)/3_place.odb scripts/layout_image.py
-	env $(group_env) $(OPENROAD_PYTHON) scripts/layout_image.py $< $(GROUP_DIR)/3_place.def \
-	  $(call log,$(GROUP_DIR),3_image)
-	klayout -zz -r scripts/layout_image.py -rd def=$(GROUP_DIR)/3_place.def -rd png=$@ \
+	env $(group_env) STAGE_INPUT=$< STAGE_OUTPUT=$(GROUP_DIR)/3_place.def \
+	  $(OPENROAD) $(FLOW_COMMON)/write_def.tcl $(call log,$(GROUP_DIR),3_6_def)
+	klayout -zz -r scripts/layout_image.py -rd layout_def=$(GROUP_DIR)/3_place.def -rd png=$@ \
 	  -rd lefs="$(TECH_LEF) $(CELL_LEF) $(foreach macro,$(GROUP_MACROS),$(SRAM_DIR)/lef/$(macro).lef)" \
-	  -rd layers=$(LAYER_PROPERTIES) $(call log,$(GROUP_DIR),3_image_render)
+	  -rd layers=$(LAYER_PROPERTIES) $(call log,$(GROUP_DIR),3_7_image)
 
 # Early sign-off: constraints in every mode on the placed database
 group-early: $(GROUP_DIR)/3_place.odb

@@ -2,6 +2,7 @@ read_db $::env(STAGE_INPUT)
 source [file join $::env(FLOW_COMMON) libs.tcl]
 source [file join $::env(FLOW_COMMON) rc.tcl]
 source [file join $::env(FLOW_COMMON) checks.tcl]
+source [file join $::env(FLOW_COMMON) repair.tcl]
 set ::flow_scan_enable_free 1
 read_sdc_checked $::env(FUNC_SDC)
 set_dont_use $::env(DONT_USE)
@@ -17,6 +18,20 @@ repair_design
 global_connect
 
 # DETAILED PLACEMENT
+detailed_placement
+
+# SETUP REPAIR
+# repair_design sizes its fanout buffers for slew only, so the high-fanout
+# enables still cost several nanoseconds until they are resized here.
+# Rebuffering also strings long chains of single buffers onto side paths of
+# the accumulators. Those chains are taken out and the gates sized again.
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
+puts "removed [remove_buffer_chains] chained repair buffers"
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -skip_pin_swap -skip_buffering
+global_connect
 detailed_placement
 optimize_mirroring
 check_placement -verbose
