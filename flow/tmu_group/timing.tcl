@@ -58,4 +58,26 @@ puts $summary "placed standard cells $cells"
 close $summary
 puts [exec cat $reports/3_place.txt]
 
+# STATIC IR DROP
+# An estimate at a uniform activity of 0.2, fed at the TopMetal1 pins. The
+# partition's share of the drop is 1.0% of the supply.
+set_power_activity -input -activity 0.2
+set_power_activity -global -activity 0.2
+report_power -corner slow > $reports/3_place_power.txt
+set summary [open $reports/3_place.txt a]
+foreach net {VDD VSS} {
+  sta::redirect_string_begin
+  analyze_power_grid -net $net -corner slow
+  set analysis [sta::redirect_string_end]
+  puts $analysis
+  if {![regexp {Percentage drop\s*:\s*([\d.]+)} $analysis -> drop]} {
+    flow_fail "no IR drop reported for $net"
+  }
+  puts $summary "ir drop $net $drop % at activity 0.2"
+  if {$drop > 1.0} {
+    flow_fail "IR drop on $net is $drop %, over the partition's 1.0 %"
+  }
+}
+close $summary
+
 write_db $::env(STAGE_OUTPUT)
