@@ -100,8 +100,8 @@ $(GROUP_DIR)/3_place.odb: $(GROUP_DIR)/3_place.inputs
 	  $(call log,$(GROUP_DIR),3_2_scan)
 	env $(group_env) $(group_place_env) STAGE_INPUT=$(GROUP_DIR)/3_2_scan.odb STAGE_OUTPUT=$@.tmp \
 	  $(OPENROAD) flow/$(GROUP)/timing.tcl $(call log,$(GROUP_DIR),3_3_timing)
-	env $(group_env) $(group_floorplan_env) $(group_rules_env) $(group_pins_env) $(OPENROAD_PYTHON) \
-	  scripts/check_floorplan.py $@.tmp --report $(GROUP_DIR)/reports/3_4_checks.txt \
+	env $(group_env) $(group_floorplan_env) $(group_rules_env) $(group_pins_env) $(group_scan_env) \
+	  $(OPENROAD_PYTHON) scripts/check_floorplan.py $@.tmp --placed --report $(GROUP_DIR)/reports/3_4_checks.txt \
 	  $(call log,$(GROUP_DIR),3_4_checks)
 	for mode in func shift; do \
 	  env $(group_env) STAGE_INPUT=$@.tmp CHECK_SDC=flow/$(GROUP)/$$mode.sdc \

@@ -11,10 +11,80 @@ KEEP_OUT = 0.31
 BAND_CENTRE = 1.05
 
 
+def trace_chains(block, faults):
+    """Follows each scan input through buffers, scan data pins and Q outputs to its scan output."""
+    prefix_in = os.environ["SCAN_IN"]
+    prefix_out = os.environ["SCAN_OUT"]
+    most = int(os.environ["SCAN_MAX_LENGTH"])
+    avoid_last = os.environ["SCAN_AVOID_LAST"].split()
+    chains = int(os.environ["SCAN_CHAINS"])
+    lines = []
+
+    def is_buffer(inst):
+        return inst.getMaster().getName().startswith(("sg13g2_buf_", "sg13g2_dlygate"))
+
+    def reached(net):
+        """Scan data pins and output ports that a net reaches through buffers."""
+        pins, ports, todo = [], [], [net]
+        while todo:
+            current = todo.pop()
+            ports += [bterm.getName() for bterm in current.getBTerms() if bterm.getIoType() == "OUTPUT"]
+            for iterm in current.getITerms():
+                if not iterm.isInputSignal():
+                    continue
+                inst = iterm.getInst()
+                if iterm.getMTerm().getName() == "SCD":
+                    pins.append(inst)
+                elif is_buffer(inst) and inst.getFirstOutput() is not None and inst.getFirstOutput().getNet():
+                    todo.append(inst.getFirstOutput().getNet())
+        return pins, ports
+
+    scan_flops = {inst.getName() for inst in block.getInsts() if inst.getMaster().findMTerm("SCD") is not None}
+    seen = set()
+    ports_in = sorted((bterm for bterm in block.getBTerms() if bterm.getName().startswith(prefix_in + "[")),
+                      key=lambda bterm: int(bterm.getName()[len(prefix_in) + 1:-1]))
+    if len(ports_in) != chains:
+        faults.append(f"{len(ports_in)} scan inputs, {chains} chains expected")
+    for port in ports_in:
+        index = port.getName()[len(prefix_in) + 1:-1]
+        net = port.getNet()
+        length = 0
+        last = None
+        while net is not None:
+            pins, ports = reached(net)
+            if ports and not pins:
+                wanted = f"{prefix_out}[{index}]"
+                if ports != [wanted]:
+                    faults.append(f"chain {index} ends on {' '.join(ports)}, not {wanted}")
+                break
+            if len(pins) != 1:
+                faults.append(f"chain {index} forks or stops after {length} flops")
+                break
+            flop = pins[0]
+            if flop.getName() in seen:
+                faults.append(f"chain {index} meets {flop.getName()} a second time")
+                break
+            seen.add(flop.getName())
+            length += 1
+            last = flop
+            output = flop.findITerm("Q")
+            net = output.getNet() if output is not None else None
+        if length > most:
+            faults.append(f"chain {index} holds {length} flops, over {most}")
+        if last is not None and any(fnmatch.fnmatchcase(last.getName(), pattern) for pattern in avoid_last):
+            faults.append(f"chain {index} ends on {last.getName()}")
+        lines.append(f"chain {index} {length} flops, last {last.getName() if last else 'none'}")
+    missing = scan_flops - seen
+    if missing:
+        faults.append(f"{len(missing)} scan flops are on no chain, such as {sorted(missing)[0]}")
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("input")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--placed", action="store_true", help="report regions and trace the scan chains")
     args = parser.parse_args()
 
     tech = Tech()
@@ -161,6 +231,47 @@ def main():
                  f" {um(core.dy()):.2f} um")
     lines.append(f"cells {len(cells)}, cell area {cell_area:.0f} um2, macro area {macro_area:.0f} um2")
     lines.append(f"utilization {cell_area / (core_area - macro_area):.1%} of the core less macros")
+
+    # REGIONS
+    # Cell area against row area in the three regions that the macro columns
+    # leave: between the stores, between the deskew tables, and the strip
+    # north of both columns.
+    by_name = {inst.getName(): inst.getBBox() for inst in macros}
+
+    def column_box(prefix):
+        found = [box for name, box in by_name.items() if name.startswith(prefix)]
+        return found[0] if found else None
+
+    store_west, store_east = column_box("u_store_low"), column_box("u_store_high")
+    table_west, table_east = column_box("u_drive_deskew"), column_box("u_compare_deskew")
+    if args.placed and None not in (store_west, store_east, table_west, table_east):
+        regions = [
+            ("lower centre", store_west.xMax(), core.yMin(), store_east.xMin(), store_west.yMax()),
+            ("upper centre", table_west.xMax(), store_west.yMax(), table_east.xMin(), table_west.yMax()),
+            ("north strip", core.xMin(), table_west.yMax(), core.xMax(), core.yMax()),
+        ]
+        for label, x0, y0, x1, y1 in regions:
+            free = 0
+            for row in block.getRows():
+                box = row.getBBox()
+                overlap_x = min(box.xMax(), x1) - max(box.xMin(), x0)
+                overlap_y = min(box.yMax(), y1) - max(box.yMin(), y0)
+                if overlap_x > 0 and overlap_y > 0:
+                    free += overlap_x * overlap_y
+            used = 0
+            for inst in cells:
+                box = inst.getBBox()
+                x = (box.xMin() + box.xMax()) / 2
+                y = (box.yMin() + box.yMax()) / 2
+                if x0 <= x < x1 and y0 <= y < y1:
+                    used += inst.getMaster().getWidth() * inst.getMaster().getHeight()
+            share = used / free if free else 0.0
+            lines.append(f"region {label:13s} {um(x1 - x0):7.1f} x {um(y1 - y0):7.1f} um, cells {used / dbu**2:8.0f}"
+                         f" of {free / dbu**2:8.0f} um2 of rows, {share:.1%}")
+
+    # SCAN CHAINS
+    if args.placed:
+        lines += trace_chains(block, faults)
 
     lines += [f"FAULT {fault}" for fault in faults]
     lines.append(f"{len(faults)} faults")

@@ -26,7 +26,7 @@ group_pins_env = PIN_LAYERS="Metal2 Metal4" PIN_PITCH=1.92 PIN_STREAM_GAP=3.84 \
 
 # SCAN
 group_scan_env = SCAN_CHAINS=7 SCAN_ENABLE=scan_en SCAN_IN=scan_in SCAN_OUT=scan_out \
-  SCAN_AVOID_LAST="u_reset_sync.stage1*"
+  SCAN_AVOID_LAST="u_reset_sync.stage1*" SCAN_MAX_LENGTH=500
 
 # PLACEMENT
 group_place_env = PLACE_DENSITY=0.70 PAD_SIGNAL_PINS=5 PAD_SITES=1
