@@ -6,6 +6,9 @@ options = pya.LoadLayoutOptions()
 options.lefdef_config.lef_files = lefs.split()
 options.lefdef_config.read_lef_with_def = False
 options.lefdef_config.produce_placement_blockages = False
+options.lefdef_config.produce_labels = False
+options.lefdef_config.produce_lef_labels = False
+options.lefdef_config.produce_pin_names = False
 view = pya.LayoutView()
 view.load_layout(layout_def, options, True)
 view.load_layer_props(layers)

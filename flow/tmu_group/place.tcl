@@ -3,7 +3,7 @@ source [file join $::env(FLOW_COMMON) libs.tcl]
 source [file join $::env(FLOW_COMMON) rc.tcl]
 source [file join $::env(FLOW_COMMON) checks.tcl]
 set ::flow_scan_enable_free 1
-read_sdc $::env(FUNC_SDC)
+read_sdc_checked $::env(FUNC_SDC)
 
 # PADDING
 # One site on each side of every cell with five or more signal pins.
@@ -12,7 +12,7 @@ set_placement_padding -masters $padded -left $::env(PAD_SITES) -right $::env(PAD
 
 # GLOBAL PLACEMENT
 # Placement is timing-driven. It runs before the scan chains are stitched,
-# with the scan inputs still open, and gained 0.1 ns of placed slack here.
+# so the scan data and enable pins are still open.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 global_placement -density $::env(PLACE_DENSITY) -routability_driven -timing_driven
 
