@@ -1,0 +1,90 @@
+// Run state, drain and per-run clears of the partition.
+module tmu_group_run_control
+  import tmu_pkg::*;
+(
+  input  logic clk,
+  input  logic reset_n,
+  input  logic run_start,
+  input  logic run_stop,
+  input  logic any_pending,
+  input  logic keep_bins,
+  output logic running,
+  output logic draining,
+  output logic idle,
+  output logic pending_left,
+  output logic clear_pair,
+  output logic clear_bins
+);
+
+  localparam int DrainCountBits = $clog2(DRAIN_LIMIT);
+
+  logic                      start_sample;
+  logic                      stop_sample;
+  logic                      stop_taken;
+  logic [DrainCountBits-1:0] drain_count;      // edges since the drain started, less one
+  logic                      drain_limit;
+  logic                      drain_end;
+  logic [3:0]                start_delay;
+  logic                      busy_delay1;
+  logic                      busy_delay2;
+
+  // PORT SAMPLING
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      start_sample <= 1'b0;
+      stop_sample <= 1'b0;
+    end else begin
+      start_sample <= run_start;
+      stop_sample <= run_stop & ~run_start;
+    end
+  end
+
+  // RUN AND DRAIN
+  assign stop_taken = stop_sample & running;
+  assign drain_limit = drain_count == DrainCountBits'(DRAIN_LIMIT - 1);
+  assign drain_end = draining & (drain_limit | ((drain_count >= DrainCountBits'(2)) & ~any_pending));
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      running <= 1'b0;
+      draining <= 1'b0;
+      pending_left <= 1'b0;
+      drain_count <= '0;
+    end else begin
+      running <= start_sample | (running & ~stop_taken);
+      draining <= ~start_sample & (stop_taken | (draining & ~drain_end));
+      pending_left <= ~start_sample & (pending_left | (drain_end & drain_limit & any_pending));
+      drain_count <= draining ? drain_count + 1'b1 : '0;
+    end
+  end
+
+  // PER-RUN CLEARS
+  // The first record of a run reaches the pair stage three edges after the
+  // run state rises and the bins one edge later.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      start_delay <= '0;
+    end else begin
+      start_delay <= {start_delay[2:0], start_sample};
+    end
+  end
+
+  assign clear_pair = start_delay[2];
+  assign clear_bins = start_delay[3] & ~keep_bins;
+
+  // IDLE
+  // Two more edges after the drain let the last compare of the run update
+  // its bin before a configuration write can reach the bins.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      busy_delay1 <= 1'b0;
+      busy_delay2 <= 1'b0;
+    end else begin
+      busy_delay1 <= running | draining;
+      busy_delay2 <= busy_delay1;
+    end
+  end
+
+  assign idle = ~(running | draining | busy_delay1 | busy_delay2);
+
+endmodule
