@@ -8,7 +8,29 @@
     "rtl/tmu_sram_2p512x32.sv",
     "rtl/tmu_sram_1p256x32.sv",
     "rtl/tmu_sram_1p512x32.sv",
+    "rtl/tmu_bin.sv",
+    "rtl/tmu_bin_array.sv",
+    "rtl/tmu_group_config.sv",
+    "rtl/tmu_group_counters.sv",
+    "rtl/tmu_group_deskew.sv",
+    "rtl/tmu_group_result.sv",
+    "rtl/tmu_group_run_control.sv",
+    "rtl/tmu_group_stream_in.sv",
+    "rtl/tmu_pair_bypass.sv",
+    "rtl/tmu_pair_stage.sv",
+    "rtl/tmu_pair_table.sv",
     "rtl/tmu_group.sv",
+    "rtl/tmu_ahb_slave.sv",
+    "rtl/tmu_bridge_hclk.sv",
+    "rtl/tmu_bridge_mclk.sv",
+    "rtl/tmu_capture_fifo.sv",
+    "rtl/tmu_cfg_port.sv",
+    "rtl/tmu_deskew_loader.sv",
+    "rtl/tmu_interrupt.sv",
+    "rtl/tmu_limit_check.sv",
+    "rtl/tmu_log_writer.sv",
+    "rtl/tmu_register_file.sv",
+    "rtl/tmu_run_control.sv",
     "rtl/tigress_tmu.sv"
   ],
   "inc": [],
@@ -39,13 +61,26 @@
   "bench": {
     "top": "tigress_tmu_tb",
     "files": [
+      "tb/tmu_tb_pkg.sv",
+      "tb/tmu_tb_if.sv",
+      "tb/tmu_tb_bench.sv",
       "tb/tigress_tmu_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=pairing +seed=2",
+      "+test=wrap +seed=3",
+      "+test=table +seed=4",
+      "+test=log +seed=5",
+      "+test=mrst +seed=6",
+      "+test=hrst +seed=7",
+      "+test=both +seed=8",
+      "+test=bins +seed=9",
+      "+test=runs +seed=10",
+      "+test=ahb +seed=11"
     ]
   },
   "spec": "doc/interface.rst",
@@ -53,7 +88,8 @@
   "macros": [
     "RM_IHPSG13_2P_512x32_c2_bm_bist",
     "RM_IHPSG13_1P_256x32_c2_bm_bist",
-    "RM_IHPSG13_1P_512x32_c2_bm_bist"
+    "RM_IHPSG13_1P_512x32_c2_bm_bist",
+    "tmu_group"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

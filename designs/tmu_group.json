@@ -8,6 +8,17 @@
     "rtl/tmu_sram_2p512x32.sv",
     "rtl/tmu_sram_1p256x32.sv",
     "rtl/tmu_sram_1p512x32.sv",
+    "rtl/tmu_bin.sv",
+    "rtl/tmu_bin_array.sv",
+    "rtl/tmu_group_config.sv",
+    "rtl/tmu_group_counters.sv",
+    "rtl/tmu_group_deskew.sv",
+    "rtl/tmu_group_result.sv",
+    "rtl/tmu_group_run_control.sv",
+    "rtl/tmu_group_stream_in.sv",
+    "rtl/tmu_pair_bypass.sv",
+    "rtl/tmu_pair_stage.sv",
+    "rtl/tmu_pair_table.sv",
     "rtl/tmu_group.sv"
   ],
   "inc": [],
@@ -26,14 +37,38 @@
   "bench": {
     "top": "tigress_tmu_tb",
     "files": [
+      "rtl/tmu_ahb_slave.sv",
+      "rtl/tmu_bridge_hclk.sv",
+      "rtl/tmu_bridge_mclk.sv",
+      "rtl/tmu_capture_fifo.sv",
+      "rtl/tmu_cfg_port.sv",
+      "rtl/tmu_deskew_loader.sv",
+      "rtl/tmu_interrupt.sv",
+      "rtl/tmu_limit_check.sv",
+      "rtl/tmu_log_writer.sv",
+      "rtl/tmu_register_file.sv",
+      "rtl/tmu_run_control.sv",
       "rtl/tigress_tmu.sv",
+      "tb/tmu_tb_pkg.sv",
+      "tb/tmu_tb_if.sv",
+      "tb/tmu_tb_bench.sv",
       "tb/tigress_tmu_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=pairing +seed=2",
+      "+test=wrap +seed=3",
+      "+test=table +seed=4",
+      "+test=log +seed=5",
+      "+test=mrst +seed=6",
+      "+test=hrst +seed=7",
+      "+test=both +seed=8",
+      "+test=bins +seed=9",
+      "+test=runs +seed=10",
+      "+test=ahb +seed=11"
     ],
     "instance": "dut.u_group0"
   },
