@@ -118,7 +118,7 @@ Accumulator bins
 ----------------
 
 A measurement without the range flag goes to the bin given by the bin map at
-{pin[2:0], drive polarity}. A partition has ``TMU_BINS`` bins (16 in this
+{pin[2:0], drive polarity}. A partition has ``TMU_BINS`` bins (8 in this
 build, set in ``rtl/tmu_pkg.sv``). The bin map has 16 entries of 4 bits, and
 entry i resets to (i mod ``TMU_BINS``), which is (2 x pin + polarity) mod
 ``TMU_BINS``. A measurement whose map entry is ``TMU_BINS`` or more goes to no

@@ -2,7 +2,7 @@ from collections import deque
 from dataclasses import dataclass, replace
 
 # SIZES
-TMU_BINS = 16
+TMU_BINS = 8
 GROUPS = 4
 PINS = 8
 VECTORS_PER_PIN = 64

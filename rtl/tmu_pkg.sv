@@ -2,7 +2,7 @@
 package tmu_pkg;
 
   // SIZING
-  localparam int TMU_BINS = 16;
+  localparam int TMU_BINS = 8;
   localparam int BIN_INDEX_BITS = 4;
 
   // RECORD FIELDS

@@ -10,7 +10,7 @@ sys.path.insert(0, str(ROOT))
 
 from model.tmu_model import (  # noqa: E402
     COUNT_MAX, DELAY_MAX, DRAIN_LIMIT, LIMIT_RESET, LOG_ENTRIES, TIME_MASK,
-    Bin, CaptureLog, GroupStatus, LogEntry, Record, Result, TmuPartition, TmuTop,
+    TMU_BINS, Bin, CaptureLog, GroupStatus, LogEntry, Record, Result, TmuPartition, TmuTop,
     pack_record, unpack_record,
 )
 
@@ -656,7 +656,7 @@ def test_partition_address_rules():
 
 def test_ahb_address_rules():
     top = TmuTop()
-    assert top.ahb_read(0x0000) == (True, 0x746D0110)
+    assert top.ahb_read(0x0000) == (True, 0x746D0100 | TMU_BINS)
     assert top.ahb_read(0x0002) == (False, 0)
     assert top.ahb_read(0x0004, size=1) == (False, 0)
     for address in (0x001C, 0x00FC, 0x0180, 0x0280, 0x0FFC, 0x5000, 0x7FFC, 0x9000, 0xFFFC):
@@ -915,7 +915,7 @@ def test_unmatched_by_vector_leaves_pending_bit():
 
 
 def test_result_fields_follow_drive_and_compare():
-    partition = TmuPartition()
+    partition = TmuPartition(bins=16)
     partition.cfg_write(0x000 | (4 << 5) | (1 << 4) | 2, 30)
     partition.cfg_write(0x100 | (4 << 5) | (0 << 4) | 9, 0xFFFFFFF6)
     partition.step(run_start=True)
