@@ -16,6 +16,7 @@ TOP_OPENROAD_PYTHON := $(TOP_PIN) openroad -python -no_init -threads $(TOP_THREA
 # Partition views
 VIEWS_DIR := $(GROUP_DIR)/views
 VIEWS_SOURCE ?= $(GROUP_DIR)/3_place.odb
+VIEW_ASYNC_PINS := mrst_n
 VIEWS := $(VIEWS_DIR)/$(GROUP).lef $(foreach corner,slow typ fast,$(VIEWS_DIR)/$(GROUP)_$(corner).lib)
 
 top_env = $(platform_env) FLOW_THREADS=$(TOP_THREADS) DONT_USE="$(DONT_USE)" DESIGN=$(TOP) MACROS="$(TOP_MACROS)" \
@@ -35,8 +36,8 @@ $(TOP_DIR)/logs $(TOP_DIR)/reports $(VIEWS_DIR):
 # Partition views: abstract from the partition database, one timing model a
 # corner, each written in a session with that corner alone.
 $(VIEWS_DIR)/views.inputs: FORCE | $(VIEWS_DIR) $(TOP_DIR)/logs
-	$(call stamp,$@,$(VIEWS_SOURCE) flow/$(TOP)/views.tcl flow/$(TOP)/partition_views.sdc scripts/top_abstract.py \
-	  $(FLOW_COMMON)/rc.tcl,$(GROUP_MACROS))
+	$(call stamp,$@,$(VIEWS_SOURCE) flow/$(TOP)/views.tcl flow/$(TOP)/partition_views.sdc scripts/top_views.py \
+	  $(FLOW_COMMON)/rc.tcl,$(GROUP_MACROS) $(VIEW_ASYNC_PINS))
 
 $(VIEWS_DIR)/$(GROUP).lef: $(VIEWS_DIR)/views.inputs
 	env $(top_env) DESIGN=$(GROUP) MACROS="$(GROUP_MACROS)" VIEW_INPUT=$(VIEWS_SOURCE) VIEW_CORNER=slow \
@@ -46,7 +47,7 @@ $(VIEWS_DIR)/$(GROUP).lef: $(VIEWS_DIR)/views.inputs
 
 $(VIEWS_DIR)/$(GROUP)_%.lib: $(VIEWS_DIR)/views.inputs
 	env $(top_env) DESIGN=$(GROUP) MACROS="$(GROUP_MACROS)" VIEW_INPUT=$(VIEWS_SOURCE) VIEW_CORNER=$* \
-	  VIEW_SDC=flow/$(TOP)/partition_views.sdc VIEW_LEF= VIEW_LIB=$@.tmp \
+	  VIEW_SDC=flow/$(TOP)/partition_views.sdc VIEW_LEF= VIEW_LIB=$@.tmp VIEW_ASYNC_PINS="$(VIEW_ASYNC_PINS)" \
 	  $(TOP_OPENROAD) flow/$(TOP)/views.tcl $(call log,$(TOP_DIR),0_views_$*)
 	mv $@.tmp $@
 
@@ -63,6 +64,79 @@ $(TOP_DIR)/1_synth.v: $(TOP_DIR)/1_synth.inputs
 	python3 scripts/synth_report.py $(TOP_DIR)/reports/synth_stat.json $(KIT_SLOW_LIB) $(TOP_SYNTH_LIBS) \
 	  --blackbox=$(GROUP) | tee $(TOP_DIR)/reports/1_synth.txt
 	mv $@.tmp $@
+
+# Floorplan: netlist, outline with partitions and macros, rules, pins, scan
+# flops, grid
+top_floorplan_scripts = $(FLOW_COMMON)/libs.tcl $(FLOW_COMMON)/checks.tcl $(FLOW_COMMON)/netlist.tcl \
+  $(FLOW_COMMON)/pdn.tcl scripts/floorplan.py scripts/top_floorplan.py scripts/rules.py scripts/top_pins.py \
+  flow/$(TOP)/floorplan.tcl
+
+$(TOP_DIR)/2_floorplan.inputs: $(TOP_DIR)/1_synth.v $(VIEWS) FORCE
+	$(call stamp,$@,$< $(VIEWS) $(top_floorplan_scripts),$(top_floorplan_env) $(top_rules_env) $(top_pins_env) \
+	  $(top_scan_env))
+
+$(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/2_floorplan.inputs
+	env $(top_env) STAGE_INPUT=$(TOP_DIR)/1_synth.v STAGE_OUTPUT=$(TOP_DIR)/2_1_netlist.odb \
+	  $(TOP_OPENROAD) $(FLOW_COMMON)/netlist.tcl $(call log,$(TOP_DIR),2_1_netlist)
+	env $(top_env) $(top_floorplan_env) $(TOP_OPENROAD_PYTHON) scripts/top_floorplan.py \
+	  $(TOP_DIR)/2_1_netlist.odb $(TOP_DIR)/2_2_outline.odb --report $(TOP_DIR)/reports/2_2_outline.txt \
+	  $(call log,$(TOP_DIR),2_2_outline)
+	env $(top_env) $(top_rules_env) $(TOP_OPENROAD_PYTHON) scripts/rules.py tracks \
+	  $(TOP_DIR)/2_2_outline.odb $(TOP_DIR)/2_3_tracks.odb --report $(TOP_DIR)/reports/2_3_tracks.txt \
+	  $(call log,$(TOP_DIR),2_3_tracks)
+	env $(top_env) $(top_pins_env) $(TOP_OPENROAD_PYTHON) scripts/top_pins.py \
+	  $(TOP_DIR)/2_3_tracks.odb $(TOP_DIR)/2_4_pins.odb --report $(TOP_DIR)/reports/2_4_pins.txt \
+	  $(call log,$(TOP_DIR),2_4_pins)
+	env $(top_env) $(top_scan_env) STAGE_INPUT=$(TOP_DIR)/2_4_pins.odb STAGE_OUTPUT=$(TOP_DIR)/2_5_grid.odb \
+	  $(TOP_OPENROAD) flow/$(TOP)/floorplan.tcl $(call log,$(TOP_DIR),2_5_grid)
+	env $(top_env) $(top_rules_env) $(TOP_OPENROAD_PYTHON) scripts/rules.py lanes \
+	  $(TOP_DIR)/2_5_grid.odb $@.tmp --report $(TOP_DIR)/reports/2_6_lanes.txt \
+	  $(call log,$(TOP_DIR),2_6_lanes)
+	mv $@.tmp $@
+
+# Placement: stream port cells, global placement, scan chains, the other
+# port buffers, detailed placement, placed timing
+top_place_scripts = $(FLOW_COMMON)/libs.tcl $(FLOW_COMMON)/rc.tcl $(FLOW_COMMON)/checks.tcl $(FLOW_COMMON)/repair.tcl \
+  $(FLOW_COMMON)/check_sdc.tcl scripts/top_ports.py flow/$(TOP)/place.tcl scripts/padding.py scripts/scan_chains.py \
+  flow/$(TOP)/timing.tcl scripts/top_check.py $(TOP_SDC)
+
+$(TOP_DIR)/3_place.inputs: $(TOP_DIR)/2_floorplan.odb FORCE
+	$(call stamp,$@,$< $(top_place_scripts),$(top_floorplan_env) $(top_pins_env) $(top_ports_env) $(top_place_env) \
+	  $(top_scan_env))
+
+$(TOP_DIR)/3_place.odb: $(TOP_DIR)/3_place.inputs
+	env $(top_env) $(top_ports_env) $(TOP_OPENROAD_PYTHON) scripts/top_ports.py streams \
+	  $(TOP_DIR)/2_floorplan.odb $(TOP_DIR)/3_1_strip.odb --report $(TOP_DIR)/reports/3_1_strip.txt \
+	  $(call log,$(TOP_DIR),3_1_strip)
+	env $(top_env) $(top_place_env) STAGE_INPUT=$(TOP_DIR)/3_1_strip.odb STAGE_OUTPUT=$(TOP_DIR)/3_2_global.odb \
+	  $(TOP_OPENROAD) flow/$(TOP)/place.tcl $(call log,$(TOP_DIR),3_2_global)
+	env $(top_env) $(top_scan_env) $(TOP_OPENROAD_PYTHON) scripts/scan_chains.py \
+	  $(TOP_DIR)/3_2_global.odb $(TOP_DIR)/3_3_scan.odb --report $(TOP_DIR)/reports/3_3_scan.txt \
+	  $(call log,$(TOP_DIR),3_3_scan)
+	env $(top_env) $(top_ports_env) $(TOP_OPENROAD_PYTHON) scripts/top_ports.py others \
+	  $(TOP_DIR)/3_3_scan.odb $(TOP_DIR)/3_4_ports.odb --report $(TOP_DIR)/reports/3_4_ports.txt \
+	  $(call log,$(TOP_DIR),3_4_ports)
+	env $(top_env) $(top_place_env) STAGE_INPUT=$(TOP_DIR)/3_4_ports.odb STAGE_OUTPUT=$@.tmp \
+	  $(TOP_OPENROAD) flow/$(TOP)/timing.tcl $(call log,$(TOP_DIR),3_5_timing)
+	env $(top_env) $(top_floorplan_env) $(top_pins_env) $(top_ports_env) $(top_scan_env) $(TOP_OPENROAD_PYTHON) \
+	  scripts/top_check.py $@.tmp --report $(TOP_DIR)/reports/3_6_checks.txt $(call log,$(TOP_DIR),3_6_checks)
+	for mode in func shift; do \
+	  env $(top_env) STAGE_INPUT=$@.tmp CHECK_SDC=flow/$(TOP)/$$mode.sdc \
+	    $(TOP_OPENROAD) $(FLOW_COMMON)/check_sdc.tcl $(call log,$(TOP_DIR),3_7_sdc_$$mode); \
+	done
+	mv $@.tmp $@
+
+$(TOP_DIR)/3_place.png: $(TOP_DIR)/3_place.odb scripts/layout_image.py
+	env $(top_env) STAGE_INPUT=$< STAGE_OUTPUT=$(TOP_DIR)/3_place.def \
+	  $(TOP_OPENROAD) $(FLOW_COMMON)/write_def.tcl $(call log,$(TOP_DIR),3_8_def)
+	$(TOP_PIN) klayout -zz -r scripts/layout_image.py -rd layout_def=$(TOP_DIR)/3_place.def -rd png=$@ \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEF) $(foreach macro,$(TOP_MACROS),$(SRAM_DIR)/lef/$(macro).lef) $(VIEWS_DIR)/$(GROUP).lef" \
+	  -rd layers=$(LAYER_PROPERTIES) $(call log,$(TOP_DIR),3_9_image)
+
+# Early sign-off: constraints in every mode on the placed database, with the
+# partitions by their views
+top-early: $(TOP_DIR)/3_place.odb $(VIEWS)
+	signoff run signoff/$(TOP).toml --early $<
 
 top-clean:
 	rm -rf $(TOP_DIR)

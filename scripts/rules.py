@@ -27,6 +27,9 @@ def main():
     db_tech = design.getDb().getTech()
     dbu = block.getDbUnitsPerMicron()
     signal_layers = os.environ["SIGNAL_LAYERS"].split()
+    # Layers above the cells' grid, such as a top level's TopMetal1, keep
+    # the kit's own tracks.
+    track_layers = os.environ.get("TRACK_LAYERS", os.environ["SIGNAL_LAYERS"]).split()
     reserved_layer = os.environ["RESERVED_LAYER"]
     trunk_layers = os.environ["TRUNK_LAYERS"].split()
 
@@ -35,8 +38,8 @@ def main():
 
     lines = []
     if args.part == "tracks":
-        make_tracks(design, block, db_tech, signal_layers, reserved_layer)
-        lines.append(f"tracks         {' '.join(signal_layers)} at {TRACK_PITCH_X} x {TRACK_PITCH_Y} um,"
+        make_tracks(design, block, db_tech, track_layers, reserved_layer)
+        lines.append(f"tracks         {' '.join(track_layers)} at {TRACK_PITCH_X} x {TRACK_PITCH_Y} um,"
                      f" {reserved_layer} from y = {RESERVED_OFFSET} um")
         lines.append(make_trunk_rule(block, db_tech, signal_layers, trunk_layers))
     else:

@@ -7,7 +7,7 @@ read_db $::env(VIEW_INPUT)
 # top's straps run over them.
 if {$::env(VIEW_LEF) ne ""} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF).cover
-  exec python3 scripts/top_abstract.py $::env(VIEW_LEF).cover $::env(VIEW_LEF) --open-layer TopMetal1
+  puts [exec python3 scripts/top_views.py lef $::env(VIEW_LEF).cover $::env(VIEW_LEF) --open-layer TopMetal1]
   file delete $::env(VIEW_LEF).cover
   exit
 }
@@ -44,4 +44,10 @@ read_sdc $::env(VIEW_SDC)
 report_clock_min_period
 
 # TIMING MODEL
-write_timing_model -library_name $::env(DESIGN)_$corner -cell_name $::env(DESIGN) $::env(VIEW_LIB)
+write_timing_model -library_name $::env(DESIGN)_$corner -cell_name $::env(DESIGN) $::env(VIEW_LIB).model
+set async_pins {}
+foreach pin $::env(VIEW_ASYNC_PINS) {
+  lappend async_pins --async-pin $pin
+}
+puts [exec python3 scripts/top_views.py lib $::env(VIEW_LIB).model $::env(VIEW_LIB) {*}$async_pins]
+file delete $::env(VIEW_LIB).model
