@@ -28,3 +28,60 @@ sdc = ["flow/tigress_tmu/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["flow/tigress_tmu/shift.sdc"]
+
+# Scan chain ports in both modes
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 2.5]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 2.5]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# Functional ports in shift mode, at the functional budgets
+[[timing.port]]
+name = "drv*"
+modes = ["shift"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "cmp*"
+modes = ["shift"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "run_*"
+modes = ["shift"]
+input_ns = [0.0, 4.7]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "irq"
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
