@@ -89,12 +89,15 @@ group_place_scripts = $(FLOW_COMMON)/libs.tcl $(FLOW_COMMON)/rc.tcl flow/$(GROUP
   flow/$(GROUP)/timing.tcl $(FLOW_COMMON)/checks.tcl $(FLOW_COMMON)/repair.tcl $(FLOW_COMMON)/check_sdc.tcl scripts/check_floorplan.py $(GROUP_SDC)
 
 $(GROUP_DIR)/3_place.inputs: $(GROUP_DIR)/2_floorplan.odb FORCE
-	$(call stamp,$@,$< $(group_place_scripts),$(group_place_env) $(group_scan_env))
+	$(call stamp,$@,$< $(group_place_scripts),$(group_place_env) $(group_scan_env) $(GROUP_UTILIZATION))
 
 $(GROUP_DIR)/3_place.odb: $(GROUP_DIR)/3_place.inputs
 	env $(group_env) $(group_place_env) STAGE_INPUT=$(GROUP_DIR)/2_floorplan.odb \
 	  STAGE_OUTPUT=$(GROUP_DIR)/3_1_global.odb $(OPENROAD) flow/$(GROUP)/place.tcl \
 	  $(call log,$(GROUP_DIR),3_1_global)
+	env $(group_env) $(group_floorplan_env) $(group_rules_env) $(group_pins_env) $(OPENROAD_PYTHON) \
+	  scripts/check_floorplan.py $(GROUP_DIR)/3_1_global.odb --utilization $(GROUP_UTILIZATION) \
+	  --report $(GROUP_DIR)/reports/3_1_utilization.txt $(call log,$(GROUP_DIR),3_1_utilization)
 	env $(group_env) $(group_scan_env) $(OPENROAD_PYTHON) scripts/scan_chains.py \
 	  $(GROUP_DIR)/3_1_global.odb $(GROUP_DIR)/3_2_scan.odb --report $(GROUP_DIR)/reports/3_2_scan.txt \
 	  $(call log,$(GROUP_DIR),3_2_scan)
@@ -116,6 +119,24 @@ $(GROUP_DIR)/3_place.png: $(GROUP_DIR)/3_place.odb scripts/layout_image.py
 	  -rd lefs="$(TECH_LEF) $(CELL_LEF) $(foreach macro,$(GROUP_MACROS),$(SRAM_DIR)/lef/$(macro).lef)" \
 	  -rd layers=$(LAYER_PROPERTIES) $(call log,$(GROUP_DIR),3_7_image)
 
+# Floorplan check against faulty copies: each must be seen
+group_faults = macro_turned:pins.away.from.the.centre pin_on_north:drv_data.0..is.on.the.north \
+  tracks_shifted:tracks.are.not.at chain_cut:chain.3
+.PHONY: group-floorplan-faults
+group-floorplan-faults: $(GROUP_DIR)/3_place.odb
+	mkdir -p $(GROUP_DIR)/faults
+	for item in $(group_faults); do \
+	  fault=$${item%%:*}; says=$${item#*:}; \
+	  $(OPENROAD_PYTHON) -exit tests/cases/floorplan_faults.py $$fault $< $(GROUP_DIR)/faults/$$fault.odb \
+	    $(call log,$(GROUP_DIR),fault_$$fault); \
+	  if env $(group_env) $(group_floorplan_env) $(group_rules_env) $(group_pins_env) $(group_scan_env) \
+	    $(OPENROAD_PYTHON) -exit scripts/check_floorplan.py $(GROUP_DIR)/faults/$$fault.odb --placed \
+	    --report $(GROUP_DIR)/faults/$$fault.txt > $(GROUP_DIR)/logs/check_$$fault.log 2>&1; then \
+	    echo "floorplan check passed the fault $$fault"; exit 1; fi; \
+	  grep -q "FAULT.*$$says" $(GROUP_DIR)/faults/$$fault.txt || { echo "fault $$fault not reported as: $$says"; exit 1; }; \
+	  echo "fault $$fault seen: $$(grep -m1 FAULT $(GROUP_DIR)/faults/$$fault.txt)"; \
+	done
+
 # Early sign-off: constraints in every mode on the placed database
 group-early: $(GROUP_DIR)/3_place.odb
 	signoff run signoff/$(GROUP).toml --early $<
@@ -124,3 +145,26 @@ group-clean:
 	rm -rf $(GROUP_DIR)
 
 include flow/tigress_tmu.mk
+
+# TESTS
+# Every step runs even after a failure, and the last line counts them.
+CI_STEPS := model-tests bench-signoff group-place group-floorplan-faults group-early top-early
+SIGNOFF_CI_DIR := build/signoff/ci
+
+.PHONY: test model-tests bench-signoff
+test:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "FAILED $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+model-tests:
+	python3 -m pytest -q tests
+
+bench-signoff:
+	signoff run signoff/$(TOP).toml --only lock,design,bench --out $(SIGNOFF_CI_DIR)/$(TOP)
+	signoff run signoff/$(GROUP).toml --only lock,design,bench --out $(SIGNOFF_CI_DIR)/$(GROUP)

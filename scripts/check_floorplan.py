@@ -85,6 +85,8 @@ def main():
     parser.add_argument("input")
     parser.add_argument("--report", required=True)
     parser.add_argument("--placed", action="store_true", help="report regions and trace the scan chains")
+    parser.add_argument("--utilization", type=float, nargs=2, metavar=("TARGET", "TOLERANCE"),
+                        help="hold the utilization of a globally placed database to its target")
     args = parser.parse_args()
 
     tech = Tech()
@@ -230,7 +232,11 @@ def main():
     lines.append(f"die {um(die.dx()):.2f} x {um(die.dy()):.2f} um, core {um(core.dx()):.2f} x"
                  f" {um(core.dy()):.2f} um")
     lines.append(f"cells {len(cells)}, cell area {cell_area:.0f} um2, macro area {macro_area:.0f} um2")
-    lines.append(f"utilization {cell_area / (core_area - macro_area):.1%} of the core less macros")
+    utilization = cell_area / (core_area - macro_area)
+    lines.append(f"utilization {utilization:.1%} of the core less macros")
+    if args.utilization and abs(utilization - args.utilization[0]) > args.utilization[1]:
+        faults.append(f"utilization {utilization:.1%} is not within {args.utilization[1]:.0%}"
+                      f" of the target {args.utilization[0]:.0%}")
 
     # REGIONS
     # Cell area against row area in the three regions that the macro columns

@@ -7,9 +7,11 @@ group_synth_env = SYNTH_TOP=$(GROUP) SYNTH_PERIOD_PS=8695 SYNTH_DRIVER=sg13g2_bu
 
 # FLOORPLAN
 # The core is sized for the synthesized cell area plus growth for scan and
-# repair, at the target utilization of the free area.
+# repair, at the target utilization of the free area. Scan flops, the
+# restored ABC buffers and placement repair took 8 to 16 bins from 1.00 to
+# 1.27 times the synthesized area at global placement.
 group_floorplan_env = FP_DIE_WIDTH=760 FP_CORE_MARGIN_SITES=10 FP_CORE_MARGIN_ROWS=1 \
-  FP_UTILIZATION=0.56 FP_GROWTH=1.15 FP_MACRO_HALO=10 FP_MACRO_GAP=11.34 \
+  FP_UTILIZATION=0.56 FP_GROWTH=1.27 FP_MACRO_HALO=10 FP_MACRO_GAP=11.34 \
   FP_WEST_MACROS="u_store_low:RM_IHPSG13_2P_512x32_c2_bm_bist u_drive_deskew:RM_IHPSG13_1P_256x32_c2_bm_bist" \
   FP_EAST_MACROS="u_store_high:RM_IHPSG13_2P_512x32_c2_bm_bist u_compare_deskew:RM_IHPSG13_1P_256x32_c2_bm_bist"
 
@@ -29,4 +31,6 @@ group_scan_env = SCAN_CHAINS=7 SCAN_ENABLE=scan_en SCAN_IN=scan_in SCAN_OUT=scan
   SCAN_AVOID_LAST="u_reset_sync.stage1*" SCAN_MAX_LENGTH=500
 
 # PLACEMENT
+# Utilization at global placement is held to 56% within two points.
+GROUP_UTILIZATION := 0.56 0.02
 group_place_env = PLACE_DENSITY=0.70 PAD_SIGNAL_PINS=5 PAD_SITES=1
