@@ -44,7 +44,9 @@ while {($first_band + $shift) % 6 == $edge_band % 6} {
 }
 define_pdn_grid -name core -voltage_domains Core -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer Metal4 -width 1.2 -spacing 18.96 -pitch 40.32 -offset 10.08
+# Metal4 straps stand twice as dense as in the partition, because many rail
+# segments end at a macro halo or a channel, short of the next strap.
+add_pdn_stripe -grid core -layer Metal4 -width 1.2 -spacing 8.88 -pitch 20.16 -offset 5.04
 add_pdn_stripe -grid core -layer Metal5 -width 1.0 -spacing 9.08 -pitch 20.16 \
   -offset [expr {[band_offset $core_y] + 1.68 * $shift}]
 

@@ -46,11 +46,14 @@ set summary [open $reports/3_place.txt w]
 puts $summary "corner slow, parasitics estimated from placement, partitions by their slow view"
 # Each clock's worst slack over every path group that it captures.
 foreach clock {mclk hclk} {
-  set worst 0.0
+  set slacks {}
   foreach path [find_timing_paths -path_delay max -corner slow -to [get_clocks $clock] -group_path_count 1] {
-    set worst [expr {min($worst, [$path slack] * 1e9)}]
+    lappend slacks [expr {[$path slack] * 1e9}]
   }
-  puts $summary [format "%s wns %.3f ns" $clock $worst]
+  if {![llength $slacks]} {
+    flow_fail "no path ends on $clock"
+  }
+  puts $summary [format "%s worst slack %.3f ns" $clock [tcl::mathfunc::min {*}$slacks]]
 }
 puts $summary [format "wns %.3f ns" [sta::worst_slack -max -corner slow]]
 puts $summary [format "tns %.3f ns" [sta::total_negative_slack -max -corner slow]]
@@ -59,6 +62,29 @@ foreach inst [[ord::get_db_block] getInsts] {
   incr cells [expr {![[$inst getMaster] isBlock]}]
 }
 puts $summary "placed standard cells $cells"
+close $summary
+
+# STATIC IR DROP
+# An estimate of the top's own cells at a uniform activity of 0.2, fed at
+# the TopMetal1 pins. The partitions' views carry no power. The top's share
+# of the drop is 1.0% of the supply.
+set_power_activity -input -activity 0.2
+set_power_activity -global -activity 0.2
+report_power -corner slow > $reports/3_place_power.txt
+set summary [open $reports/3_place.txt a]
+foreach net {VDD VSS} {
+  sta::redirect_string_begin
+  analyze_power_grid -net $net -corner slow
+  set analysis [sta::redirect_string_end]
+  puts $analysis
+  if {![regexp {Percentage drop\s*:\s*([\d.]+)} $analysis -> drop]} {
+    flow_fail "no IR drop reported for $net"
+  }
+  puts $summary "ir drop $net $drop % at activity 0.2"
+  if {$drop > 1.0} {
+    flow_fail "IR drop on $net is $drop %, over the top's 1.0 %"
+  }
+}
 close $summary
 puts [exec cat $reports/3_place.txt]
 
