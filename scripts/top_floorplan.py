@@ -8,7 +8,6 @@ from openroad import Design, Tech
 from floorplan import BAND_CENTRE, BAND_PITCH, SITE_NAME, pin_side, setting, snap_down, snap_up
 
 
-
 def find_instances(block, master_name):
     return sorted((inst for inst in block.getInsts() if inst.getMaster().getName() == master_name),
                   key=lambda inst: inst.getName())

@@ -34,8 +34,7 @@ top_scan_env = SCAN_CHAINS=7 SCAN_ENABLE=scan_en SCAN_IN=scan_in SCAN_OUT=scan_o
 # PORTS
 # Every stream port has its buffer and antenna diode in the south strip.
 top_ports_env = PORT_BUFFER=sg13g2_buf_4 PORT_DIODE=sg13g2_antennanp PORT_BRANCH_BUFFER=sg13g2_buf_16 \
-  PORT_STREAMS="drv* cmp*" \
-  PORT_CLOCKS="mclk hclk" PORT_STRIP_HEIGHT=25.2
+  PORT_STREAMS="drv* cmp*" PORT_CLOCKS="mclk hclk" PORT_STRIP_HEIGHT=25.2
 
 # PLACEMENT
 top_place_env = PLACE_DENSITY=0.70 PAD_SIGNAL_PINS=5 PAD_SITES=1 SIGNAL_ROUTING=Metal2-TopMetal1 \

@@ -3,7 +3,7 @@ source [file join $::env(FLOW_COMMON) libs.tcl]
 source [file join $::env(FLOW_COMMON) rc.tcl]
 source [file join $::env(FLOW_COMMON) checks.tcl]
 set ::flow_scan_enable_free 1
-read_sdc $::env(FUNC_SDC)
+read_sdc_checked $::env(FUNC_SDC)
 
 # PADDING
 # One site on each side of every cell with five or more signal pins.
