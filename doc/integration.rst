@@ -24,7 +24,7 @@ Resets
   running.
 * While the hclk side is in reset, ``ahb_hreadyout`` is low, so the
   interconnect sees the slave as not ready and no transfer is taken. It rises
-  within three hclk edges after ``hrst_n`` rises.
+  at the third hclk edge after ``hrst_n`` rises.
 * While the mclk side is in reset, every AHB transfer gets an ERROR response,
   and ``drv<g>_ready`` and ``cmp<g>_ready`` are low.
 * ``test_mode`` high bypasses the reset synchronisers for scan.

@@ -485,8 +485,9 @@ longest mclk access (eight mclk cycles) and the own synchroniser's release,
 with margin. Both clocks must run during a reset.
 
 The first AHB transfer after ``hrst_n`` rises is taken at the first edge at
-which ``ahb_hreadyout`` is high, three hclk edges after the rise at the
-latest. The first stream record after ``mrst_n`` rises is taken at the first
+which ``ahb_hreadyout`` is high. ``ahb_hreadyout`` rises at the third hclk
+edge after the rise, once the slave's reset synchroniser has released it, so
+the first transfer is taken at the fourth edge. The first stream record after ``mrst_n`` rises is taken at the first
 edge at which ready is high.
 
 Requests that meet

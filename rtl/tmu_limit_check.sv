@@ -49,7 +49,8 @@ module tmu_limit_check (
   assign result_entry = {res_data_q[39:8], result_fail, res_data_q[40], res_data_q[7:0]};
 
   // FAIL COUNTERS
-  assign counter_enable = run_clear | (res_valid_q & result_fail);
+  // Open during reset, for the same reason as the LIMIT table's gate.
+  assign counter_enable = run_clear | (res_valid_q & result_fail) | ~rst_n;
 
   tmu_clock_gate u_counter_gate (
     .clk         (clk),

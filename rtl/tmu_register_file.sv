@@ -112,9 +112,11 @@ module tmu_register_file (
   assign limit_write = local_write & is_limit;
 
   // LIMIT TABLE
+  // The gate is open during reset. A reset held low from power-up has no
+  // falling edge, so in simulation the table is cleared only by a clock edge.
   tmu_clock_gate u_limit_gate (
     .clk         (clk),
-    .enable      (limit_write),
+    .enable      (limit_write | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (limit_clk)
   );
