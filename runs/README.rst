@@ -1,0 +1,23 @@
+Runs
+====
+
+Each row is one flow run that decided something. Slack is at the slow corner
+(1.08 V, 125 C) with 5% OCV and the specification's uncertainty, from
+parasitics estimated at placement until routing exists. Hold is not judged
+before the clock tree. Area is the standard-cell area without fill and macros.
+
+=== ============ ============ ======== ======= ====== ======== ===== ============ =======
+Run Level        Stage        WNS (ns) TNS     Hold   Overflow DRC   Area (um2)   Commit
+=== ============ ============ ======== ======= ====== ======== ===== ============ =======
+r01 tmu_group    synthesis    n/a      n/a     n/a    n/a      n/a   368,570      b5245b1
+r01 tmu_group    synthesis    n/a      n/a     n/a    n/a      n/a   263,466      b7977ca
+r02 tmu_group    placement    +0.016   0.000   n/a    n/a      n/a   316,156      b7977ca
+r02 tmu_group    placement    +0.048   0.000   n/a    n/a      n/a   315,247      a83191e
+r03 tigress_tmu  placement    +0.039   0.000   n/a    n/a      n/a   360,784      ebd0b1a
+=== ============ ============ ======== ======= ====== ======== ===== ============ =======
+
+Records:
+
+* :doc:`r01_bin_count`, the setting of ``TMU_BINS``.
+* :doc:`r02_tmu_group_place`, the partition outline and its placement.
+* :doc:`r03_tigress_tmu_place`, the top floorplan and its placement.
