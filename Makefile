@@ -166,5 +166,5 @@ model-tests:
 	python3 -m pytest -q tests
 
 bench-signoff:
-	signoff run signoff/$(TOP).toml --only lock,design,bench --out $(SIGNOFF_CI_DIR)/$(TOP)
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(SIGNOFF_CI_DIR)/$(TOP)
 	signoff run signoff/$(GROUP).toml --only lock,design,bench --out $(SIGNOFF_CI_DIR)/$(GROUP)

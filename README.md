@@ -1,0 +1,67 @@
+# tigress-tmu
+
+tigress-tmu is the propagation-delay measurement unit of a 32-channel tester
+pin ASIC in IHP SG13G2. It pairs each compare edge from a comparator TDC with
+the drive edge that caused it, removes the deskew of both paths and keeps
+per-pin delay statistics, one measurement per 8.695 ns cycle in each of four
+hardened partitions (`tmu_group`) under the top level `tigress_tmu`.
+
+![Placed top level](runs/r03_tigress_tmu_place.png)
+
+The design is **not signed off**. It is synthesized and placed at both
+levels, and the partition's clock tree, routing and sign-off run are the
+work in progress.
+
+## Targets and results
+
+Figures are from commit 0b18a91 unless a row names another run.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Measurement rate | at least 460.0 Msps | 460.03 Msps | bench `+test=workload` |
+| Compare-to-log latency | at most 9 cycles | 7 cycles | bench `+test=workload` |
+| mclk setup, partition, placed | WNS no worse than -0.43 ns | +0.048 ns | [r02](runs/r02_tmu_group_place.rst) |
+| mclk setup, top, placed | WNS no worse than -0.43 ns | +0.039 ns | [r03](runs/r03_tigress_tmu_place.rst) |
+| Partition utilization at global placement | 56% | 55.7% | [r02](runs/r02_tmu_group_place.rst) |
+| Top outline | about 2:1 | 3154.56 x 1608.81 um (1.96) | [r03](runs/r03_tigress_tmu_place.rst) |
+| Channels between partitions | at most 25 um | 24.96 um | [r03](runs/r03_tigress_tmu_place.rst) |
+| Static IR drop, partition share | 1.0% | 0.21% (estimate at activity 0.2) | [r02](runs/r02_tmu_group_place.rst) |
+| Static IR drop, top share | 1.0% | 0.08% (estimate at activity 0.2) | [r03](runs/r03_tigress_tmu_place.rst) |
+| Hold, both corners | met | not yet built (no clock tree) | |
+| Rules script (padding, trunks, reserved tracks) | 0, 0, 0 | not yet run on a routed level | |
+| `signoff` at both levels | SIGNOFF PASS | not yet run in full | |
+
+## What is closed and what is open
+
+Closed:
+
+* Specification, interface, integration notes and design review in `doc/`.
+* Python reference model (`model/`) with its tests.
+* RTL of both levels, with `TMU_BINS` = 8 ([r01](runs/r01_bin_count.rst)).
+* Self-checking testbench (`tb/`), eleven runs, all passing; mutants pass.
+* Both levels placed on the designed floorplan within the 5% timing
+  criterion, with early sign-off at SIGNOFF PARTIAL on each.
+
+Open, with the items listed in `signoff/pending`:
+
+* Clock tree, routing, GDS and the full sign-off run at both levels.
+* Coverage: one bench run fails in the coverage build.
+* Four mutants survive and need better tests.
+* RTL freeze and the outline as a locked goal.
+* The scan shift simulation, the four-state simulation, flat timing across
+  the levels and the clock-pin slew measurement.
+
+## Building and testing
+
+The project needs the installed `signoff` command (the sign-off), OpenROAD,
+Yosys, Verilator and KLayout, and the IHP SG13G2 kit in `$PDK_ROOT`.
+
+    make test
+
+runs the model and rules-script tests, the testbench with mutants through
+`signoff run signoff/tigress_tmu.toml --only lock,design,bench,mutants`, the
+partition flow through placement with its floorplan checks and their fault
+cases, and early sign-off at both levels. `make group-place` and
+`make top-place` build the levels through placement.
+
+`build/` holds every result and is rebuilt by make from committed files.
