@@ -379,8 +379,8 @@ class tmu_bench;
   // AHB MONITOR
   bit trace = 1'b0;
   bit monitor_on = 1'b0;
-  // The monitor lets hreadyout rise by the fourth hclk edge after a reset.
-  // The sweeps of the reset runs hold the first transfer to the third edge.
+  // hreadyout rises at the third hclk edge after hrst_n, so the first
+  // transfer is taken at the fourth.
   int hreadyout_release_edges = 4;
   int irq_expect = -1;
 
@@ -444,6 +444,7 @@ class tmu_bench;
         if (resp) fail("hresp high outside a data phase");
         if (rdata !== 32'd0) fail($sformatf("hrdata %h outside a data phase", rdata));
         if (!ready_out && since_release >= hreadyout_release_edges) fail($sformatf("hreadyout low with no transfer in its data phase (%0d hclk edges after reset)", since_release));
+        if (ready_out && since_release < hreadyout_release_edges && !port.test_mode) fail($sformatf("hreadyout high %0d hclk edges after reset, before its synchroniser released it", since_release));
         error_first = 1'b0;
       end
       if (bus_ready) begin
@@ -1256,6 +1257,7 @@ class tmu_bench;
   int table_iteration = 0;
   int table_tsets [2] = '{2, 11};
   int table_outcome [string];
+  int table_strict = 0;
 
   task table_case(bit at_start, int offset, bit writing);
     int group = table_iteration % GROUPS;
@@ -1335,6 +1337,7 @@ class tmu_bench;
     settle_run(t, u);
 
     // OUTCOME
+    if (at_start ? (high <= t + 2 || low >= t + 3) : (high < drain_low[group] || low >= drain_high[group] + 2)) table_strict++;
     if (at_start) begin
       if (!x.error && low > t + 2) fail($sformatf("table access taken at mclk edges %0d to %0d got OKAY, run started at %0d", low, high, t));
       if (x.error && high <= t + 2) fail($sformatf("table access taken at mclk edges %0d to %0d got ERROR before the run at %0d", low, high, t));
@@ -1365,12 +1368,13 @@ class tmu_bench;
     for (int g = 0; g < GROUPS; g++) load_deskew(g, tsets, 20000);
     for (int offset = -6; offset <= 18; offset++) table_case(1'b0, offset, 1'b1);
     for (int offset = -6; offset <= 18; offset += 3) table_case(1'b0, offset, 1'b0);
-    for (int offset = -10; offset <= 14; offset++) table_case(1'b1, offset, 1'b1);
-    for (int offset = -10; offset <= 14; offset += 4) table_case(1'b1, offset, 1'b0);
+    for (int offset = -10; offset <= 18; offset++) table_case(1'b1, offset, 1'b1);
+    for (int offset = -10; offset <= 18; offset += 4) table_case(1'b1, offset, 1'b0);
     check_fails();
     line = "";
     foreach (table_outcome[key]) line = {line, $sformatf(" [%s:%s]", key, table_outcome[key] ? "OKAY" : "ERROR")};
     $display("table access outcomes%s", line);
+    $display("table accesses whose window fixed the outcome: %0d of %0d", table_strict, table_iteration);
   endtask
 
   // BUSY STREAMS
@@ -1930,7 +1934,7 @@ class tmu_bench;
     bus_execute();
     first = bus[0];
     if (first.error || first.rdata !== {ID_VALUE[31:8], 8'(bins_built)}) fail($sformatf("first read after the hclk reset got error %0d data %h", first.error, first.rdata));
-    if (first.h_addr - hrst_release_edge > 3) fail($sformatf("first transfer after the hclk reset taken %0d hclk edges after the release", first.h_addr - hrst_release_edge));
+    if (first.h_addr - hrst_release_edge != hreadyout_release_edges) fail($sformatf("first transfer after the hclk reset taken %0d hclk edges after the release", first.h_addr - hrst_release_edge));
     if (!result.aborted && !result.done) fail("bench: transfer neither done nor dropped");
     wait_hclk(2);
     settle_irq();
@@ -2132,7 +2136,7 @@ class tmu_bench;
     bus.delete();
     bus_read(ADDR_ID);
     bus_execute();
-    if (bus[0].h_addr - hrst_release_edge > 3) fail($sformatf("first transfer after both resets taken %0d hclk edges after the release", bus[0].h_addr - hrst_release_edge));
+    if (bus[0].h_addr - hrst_release_edge != hreadyout_release_edges) fail($sformatf("first transfer after both resets taken %0d hclk edges after the release", bus[0].h_addr - hrst_release_edge));
     if (!bus[0].error && bus[0].rdata !== {ID_VALUE[31:8], 8'(bins_built)}) fail("ID read in the first cycle after both resets");
     check_records_after_reset();
     clear_plans();
@@ -2875,19 +2879,22 @@ class tmu_bench;
 
     // IDLE, BUSY AND TRANSFERS NOT TAKEN
     bus.delete();
-    bus.push_back(make_xfer(1'b1, ADDR_IRQ_MASK, 32'h7, 3'd2, IDLE, 1'b1));
-    bus.push_back(make_xfer(1'b1, ADDR_IRQ_MASK, 32'h7, 3'd2, BUSY, 1'b1));
-    bus.push_back(make_xfer(1'b1, ADDR_IRQ_MASK, 32'h7, 3'd2, NONSEQ, 1'b0));
+    bus.push_back(make_xfer(1'b1, ADDR_IRQ_MASK, {29'd0, ~irq_mask_model}, 3'd2, IDLE, 1'b1));
+    bus.push_back(make_xfer(1'b1, ADDR_IRQ_MASK, {29'd0, ~irq_mask_model}, 3'd2, BUSY, 1'b1));
+    bus.push_back(make_xfer(1'b1, ADDR_IRQ_MASK, {29'd0, ~irq_mask_model}, 3'd2, NONSEQ, 1'b0));
     bus.push_back(make_xfer(1'b0, ADDR_ID, 32'd0, 3'd2, IDLE, 1'b1));
-    bus.push_back(make_xfer(1'b1, ADDR_IRQ_MASK, 32'h7, 3'd2, SEQ, 1'b0));
+    bus.push_back(make_xfer(1'b1, ADDR_IRQ_MASK, {29'd0, ~irq_mask_model}, 3'd2, SEQ, 1'b0));
     bus.push_back(make_xfer(1'b0, ADDR_IRQ_MASK, 32'd0, 3'd2, NONSEQ, 1'b1));
-    bus.push_back(make_xfer(1'b1, ADDR_IRQ_MASK, 32'h7, 3'd2, BUSY, 1'b1));
+    bus.push_back(make_xfer(1'b1, ADDR_IRQ_MASK, {29'd0, ~irq_mask_model}, 3'd2, BUSY, 1'b1));
     bus.push_back(make_xfer(1'b0, ADDR_IRQ_MASK, 32'd0, 3'd2, SEQ, 1'b1));
     bus_run_okay("idle and busy transfers");
     if (bus[5].rdata !== {29'd0, irq_mask_model} || bus[7].rdata !== {29'd0, irq_mask_model}) fail("IDLE, BUSY or unselected transfer changed IRQ_MASK");
+    // The override is sampled a falling edge late, so it is set two cycles
+    // ahead of the transfer and released two cycles after it.
     @(negedge port.hclk);
     port.hready_override = 1'b1;
     port.hready_forced = 1'b0;
+    repeat (2) @(negedge port.hclk);
     port.ahb_hsel = 1'b1;
     port.ahb_htrans = NONSEQ;
     port.ahb_hwrite = 1'b1;
@@ -2895,13 +2902,14 @@ class tmu_bench;
     port.ahb_hsize = 3'd2;
     repeat (3) begin
       @(negedge port.hclk);
-      port.ahb_hwdata = 32'h7;
+      port.ahb_hwdata = {29'd0, ~irq_mask_model};
     end
     port.ahb_hsel = 1'b0;
     port.ahb_htrans = IDLE;
+    repeat (2) @(negedge port.hclk);
     port.hready_forced = 1'b1;
-    @(negedge port.hclk);
     port.hready_override = 1'b0;
+    repeat (2) @(negedge port.hclk);
     read_expect(ADDR_IRQ_MASK, {29'd0, irq_mask_model}, "IRQ_MASK after a transfer with hready low");
 
     // PIPELINED TRANSFERS
