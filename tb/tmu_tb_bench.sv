@@ -2870,6 +2870,10 @@ class tmu_bench;
     end
     for (int g = 0; g < GROUPS; g++) begin
       check_binmap(g);
+      bus.delete();
+      for (int i = 0; i < MAP_ENTRIES; i++) set_binmap(g, i, ~model[g].binmap[i]);
+      bus_run_okay("bin map complement");
+      check_binmap(g);
       for (int i = 0; i < 4; i++) begin
         read_expect(table_address(g, 0, 64 * i + g), model[g].drive_deskew[64 * i + g], "drive deskew entry");
         read_expect(table_address(g, 1, 64 * i + g + 1), model[g].compare_deskew[64 * i + g + 1], "compare deskew entry");
