@@ -19,9 +19,33 @@ global_placement -density $::env(PLACE_DENSITY) -routability_driven -skip_initia
 
 # The strip's blockage only serves global placement. The detailed placer
 # would count the port cells under it as off their rows.
-foreach blockage [[ord::get_db_block] getBlockages] {
+set block [ord::get_db_block]
+foreach blockage [$block getBlockages] {
+  set strip_top [[$blockage getBBox] yMax]
   odb::dbBlockage_destroy $blockage
 }
+
+# LIFT OUT OF THE STRIP
+# Global placement can still leave a cell on a port's branch net in the
+# strip, and legalisation would then keep it there. Each such cell is lifted
+# to the bottom row of the north strip, above the partitions.
+set north_bottom 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set north_bottom [expr {max($north_bottom, [[$inst getBBox] yMax])}]
+  }
+}
+set lifted 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [string match port_* [$inst getName]]} {
+    continue
+  }
+  if {[[$inst getBBox] yMin] < $strip_top} {
+    $inst setLocation [lindex [$inst getLocation] 0] $north_bottom
+    incr lifted
+  }
+}
+puts "cells lifted out of the south strip: $lifted"
 
 report_design_area
 write_db $::env(STAGE_OUTPUT)
