@@ -148,7 +148,7 @@ include flow/tigress_tmu.mk
 
 # TESTS
 # Every step runs even after a failure, and the last line counts them.
-CI_STEPS := model-tests bench-signoff group-place group-floorplan-faults group-early top-early
+CI_STEPS := model-tests bench-signoff four-state group-place group-floorplan-faults group-early top-early
 SIGNOFF_CI_DIR := build/signoff/ci
 
 .PHONY: test model-tests bench-signoff
@@ -168,3 +168,18 @@ model-tests:
 bench-signoff:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(SIGNOFF_CI_DIR)/$(TOP)
 	signoff run signoff/$(GROUP).toml --only lock,design,bench --out $(SIGNOFF_CI_DIR)/$(GROUP)
+
+# Four-state simulation: no control output is unknown after reset, and an
+# interrupt status and mask without their reset are seen to fail
+.PHONY: four-state
+four-state:
+	tests/four_state/run.sh build/four_state
+	mkdir -p build/four_state/fault
+	sed -e "s/irq_status <= '0;/irq_status <= irq_status;/" -e "s/irq_mask <= '0;/irq_mask <= irq_mask;/" \
+	  rtl/tmu_interrupt.sv > build/four_state/fault/tmu_interrupt.sv
+	if tests/four_state/run.sh build/four_state/fault \
+	  $$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' \
+	     | sed 's|rtl/tmu_interrupt.sv|build/four_state/fault/tmu_interrupt.sv|'); then \
+	  echo "four-state check passed an unreset interrupt status"; exit 1; fi
+	grep -q "irq x" build/four_state/fault/run.log
+	echo "four-state check fails on an unreset interrupt status, as it must"
