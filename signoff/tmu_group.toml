@@ -12,6 +12,11 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+# The capture log's macro is not in the partition, but the top's RTL around
+# it is part of the partition's bench.
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
 [[mode]]
 name = "func"
 sdc = ["flow/tmu_group/func.sdc"]
