@@ -148,7 +148,7 @@ include flow/tigress_tmu.mk
 
 # TESTS
 # Every step runs even after a failure, and the last line counts them.
-CI_STEPS := model-tests bench-signoff four-state group-place group-floorplan-faults group-scan-shift group-early top-early
+CI_STEPS := model-tests bench-signoff four-state group-place group-floorplan-faults group-scan-shift group-early top-early top-scan-shift
 SIGNOFF_CI_DIR := build/signoff/ci
 
 .PHONY: test model-tests bench-signoff
@@ -184,18 +184,28 @@ four-state:
 	grep -q "irq x" build/four_state/fault/run.log
 	echo "four-state check fails on an unreset interrupt status, as it must"
 
-# Scan shift simulation through every chain of the placed partition, and a
-# chain cut at its input is seen to fail
-.PHONY: group-scan-shift
+# Scan shift simulation through every chain of the placed partition and of
+# the placed top with its four partitions, and a chain cut at its input is
+# seen to fail
+.PHONY: group-scan-shift top-scan-shift
 SCAN_SHIFT_DIR := build/scan_shift
 
-group-scan-shift: $(GROUP_DIR)/3_place.odb
+$(SCAN_SHIFT_DIR)/$(GROUP).v: $(GROUP_DIR)/3_place.odb
 	mkdir -p $(SCAN_SHIFT_DIR)
-	env STAGE_INPUT=$< STAGE_OUTPUT=$(SCAN_SHIFT_DIR)/$(GROUP).v $(OPENROAD) flow/common/write_netlist.tcl \
-	  > $(SCAN_SHIFT_DIR)/netlist.log 2>&1
-	tests/scan_shift/run.sh $(SCAN_SHIFT_DIR)/$(GROUP).v $(SCAN_SHIFT_DIR)/group
-	sed 's/\.SCD(scan_in\[0\])/.SCD(1'"'"'b0)/' $(SCAN_SHIFT_DIR)/$(GROUP).v > $(SCAN_SHIFT_DIR)/$(GROUP)_cut.v
-	if tests/scan_shift/run.sh $(SCAN_SHIFT_DIR)/$(GROUP)_cut.v $(SCAN_SHIFT_DIR)/cut; then \
+	env STAGE_INPUT=$< STAGE_OUTPUT=$@ $(OPENROAD) flow/common/write_netlist.tcl > $(SCAN_SHIFT_DIR)/group_netlist.log 2>&1
+
+$(SCAN_SHIFT_DIR)/$(TOP).v: $(TOP_DIR)/3_place.odb
+	mkdir -p $(SCAN_SHIFT_DIR)
+	env $(top_env) STAGE_INPUT=$< STAGE_OUTPUT=$@ $(TOP_OPENROAD) flow/common/write_netlist.tcl \
+	  > $(SCAN_SHIFT_DIR)/top_netlist.log 2>&1
+
+group-scan-shift: $(SCAN_SHIFT_DIR)/$(GROUP).v
+	tests/scan_shift/run.sh group_shift_tb $(SCAN_SHIFT_DIR)/group $<
+	sed 's/\.SCD(scan_in\[0\])/.SCD(1'"'"'b0)/' $< > $(SCAN_SHIFT_DIR)/$(GROUP)_cut.v
+	if tests/scan_shift/run.sh group_shift_tb $(SCAN_SHIFT_DIR)/cut $(SCAN_SHIFT_DIR)/$(GROUP)_cut.v; then \
 	  echo "scan shift check passed a cut chain"; exit 1; fi
 	grep -q "chain 0 shows no shifted copy" $(SCAN_SHIFT_DIR)/cut/run.log
 	echo "scan shift check fails on a cut chain, as it must"
+
+top-scan-shift: $(SCAN_SHIFT_DIR)/$(TOP).v $(SCAN_SHIFT_DIR)/$(GROUP).v
+	tests/scan_shift/run.sh top_shift_tb $(SCAN_SHIFT_DIR)/top $^

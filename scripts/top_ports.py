@@ -18,7 +18,12 @@ def insert_buffer(block, bterm, master):
     net = bterm.getNet()
     name = cell_name(bterm.getName())
     buffer = odb.dbInst_create(block, master, f"port_buffer_{name}")
-    port_net = odb.dbNet_create(block, f"port_net_{name}")
+
+    # The port keeps the net of its own name. A net left inside under the
+    # port's name would be written to Verilog as the port bit itself.
+    port_name = net.getName()
+    net.rename(f"port_inner_{name}")
+    port_net = odb.dbNet_create(block, port_name)
     bterm.disconnect()
     bterm.connect(port_net)
     if bterm.getIoType() == "INPUT":
