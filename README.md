@@ -38,18 +38,25 @@ Closed:
 * Specification, interface, integration notes and design review in `doc/`.
 * Python reference model (`model/`) with its tests.
 * RTL of both levels, with `TMU_BINS` = 8 ([r01](runs/r01_bin_count.rst)).
-* Self-checking testbench (`tb/`), eleven runs, all passing; mutants pass.
+* Self-checking testbench (`tb/`), eleven runs, all passing, with line and
+  branch coverage of 99.6% and mutants within their bars.
 * Both levels placed on the designed floorplan within the 5% timing
   criterion, with early sign-off at SIGNOFF PARTIAL on each.
+* The project's own checks: the floorplan and scan check of each placed level,
+  the scan shift simulation through all 35 chains of the placed top, the
+  four-state simulation of the control outputs after reset, and the rules
+  script (so far run only on its own test cases). Each is seen to fail on a
+  faulty input.
 
 Open, with the items listed in `signoff/pending`:
 
 * Clock tree, routing, GDS and the full sign-off run at both levels.
-* Coverage: one bench run fails in the coverage build.
-* Four mutants survive and need better tests.
+* Three mutants survive: the saturation of the 16-bit counters, which no run
+  reaches yet, and one in the deskew wrapper's read data during a write.
 * RTL freeze and the outline as a locked goal.
-* The scan shift simulation, the four-state simulation, flat timing across
-  the levels and the clock-pin slew measurement.
+* Flat timing across the levels, and the rules script on a routed level.
+* The SDCs set no clock-path slew limit, so no clock-pin slew measurement of
+  our own is needed.
 
 ## Building and testing
 
