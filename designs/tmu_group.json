@@ -68,7 +68,8 @@
       "+test=both +seed=8",
       "+test=bins +seed=9",
       "+test=runs +seed=10",
-      "+test=ahb +seed=11"
+      "+test=ahb +seed=11",
+      "+test=saturate +seed=12"
     ],
     "instance": "dut.u_group0"
   },

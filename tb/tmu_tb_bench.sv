@@ -701,7 +701,7 @@ class tmu_bench;
         result.fail = limit_fails(chip_pin, result.delay, result.range);
         model[g].results[i] = result;
         if (result.fail) begin
-          if (fail_model[chip_pin] < 65535) fail_model[chip_pin]++;
+          fail_model[chip_pin] = count_up(fail_model[chip_pin]);
           irq_status_model[2] = 1'b1;
         end
       end
@@ -777,12 +777,12 @@ class tmu_bench;
       end
     end
     for (int p = 0; p < PINS; p++) begin
-      expected = 32'(model[group].missing[p] & 16'hffff);
+      expected = 32'(model[group].missing[p]);
       if (bus[position].rdata !== expected) fail($sformatf("group %0d missing-edge counter of pin %0d reads %0d, expected %0d", group, p, bus[position].rdata, expected));
       position++;
     end
     for (int p = 0; p < PINS; p++) begin
-      expected = 32'(model[group].unmatched[p] & 16'hffff);
+      expected = 32'(model[group].unmatched[p]);
       if (bus[position].rdata !== expected) fail($sformatf("group %0d unmatched-compare counter of pin %0d reads %0d, expected %0d", group, p, bus[position].rdata, expected));
       position++;
     end
@@ -3010,6 +3010,105 @@ class tmu_bench;
     check_fails();
   endtask
 
+  // SATURATION
+  // One run brings a counter of each kind past 65535 in two groups. Groups
+  // 1 and 2 measure pairs of one pin whose limit no delay passes, for its
+  // FAIL counter. Groups 0 and 3 drive one slot of one pin at every edge,
+  // for its missing-edge counter, and compare another pin with nothing
+  // pending, for its unmatched-compare counter. Each counter takes 65536
+  // edges of one stream, so only the pins named below are brought to the
+  // top. The traffic pauses a few counts below it, with the run still open,
+  // so that the reads there are exact.
+  task test_saturate();
+    int tsets [$] = '{2, 14};
+    int lengths [2] = '{COUNTER_MAX - 3, 40};
+    // -1 where a group drives no such counter
+    int fail_pins [GROUPS] = '{-1, 7, 2, -1};
+    int missing_pins [GROUPS] = '{4, -1, -1, 5};
+    int unmatched_pins [GROUPS] = '{1, -1, -1, 3};
+    int lag = 2;
+    int pins [$];
+    int counts [$];
+    int totals [$];
+    int first_edge;
+    int last_edge;
+    int t;
+    int u;
+    logic [15:0] vectors [GROUPS];
+    logic [37:0] times [GROUPS];
+    logic [5:0] slots [GROUPS];
+    set_all_limits(LIMIT_RESET);
+    for (int g = 0; g < GROUPS; g++) begin
+      load_deskew(g, tsets, 3000);
+      vectors[g] = 16'(rng.word());
+      times[g] = random_time();
+      slots[g] = 6'(rng.below(64));
+      // Low above high, so every delay fails.
+      if (fail_pins[g] >= 0) set_limit(8 * g + fail_pins[g], 16'hffff, 16'd0);
+    end
+
+    // TRAFFIC
+    open_run(t);
+    first_edge = t + 3;
+    for (int phase = 0; phase < 2; phase++) begin
+      last_edge = first_edge + lengths[phase] - 1;
+      for (int g = 0; g < GROUPS; g++) begin
+        if (fail_pins[g] >= 0) begin
+          pins = '{fail_pins[g]};
+          plan_stream(g, first_edge, last_edge, lag, tsets, pins, 5, vectors[g], times[g]);
+          continue;
+        end
+        for (int e = first_edge; e <= last_edge; e++) begin
+          plan_pair(g, e, (phase == 1 && e == last_edge) ? e + 1 : -1, missing_pins[g], rng.below(2), tsets[rng.below(2)],
+                    rng.below(2), tsets[rng.below(2)], {10'(rng.below(1024)), slots[g]}, times[g], rng.between(0, 65535));
+          times[g] = times[g] + 38'(rng.between(1, 4000));
+          plan_stray_compare(g, e, unmatched_pins[g], tsets[rng.below(2)], 16'(rng.word()));
+        end
+      end
+      if (phase == 0) begin
+        // READS BELOW THE TOP
+        // With no stop given, the model takes the run up to its last record.
+        wait_until_edge(plan_horizon + 24);
+        model_run(t, -1, -1);
+        saturation_counts(fail_pins, missing_pins, unmatched_pins, counts, totals);
+        foreach (counts[i]) if (counts[i] < COUNTER_MAX - 8 || counts[i] >= COUNTER_MAX) fail($sformatf("bench: counter %0d of the saturation run at %0d before its top", i, counts[i]));
+        for (int g = 0; g < GROUPS; g++) check_group(g, 1'b0, 1'b1, group_status(1'b1, 1'b0, 1'b0, 1'b0));
+        check_fails();
+        first_edge = mclk_edge + 8;
+      end
+    end
+
+    // READS AT THE TOP
+    // The last drive to each slot is compared, so the drain ends as soon as
+    // the traffic does.
+    u = last_edge;
+    plan_stop(u);
+    settle_run(t, u);
+    saturation_counts(fail_pins, missing_pins, unmatched_pins, counts, totals);
+    foreach (counts[i]) if (counts[i] != COUNTER_MAX || totals[i] < COUNTER_MAX + 5) fail($sformatf("bench: counter %0d of the saturation run ends at %0d after %0d counts", i, counts[i], totals[i]));
+    check_groups(1'b0);
+    check_fails();
+    settle_irq();
+  endtask
+
+  // The model's value of each counter the saturation run drives, and the
+  // number of records that counted into it.
+  task saturation_counts(int fail_pins [GROUPS], int missing_pins [GROUPS], int unmatched_pins [GROUPS], ref int counts [$], ref int totals [$]);
+    counts.delete();
+    totals.delete();
+    for (int g = 0; g < GROUPS; g++) begin
+      if (fail_pins[g] >= 0) begin
+        counts.push_back(fail_model[8 * g + fail_pins[g]]);
+        totals.push_back(model[g].results.size());
+      end else begin
+        counts.push_back(model[g].missing[missing_pins[g]]);
+        totals.push_back(model[g].drives_taken - model[g].results.size() - model[g].live);
+        counts.push_back(model[g].unmatched[unmatched_pins[g]]);
+        totals.push_back(model[g].compares_taken - model[g].results.size());
+      end
+    end
+  endtask
+
   // MAIN
   task main();
     int name_hash = 0;
@@ -3044,6 +3143,7 @@ class tmu_bench;
       "bins": test_bins();
       "runs": test_runs();
       "ahb": test_ahb();
+      "saturate": test_saturate();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     pass();

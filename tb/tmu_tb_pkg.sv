@@ -12,6 +12,7 @@ package tmu_tb_pkg;
   localparam int MAX_BINS = 16;
   localparam int LOG_ENTRIES = 512;
   localparam int DRAIN_LIMIT = 1024;
+  localparam int COUNTER_MAX = 65535;
   localparam int NEVER = 32'h3fff_ffff;
 
   // ADDRESS MAP
@@ -165,6 +166,11 @@ package tmu_tb_pkg;
     return next;
   endfunction
 
+  // The missing-edge, unmatched-compare and FAIL counters hold at their top.
+  function automatic int count_up(int value);
+    return (value < COUNTER_MAX) ? value + 1 : COUNTER_MAX;
+  endfunction
+
   // PSEUDO-RANDOM SOURCE
   // The bench keeps its own generator so that a run repeats exactly for a
   // given seed, whatever the simulator does to $urandom.
@@ -287,7 +293,7 @@ package tmu_tb_pkg;
       int slot = {record.pin[2:0], record.vector[5:0]};
       int index = table_index(record.pin[2:0], record.polarity, record.tset);
       if (!drive_known[index]) problem = $sformatf("group %0d drive at edge %0d uses unwritten drive deskew %0d", group, edge_number, index);
-      if (pending[slot]) missing[record.pin[2:0]] = missing[record.pin[2:0]] + 1;
+      if (pending[slot]) missing[record.pin[2:0]] = count_up(missing[record.pin[2:0]]);
       else live = live + 1;
       pending[slot] = 1'b1;
       stored_vector[slot] = record.vector[15:6];
@@ -307,7 +313,7 @@ package tmu_tb_pkg;
       int bin;
       compares_taken = compares_taken + 1;
       if (!(pending[slot] && stored_vector[slot] == record.vector[15:6])) begin
-        unmatched[record.pin[2:0]] = unmatched[record.pin[2:0]] + 1;
+        unmatched[record.pin[2:0]] = count_up(unmatched[record.pin[2:0]]);
         return;
       end
       if (!compare_known[index]) problem = $sformatf("group %0d compare at edge %0d uses unwritten compare deskew %0d", group, edge_number, index);
