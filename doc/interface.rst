@@ -211,8 +211,10 @@ Word address  Access Contents
 0x100-0x1FF   RW*    compare deskew table, same index
 0x200-0x20F   RW*    bin map, entry {pin, polarity}, bits 3:0
 0x240-0x27F   RW*    bin b at 0x240 + 4b, words 0 to 3 as below
-0x280-0x287   RO     missing-edge counter of pin 0 to 7, bits 15:0
-0x288-0x28F   RO     unmatched-compare counter of pin 0 to 7, bits 15:0
+0x280-0x287   RO     missing-edge counter of pin 0 to 7, bits 15:0,
+                     saturating at 65535
+0x288-0x28F   RO     unmatched-compare counter of pin 0 to 7, bits 15:0,
+                     saturating at 65535
 0x290         RO     status
 0x291         RW*    control
 ============= ====== =========================================================

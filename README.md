@@ -38,8 +38,8 @@ Closed:
 * Specification, interface, integration notes and design review in `doc/`.
 * Python reference model (`model/`) with its tests.
 * RTL of both levels, with `TMU_BINS` = 8 ([r01](runs/r01_bin_count.rst)).
-* Self-checking testbench (`tb/`), eleven runs, all passing, with line and
-  branch coverage of 99.6% and mutants within their bars.
+* Self-checking testbench (`tb/`), twelve runs, all passing, with line and
+  branch coverage of 99.6% and 29 of 30 drawn mutants caught.
 * Both levels placed on the designed floorplan within the 5% timing
   criterion, with early sign-off at SIGNOFF PARTIAL on each.
 * The project's own checks: the floorplan and scan check of each placed level,
@@ -51,8 +51,12 @@ Closed:
 Open, with the items listed in `signoff/pending`:
 
 * Clock tree, routing, GDS and the full sign-off run at both levels.
-* Three mutants survive: the saturation of the 16-bit counters, which no run
-  reaches yet, and one in the deskew wrapper's read data during a write.
+* One mutant survives. It turns on the drive deskew macro's read enable during
+  a write in one partition, which changes only the macro's output register,
+  and every use of that register follows a fresh read. No port is expected to
+  see it, but no proof of that was run. The counter saturation run reaches
+  65,535 only on the pins it drives, so a later draw on another pin can
+  survive.
 * RTL freeze and the outline as a locked goal.
 * Flat timing across the levels, and the rules script on a routed level.
 * The SDCs set no clock-path slew limit, so no clock-pin slew measurement of
