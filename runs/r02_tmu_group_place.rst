@@ -31,6 +31,11 @@ The worst paths after the change::
     mclk u_pair_stage.drive_record_stage2[40]_reg u_counters.counter[236]_reg 0.048
     mclk u_config.request_addr[9]_reg u_bin_array.g_bin[2].u_bin.sum[25]_reg 0.070
 
+The pins are 132 on the south edge (the two streams, drive to the west and
+compare to the east, each in bit order at a 1.92 um pitch) and 142 on the
+north edge, with ``mclk`` on Metal5 in the lower half of the free band at the
+north edge. None is on the east or west edge.
+
 The region report (``reports/3_4_checks.txt``) puts 69% of the lower centre's
 row area, 67% of the upper centre's and 59% of the north strip's under cells.
 All seven scan chains hold 365 to 368 flops, and the floorplan check reports
