@@ -209,3 +209,22 @@ group-scan-shift: $(SCAN_SHIFT_DIR)/$(GROUP).v
 
 top-scan-shift: $(SCAN_SHIFT_DIR)/$(TOP).v $(SCAN_SHIFT_DIR)/$(GROUP).v
 	tests/scan_shift/run.sh top_shift_tb $(SCAN_SHIFT_DIR)/top $^
+
+# Flat timing across the hierarchy: the top's netlist with the partition's
+# own netlist in every copy, each mode and corner in its own session.
+# FLAT_TOP_SPEF and FLAT_GROUP_SPEF add parasitics once the levels are routed.
+.PHONY: flat-timing
+FLAT_DIR := build/flat_timing
+FLAT_TOP_SPEF ?=
+FLAT_GROUP_SPEF ?=
+
+flat-timing: $(SCAN_SHIFT_DIR)/$(TOP).v $(SCAN_SHIFT_DIR)/$(GROUP).v
+	mkdir -p $(FLAT_DIR)
+	failed=0; \
+	for mode in func shift; do for corner in slow fast; do \
+	  env CORNER=$$corner MODE=$$mode TOP_NETLIST=$(SCAN_SHIFT_DIR)/$(TOP).v GROUP_NETLIST=$(SCAN_SHIFT_DIR)/$(GROUP).v \
+	    TOP_SPEF=$(FLAT_TOP_SPEF) GROUP_SPEF=$(FLAT_GROUP_SPEF) REPORT=$(FLAT_DIR)/$${mode}_$$corner.txt \
+	    sta -no_init -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$${mode}_$$corner.log 2>&1 || failed=1; \
+	  tail -1 $(FLAT_DIR)/$${mode}_$$corner.log; \
+	done; done; \
+	test $$failed -eq 0
