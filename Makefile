@@ -137,6 +137,35 @@ group-floorplan-faults: $(GROUP_DIR)/3_place.odb
 	  echo "fault $$fault seen: $$(grep -m1 FAULT $(GROUP_DIR)/faults/$$fault.txt)"; \
 	done
 
+# The back end runs on its own eight cores.
+GROUP_CPUS ?= 3-10
+GROUP_PIN := taskset -c $(GROUP_CPUS)
+
+# Clock tree: tree, SRAM clocks and trunk rule, then setup repair at the
+# slow corner and hold repair at the fast one
+group_cts_scripts = $(FLOW_COMMON)/libs.tcl $(FLOW_COMMON)/rc.tcl $(FLOW_COMMON)/checks.tcl $(FLOW_COMMON)/repair.tcl \
+  flow/$(GROUP)/cts.tcl flow/$(GROUP)/cts_repair.tcl flow/$(GROUP)/report.tcl scripts/padding.py \
+  scripts/check_floorplan.py $(GROUP_SDC)
+
+$(GROUP_DIR)/4_cts.inputs: $(GROUP_DIR)/3_place.odb FORCE
+	$(call stamp,$@,$< $(group_cts_scripts),$(group_cts_env) $(group_layers_env) $(group_place_env) \
+	  $(group_rules_env))
+
+$(GROUP_DIR)/4_cts.odb: $(GROUP_DIR)/4_cts.inputs
+	env $(group_env) $(group_cts_env) $(group_layers_env) $(group_place_env) $(group_rules_env) \
+	  STAGE_INPUT=$(GROUP_DIR)/3_place.odb STAGE_OUTPUT=$(GROUP_DIR)/4_1_tree.odb \
+	  $(GROUP_PIN) $(OPENROAD) flow/$(GROUP)/cts.tcl $(call log,$(GROUP_DIR),4_1_tree)
+	env $(group_env) $(group_cts_env) $(group_layers_env) $(group_place_env) \
+	  STAGE_INPUT=$(GROUP_DIR)/4_1_tree.odb STAGE_OUTPUT=$@.tmp \
+	  $(GROUP_PIN) $(OPENROAD) flow/$(GROUP)/cts_repair.tcl $(call log,$(GROUP_DIR),4_2_repair)
+	env $(group_env) $(group_floorplan_env) $(group_rules_env) $(group_pins_env) $(group_scan_env) \
+	  $(GROUP_PIN) $(OPENROAD_PYTHON) scripts/check_floorplan.py $@.tmp --placed \
+	  --report $(GROUP_DIR)/reports/4_3_checks.txt $(call log,$(GROUP_DIR),4_3_checks)
+	mv $@.tmp $@
+
+.PHONY: group-cts
+group-cts: $(GROUP_DIR)/4_cts.odb
+
 # Early sign-off: constraints in every mode on the placed database
 group-early: $(GROUP_DIR)/3_place.odb
 	signoff run signoff/$(GROUP).toml --early $<

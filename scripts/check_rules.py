@@ -209,8 +209,10 @@ def shape_via_boxes(shape):
 
 
 def sbox_via_boxes(sbox):
+    # The binding returns the placed via shapes, and the list given is left
+    # as it was.
     boxes = []
-    for box in sbox.getViaBoxes():
+    for box in sbox.getViaBoxes([]):
         layer = box.getTechLayer()
         if layer is not None and layer.getName() == "Metal5":
             boxes.append((box.yMin(), box.yMax(), box.xMin(), box.xMax()))

@@ -34,3 +34,12 @@ group_scan_env = SCAN_CHAINS=7 SCAN_ENABLE=scan_en SCAN_IN=scan_in SCAN_OUT=scan
 # Utilization at global placement is held to 56% within two points.
 GROUP_UTILIZATION := 0.56 0.02
 group_place_env = PLACE_DENSITY=0.70 PAD_SIGNAL_PINS=5 PAD_SITES=1
+
+# CLOCK TREE
+# Leaf clusters stay within the Liberty fanout limit of 8, and repeaters are
+# spaced 200 um apart up the tree. SRAM clock pins join a leaf net within
+# 60 um, else a sibling of a leaf buffer at the pins.
+group_cts_env = CLOCK_PORT=mclk CTS_ROOT_BUFFER=sg13g2_buf_16 CTS_BUFFERS="sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16" \
+  CTS_CLUSTER_SIZE=8 CTS_CLUSTER_DIAMETER=60 CTS_BUFFER_DISTANCE=200 CTS_SRAM_REACH=60 HOLD_MARGIN=0.05
+
+group_layers_env = SIGNAL_ROUTING=Metal2-Metal5 TRUNK_ROUTING=Metal4-Metal5
