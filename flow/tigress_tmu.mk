@@ -140,3 +140,30 @@ top-early: $(TOP_DIR)/3_place.odb $(VIEWS)
 
 top-clean:
 	rm -rf $(TOP_DIR)
+
+# Clock tree: trees for mclk and hclk with the partitions as sinks, SRAM
+# clocks on the register tree and the trunk rule, then setup repair at the
+# slow corner and hold repair at the fast one. The trunks route on Metal5
+# and TopMetal1. The partitions' pins are balanced against the insertion
+# delay of their views only once those come from the partition's tree.
+TOP_CTS_INSERTION_DELAY ?= $(if $(VIEWS_PARASITICS),1,0)
+top_cts_env = CLOCK_PORT=mclk CTS_ROOT_BUFFER=sg13g2_buf_16 CTS_BUFFERS="sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16" \
+  CTS_CLUSTER_SIZE=8 CTS_CLUSTER_DIAMETER=60 CTS_BUFFER_DISTANCE=200 CTS_SRAM_REACH=60 HOLD_MARGIN=0.05 \
+  CTS_INSERTION_DELAY=$(TOP_CTS_INSERTION_DELAY) CTS_SPLIT_BUFFER=sg13g2_buf_8 \
+  CTS_DELAY_CELL=sg13g2_dlygate4sd1_1 CTS_BALANCE_MARGIN=0.1 TRUNK_ROUTING=Metal5-TopMetal1 TRUNK_NDR=clock_trunk GROUP_FLOW=flow/$(GROUP)
+top_cts_scripts = $(FLOW_COMMON)/libs.tcl $(FLOW_COMMON)/rc.tcl $(FLOW_COMMON)/checks.tcl $(FLOW_COMMON)/repair.tcl \
+  flow/$(TOP)/cts.tcl flow/$(TOP)/cts_repair.tcl flow/$(TOP)/lift.tcl flow/$(GROUP)/report.tcl scripts/padding.py \
+  $(TOP_SDC)
+
+.PHONY: top-cts top-route
+top-cts: $(TOP_DIR)/4_cts.odb
+
+$(TOP_DIR)/4_cts.inputs: $(TOP_DIR)/3_place.odb FORCE
+	$(call stamp,$@,$< $(VIEWS) $(top_cts_scripts),$(top_cts_env) $(top_place_env))
+
+$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/4_cts.inputs
+	env $(top_env) $(top_cts_env) $(top_place_env) STAGE_INPUT=$(TOP_DIR)/3_place.odb \
+	  STAGE_OUTPUT=$(TOP_DIR)/4_1_tree.odb $(TOP_OPENROAD) flow/$(TOP)/cts.tcl $(call log,$(TOP_DIR),4_1_tree)
+	env $(top_env) $(top_cts_env) $(top_place_env) STAGE_INPUT=$(TOP_DIR)/4_1_tree.odb STAGE_OUTPUT=$@.tmp \
+	  $(TOP_OPENROAD) flow/$(TOP)/cts_repair.tcl $(call log,$(TOP_DIR),4_2_repair)
+	mv $@.tmp $@

@@ -1,0 +1,394 @@
+read_db $::env(STAGE_INPUT)
+source [file join $::env(FLOW_COMMON) libs.tcl]
+source [file join $::env(FLOW_COMMON) rc.tcl]
+source [file join $::env(FLOW_COMMON) checks.tcl]
+set ::flow_scan_enable_free 1
+read_sdc_checked $::env(FUNC_SDC)
+set_dont_use $::env(DONT_USE)
+
+set padded [exec python3 scripts/padding.py $::env(KIT_CELL_LEF) $::env(PAD_SIGNAL_PINS)]
+set_placement_padding -masters $padded -left $::env(PAD_SITES) -right $::env(PAD_SITES)
+set_routing_layers -signal $::env(SIGNAL_ROUTING) -clock $::env(TRUNK_ROUTING)
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# SRAM CLOCK PINS
+# Only the log SRAMs come off mclk. The partitions stay on it as sinks.
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $::env(MACROS)} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getName] eq $::env(CLOCK_PORT)} {
+      lappend sram_pins $iterm
+      $iterm disconnect
+    }
+  }
+}
+puts "disconnected [llength $sram_pins] SRAM clock pins"
+
+# CLOCK TREE
+# The tree builder balances the partitions' mclk pins against the clock
+# tree path of their view. A view written from the placed partition, whose
+# mclk is still one unbuffered net, reads 7.5 ns there at the slow corner,
+# against 1.2 to 1.5 ns for the partition's tree, and its timing arcs carry
+# no tree latency at all. Such views are balanced as plain sinks.
+set insertion [expr {$::env(CTS_INSERTION_DELAY) ? {} : {-no_insertion_delay}}]
+clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
+  -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) -apply_ndr none -dont_use_dummy_load {*}$insertion
+
+# TREE HELPERS
+proc is_tree_cell {inst} {
+  set name [[$inst getMaster] getName]
+  return [expr {[string match "sg13g2_buf*" $name] || [string match "sg13g2_inv*" $name] \
+    || [string match "sg13g2_slgcp*" $name] || [string match "sg13g2_dlygate*" $name]}]
+}
+
+proc input_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc is_ungated {net port} {
+  while {[$net getName] ne $port} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match "sg13g2_buf*" [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 1
+}
+
+proc sibling_buffer {net name x y} {
+  set block [ord::get_db_block]
+  set leaf [[$net getFirstOutput] getInst]
+  set parent [[$leaf findITerm A] getNet]
+  if {[llength [input_loads $parent]] >= 8} {
+    return ""
+  }
+  set inst [odb::dbInst_create $block [$leaf getMaster] $name]
+  set output [odb::dbNet_create $block ${name}_clock]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $parent
+  [$inst findITerm X] connect $output
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $output
+}
+
+proc centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# MIXED CLOCK NETS
+# As in the partition: a net that drives tree cells and sinks together
+# hands its clock gates to a sibling of its buffer, or where the parent has
+# no room, its sinks to a buffer of their own.
+set clock_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    lappend clock_nets $net
+  }
+}
+set split 0
+foreach net $clock_nets {
+  set buffers {}
+  set gates {}
+  set sinks {}
+  foreach iterm [input_loads $net] {
+    set inst [$iterm getInst]
+    if {[string match "sg13g2_slgcp*" [[$inst getMaster] getName]]} {
+      lappend gates $iterm
+    } elseif {[is_tree_cell $inst]} {
+      lappend buffers $iterm
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  if {![llength $sinks] || (![llength $buffers] && ![llength $gates])} {
+    continue
+  }
+  set feed ""
+  if {![llength $buffers]} {
+    lassign [centre [[[lindex $gates 0] getInst] getBBox]] x y
+    set feed [sibling_buffer $net clock_gate_feed_$split $x $y]
+    set moving $gates
+  }
+  if {$feed eq ""} {
+    lassign [centre [[[lindex $sinks 0] getInst] getBBox]] x y
+    set driver [[$net getFirstOutput] getInst]
+    set inst [odb::dbInst_create $block [$driver getMaster] clock_sink_feed_$split]
+    set feed [odb::dbNet_create $block clock_sink_feed_${split}_clock]
+    $feed setSigType CLOCK
+    [$inst findITerm A] connect $net
+    [$inst findITerm X] connect $feed
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set moving $sinks
+  }
+  foreach iterm $moving {
+    $iterm disconnect
+    $iterm connect $feed
+  }
+  puts "[$net getName]: [llength $moving] of its loads moved to [$feed getName]"
+  incr split
+}
+
+# SRAMS ON THE REGISTER TREE
+# Each SRAM's clock pin joins the nearest ungated leaf net with room under
+# the fanout limit of 8, else a sibling of a leaf buffer at the pin.
+set port $::env(CLOCK_PORT)
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  set loads [input_loads $net]
+  if {[llength $loads] && ![is_tree_cell [[lindex $loads 0] getInst]] && [is_ungated $net $port]
+      && ![[[[lindex $loads 0] getInst] getMaster] isBlock]} {
+    lappend leaves $net
+  }
+}
+set macros {}
+foreach iterm $sram_pins {
+  dict lappend macros [[$iterm getInst] getName] $iterm
+}
+dict for {name pins} $macros {
+  set x 0
+  set y 0
+  foreach iterm $pins {
+    lassign [centre [$iterm getBBox]] pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
+  }
+  set x [expr {$x / [llength $pins]}]
+  set y [expr {$y / [llength $pins]}]
+  set ranked {}
+  foreach leaf $leaves {
+    lassign [centre [[[$leaf getFirstOutput] getInst] getBBox]] leaf_x leaf_y
+    lappend ranked [list [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}] $leaf]
+  }
+  set target ""
+  foreach candidate [lsort -integer -index 0 $ranked] {
+    lassign $candidate distance leaf
+    if {$distance > $::env(CTS_SRAM_REACH) * $dbu} {
+      break
+    }
+    if {[llength [input_loads $leaf]] + [llength $pins] <= 8} {
+      set target $leaf
+      set how "joins"
+      break
+    }
+  }
+  if {$target eq ""} {
+    foreach candidate [lsort -integer -index 0 $ranked] {
+      lassign $candidate distance leaf
+      set target [sibling_buffer $leaf sram_clock_[string map {. _} $name] $x $y]
+      if {$target ne ""} {
+        set how "gets a sibling of the buffer of"
+        break
+      }
+    }
+  }
+  if {$target eq ""} {
+    flow_fail "no leaf net has room for the clock of $name"
+  }
+  foreach iterm $pins {
+    $iterm connect $target
+  }
+  puts [format "%s %s %s, %.1f um away" $name $how [$leaf getName] [expr {$distance / double($dbu)}]]
+}
+
+# PARTITION CLOCK PINS
+# A view written from the placed partition gives its mclk pin the load of
+# the partition's unbuffered clock net, 6.2 pF at the slow corner, so the
+# pin's own wire delay is 1.2 to 2.6 ns. Each partition pin takes a buffer
+# of its own on the root net, and a delay chain between the root net and
+# the rest of the tree brings the mean latency of the top's registers up to
+# that of the partitions' pins at both corners.
+proc mean_latency {clock corner names} {
+  set sum 0.0
+  set count 0
+  dict for {pin corners} [dict get [::clock_arrival::latencies] $clock] {
+    set wanted [string match "u_group*/mclk" [get_full_name $pin]]
+    if {$wanted == ($names eq "partitions")} {
+      set sum [expr {$sum + [dict get $corners $corner]}]
+      incr count
+    }
+  }
+  return [expr {$sum / $count * 1e9}]
+}
+
+set root [[[lindex [input_loads [$block findNet $port]] 0] getInst] getFirstOutput]
+set root_net [$root getNet]
+set tree_loads [input_loads $root_net]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(PARTITION)} {
+    continue
+  }
+  set pin [$inst findITerm $port]
+  lassign [centre [$pin getBBox]] x y
+  set name clock_partition_[$inst getName]
+  set buffer [odb::dbInst_create $block [$db findMaster $::env(CTS_ROOT_BUFFER)] $name]
+  set net [odb::dbNet_create $block ${name}_clock]
+  $net setSigType CLOCK
+  $pin disconnect
+  [$buffer findITerm A] connect $root_net
+  [$buffer findITerm X] connect $net
+  $pin connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+set chain_end [odb::dbInst_create $block [$db findMaster $::env(CTS_ROOT_BUFFER)] clock_delay_end]
+set chain_net [odb::dbNet_create $block clock_delay_end_clock]
+$chain_net setSigType CLOCK
+foreach iterm $tree_loads {
+  $iterm disconnect
+  $iterm connect $chain_net
+}
+[$chain_end findITerm X] connect $chain_net
+[$chain_end findITerm A] connect $root_net
+lassign [centre [$root getBBox]] root_x root_y
+$chain_end setLocation $root_x $root_y
+$chain_end setPlacementStatus PLACED
+
+set_propagated_clock [all_clocks]
+set stages 0
+while {1} {
+  estimate_parasitics -placement
+  set gaps {}
+  foreach corner {slow fast} {
+    lappend gaps [expr {[mean_latency mclk $corner partitions] - [mean_latency mclk $corner registers]}]
+  }
+  puts [format "delay chain of %d cells: partitions ahead of the registers by %.3f ns slow, %.3f ns fast" \
+    $stages {*}$gaps]
+  if {[tcl::mathfunc::min {*}$gaps] <= $::env(CTS_BALANCE_MARGIN)} {
+    break
+  }
+  # One more delay cell at the head of the chain
+  set head [[$chain_end findITerm A] getNet]
+  set cell [odb::dbInst_create $block [$db findMaster $::env(CTS_DELAY_CELL)] clock_delay_$stages]
+  set net [odb::dbNet_create $block clock_delay_${stages}_clock]
+  $net setSigType CLOCK
+  [$chain_end findITerm A] disconnect
+  [$chain_end findITerm A] connect $net
+  [$cell findITerm A] connect $head
+  [$cell findITerm X] connect $net
+  $cell setLocation $root_x $root_y
+  $cell setPlacementStatus PLACED
+  incr stages
+}
+unset_propagated_clock [all_clocks]
+
+# FANOUT LIMIT
+# Below about 200 sinks the tree builder clusters no leaves, and the small
+# trees behind the clock gates and of hclk come out with a net of 16 to 32
+# pins. Each such net hands its loads, in groups of at most 8 from west to
+# east, to buffers of their own, until no clock net has more than 8 pins.
+set split_count 0
+set over 1
+while {$over} {
+  set over 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set loads [input_loads $net]
+    if {[llength $loads] <= 8} {
+      continue
+    }
+    set over 1
+    set ranked {}
+    foreach iterm $loads {
+      lappend ranked [list {*}[centre [[$iterm getInst] getBBox]] $iterm]
+    }
+    set ranked [lsort -integer -index 0 $ranked]
+    set groups [expr {([llength $ranked] + 7) / 8}]
+    set size [expr {([llength $ranked] + $groups - 1) / $groups}]
+    for {set first 0} {$first < [llength $ranked]} {incr first $size} {
+      set group [lrange $ranked $first [expr {$first + $size - 1}]]
+      set x 0
+      set y 0
+      foreach item $group {
+        incr x [lindex $item 0]
+        incr y [lindex $item 1]
+      }
+      set name clock_split_$split_count
+      set inst [odb::dbInst_create $block [$db findMaster $::env(CTS_SPLIT_BUFFER)] $name]
+      set feed [odb::dbNet_create $block ${name}_clock]
+      $feed setSigType CLOCK
+      [$inst findITerm A] connect $net
+      [$inst findITerm X] connect $feed
+      $inst setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+      $inst setPlacementStatus PLACED
+      foreach item $group {
+        set iterm [lindex $item 2]
+        $iterm disconnect
+        $iterm connect $feed
+      }
+      incr split_count
+    }
+    puts "[$net getName]: [llength $loads] loads split over $groups buffers"
+  }
+}
+puts "buffers added for the fanout limit: $split_count"
+
+# TRUNK RULE
+# Every clock net that drives a tree cell is a trunk, with the double
+# spacing rule. The global router keeps it on the trunk layers, Metal5 and
+# TopMetal1.
+set rule [$block findNonDefaultRule $::env(TRUNK_NDR)]
+if {$rule eq "NULL"} {
+  flow_fail "no non-default rule $::env(TRUNK_NDR)"
+}
+set trunks 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set tree_loads 0
+  set sinks 0
+  foreach iterm [input_loads $net] {
+    if {[is_tree_cell [$iterm getInst]]} {
+      incr tree_loads
+    } else {
+      incr sinks
+    }
+  }
+  if {$tree_loads && $sinks} {
+    flow_fail "clock net [$net getName] drives both tree cells and sinks"
+  }
+  if {[llength [input_loads $net]] > 8} {
+    flow_fail "clock net [$net getName] drives [llength [input_loads $net]] pins, over the fanout limit of 8"
+  }
+  if {$tree_loads} {
+    $net setNonDefaultRule $rule
+    incr trunks
+  }
+}
+puts "trunk rule $::env(TRUNK_NDR) on $trunks nets"
+
+# LIFT OUT OF THE STRIP
+# Tree cells over a partition are lifted to the bottom row of the north
+# strip, so that legalisation keeps them out of the port cells' strip.
+source [file join [file dirname [info script]] lift.tcl]
+lift_out_of_strip
+detailed_placement
+check_placement -verbose
+check_strip
+
+report_clock_skew
+write_db $::env(STAGE_OUTPUT)
