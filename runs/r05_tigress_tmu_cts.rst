@@ -88,6 +88,8 @@ mclk setup skew, slow (ns)          n/a           18.71         2.46
 hclk setup skew, slow (ns)          n/a           0.63          0.65
 =================================== ============= ============= =============
 
+.. image:: r05_tigress_tmu_cts.png
+
 The 629 cells of the tree are 596 from the tree builder, 20 fanout splits,
 4 partition pin buffers, a chain of two delay cells and its end buffer, 4
 feed buffers for mixed nets and 2 SRAM siblings.
