@@ -216,8 +216,10 @@ dict for {name pins} $macros {
 # the partition's unbuffered clock net, 6.2 pF at the slow corner, so the
 # pin's own wire delay is 1.2 to 2.6 ns. Each partition pin takes a buffer
 # of its own on the root net, and a delay chain between the root net and
-# the rest of the tree brings the mean latency of the top's registers up to
-# that of the partitions' pins at both corners.
+# the rest of the tree delays the top's registers until the partitions'
+# pins lead their mean latency at the fast corner. The stream inputs count
+# their budget from that mean, and their hold buffers would have no room
+# but the south strip.
 proc mean_latency {clock corner names} {
   set sum 0.0
   set count 0
@@ -275,7 +277,7 @@ while {1} {
   }
   puts [format "delay chain of %d cells: partitions ahead of the registers by %.3f ns slow, %.3f ns fast" \
     $stages {*}$gaps]
-  if {[tcl::mathfunc::min {*}$gaps] <= $::env(CTS_BALANCE_MARGIN)} {
+  if {[lindex $gaps 1] <= -$::env(CTS_PARTITION_LEAD) || $stages >= 20} {
     break
   }
   # One more delay cell at the head of the chain

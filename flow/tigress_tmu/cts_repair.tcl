@@ -63,6 +63,10 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 global_connect
 lift_out_of_strip
 detailed_placement
+# Sizing only, for what the second legalisation moved
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap -skip_buffering
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 check_strip
