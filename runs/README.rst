@@ -15,6 +15,7 @@ r02 tmu_group    placement    +0.016   0.000   n/a    n/a      n/a   316,156    
 r02 tmu_group    placement    +0.048   0.000   n/a    n/a      n/a   315,247      a83191e
 r03 tigress_tmu  placement    +0.039   0.000   n/a    n/a      n/a   360,784      ebd0b1a
 r05 tigress_tmu  clock tree   +0.005   0.000   +0.021 n/a      n/a   427,596      927ec02
+r05 tigress_tmu  clock tree   -0.010   -0.010  +0.038 n/a      n/a   420,906      53c313b
 === ============ ============ ======== ======= ====== ======== ===== ============ =======
 
 Records:

@@ -30,11 +30,25 @@ the stage works around both until the views come from the partition's tree:
   has an ``sg13g2_buf_16`` of its own on the root net, and a delay chain
   between the root net and the rest of the tree is grown one
   ``sg13g2_dlygate4sd1_1`` at a time, with the mean latencies measured by
-  ``::clock_arrival``, until the partitions lead by no more than 0.1 ns::
+  ``::clock_arrival``::
 
     delay chain of 0 cells: partitions ahead of the registers by 0.480 ns slow, 0.267 ns fast
-    delay chain of 1 cells: partitions ahead of the registers by 0.276 ns slow, 0.216 ns fast
     delay chain of 2 cells: partitions ahead of the registers by 0.084 ns slow, 0.137 ns fast
+    delay chain of 10 cells: partitions ahead of the registers by -1.448 ns slow, -0.496 ns fast
+
+  (The figure is the partitions' latency less the registers' mean, so a
+  negative one means the partitions' pins come first.)
+
+At 927ec02 the chain stopped at two cells, with the partitions 0.1 ns
+behind. The stream inputs then missed hold by up to 0.369 ns at 504
+partition pins: their budget counts from the registers' mean arrival, and
+port, port buffer and pin add only 0.05 ns. Hold repair put its buffers at
+the partitions' south edge, the lift took 895 cells to the row above the
+partitions, and each such stream net climbed 1,286 um and came back. Global
+route read a demand of 543,827 against 757,684 with 229,459 of overflow
+after two rounds. At 53c313b the chain grows until the partitions lead by
+0.45 ns at the fast corner (ten cells): the stream inputs need no buffers,
+16 cells are lifted, and the demand falls to 289,612.
 
 Two more findings:
 
@@ -57,55 +71,76 @@ in the south strip or over a partition are lifted to the row above the
 partitions before each legalisation, as in ``place.tcl``, and a check fails
 on any other cell left in the strip.
 
-Run at 927ec02, ``build/tigress_tmu/reports/4_cts.txt``::
+Run at 53c313b, ``build/tigress_tmu/reports/4_cts.txt``::
 
     tree built
-      setup slow wns  -0.194 ns  tns    -3.681 ns
-      hold  slow wns  -1.642 ns  tns  -168.311 ns
-      setup fast wns   3.144 ns  tns     0.000 ns
-      hold  fast wns  -1.243 ns  tns  -398.714 ns
+      setup slow wns  -0.194 ns  tns    -3.669 ns
+      hold  slow wns  -1.642 ns  tns  -290.199 ns
+      setup fast wns   3.078 ns  tns     0.000 ns
+      hold  fast wns  -1.243 ns  tns  -227.389 ns
     repaired, legalised
-      setup slow wns  -1.879 ns  tns  -774.514 ns
+      setup slow wns  -0.794 ns  tns    -5.807 ns
       ...
     repaired, placed
-      setup slow wns   0.005 ns  tns     0.000 ns
-      hold  slow wns   0.092 ns  tns     0.000 ns
-      setup fast wns   3.119 ns  tns     0.000 ns
-      hold  fast wns   0.021 ns  tns     0.000 ns
+      setup slow wns  -0.010 ns  tns    -0.010 ns
+      hold  slow wns   0.037 ns  tns     0.000 ns
+      setup fast wns   2.212 ns  tns     0.000 ns
+      hold  fast wns   0.038 ns  tns     0.000 ns
 
-=================================== ============= ============= =============
-Figure                              placed (r03)  insertion     927ec02
-                                                  delay on
-=================================== ============= ============= =============
-slow setup WNS (ns)                 -0.004 ideal  -14.378 tree  +0.005
-fast hold WNS (ns)                  n/a           -26.075 tree  +0.021
-balancing delay cells               n/a           433           2
-tree cells, all                     0             not counted   629
-repair buffers, net                 n/a           stopped       1,587
-standard cells                      23,516        n/a           25,732
-standard-cell area (um2)            374,421       n/a           427,596
-mclk setup skew, slow (ns)          n/a           18.71         2.46
-hclk setup skew, slow (ns)          n/a           0.63          0.65
-=================================== ============= ============= =============
+The one failing endpoint is ``drv1_ready``, from ``u_group1``: the stream
+outputs now miss hold instead, by the partitions' lead, and the 16 lifted
+cells are their hold buffers, whose detour costs the 10 ps.
+
+=================================== ============ ============ ============ ============
+Figure                              placed (r03) insertion    927ec02      53c313b
+                                                 delay on
+=================================== ============ ============ ============ ============
+slow setup WNS (ns)                 -0.004 ideal -14.378 tree +0.005       -0.010
+fast hold WNS (ns)                  n/a          -26.075 tree +0.021       +0.038
+balancing delay cells               n/a          433          2            10
+tree cells, all                     0            not counted  629          637
+hold buffers                        n/a          stopped      1,118        602
+cells lifted over the partitions    n/a          n/a          895          16
+standard cells                      23,516       n/a          25,732       25,277
+standard-cell area (um2)            374,421      n/a          427,596      420,906
+mclk setup skew, slow (ns)          n/a          18.71        2.46         2.46
+global route demand, 2 rounds       n/a          n/a          543,827      289,612
+global route overflow, 2 rounds     n/a          n/a          229,459      65,154
+=================================== ============ ============ ============ ============
+
+The picture is of 927ec02; the two databases differ only in the hold
+buffers and the chain.
 
 .. image:: r05_tigress_tmu_cts.png
 
-The 629 cells of the tree are 596 from the tree builder, 20 fanout splits,
-4 partition pin buffers, a chain of two delay cells and its end buffer, 4
-feed buffers for mixed nets and 2 SRAM siblings.
+The 637 cells of the tree at 53c313b are 596 from the tree builder, 20
+fanout splits, 4 partition pin buffers, a chain of ten delay cells and its
+end buffer, 4 feed buffers for mixed nets and 2 SRAM siblings; 149 nets
+carry the trunk rule.
+
+Global route (``flow/tigress_tmu/global_route.tcl``, not committed) was not
+reached. A probe on 53c313b with the partition's layer adjustments and two
+rounds (``build/tigress_tmu_scratch/grt_probe1.log``) leaves 65,154 of
+overflow, 61,000 of it over the partitions, where the abstract leaves only
+TopMetal1 (vertical) and no horizontal track. A full run on 927ec02 went
+through three sets of 50 extra rounds in ten minutes and took the trunk rule
+off 21 clock nets (GRT-0273) before we stopped it.
 
 Left open or unchecked:
 
-* mclk skew is 1.12 ns at the slow corner, 0.78 ns at the fast one, and the
-  gated limit registers arrive up to 4.05 ns (``limit[80]_reg``): the tree
-  builder balances the 1,024-flop tree behind ``u_register_file``'s gate
-  against the free branches only coarsely. Timing closes with it, but the
-  hold buffers follow from it.
-* Fast hold ends at +0.021 ns, under the 0.05 ns margin asked of repair.
+* mclk skew is 1.29 ns at the slow corner, and the gated limit registers
+  arrive up to 5.73 ns (``limit[80]_reg``): the tree builder balances the
+  1,024-flop tree behind ``u_register_file``'s gate against the free
+  branches only coarsely. The hold buffers follow from it.
+* The stream ports have no place for hold buffers but the south strip, which
+  the flow keeps for port cells. Inputs and outputs pull the partitions'
+  clock in opposite directions, and of the two leads we ran neither meets
+  both: either the strip takes those buffers, or the stream budgets need a
+  minimum delay.
+* Fast hold ends at +0.038 ns, under the 0.05 ns margin asked of repair.
 * ``report_check_types`` lists the four partition pin buffers at 6.72 pF
   against 4.8 pF and slew 2.56 against 2.51 ns, both from the view's pin,
-  and three data slews (``_17103_/A`` 2.76 ns; ``u_log_low.u_macro/A_DIN``
-  0.75 against 0.60 ns).
+  and ``u_log_low.u_macro/A_DIN[11]`` at 0.76 against 0.60 ns.
 * The partition pin buffers and the delay chain are sized for the placed
   views. With views from the partition's tree the stage should run with
   ``TOP_CTS_INSERTION_DELAY=1`` and the chain measured again.
