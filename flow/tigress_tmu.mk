@@ -155,7 +155,7 @@ top_cts_scripts = $(FLOW_COMMON)/libs.tcl $(FLOW_COMMON)/rc.tcl $(FLOW_COMMON)/c
   flow/$(TOP)/cts.tcl flow/$(TOP)/cts_repair.tcl flow/$(TOP)/lift.tcl flow/$(GROUP)/report.tcl scripts/padding.py \
   $(TOP_SDC)
 
-.PHONY: top-cts top-route
+.PHONY: top-cts
 top-cts: $(TOP_DIR)/4_cts.odb
 
 $(TOP_DIR)/4_cts.inputs: $(TOP_DIR)/3_place.odb FORCE

@@ -118,7 +118,7 @@ fanout splits, 4 partition pin buffers, a chain of ten delay cells and its
 end buffer, 4 feed buffers for mixed nets and 2 SRAM siblings; 149 nets
 carry the trunk rule.
 
-Global route (``flow/tigress_tmu/global_route.tcl``, not committed) was not
+Global route was not
 reached. A probe on 53c313b with the partition's layer adjustments and two
 rounds (``build/tigress_tmu_scratch/grt_probe1.log``) leaves 65,154 of
 overflow, 61,000 of it over the partitions, where the abstract leaves only
