@@ -122,7 +122,10 @@ Global route was not
 reached. A probe on 53c313b with the partition's layer adjustments and two
 rounds (``build/tigress_tmu_scratch/grt_probe1.log``) leaves 65,154 of
 overflow, 61,000 of it over the partitions, where the abstract leaves only
-TopMetal1 (vertical) and no horizontal track. A full run on 927ec02 went
+TopMetal1 (vertical) and no horizontal track. Those edges lie 90 to 250 um
+below the partitions' north edge, on nets of the north strip such as the
+``cfg_rdata`` buses, so we read them as the north strip's horizontal demand
+spilling over; that is a floorplan question, not one of the tree. A full run on 927ec02 went
 through three sets of 50 extra rounds in ten minutes and took the trunk rule
 off 21 clock nets (GRT-0273) before we stopped it.
 
