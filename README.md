@@ -8,26 +8,27 @@ hardened partitions (`tmu_group`) under the top level `tigress_tmu`.
 
 ![Placed top level](runs/r03_tigress_tmu_place.png)
 
-The design is **not signed off**. It is synthesized and placed at both
-levels, and the partition's clock tree, routing and sign-off run are the
+The design is **not signed off**. Both levels are placed on the designed
+floorplan and have a clock tree; routing, GDS and the sign-off run are the
 work in progress.
 
 ## Targets and results
 
-Figures are from commit 0b18a91 unless a row names another run.
+Figures are from commit c7ed2e6 unless a row names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Measurement rate | at least 460.0 Msps | 460.03 Msps | bench `+test=workload` |
 | Compare-to-log latency | at most 9 cycles | 7 cycles | bench `+test=workload` |
 | mclk setup, partition, placed | WNS no worse than -0.43 ns | +0.048 ns | [r02](runs/r02_tmu_group_place.rst) |
-| mclk setup, top, placed | WNS no worse than -0.43 ns | +0.039 ns | [r03](runs/r03_tigress_tmu_place.rst) |
+| mclk setup, top, placed | WNS no worse than -0.43 ns | -0.004 ns | `make top-place` at 5d95d85 |
+| Setup (slow) and hold (fast), partition after the clock tree | met | +0.085 ns, +0.046 ns | `make group-cts` at 1dd1237 |
+| Setup (slow) and hold (fast), top after the clock tree | met | -0.010 ns, +0.038 ns | [r05](runs/r05_tigress_tmu_cts.rst) |
 | Partition utilization at global placement | 56% | 55.7% | [r02](runs/r02_tmu_group_place.rst) |
 | Top outline | about 2:1 | 3154.56 x 1608.81 um (1.96) | [r03](runs/r03_tigress_tmu_place.rst) |
 | Channels between partitions | at most 25 um | 24.96 um | [r03](runs/r03_tigress_tmu_place.rst) |
 | Static IR drop, partition share | 1.0% | 0.21% (estimate at activity 0.2) | [r02](runs/r02_tmu_group_place.rst) |
 | Static IR drop, top share | 1.0% | 0.08% (estimate at activity 0.2) | [r03](runs/r03_tigress_tmu_place.rst) |
-| Hold, both corners | met | not yet built (no clock tree) | |
 | Rules script (padding, trunks, reserved tracks) | 0, 0, 0 | not yet run on a routed level | |
 | `signoff` at both levels | SIGNOFF PASS | not yet run in full | |
 
@@ -50,7 +51,10 @@ Closed:
 
 Open, with the items listed in `signoff/pending`:
 
-* Clock tree, routing, GDS and the full sign-off run at both levels.
+* Routing, GDS and the full sign-off run at both levels. The top's clock
+  tree misses setup by 10 ps at `drv1_ready` and was balanced against views
+  of the placed partition, whose clock has no tree yet; a trial global route
+  of the top overflows over the partitions ([r05](runs/r05_tigress_tmu_cts.rst)).
 * One mutant survives. It turns on the drive deskew macro's read enable during
   a write in one partition, which changes only the macro's output register,
   and every use of that register follows a fresh read. No port is expected to
