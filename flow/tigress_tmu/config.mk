@@ -58,6 +58,10 @@ top_route_env = ROUTE_ADJUSTMENTS="Metal2 0.5 Metal3 0.15 Metal4 0.1 Metal5 0.05
   ROUTE_SETUP_MARGIN=0.1 ECO_SETUP_MARGIN=0.05 ROUTE_START_SETUP=-0.1 ROUTE_START_HOLD=-0.02 ROUTE_ITERATIONS=64 \
   ANTENNA_CELL=sg13g2_antennanp ANTENNA_MARGIN=10 ANTENNA_ROUNDS=3 DIODE_REACH=20
 
+# Repair on the extracted routes keeps 15% from the slew and capacitance
+# limits, as in the partition.
+top_eco_env = ELECTRICAL_MARGIN=15
+
 # FINISHING
 # Plain fill only, and the partition's extraction corners: the nominal
 # rules with 12% more capacitance at the slow corner and 12% less at the

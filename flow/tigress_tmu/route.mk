@@ -40,7 +40,7 @@ top_eco_scripts = $(FLOW_COMMON)/libs.tcl $(FLOW_COMMON)/rc.tcl $(FLOW_COMMON)/c
   flow/$(GROUP)/detailed_route.tcl scripts/padding.py $(TOP_SDC)
 
 $(TOP_ROUTE_DIR)/5_route.inputs: $(TOP_ROUTE_DIR)/5_2_route.odb FORCE
-	$(call stamp,$@,$< $(VIEWS) $(top_eco_scripts),$(top_route_all_env) ECO_ROUNDS=$(ECO_ROUNDS))
+	$(call stamp,$@,$< $(VIEWS) $(top_eco_scripts),$(top_route_all_env) $(top_eco_env) ECO_ROUNDS=$(ECO_ROUNDS))
 
 $(TOP_ROUTE_DIR)/5_route.odb: $(TOP_ROUTE_DIR)/5_route.inputs
 	cp $(TOP_ROUTE_DIR)/5_2_route.odb $(TOP_ROUTE_DIR)/5_3_eco.odb
@@ -48,7 +48,7 @@ $(TOP_ROUTE_DIR)/5_route.odb: $(TOP_ROUTE_DIR)/5_route.inputs
 	  env $(top_stage_env) $(top_route_all_env) STAGE_INPUT=$(TOP_ROUTE_DIR)/5_3_eco.odb \
 	    SPEF_PREFIX=$(TOP_ROUTE_DIR)/5_3_route $(TOP_ROUTE_OPENROAD) flow/$(GROUP)/extract.tcl \
 	    $(call log,$(TOP_ROUTE_DIR),5_3_extract_$$round); \
-	  env $(top_stage_env) $(top_route_all_env) STAGE_INPUT=$(TOP_ROUTE_DIR)/5_3_eco.odb \
+	  env $(top_stage_env) $(top_route_all_env) $(top_eco_env) STAGE_INPUT=$(TOP_ROUTE_DIR)/5_3_eco.odb \
 	    SPEF_PREFIX=$(TOP_ROUTE_DIR)/5_3_route STAGE_OUTPUT=$(TOP_ROUTE_DIR)/5_3_repair.odb \
 	    ECO_REPORT=5_3_repair_$$round ECO_STATUS=$(TOP_ROUTE_DIR)/5_3_status \
 	    $(TOP_ROUTE_OPENROAD) flow/$(TOP)/route_repair.tcl $(call log,$(TOP_ROUTE_DIR),5_3_repair_$$round); \

@@ -55,19 +55,41 @@ foreach net [$block getNets] {
     dict set before [$net getName] [net_pins $net]
   }
 }
+set cells {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+}
 
 # REPAIR
 # As in the partition, on the extracted routes. The changed cells are lifted
 # out of the south strip and legalised, and every net whose pins changed or
 # moved loses its wire and is routed again.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $::env(ELECTRICAL_MARGIN) -cap_margin $::env(ELECTRICAL_MARGIN)
 repair_timing -setup -skip_pin_swap -setup_margin $::env(ECO_SETUP_MARGIN)
 puts "removed [remove_buffer_chains] chained repair buffers"
 repair_timing -setup -skip_pin_swap -skip_buffering -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 lift_out_of_strip
+
+# Cells that the repair left as they were are locked while the new and
+# resized ones are legalised. Otherwise the legaliser shifts thousands of
+# neighbours, and their nets, clock trunks among them, are routed again.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells $name] && [dict get $cells $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "[llength $locked] unchanged cells locked for legalisation"
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 check_strip
 global_connect
