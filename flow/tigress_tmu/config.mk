@@ -59,8 +59,10 @@ top_route_env = ROUTE_ADJUSTMENTS="Metal2 0.5 Metal3 0.15 Metal4 0.1 Metal5 0.05
   ANTENNA_CELL=sg13g2_antennanp ANTENNA_MARGIN=10 ANTENNA_ROUNDS=3 DIODE_REACH=20
 
 # Repair on the extracted routes keeps 15% from the slew and capacitance
-# limits, as in the partition.
-top_eco_env = ELECTRICAL_MARGIN=15
+# limits, as in the partition. Its detailed route stops after 20 passes,
+# since a few violations that outlast them stay to the 64th, and the nets
+# in them are then routed again, up to three times.
+top_eco_env = ELECTRICAL_MARGIN=15 ROUTE_ITERATIONS=20 ROUTE_RETRIES=3
 
 # FINISHING
 # Plain fill only, and the partition's extraction corners: the nominal

@@ -37,7 +37,7 @@ $(TOP_ROUTE_DIR)/5_2_route.odb: $(TOP_ROUTE_DIR)/5_2_route.inputs
 # Repair on the extracted routes, in rounds as in the partition
 top_eco_scripts = $(FLOW_COMMON)/libs.tcl $(FLOW_COMMON)/rc.tcl $(FLOW_COMMON)/checks.tcl $(FLOW_COMMON)/repair.tcl \
   flow/$(GROUP)/report.tcl flow/$(TOP)/lift.tcl flow/$(GROUP)/extract.tcl flow/$(TOP)/route_repair.tcl \
-  flow/$(GROUP)/detailed_route.tcl scripts/padding.py $(TOP_SDC)
+  $(FLOW_COMMON)/detailed_route.tcl scripts/padding.py $(TOP_SDC)
 
 $(TOP_ROUTE_DIR)/5_route.inputs: $(TOP_ROUTE_DIR)/5_2_route.odb FORCE
 	$(call stamp,$@,$< $(VIEWS) $(top_eco_scripts),$(top_route_all_env) $(top_eco_env) ECO_ROUNDS=$(ECO_ROUNDS))
@@ -53,9 +53,9 @@ $(TOP_ROUTE_DIR)/5_route.odb: $(TOP_ROUTE_DIR)/5_route.inputs
 	    ECO_REPORT=5_3_repair_$$round ECO_STATUS=$(TOP_ROUTE_DIR)/5_3_status \
 	    $(TOP_ROUTE_OPENROAD) flow/$(TOP)/route_repair.tcl $(call log,$(TOP_ROUTE_DIR),5_3_repair_$$round); \
 	  if grep -q clean $(TOP_ROUTE_DIR)/5_3_status; then break; fi; \
-	  env $(top_stage_env) $(top_route_all_env) STAGE_INPUT=$(TOP_ROUTE_DIR)/5_3_repair.odb \
+	  env $(top_stage_env) $(top_route_all_env) $(top_eco_env) STAGE_INPUT=$(TOP_ROUTE_DIR)/5_3_repair.odb \
 	    STAGE_OUTPUT=$(TOP_ROUTE_DIR)/5_3_eco.odb ROUTE_REPORT=5_4_route_$$round \
-	    $(TOP_ROUTE_OPENROAD) flow/$(GROUP)/detailed_route.tcl $(call log,$(TOP_ROUTE_DIR),5_4_route_$$round); \
+	    $(TOP_ROUTE_OPENROAD) $(FLOW_COMMON)/detailed_route.tcl $(call log,$(TOP_ROUTE_DIR),5_4_route_$$round); \
 	done
 	cat $(TOP_ROUTE_DIR)/reports/5_3_repair_*.txt
 	mv $(TOP_ROUTE_DIR)/5_3_eco.odb $@
