@@ -182,4 +182,4 @@ top-topmetal2: $(TOP_DIR)/6_final.gds
 	$(TOPMETAL2_CHECK) $< --report $(TOP_DIR)/reports/topmetal2.txt
 
 top-signoff: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.gds $(GROUP_DIR)/6_final.gds $(VIEWS)
-	signoff run signoff/$(TOP).toml --out build/signoff/$(TOP)
+	$(TOP_PIN) signoff run signoff/$(TOP).toml -j $(TOP_THREADS) $(SIGNOFF_ARGS) --out build/signoff/$(TOP)

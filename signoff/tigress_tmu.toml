@@ -1,6 +1,9 @@
 include = "signoff/tigress_tmu.limits.toml"
 design = "design.json"
 
+# A 5.5 mm2 die with four partitions: every tool gets three times its usual time.
+patience = 3
+
 [files]
 synth = "build/tigress_tmu/1_synth.v"
 odb = "build/tigress_tmu/6_final.odb"

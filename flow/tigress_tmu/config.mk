@@ -64,6 +64,12 @@ top_route_env = ROUTE_ADJUSTMENTS="Metal2 0.5 Metal3 0.15 Metal4 0.1 Metal5 0.05
 # in them are then routed again, up to three times.
 top_eco_env = ELECTRICAL_MARGIN=15 ROUTE_ITERATIONS=20 ROUTE_RETRIES=3
 
+# The repair rounds are off. The incremental global route put the nets that
+# the first round changed on detours of up to 7.5 times their bounding box
+# in the north strip, and setup at the slow corner fell from -2.10 to
+# -4.78 ns.
+TOP_ECO_ROUNDS := 0
+
 # FINISHING
 # Plain fill only, and the partition's extraction corners: the nominal
 # rules with 12% more capacitance at the slow corner and 12% less at the

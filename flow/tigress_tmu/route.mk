@@ -40,11 +40,12 @@ top_eco_scripts = $(FLOW_COMMON)/libs.tcl $(FLOW_COMMON)/rc.tcl $(FLOW_COMMON)/c
   $(FLOW_COMMON)/detailed_route.tcl scripts/padding.py $(TOP_SDC)
 
 $(TOP_ROUTE_DIR)/5_route.inputs: $(TOP_ROUTE_DIR)/5_2_route.odb FORCE
-	$(call stamp,$@,$< $(VIEWS) $(top_eco_scripts),$(top_route_all_env) $(top_eco_env) ECO_ROUNDS=$(ECO_ROUNDS))
+	$(call stamp,$@,$< $(VIEWS) $(top_eco_scripts),$(top_route_all_env) $(top_eco_env) ECO_ROUNDS=$(TOP_ECO_ROUNDS))
 
 $(TOP_ROUTE_DIR)/5_route.odb: $(TOP_ROUTE_DIR)/5_route.inputs
 	cp $(TOP_ROUTE_DIR)/5_2_route.odb $(TOP_ROUTE_DIR)/5_3_eco.odb
-	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	rm -f $(TOP_ROUTE_DIR)/reports/5_3_repair_*.txt
+	for round in $$(seq 1 $(TOP_ECO_ROUNDS)); do \
 	  env $(top_stage_env) $(top_route_all_env) STAGE_INPUT=$(TOP_ROUTE_DIR)/5_3_eco.odb \
 	    SPEF_PREFIX=$(TOP_ROUTE_DIR)/5_3_route $(TOP_ROUTE_OPENROAD) flow/$(GROUP)/extract.tcl \
 	    $(call log,$(TOP_ROUTE_DIR),5_3_extract_$$round); \
@@ -57,7 +58,7 @@ $(TOP_ROUTE_DIR)/5_route.odb: $(TOP_ROUTE_DIR)/5_route.inputs
 	    STAGE_OUTPUT=$(TOP_ROUTE_DIR)/5_3_eco.odb ROUTE_REPORT=5_4_route_$$round \
 	    $(TOP_ROUTE_OPENROAD) $(FLOW_COMMON)/detailed_route.tcl $(call log,$(TOP_ROUTE_DIR),5_4_route_$$round); \
 	done
-	cat $(TOP_ROUTE_DIR)/reports/5_3_repair_*.txt
+	if [ $(TOP_ECO_ROUNDS) -gt 0 ]; then cat $(TOP_ROUTE_DIR)/reports/5_3_repair_*.txt; fi
 	mv $(TOP_ROUTE_DIR)/5_3_eco.odb $@
 
 # Finishing: fill, database, DEF and netlist, parasitics at three corners,
