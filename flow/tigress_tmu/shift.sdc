@@ -80,3 +80,14 @@ set_output_delay {*}$hclk_outside -min 0.0 $hclk_scan_out
 # shift period.
 set_false_path -hold -from [get_ports {mrst_n hrst_n}]
 set_max_delay 40.0 -ignore_clock_latency -from [get_ports {mrst_n hrst_n}]
+
+# CROSSINGS
+# The bridge's and the interrupt's crossings have no hold check, as in the
+# functional mode: the tester's mclk and hclk have no phase relation either,
+# and with scan_en high the flops take SCD, not these D inputs.
+set to_mclk [get_pins {u_bridge_mclk.u_request_sync.stage1_reg/D u_bridge_mclk.u_hclk_reset_sync.stage1_reg/D \
+  access_addr[*]_reg/D access_write_reg/D access_wdata[*]_reg/D}]
+set_false_path -hold -from [get_clocks hclk] -to $to_mclk
+set to_hclk [get_pins {u_bridge_hclk.u_ack_sync.stage1_reg/D u_bridge_hclk.u_mclk_reset_sync.stage1_reg/D \
+  u_interrupt.u_irq_sync.stage1_reg/D ahb_hrdata[*]_reg/D ahb_hresp_reg/D ahb_hreadyout_reg/D}]
+set_false_path -hold -from [get_clocks mclk] -to $to_hclk
