@@ -89,6 +89,62 @@ name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 10
 
+# SCAN
+# The top's own scan flops and chains come from the layout flow, so the
+# synthesised netlist lacks them. scan_en and test_mode stay at 0 for the
+# functional comparison.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the top's flops and are stitched into seven chains in the layout flow, and the partitions' chains are brought to top ports"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "NONSEQ and SEQ transfers are taken alike, so htrans[1] alone tells a transfer from IDLE and BUSY"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["ack_toggle_reg", "request_toggle_reg", "u_interrupt.irq_level_reg"]
+reason = "the bridge's request and acknowledge toggles and the interrupt level, each into a two-flop synchroniser of the far clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["mrst_n"]
+to = ["u_mclk_reset_sync.stage1_reg", "u_mclk_reset_sync.stage2_reg"]
+reason = "asserted asynchronously, released through the two-flop synchroniser u_mclk_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["hrst_n"]
+to = ["u_hclk_reset_sync.stage1_reg", "u_hclk_reset_sync.stage2_reg"]
+reason = "asserted asynchronously, released through the two-flop synchroniser u_hclk_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["hclk_reset_flag_reg", "mclk_reset_flag_reg"]
+reason = "each domain's reset flag reaches the other domain only through the bridge's reset synchroniser"
+
+[[crossing]]
+scheme = "other"
+from = ["mrst_n"]
+to = ["u_group*.mrst_n"]
+reason = "each partition releases mrst_n through its own two-flop synchroniser u_reset_sync, judged in the partition's own run"
+
+[[crossing]]
+scheme = "qualified"
+from = ["held_addr[*]_reg", "held_write_reg", "held_wdata[*]_reg"]
+to = ["access_addr[*]_reg", "access_write_reg", "access_wdata[*]_reg"]
+reason = "the held request is stable in hclk and is captured on start, which follows from the request toggle's synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["reply_data[*]_reg", "result_error_reg"]
+to = ["ahb_hrdata[*]_reg", "ahb_hreadyout_reg", "ahb_hresp_reg"]
+reason = "the answer is stable in mclk and is taken on reply_valid, which follows from the acknowledge toggle's synchroniser"
+
 # The outline fixed at RTL freeze: 3154.56 x 1729.77 um
 [[goal]]
 figure = "die_area_um2"
