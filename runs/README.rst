@@ -20,6 +20,8 @@ r05 tigress_tmu  clock tree   -0.010   -0.010  +0.038 n/a      n/a   420,906    
 r06 tigress_tmu  clock tree   +0.035   0.000   +0.045 n/a      n/a   441,776      cc87381
 r06 tigress_tmu  global route +0.124   0.000   +0.050 0        n/a   458,550      cc87381
 r06 tigress_tmu  route        n/a      n/a     n/a    0        2     n/a          cc87381
+r07 tigress_tmu  route        -2.095   -426.96 -0.211 0        0     458,751      bffc46e
+r07 tigress_tmu  repair rnd 1 -4.784   -332.59 +0.043 0        0     n/a          391b610
 === ============ ============ ======== ======= ====== ======== ===== ============ =======
 
 Records:
@@ -31,3 +33,4 @@ Records:
 * :doc:`r05_tigress_tmu_cts`, the top clock tree.
 * :doc:`r06_tigress_tmu_route`, the top's floorplan for routing and its
   routing.
+* :doc:`r07_tigress_tmu_final`, the top to GDS and its first sign-off run.
