@@ -145,7 +145,18 @@ Left open
   partitions' outputs into the register file (-0.489 ns). The estimates
   before extraction must see these loads, so the layer values that the top
   uses before extraction need calibrating against its extraction, and the
-  repair must come before the detailed route. A register stage in the read
+  repair must come before the detailed route. A least-squares fit of the
+  extracted capacitance (typical corner) against each layer's routed length
+  over the 3,649 nets longer than 100 um gives 0.189 fF/um on Metal5,
+  against the platform's 0.086, and 0.157 to 0.210 fF/um on Metal3 and
+  Metal4, close to its values. The partition's estimates had held (r04);
+  how much of its wiring runs on Metal5 was not measured.
+  A trial of the top's global-route stage from the same clock tree, outside
+  the flow, with only Metal5's value changed to 0.189 fF/um, read -0.740 ns
+  before repair (-0.388 ns with the platform's value) and +0.103 ns after.
+  The estimates also lack the 12% of capacitance that the slow corner's
+  extraction adds, and the trial was not routed, so whether this closes the
+  gap to -2.095 ns is not known. A register stage in the read
   mux is the other remedy, which would be a change to the frozen RTL with
   this record as its reason.
 * The slew, capacitance and fanout misses of the same nets, and a repair
