@@ -154,12 +154,14 @@ The partition outline follows from its cell area at global placement.
 The top outline follows from the partitions. Four partitions with three
 channels of 24.96 um and margins of 20.16 um make the width 3154.56 um. The
 height is the 25.20 um south strip, the partition and a north strip of
-418.32 um. The north strip is set by the log macros, which stand at its
-north edge above a channel of 200.96 um, and not by the top's 360,000 um2
-of cells, which fill it to about 34%. With a channel of 80 um the strip was
-297 um, but only about 270 horizontal tracks crossed the macro columns for
-400 to 580 nets of the north strip, and global routing did not converge.
-The height is 1729.77 um and the aspect ratio 1.82.
+about 297 um, which holds the log macros at its north edge above the top's
+cells. The height is 1608.81 um and the aspect ratio 1.96.
+
+The first routed top needed a north strip 121 um taller (1729.77 um, aspect
+1.82) before global routing converged, because 400 to 580 nets of the
+register file crossed each vertical cut at the log macros. Revision 1 moves
+the limits and fail counters into the groups' limit checks and brings the
+top back to the freeze outline.
 
 RTL freeze
 ----------
@@ -167,14 +169,14 @@ RTL freeze
 The RTL is frozen from commit 53c60b2 on. The partition's routed sign-off
 run and the top's placement and clock tree called for no RTL change. The
 netlist failures that the partition's run found were in the testbench
-(515858c). The outline is fixed as follows, and stands as a
-goal on die area in each level's sign-off configuration.
+(515858c). The outline is fixed as follows, and the sign-off limits of each
+level hold it as a goal on die area.
 
 ============ ====================== ============
 Level        Outline (um)           Area (um2)
 ============ ====================== ============
 tmu_group    759.84 x 1286.25       977,344
-tigress_tmu  3154.56 x 1729.77      5,456,663
+tigress_tmu  3154.56 x 1608.81      5,075,087
 ============ ====================== ============
 
 A later RTL change needs a reason from a report, a review or a failing

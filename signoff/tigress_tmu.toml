@@ -144,8 +144,3 @@ scheme = "qualified"
 from = ["reply_data[*]_reg", "result_error_reg"]
 to = ["ahb_hrdata[*]_reg", "ahb_hreadyout_reg", "ahb_hresp_reg"]
 reason = "the answer is stable in mclk and is taken on reply_valid, which follows from the acknowledge toggle's synchroniser"
-
-# The outline fixed at RTL freeze: 3154.56 x 1729.77 um
-[[goal]]
-figure = "die_area_um2"
-max = 5456664

@@ -106,8 +106,3 @@ scheme = "other"
 from = ["mrst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchroniser, and the reset stays static while the chains shift"
-
-# The outline fixed at RTL freeze: 759.84 x 1286.25 um
-[[goal]]
-figure = "die_area_um2"
-max = 977345
