@@ -144,7 +144,7 @@ group-floorplan-faults: $(GROUP_DIR)/3_place.odb
 # Clock tree: tree, SRAM clocks and trunk rule, then setup repair at the
 # slow corner and hold repair at the fast one
 group_cts_scripts = $(FLOW_COMMON)/libs.tcl $(FLOW_COMMON)/rc.tcl $(FLOW_COMMON)/checks.tcl $(FLOW_COMMON)/repair.tcl \
-  flow/$(GROUP)/cts.tcl flow/$(GROUP)/cts_repair.tcl flow/$(GROUP)/report.tcl scripts/padding.py \
+  flow/$(GROUP)/cts.tcl flow/$(GROUP)/cts_repair.tcl $(FLOW_COMMON)/report.tcl scripts/padding.py \
   scripts/check_floorplan.py $(GROUP_SDC)
 
 $(GROUP_DIR)/4_cts.inputs: $(GROUP_DIR)/3_place.odb FORCE
@@ -163,44 +163,75 @@ $(GROUP_DIR)/4_cts.odb: $(GROUP_DIR)/4_cts.inputs
 	  --report $(GROUP_DIR)/reports/4_3_checks.txt $(call log,$(GROUP_DIR),4_3_checks)
 	mv $@.tmp $@
 
-# Routing: global route with repair and antenna diodes, then detailed route
-group_route_scripts = $(FLOW_COMMON)/libs.tcl $(FLOW_COMMON)/rc.tcl $(FLOW_COMMON)/checks.tcl $(FLOW_COMMON)/repair.tcl \
-  flow/$(GROUP)/report.tcl flow/$(GROUP)/global_route.tcl flow/$(GROUP)/detailed_route.tcl scripts/padding.py $(GROUP_SDC)
+# Global route with repair and antenna diodes
+group_global_scripts = $(FLOW_COMMON)/libs.tcl $(FLOW_COMMON)/rc.tcl $(FLOW_COMMON)/checks.tcl $(FLOW_COMMON)/repair.tcl \
+  $(FLOW_COMMON)/report.tcl $(FLOW_COMMON)/trunks.tcl flow/$(GROUP)/global_route.tcl scripts/padding.py $(GROUP_SDC)
 group_route_all_env = $(group_route_env) $(group_layers_env) $(group_place_env) $(group_cts_env) $(group_final_env)
 
-$(GROUP_DIR)/5_2_route.inputs: $(GROUP_DIR)/4_cts.odb FORCE
-	$(call stamp,$@,$< $(group_route_scripts),$(group_route_all_env))
+$(GROUP_DIR)/5_1_global.inputs: $(GROUP_DIR)/4_cts.odb FORCE
+	$(call stamp,$@,$< $(group_global_scripts),$(group_route_all_env))
+
+$(GROUP_DIR)/5_1_global.odb: $(GROUP_DIR)/5_1_global.inputs
+	env $(group_env) $(group_route_all_env) STAGE_INPUT=$(GROUP_DIR)/4_cts.odb STAGE_OUTPUT=$@.tmp \
+	  $(GROUP_PIN) $(OPENROAD) flow/$(GROUP)/global_route.tcl $(call log,$(GROUP_DIR),5_1_global)
+	mv $@.tmp $@
+
+# Detailed route, trunks first: the trunks alone behind a fence on the
+# layers below theirs, then held as special nets while the other nets route
+# around them, then released for a finishing route with antenna repair
+group_detail_scripts = $(FLOW_COMMON)/libs.tcl $(FLOW_COMMON)/checks.tcl $(FLOW_COMMON)/trunks.tcl \
+  $(FLOW_COMMON)/route_trunks.tcl $(FLOW_COMMON)/detailed_route.tcl scripts/trunk_fence.py scripts/hold_trunks.py \
+  scripts/padding.py
+group_detail_env = $(group_env) $(group_route_all_env) ECO_NETS=
+
+$(GROUP_DIR)/5_2_route.inputs: $(GROUP_DIR)/5_1_global.odb FORCE
+	$(call stamp,$@,$< $(group_detail_scripts),$(group_route_all_env))
 
 $(GROUP_DIR)/5_2_route.odb: $(GROUP_DIR)/5_2_route.inputs
-	env $(group_env) $(group_route_all_env) STAGE_INPUT=$(GROUP_DIR)/4_cts.odb STAGE_OUTPUT=$(GROUP_DIR)/5_1_global.odb \
-	  $(GROUP_PIN) $(OPENROAD) flow/$(GROUP)/global_route.tcl $(call log,$(GROUP_DIR),5_1_global)
-	env $(group_env) $(group_route_all_env) STAGE_INPUT=$(GROUP_DIR)/5_1_global.odb \
-	  STAGE_OUTPUT=$@.tmp ROUTE_REPORT=5_2_route \
-	  $(GROUP_PIN) $(OPENROAD) flow/$(GROUP)/detailed_route.tcl $(call log,$(GROUP_DIR),5_2_route)
+	$(GROUP_PIN) $(OPENROAD_PYTHON) -exit scripts/trunk_fence.py $(GROUP_DIR)/5_1_global.odb \
+	  $(GROUP_DIR)/5_2_fence.txt $(TRUNK_PIN_REACH) $(call log,$(GROUP_DIR),5_2_0_fence)
+	env $(group_detail_env) STAGE_INPUT=$(GROUP_DIR)/5_1_global.odb STAGE_OUTPUT=$(GROUP_DIR)/5_2_1_trunks.odb \
+	  ROUTE_REPORT=5_2_1_trunks TRUNK_FENCE=$(GROUP_DIR)/5_2_fence.txt \
+	  $(GROUP_PIN) $(OPENROAD) $(FLOW_COMMON)/route_trunks.tcl $(call log,$(GROUP_DIR),5_2_1_trunks)
+	$(GROUP_PIN) $(OPENROAD_PYTHON) -exit scripts/hold_trunks.py hold $(GROUP_DIR)/5_2_1_trunks.odb \
+	  $(GROUP_DIR)/5_2_2_held.odb $(call log,$(GROUP_DIR),5_2_2_hold)
+	env $(group_detail_env) STAGE_INPUT=$(GROUP_DIR)/5_2_2_held.odb STAGE_OUTPUT=$(GROUP_DIR)/5_2_3_signals.odb \
+	  ROUTE_REPORT=5_2_3_signals ROUTE_AROUND_TRUNKS=1 \
+	  $(GROUP_PIN) $(OPENROAD) $(FLOW_COMMON)/detailed_route.tcl $(call log,$(GROUP_DIR),5_2_3_signals)
+	$(GROUP_PIN) $(OPENROAD_PYTHON) -exit scripts/hold_trunks.py release $(GROUP_DIR)/5_2_3_signals.odb \
+	  $(GROUP_DIR)/5_2_4_released.odb $(GROUP_DIR)/5_2_1_trunks.odb $(call log,$(GROUP_DIR),5_2_4_release)
+	env $(group_detail_env) STAGE_INPUT=$(GROUP_DIR)/5_2_4_released.odb STAGE_OUTPUT=$@.tmp \
+	  ROUTE_REPORT=5_2_route ROUTE_AROUND_TRUNKS=0 \
+	  $(GROUP_PIN) $(OPENROAD) $(FLOW_COMMON)/detailed_route.tcl $(call log,$(GROUP_DIR),5_2_route)
 	mv $@.tmp $@
 
 # Repair on the extracted routes: each round extracts, repairs setup, hold,
 # slew and capacitance, and routes the changed nets again, until a round
 # finds nothing to repair or ECO_ROUNDS have run
 group_eco_scripts = $(FLOW_COMMON)/libs.tcl $(FLOW_COMMON)/rc.tcl $(FLOW_COMMON)/checks.tcl $(FLOW_COMMON)/repair.tcl \
-  flow/$(GROUP)/report.tcl flow/$(GROUP)/extract.tcl flow/$(GROUP)/route_repair.tcl flow/$(GROUP)/detailed_route.tcl \
-  scripts/padding.py $(GROUP_SDC)
+  $(FLOW_COMMON)/report.tcl $(FLOW_COMMON)/trunks.tcl flow/$(GROUP)/extract.tcl $(FLOW_COMMON)/route_repair.tcl \
+  $(FLOW_COMMON)/detailed_route.tcl scripts/padding.py scripts/route_detours.py $(GROUP_SDC)
 
 $(GROUP_DIR)/5_route.inputs: $(GROUP_DIR)/5_2_route.odb FORCE
-	$(call stamp,$@,$< $(group_eco_scripts),$(group_route_all_env) ECO_ROUNDS=$(ECO_ROUNDS))
+	$(call stamp,$@,$< $(group_eco_scripts),$(group_route_all_env) ECO_ROUNDS=$(ECO_ROUNDS) $(GROUP_DETOUR))
 
 $(GROUP_DIR)/5_route.odb: $(GROUP_DIR)/5_route.inputs
 	cp $(GROUP_DIR)/5_2_route.odb $(GROUP_DIR)/5_3_eco.odb
+	rm -f $(GROUP_DIR)/reports/5_3_repair_*.txt
 	for round in $$(seq 1 $(ECO_ROUNDS)); do \
 	  env $(group_env) $(group_route_all_env) STAGE_INPUT=$(GROUP_DIR)/5_3_eco.odb SPEF_PREFIX=$(GROUP_DIR)/5_3_route \
 	    $(GROUP_PIN) $(OPENROAD) flow/$(GROUP)/extract.tcl $(call log,$(GROUP_DIR),5_3_extract_$$round); \
 	  env $(group_env) $(group_route_all_env) STAGE_INPUT=$(GROUP_DIR)/5_3_eco.odb SPEF_PREFIX=$(GROUP_DIR)/5_3_route \
 	    STAGE_OUTPUT=$(GROUP_DIR)/5_3_repair.odb ECO_REPORT=5_3_repair_$$round ECO_STATUS=$(GROUP_DIR)/5_3_status \
-	    $(GROUP_PIN) $(OPENROAD) flow/$(GROUP)/route_repair.tcl $(call log,$(GROUP_DIR),5_3_repair_$$round); \
+	    ECO_NETS=$(GROUP_DIR)/5_3_nets_$$round.txt REPAIR_HOOKS= \
+	    $(GROUP_PIN) $(OPENROAD) $(FLOW_COMMON)/route_repair.tcl $(call log,$(GROUP_DIR),5_3_repair_$$round); \
 	  if grep -q clean $(GROUP_DIR)/5_3_status; then break; fi; \
 	  env $(group_env) $(group_route_all_env) STAGE_INPUT=$(GROUP_DIR)/5_3_repair.odb STAGE_OUTPUT=$(GROUP_DIR)/5_3_eco.odb \
-	    ROUTE_REPORT=5_4_route_$$round $(GROUP_PIN) $(OPENROAD) flow/$(GROUP)/detailed_route.tcl \
-	    $(call log,$(GROUP_DIR),5_4_route_$$round); \
+	    ROUTE_REPORT=5_4_route_$$round ROUTE_AROUND_TRUNKS=0 ECO_NETS=$(GROUP_DIR)/5_3_nets_$$round.txt \
+	    $(GROUP_PIN) $(OPENROAD) $(FLOW_COMMON)/detailed_route.tcl $(call log,$(GROUP_DIR),5_4_route_$$round); \
+	  $(GROUP_PIN) $(OPENROAD_PYTHON) -exit scripts/route_detours.py $(GROUP_DIR)/5_3_eco.odb \
+	    $(GROUP_DIR)/5_3_nets_$$round.txt $(GROUP_DIR)/reports/5_4_detours_$$round.txt $(GROUP_DETOUR) \
+	    $(call log,$(GROUP_DIR),5_4_detours_$$round); \
 	done
 	cat $(GROUP_DIR)/reports/5_3_repair_*.txt
 	mv $(GROUP_DIR)/5_3_eco.odb $@
@@ -208,7 +239,7 @@ $(GROUP_DIR)/5_route.odb: $(GROUP_DIR)/5_route.inputs
 # Finishing: fill, database, DEF and netlist, parasitics at three corners,
 # timing of both modes
 GROUP_PARASITICS := $(GROUP_DIR)/views/$(GROUP)
-group_final_scripts = $(FLOW_COMMON)/libs.tcl $(FLOW_COMMON)/checks.tcl flow/$(GROUP)/report.tcl flow/$(GROUP)/final.tcl \
+group_final_scripts = $(FLOW_COMMON)/libs.tcl $(FLOW_COMMON)/checks.tcl $(FLOW_COMMON)/report.tcl flow/$(GROUP)/final.tcl \
   flow/$(GROUP)/extract.tcl flow/$(GROUP)/final_timing.tcl $(GROUP_SDC)
 
 $(GROUP_DIR)/6_final.inputs: $(GROUP_DIR)/5_route.odb FORCE
@@ -293,6 +324,8 @@ VIEWS_PARASITICS ?= $(GROUP_PARASITICS)
 endif
 
 include flow/tigress_tmu.mk
+include flow/figures.mk
+include flow/handoff.mk
 
 # TESTS
 # Every step runs even after a failure, and the last line counts them.
@@ -400,7 +433,7 @@ flat-timing: $(SCAN_SHIFT_DIR)/$(TOP).v $(SCAN_SHIFT_DIR)/$(GROUP).v
 # and the project's own checks on the final databases. Every step runs even
 # after a failure.
 SIGNOFF_STEPS := group-signoff group-rules group-topmetal2 top-signoff top-rules top-topmetal2 \
-  final-flat-timing final-scan-shift four-state
+  final-flat-timing final-scan-shift four-state figures handoff
 final_netlists = SCAN_SHIFT_DIR=build/scan_shift_final GROUP_SHIFT_SOURCE=$(GROUP_DIR)/6_final.odb \
   TOP_SHIFT_SOURCE=$(TOP_DIR)/6_final.odb
 

@@ -13,10 +13,10 @@ BAND_PITCH = 1.68
 BAND_CENTRE = 1.05
 KEEP_OUT = 0.31
 CHANNEL_MAX = 25.0
-# Least share of a group's named cells above its own partition. It was 75%
-# until the north strip grew by 121 um for routing. The outer groups' limit
-# checks then stood up to 235 um inwards of their partitions' edges, drawn
-# towards the register file's limit buses, and group 3 kept 70%.
+# Least share of a group's named cells above its own partition. The log
+# macros and their halos take about 40% of the north strip above groups 1
+# and 2, whose units then spill towards the centre (69% and 73% on the
+# freeze outline with revision 1).
 GROUP_SHARE = 0.65
 
 
@@ -110,10 +110,17 @@ def main():
             "west" if box.xMin() == die.xMin() else "east"
         edges[side] += 1
         if name in clocks:
-            band_low = (um(box.yMin()) - RESERVED_OFFSET) % BAND_PITCH
-            if box.getTechLayer().getName() != clock_layer or side != "north" or band_low < KEEP_OUT \
-                    or um(box.yMin()) < um(die.yMax()) - BAND_PITCH / 2:
-                faults.append(f"clock pin {name} is not in the lower half of the north edge's free band")
+            if box.getTechLayer().getName() != clock_layer or side != "north":
+                faults.append(f"clock pin {name} is not on {clock_layer} at the north edge")
+            elif clock_layer == "Metal5":
+                band_low = (um(box.yMin()) - RESERVED_OFFSET) % BAND_PITCH
+                if band_low < KEEP_OUT or um(box.yMin()) < um(die.yMax()) - BAND_PITCH / 2:
+                    faults.append(f"clock pin {name} is not in the lower half of the north edge's free band")
+            elif any(strap.getTechLayer().getName() == clock_layer and strap.xMin() < box.xMax()
+                     and strap.xMax() > box.xMin() and strap.yMax() > box.yMin()
+                     for net in block.getNets() if net.isSpecial()
+                     for swire in net.getSWires() for strap in swire.getWires()):
+                faults.append(f"clock pin {name} lies on a {clock_layer} supply strap")
             continue
         if not any(fnmatch.fnmatchcase(name, pattern) for pattern in streams):
             continue

@@ -143,8 +143,8 @@ def main():
             made += 1
 
     # SEEDS
-    # Each group's limit check, FIFO and configuration port belong in the
-    # north strip above their own partition, and each log macro's read flops
+    # Each group's port, limit check and FIFO belong in the north strip above
+    # their own partition, and each log macro's read flops
     # at its pins. Global placement starts from here: every cell named under
     # a group stands at the middle of the strip above its partition, the
     # read flops below their macro's pins, every other cell of the top at the
@@ -153,6 +153,7 @@ def main():
     north_middle = (north_bottom + um(core_top)) // 2
     seeded = [0] * len(partitions)
     read_flops = [entry.split(":") for entry in os.environ["FP_READ_FLOPS"].split()]
+    merges = [entry.split(":") for entry in os.environ["FP_MERGE_CELLS"].split()]
     for cell in cells:
         x, y = um(centre), north_middle
         for index, inst in enumerate(partitions):
@@ -160,6 +161,12 @@ def main():
                 box = inst.getBBox()
                 x = (box.xMin() + box.xMax()) // 2
                 seeded[index] += 1
+        # A merge stage stands in its group's column, next to the cut at the
+        # log macros.
+        for prefix, index in merges:
+            if cell.getName().startswith(prefix):
+                box = partitions[int(index)].getBBox()
+                x = box.xMax() - um(40) if box.xMax() < um(centre) else box.xMin() + um(40)
         for macro_name, prefix in read_flops:
             if cell.getName().startswith(prefix):
                 box = block.findInst(macro_name).getBBox()

@@ -91,18 +91,23 @@ def main():
         place(name, layers[index % len(layers)], start + index * pitch, die.yMax() / dbu)
 
     # CLOCK PINS
-    # The north edge lies in the middle of a free Metal5 band. Each clock pin
-    # takes the lower half of that band inside the die, clear of the
-    # keep-out below, mclk at the middle and hclk beside it.
+    # On Metal5 the north edge lies in the middle of a free band, and each
+    # clock pin takes the lower half of that band inside the die, clear of
+    # the keep-out below. On TopMetal1 each pin stands at the north edge in
+    # the channel between the middle partitions, clear of the supply straps,
+    # so that the clock port nets take the trunk rule to their pins.
     top = die.yMax()
-    lowest = RESERVED_OFFSET + KEEP_OUT
-    while lowest + BAND_PITCH < top / dbu:
-        lowest += BAND_PITCH
-    bottom = um(lowest) + um(0.01)
-    if bottom >= top:
-        sys.exit("pins: the north edge is not above a free Metal5 lane")
     width = float(os.environ["PIN_CLOCK_WIDTH"])
     spacing = float(os.environ["PIN_CLOCK_SPACING"])
+    if clock_layer.getName() == "Metal5":
+        lowest = RESERVED_OFFSET + KEEP_OUT
+        while lowest + BAND_PITCH < top / dbu:
+            lowest += BAND_PITCH
+        bottom = um(lowest) + um(0.01)
+        if bottom >= top:
+            sys.exit("pins: the north edge is not above a free Metal5 lane")
+    else:
+        bottom = top - um(float(os.environ["PIN_CLOCK_HEIGHT"]))
     for index, name in enumerate(clocks):
         bterm = ports[name]
         for bpin in list(bterm.getBPins()):

@@ -1,6 +1,7 @@
 read_db $::env(STAGE_INPUT)
 source [file join $::env(FLOW_COMMON) libs.tcl]
 source [file join $::env(FLOW_COMMON) checks.tcl]
+source [file join $::env(FLOW_COMMON) trunks.tcl]
 set reports [file join $::env(BUILD_DIR) reports]
 set drc_report $reports/$::env(ROUTE_REPORT)_drc.rpt
 
@@ -20,14 +21,36 @@ set_routing_layers -signal $::env(SIGNAL_ROUTING)
 set route_options [list -droute_end_iter $::env(ROUTE_ITERATIONS) -output_drc $drc_report -verbose 1]
 detailed_route {*}$route_options
 
+# ROUTE AROUND HELD TRUNKS
+# With the trunks held as special nets, this run only routes the other nets
+# around them. Antennas and the last violations are left to the route after
+# the trunks are released.
+if {$::env(ROUTE_AROUND_TRUNKS)} {
+  set held 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && [$net isSpecial]} {
+      incr held
+    }
+  }
+  puts "routed around $held held trunks, [violation_count $drc_report] violations"
+  write_db $::env(STAGE_OUTPUT)
+  if {!$held} {
+    flow_fail "no held trunks in $::env(STAGE_INPUT)"
+  }
+  exit
+}
+
 # ANTENNAS
 # Nets that still break the rules after the global route's diodes get
 # another diode and are routed again. The diodes are placed without regard
-# to the padding of their neighbours, so they are legalised again first.
+# to the padding of their neighbours, so they are legalised again first,
+# around the held tree cells.
 set rounds 0
 while {[check_antennas -report_file $reports/$::env(ROUTE_REPORT)_antennas.rpt] && $rounds < $::env(ANTENNA_ROUNDS)} {
+  set held [hold_tree_cells]
   repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
   detailed_placement
+  release_tree_cells $held
   global_connect
   detailed_route {*}$route_options
   incr rounds

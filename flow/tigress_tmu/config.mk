@@ -8,14 +8,15 @@ top_synth_env = SYNTH_TOP=$(TOP) SYNTH_PERIOD_PS=8695 SYNTH_DRIVER=sg13g2_buf_4 
 # FLOORPLAN
 # The north strip is sized for the top's own cells, with growth for scan
 # flops, ties and repair, and at least for the channel, halos and height of
-# the log macros. The macros set it. A channel of 80 um under them left
-# about 270 horizontal tracks across the macro columns for 400 to 580
-# crossing nets, and global routing overflowed by 27,419 after 30 rounds.
-# A channel of 200.96 um (72 Metal5 bands) routes with none.
+# the log macros, which set it. A channel of 80 um under them gives the
+# freeze outline's strip of about 297 um. Each group's port, limit check and
+# FIFO are seeded above their partition, and each merge stage in its group's
+# column next to the cut at the log macros.
 top_floorplan_env = FP_STRIP_HEIGHT=25.2 FP_CHANNEL=24.96 FP_EDGE=20.16 FP_CORE_MARGIN_SITES=10 \
   FP_CORE_MARGIN_ROWS=1 FP_UTILIZATION=0.60 FP_GROWTH=1.35 FP_PARTITION_HALO=2.0 FP_MACRO_HALO=10 \
-  FP_LOG_GAP=240 FP_LOG_CHANNEL=200.96 FP_MIN_ROW_SITES=10 \
+  FP_LOG_GAP=240 FP_LOG_CHANNEL=80 FP_MIN_ROW_SITES=10 \
   FP_LOG_MACROS="u_log_low.u_macro u_log_high.u_macro" FP_GROUP_CELLS="g_group\[{g}\]." \
+  FP_MERGE_CELLS="u_merge_west:1 u_merge_east:2" \
   FP_READ_FLOPS="u_log_low.u_macro:log_low_data u_log_high.u_macro:log_high_data"
 
 # RULES
@@ -27,8 +28,10 @@ top_rules_env = SIGNAL_LAYERS="Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1" \
   TRUNK_NDR=clock_trunk LANE_WIDTH=0.22
 
 # PINS
-top_pins_env = PIN_LAYERS="Metal2 Metal4" PIN_PITCH=1.92 PIN_CLOCKS="mclk hclk" PIN_CLOCK_LAYER=Metal5 \
-  PIN_CLOCK_WIDTH=1.0 PIN_CLOCK_SPACING=-60 \
+# The clock pins are on TopMetal1, in the 24.96 um channel between the middle
+# partitions at the north edge: mclk at the middle and hclk 6 um west.
+top_pins_env = PIN_LAYERS="Metal2 Metal4" PIN_PITCH=1.92 PIN_CLOCKS="mclk hclk" PIN_CLOCK_LAYER=TopMetal1 \
+  PIN_CLOCK_WIDTH=1.64 PIN_CLOCK_HEIGHT=3.28 PIN_CLOCK_SPACING=-6 \
   PIN_NORTH="mrst_n hrst_n test_mode scan_en scan_in* scan_out* run_start run_stop ahb_* irq"
 
 # SCAN
@@ -44,7 +47,7 @@ top_ports_env = PORT_BUFFER=sg13g2_buf_4 PORT_DIODE=sg13g2_antennanp PORT_BRANCH
 
 # PLACEMENT
 top_place_env = PLACE_DENSITY=0.70 PAD_SIGNAL_PINS=5 PAD_SITES=1 SIGNAL_ROUTING=Metal2-TopMetal1 \
-  CLOCK_ROUTING=Metal2-TopMetal1
+  CLOCK_ROUTING=Metal2-TopMetal1 MAX_WIRE_LENGTH=400
 
 # ROUTING
 # Signals route on Metal2 to TopMetal1, trunks on Metal5 and TopMetal1.
@@ -56,7 +59,16 @@ top_place_env = PLACE_DENSITY=0.70 PAD_SIGNAL_PINS=5 PAD_SITES=1 SIGNAL_ROUTING=
 # within 12 um of theirs.
 top_route_env = ROUTE_ADJUSTMENTS="Metal2 0.5 Metal3 0.15 Metal4 0.1 Metal5 0.05" ROUTE_CONGESTION_ITERATIONS=30 \
   ROUTE_SETUP_MARGIN=0.1 ECO_SETUP_MARGIN=0.05 ROUTE_START_SETUP=-0.1 ROUTE_START_HOLD=-0.02 ROUTE_ITERATIONS=64 \
-  ANTENNA_CELL=sg13g2_antennanp ANTENNA_MARGIN=10 ANTENNA_ROUNDS=3 DIODE_REACH=20
+  ANTENNA_CELL=sg13g2_antennanp ANTENNA_MARGIN=10 ANTENNA_ROUNDS=3 DIODE_REACH=20 ROUTE_RETRIES=3 \
+  TRUNK_FENCE_LAYERS="Metal2 Metal3 Metal4"
+
+# The trunks are routed alone with Metal2 to Metal4 open only within 1.4 um
+# of their pins, as in the partition.
+TOP_TRUNK_PIN_REACH := 1.4
+
+# A net routed again after a repair round may be at most three times its
+# pins' half perimeter long, as in the partition.
+TOP_DETOUR := --limit 3 --min-span 20
 
 # Repair on the extracted routes keeps 15% from the slew and capacitance
 # limits, as in the partition. Its detailed route stops after 20 passes,

@@ -63,7 +63,11 @@ proc input_loads {net} {
 proc is_ungated {net port} {
   while {[$net getName] ne $port} {
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match "sg13g2_buf*" [[[$driver getInst] getMaster] getName]]} {
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {![string match "sg13g2_buf*" $master] && ![string match "sg13g2_dlygate*" $master]} {
       return 0
     }
     set net [[[$driver getInst] findITerm A] getNet]
@@ -82,6 +86,20 @@ proc sibling_buffer {net name x y} {
   set output [odb::dbNet_create $block ${name}_clock]
   $output setSigType CLOCK
   [$inst findITerm A] connect $parent
+  [$inst findITerm X] connect $output
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $output
+}
+
+# A buffer of the given master between the input net and a new clock net,
+# which it returns.
+proc clock_buffer {master name input x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output [odb::dbNet_create $block ${name}_clock]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $input
   [$inst findITerm X] connect $output
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
@@ -293,6 +311,211 @@ while {1} {
   $cell setPlacementStatus PLACED
   incr stages
 }
+
+# PORT REGISTERS
+# The top's registers on mclk port paths (the run pins' registers and the
+# ends of the top's mclk scan chains) must each arrive within 0.5 ns of the
+# mean of the top's registers at every corner. Left in the tree they landed
+# up to 1.08 ns away. They take their clock from buffers of their own,
+# siblings of the leaf buffer whose registers arrive nearest that mean, at
+# most eight pins a buffer, placed at their registers.
+proc clock_port_of {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_tree_cell [$driver getInst]]} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm CLK]
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# The registers are found from the ports through the logic between them.
+proc port_registers {net direction {depth 0}} {
+  set found {}
+  if {$depth > 16 || $net eq "NULL"} {
+    return $found
+  }
+  if {$direction eq "in"} {
+    set iterms [input_loads $net]
+  } else {
+    set iterms [list [$net getFirstOutput]]
+  }
+  foreach iterm $iterms {
+    if {$iterm eq "NULL"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] || [is_tree_cell $inst] && ![string match "sg13g2_buf*" [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {[$inst findITerm CLK] ne "NULL"} {
+      lappend found [$inst findITerm CLK]
+      continue
+    }
+    foreach next [$inst getITerms] {
+      if {[$next getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {($direction eq "in" && [$next isOutputSignal]) || ($direction eq "out" && [$next isInputSignal])} {
+        lappend found {*}[port_registers [$next getNet] $direction [expr {$depth + 1}]]
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
+# PARTITION CAPTURE REGISTERS
+# The top's registers that take a partition's outputs (the limit check's
+# input register and the group port's return register) are clocked from
+# that partition's own clock pin net, so that they arrive close to the
+# partition's registers instead of after them. Left in the top's tree they
+# arrived up to 1 ns after the partitions' registers at the slow corner,
+# and hold repair put 590 buffers on those paths. The fanout limit below
+# splits each group's net into leaves.
+set captured 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(PARTITION)} {
+    continue
+  }
+  set pin_net [[[$block findInst clock_partition_[$inst getName]] findITerm X] getNet]
+  set clock_pins {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      foreach clock_pin [port_registers [$iterm getNet] in] {
+        if {[clock_port_of $clock_pin] eq $port && $clock_pin ni $clock_pins} {
+          lappend clock_pins $clock_pin
+        }
+      }
+    }
+  }
+  if {![llength $clock_pins]} {
+    flow_fail "no top register takes an output of [$inst getName]"
+  }
+  set x 0
+  set y 0
+  foreach clock_pin $clock_pins {
+    lassign [centre [[$clock_pin getInst] getBBox]] pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
+  }
+  set feed [clock_buffer $::env(CTS_ROOT_BUFFER) clock_capture_[$inst getName] $pin_net \
+    [expr {$x / [llength $clock_pins]}] [expr {$y / [llength $clock_pins]}]]
+  foreach clock_pin $clock_pins {
+    $clock_pin disconnect
+    $clock_pin connect $feed
+  }
+  incr captured [llength $clock_pins]
+}
+puts "partition capture registers: $captured"
+
+set port_clock_pins {}
+foreach {patterns direction} [list $::env(PORT_INPUTS) in $::env(PORT_OUTPUTS) out] {
+  foreach pattern $patterns {
+    foreach bterm [$block getBTerms] {
+      if {![string match $pattern [$bterm getName]]} {
+        continue
+      }
+      foreach clock_pin [port_registers [$bterm getNet] $direction] {
+        if {[clock_port_of $clock_pin] eq $port && $clock_pin ni $port_clock_pins} {
+          lappend port_clock_pins $clock_pin
+        }
+      }
+    }
+  }
+}
+set port_register_names {}
+foreach clock_pin $port_clock_pins {
+  lappend port_register_names [[$clock_pin getInst] getName]
+}
+puts "mclk port registers: [llength $port_clock_pins], [lsort $port_register_names]"
+if {![llength $port_clock_pins]} {
+  flow_fail "no mclk port registers found from $::env(PORT_INPUTS) and $::env(PORT_OUTPUTS)"
+}
+
+# Mean of the top's other registers, and of the registers of each ungated
+# leaf net
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] mclk]
+set sum 0.0
+set count 0
+set leaf_sum {}
+set leaf_count {}
+dict for {pin corners} $latencies {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm in $port_clock_pins} {
+    continue
+  }
+  set latency [dict get $corners slow]
+  set sum [expr {$sum + $latency}]
+  incr count
+  set net [$iterm getNet]
+  if {[is_ungated $net $port]} {
+    set name [$net getName]
+    dict incr leaf_count $name
+    set before [expr {[dict exists $leaf_sum $name] ? [dict get $leaf_sum $name] : 0.0}]
+    dict set leaf_sum $name [expr {$before + $latency}]
+  }
+}
+set mean [expr {$sum / $count}]
+
+# The leaf nearest the mean whose parent has room for the new siblings
+set groups [expr {([llength $port_clock_pins] + 7) / 8}]
+set candidates {}
+dict for {name leaves} $leaf_count {
+  lappend candidates [list [expr {abs([dict get $leaf_sum $name] / $leaves - $mean)}] $name]
+}
+set tap ""
+foreach candidate [lsort -real -index 0 $candidates] {
+  lassign $candidate off name
+  set net [$block findNet $name]
+  set parent [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+  if {[llength [input_loads $parent]] + $groups <= 8} {
+    set tap $net
+    break
+  }
+}
+if {$tap eq ""} {
+  flow_fail "no leaf net near the mean has room for $groups port register buffers"
+}
+puts [format "port register tap %s, its registers %.3f ns from the mean of %.3f ns at the slow corner" \
+  $name [expr {$off * 1e9}] [expr {$mean * 1e9}]]
+
+set ranked {}
+foreach clock_pin $port_clock_pins {
+  lappend ranked [list {*}[centre [[$clock_pin getInst] getBBox]] $clock_pin]
+}
+set ranked [lsort -integer -index 0 $ranked]
+set size [expr {([llength $ranked] + $groups - 1) / $groups}]
+set index 0
+for {set first 0} {$first < [llength $ranked]} {incr first $size} {
+  set group [lrange $ranked $first [expr {$first + $size - 1}]]
+  set x 0
+  set y 0
+  foreach item $group {
+    incr x [lindex $item 0]
+    incr y [lindex $item 1]
+  }
+  set feed [sibling_buffer $tap clock_port_$index [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
+  foreach item $group {
+    set clock_pin [lindex $item 2]
+    $clock_pin disconnect
+    $clock_pin connect $feed
+  }
+  incr index
+}
+puts "port register buffers: $index"
+
 unset_propagated_clock [all_clocks]
 
 # FANOUT LIMIT
@@ -328,14 +551,8 @@ while {$over} {
         incr x [lindex $item 0]
         incr y [lindex $item 1]
       }
-      set name clock_split_$split_count
-      set inst [odb::dbInst_create $block [$db findMaster $::env(CTS_SPLIT_BUFFER)] $name]
-      set feed [odb::dbNet_create $block ${name}_clock]
-      $feed setSigType CLOCK
-      [$inst findITerm A] connect $net
-      [$inst findITerm X] connect $feed
-      $inst setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
-      $inst setPlacementStatus PLACED
+      set feed [clock_buffer $::env(CTS_SPLIT_BUFFER) clock_split_$split_count $net \
+        [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
       foreach item $group {
         set iterm [lindex $item 2]
         $iterm disconnect

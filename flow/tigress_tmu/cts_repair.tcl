@@ -3,7 +3,7 @@ source [file join $::env(FLOW_COMMON) libs.tcl]
 source [file join $::env(FLOW_COMMON) rc.tcl]
 source [file join $::env(FLOW_COMMON) checks.tcl]
 source [file join $::env(FLOW_COMMON) repair.tcl]
-source [file join $::env(GROUP_FLOW) report.tcl]
+source [file join $::env(FLOW_COMMON) report.tcl]
 source [file join [file dirname [info script]] lift.tcl]
 
 # CONSTRAINTS
@@ -37,7 +37,7 @@ set reports [file join $::env(BUILD_DIR) reports]
 report_corners "tree built" $reports/4_cts.txt w
 
 # SETUP AND HOLD
-repair_design
+repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
 repair_timing -setup -skip_pin_swap
 puts "removed [remove_buffer_chains] chained repair buffers"
 estimate_parasitics -placement

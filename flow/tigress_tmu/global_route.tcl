@@ -3,7 +3,8 @@ source [file join $::env(FLOW_COMMON) libs.tcl]
 source [file join $::env(FLOW_COMMON) rc.tcl]
 source [file join $::env(FLOW_COMMON) checks.tcl]
 source [file join $::env(FLOW_COMMON) repair.tcl]
-source [file join $::env(GROUP_FLOW) report.tcl]
+source [file join $::env(FLOW_COMMON) trunks.tcl]
+source [file join $::env(FLOW_COMMON) report.tcl]
 source [file join [file dirname [info script]] lift.tcl]
 set ::clock_tree_built 1
 set ::flow_scan_enable_free 1
@@ -163,7 +164,9 @@ puts "trunk cells held during repair: [llength $held]"
 proc legalise {} {
   global_route -start_incremental
   lift_out_of_strip
+  set held [hold_tree_cells]
   detailed_placement
+  release_tree_cells $held
   global_route -end_incremental
   estimate_parasitics -global_routing
 }
@@ -177,7 +180,7 @@ proc repair_setup {} {
   repair_timing -setup -skip_pin_swap -skip_buffering -setup_margin $::env(ROUTE_SETUP_MARGIN)
 }
 
-repair_design
+repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
 repair_setup
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 legalise
@@ -206,14 +209,10 @@ check_placement -verbose
 check_strip
 
 # The trunks take their rule back for detailed routing, which keeps the
-# double spacing wherever its guides allow. The nets of the clock ports do
-# not: the top's Metal5 clock pins have only the lower 0.52 um of a free
-# band inside the die, and with double spacing the router left the mclk pin
-# across the reserved lane below it.
+# double spacing wherever its guides allow. The clock port nets take it to
+# their TopMetal1 pins too.
 foreach {net rule} $trunk_rules {
-  if {![llength [$net getBTerms]]} {
-    $net setNonDefaultRule $rule
-  }
+  $net setNonDefaultRule $rule
   $net setDoNotTouch 0
 }
 foreach inst $held {
@@ -229,120 +228,14 @@ report_checks -corner fast -path_delay min -group_path_count 10 -format full_clo
 puts [exec cat $reports/5_1_global.txt]
 
 # TRUNK GUIDES
-# Below Metal5 a trunk may only drop to its pins by via stacks. The router
-# takes any layer next to a guide, so each trunk's guides below the lowest
-# trunk layer are cut down to its pins and 1 um around them. A pin whose
-# guide on the layer below the trunk layers misses the nearest trunk guide
-# by a gcell gets a short bridge on the lowest trunk layer.
-proc box_list {rect} {
-  return [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
-}
-
-proc stray_guide {net pins reach lowest} {
-  foreach guide [$net getGuides] {
-    if {[[$guide getLayer] getRoutingLevel] >= $lowest} {
-      continue
-    }
-    lassign [box_list [$guide getBox]] gx0 gy0 gx1 gy1
-    set near 0
-    foreach pin $pins {
-      lassign $pin px0 py0 px1 py1
-      if {$gx0 <= $px1 + $reach && $gx1 >= $px0 - $reach && $gy0 <= $py1 + $reach && $gy1 >= $py0 - $reach} {
-        set near 1
-        break
-      }
-    }
-    if {!$near} {
-      return 1
-    }
-  }
-  return 0
-}
-
-set ::whole_trunks {}
-proc clip_trunk_guides {block reach lowest} {
-  set clipped 0
-  foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] eq "NULL"} {
-      continue
-    }
-    set pins {}
-    foreach iterm [$net getITerms] {
-      lappend pins [box_list [$iterm getBBox]]
-    }
-    set uppers {}
-    set upper_guide ""
-    foreach guide [$net getGuides] {
-      if {[[$guide getLayer] getRoutingLevel] == $lowest} {
-        lappend uppers [box_list [$guide getBox]]
-        set upper_guide $guide
-      }
-    }
-    # A trunk that the global route took below the trunk layers away from
-    # its pins keeps its guides: cut down to its pins they would no longer
-    # meet (DRT-0218).
-    if {![llength $uppers] || [stray_guide $net $pins $reach $lowest]} {
-      lappend ::whole_trunks [$net getName]
-      continue
-    }
-    foreach guide [$net getGuides] {
-      set layer [$guide getLayer]
-      if {[$layer getRoutingLevel] >= $lowest} {
-        continue
-      }
-      lassign [box_list [$guide getBox]] gx0 gy0 gx1 gy1
-      set boxes {}
-      foreach pin $pins {
-        lassign $pin px0 py0 px1 py1
-        set x0 [expr {max($px0 - $reach, $gx0)}]
-        set y0 [expr {max($py0 - $reach, $gy0)}]
-        set x1 [expr {min($px1 + $reach, $gx1)}]
-        set y1 [expr {min($py1 + $reach, $gy1)}]
-        if {$x0 < $x1 && $y0 < $y1} {
-          lappend boxes [list $x0 $y0 $x1 $y1]
-        }
-      }
-      if {![llength $boxes]} {
-        continue
-      }
-      foreach box $boxes {
-        lassign $box x0 y0 x1 y1
-        set best ""
-        set best_gap 0
-        foreach upper $uppers {
-          lassign $upper ux0 uy0 ux1 uy1
-          set gap [expr {max(0, $ux0 - $x1, $x0 - $ux1) + max(0, $uy0 - $y1, $y0 - $uy1)}]
-          if {$best eq "" || $gap < $best_gap} {
-            set best $upper
-            set best_gap $gap
-          }
-        }
-        set rect [$guide getBox]
-        $rect init {*}$box
-        set new [odb::dbGuide_create $net $layer [$guide getViaLayer] $rect [$guide isCongested]]
-        $new setIsConnectedToTerm [$guide isConnectedToTerm]
-        if {$best ne "" && $best_gap > 0 && [$layer getRoutingLevel] == $lowest - 1} {
-          lassign $best ux0 uy0 ux1 uy1
-          set cx [expr {min(max(($x0 + $x1) / 2, $ux0), $ux1)}]
-          set cy [expr {min(max(($y0 + $y1) / 2, $uy0), $uy1)}]
-          set bridge [$guide getBox]
-          $bridge init [expr {min($x0, $cx)}] [expr {min($y0, $cy)}] [expr {max($x1, $cx)}] [expr {max($y1, $cy)}]
-          odb::dbGuide_create $net [$upper_guide getLayer] [$upper_guide getViaLayer] $bridge 0
-        }
-      }
-      odb::dbGuide_destroy $guide
-      incr clipped
-    }
-  }
-  return $clipped
-}
-
+# As in the partition, each trunk's guides below Metal5 are cut down to its
+# pins. A trunk that the global route took below Metal5 away from its pins
+# keeps its guides whole, since cut down they would no longer meet
+# (DRT-0218).
 set lowest_trunk [[[ord::get_db_tech] findLayer [lindex [split $::env(TRUNK_ROUTING) -] 0]] getRoutingLevel]
+set low [low_trunks $block $dbu $lowest_trunk]
+puts "trunks below the trunk layers away from their pins: [llength $low], such as [lrange $low 0 4]"
 puts "trunk guides cut down to their pins: [clip_trunk_guides $block $dbu $lowest_trunk]"
-
-if {[llength $::whole_trunks]} {
-  puts "trunks below [lindex [split $::env(TRUNK_ROUTING) -] 0] away from their pins, guides kept whole: [llength $::whole_trunks], such as [lrange $::whole_trunks 0 4]"
-}
 
 # Detailed routing starts only with timing nearly met.
 set setup [sta::worst_slack -max -corner slow]

@@ -15,32 +15,56 @@ TOP_LEFS = $(TECH_LEF) $(CELL_LEF) $(foreach macro,$(TOP_MACROS),$(SRAM_DIR)/lef
 top-route: $(TOP_ROUTE_DIR)/5_route.odb
 top-final: $(TOP_ROUTE_DIR)/6_final.odb $(TOP_ROUTE_DIR)/6_final.gds $(TOP_ROUTE_DIR)/6_final.png
 
-# Routing: diodes at the partitions' pins, global route with repair and
-# antenna diodes, then detailed route. The partition's detailed route
-# serves unchanged.
-top_route_scripts = $(FLOW_COMMON)/libs.tcl $(FLOW_COMMON)/rc.tcl $(FLOW_COMMON)/checks.tcl $(FLOW_COMMON)/repair.tcl \
-  flow/$(GROUP)/report.tcl flow/$(TOP)/lift.tcl flow/$(TOP)/global_route.tcl flow/$(GROUP)/detailed_route.tcl \
-  scripts/padding.py $(TOP_SDC)
+# Global route: diodes at the partitions' pins, global route with repair
+# and antenna diodes
+top_global_scripts = $(FLOW_COMMON)/libs.tcl $(FLOW_COMMON)/rc.tcl $(FLOW_COMMON)/checks.tcl $(FLOW_COMMON)/repair.tcl \
+  $(FLOW_COMMON)/report.tcl $(FLOW_COMMON)/trunks.tcl flow/$(TOP)/lift.tcl flow/$(TOP)/global_route.tcl scripts/padding.py \
+  $(TOP_SDC)
 
-$(TOP_ROUTE_DIR)/5_2_route.inputs: $(TOP_ROUTE_INPUT) FORCE
+$(TOP_ROUTE_DIR)/5_1_global.inputs: $(TOP_ROUTE_INPUT) FORCE
 	mkdir -p $(TOP_ROUTE_DIR)/logs $(TOP_ROUTE_DIR)/reports
-	$(call stamp,$@,$< $(VIEWS) $(top_route_scripts),$(top_route_all_env))
+	$(call stamp,$@,$< $(VIEWS) $(top_global_scripts),$(top_route_all_env))
+
+$(TOP_ROUTE_DIR)/5_1_global.odb: $(TOP_ROUTE_DIR)/5_1_global.inputs
+	env $(top_stage_env) $(top_route_all_env) STAGE_INPUT=$(TOP_ROUTE_INPUT) STAGE_OUTPUT=$@.tmp \
+	  $(TOP_ROUTE_OPENROAD) flow/$(TOP)/global_route.tcl $(call log,$(TOP_ROUTE_DIR),5_1_global)
+	mv $@.tmp $@
+
+# Detailed route, trunks first, as in the partition
+top_detail_scripts = $(FLOW_COMMON)/libs.tcl $(FLOW_COMMON)/checks.tcl $(FLOW_COMMON)/trunks.tcl \
+  $(FLOW_COMMON)/route_trunks.tcl $(FLOW_COMMON)/detailed_route.tcl scripts/trunk_fence.py scripts/hold_trunks.py \
+  scripts/padding.py
+top_detail_env = $(top_stage_env) $(top_route_all_env) ECO_NETS=
+
+$(TOP_ROUTE_DIR)/5_2_route.inputs: $(TOP_ROUTE_DIR)/5_1_global.odb FORCE
+	$(call stamp,$@,$< $(VIEWS) $(top_detail_scripts),$(top_route_all_env) $(TOP_TRUNK_PIN_REACH))
 
 $(TOP_ROUTE_DIR)/5_2_route.odb: $(TOP_ROUTE_DIR)/5_2_route.inputs
-	env $(top_stage_env) $(top_route_all_env) STAGE_INPUT=$(TOP_ROUTE_INPUT) STAGE_OUTPUT=$(TOP_ROUTE_DIR)/5_1_global.odb \
-	  $(TOP_ROUTE_OPENROAD) flow/$(TOP)/global_route.tcl $(call log,$(TOP_ROUTE_DIR),5_1_global)
-	env $(top_stage_env) $(top_route_all_env) STAGE_INPUT=$(TOP_ROUTE_DIR)/5_1_global.odb \
-	  STAGE_OUTPUT=$@.tmp ROUTE_REPORT=5_2_route \
-	  $(TOP_ROUTE_OPENROAD) flow/$(GROUP)/detailed_route.tcl $(call log,$(TOP_ROUTE_DIR),5_2_route)
+	$(TOP_ROUTE_PIN) $(OPENROAD_PYTHON) -exit scripts/trunk_fence.py $(TOP_ROUTE_DIR)/5_1_global.odb \
+	  $(TOP_ROUTE_DIR)/5_2_fence.txt $(TOP_TRUNK_PIN_REACH) $(call log,$(TOP_ROUTE_DIR),5_2_0_fence)
+	env $(top_detail_env) STAGE_INPUT=$(TOP_ROUTE_DIR)/5_1_global.odb STAGE_OUTPUT=$(TOP_ROUTE_DIR)/5_2_1_trunks.odb \
+	  ROUTE_REPORT=5_2_1_trunks TRUNK_FENCE=$(TOP_ROUTE_DIR)/5_2_fence.txt \
+	  $(TOP_ROUTE_OPENROAD) $(FLOW_COMMON)/route_trunks.tcl $(call log,$(TOP_ROUTE_DIR),5_2_1_trunks)
+	$(TOP_ROUTE_PIN) $(OPENROAD_PYTHON) -exit scripts/hold_trunks.py hold $(TOP_ROUTE_DIR)/5_2_1_trunks.odb \
+	  $(TOP_ROUTE_DIR)/5_2_2_held.odb $(call log,$(TOP_ROUTE_DIR),5_2_2_hold)
+	env $(top_detail_env) STAGE_INPUT=$(TOP_ROUTE_DIR)/5_2_2_held.odb STAGE_OUTPUT=$(TOP_ROUTE_DIR)/5_2_3_signals.odb \
+	  ROUTE_REPORT=5_2_3_signals ROUTE_AROUND_TRUNKS=1 \
+	  $(TOP_ROUTE_OPENROAD) $(FLOW_COMMON)/detailed_route.tcl $(call log,$(TOP_ROUTE_DIR),5_2_3_signals)
+	$(TOP_ROUTE_PIN) $(OPENROAD_PYTHON) -exit scripts/hold_trunks.py release $(TOP_ROUTE_DIR)/5_2_3_signals.odb \
+	  $(TOP_ROUTE_DIR)/5_2_4_released.odb $(TOP_ROUTE_DIR)/5_2_1_trunks.odb $(call log,$(TOP_ROUTE_DIR),5_2_4_release)
+	env $(top_detail_env) STAGE_INPUT=$(TOP_ROUTE_DIR)/5_2_4_released.odb STAGE_OUTPUT=$@.tmp \
+	  ROUTE_REPORT=5_2_route ROUTE_AROUND_TRUNKS=0 \
+	  $(TOP_ROUTE_OPENROAD) $(FLOW_COMMON)/detailed_route.tcl $(call log,$(TOP_ROUTE_DIR),5_2_route)
 	mv $@.tmp $@
 
 # Repair on the extracted routes, in rounds as in the partition
 top_eco_scripts = $(FLOW_COMMON)/libs.tcl $(FLOW_COMMON)/rc.tcl $(FLOW_COMMON)/checks.tcl $(FLOW_COMMON)/repair.tcl \
-  flow/$(GROUP)/report.tcl flow/$(TOP)/lift.tcl flow/$(GROUP)/extract.tcl flow/$(TOP)/route_repair.tcl \
-  $(FLOW_COMMON)/detailed_route.tcl scripts/padding.py $(TOP_SDC)
+  $(FLOW_COMMON)/report.tcl flow/$(TOP)/lift.tcl flow/$(TOP)/repair_hooks.tcl flow/$(GROUP)/extract.tcl \
+  $(FLOW_COMMON)/route_repair.tcl $(FLOW_COMMON)/trunks.tcl $(FLOW_COMMON)/detailed_route.tcl scripts/padding.py \
+  scripts/route_detours.py $(TOP_SDC)
 
 $(TOP_ROUTE_DIR)/5_route.inputs: $(TOP_ROUTE_DIR)/5_2_route.odb FORCE
-	$(call stamp,$@,$< $(VIEWS) $(top_eco_scripts),$(top_route_all_env) $(top_eco_env) ECO_ROUNDS=$(TOP_ECO_ROUNDS))
+	$(call stamp,$@,$< $(VIEWS) $(top_eco_scripts),$(top_route_all_env) $(top_eco_env) ECO_ROUNDS=$(TOP_ECO_ROUNDS) $(TOP_DETOUR))
 
 $(TOP_ROUTE_DIR)/5_route.odb: $(TOP_ROUTE_DIR)/5_route.inputs
 	cp $(TOP_ROUTE_DIR)/5_2_route.odb $(TOP_ROUTE_DIR)/5_3_eco.odb
@@ -52,11 +76,16 @@ $(TOP_ROUTE_DIR)/5_route.odb: $(TOP_ROUTE_DIR)/5_route.inputs
 	  env $(top_stage_env) $(top_route_all_env) $(top_eco_env) STAGE_INPUT=$(TOP_ROUTE_DIR)/5_3_eco.odb \
 	    SPEF_PREFIX=$(TOP_ROUTE_DIR)/5_3_route STAGE_OUTPUT=$(TOP_ROUTE_DIR)/5_3_repair.odb \
 	    ECO_REPORT=5_3_repair_$$round ECO_STATUS=$(TOP_ROUTE_DIR)/5_3_status \
-	    $(TOP_ROUTE_OPENROAD) flow/$(TOP)/route_repair.tcl $(call log,$(TOP_ROUTE_DIR),5_3_repair_$$round); \
+	    ECO_NETS=$(TOP_ROUTE_DIR)/5_3_nets_$$round.txt REPAIR_HOOKS=flow/$(TOP)/repair_hooks.tcl \
+	    $(TOP_ROUTE_OPENROAD) $(FLOW_COMMON)/route_repair.tcl $(call log,$(TOP_ROUTE_DIR),5_3_repair_$$round); \
 	  if grep -q clean $(TOP_ROUTE_DIR)/5_3_status; then break; fi; \
 	  env $(top_stage_env) $(top_route_all_env) $(top_eco_env) STAGE_INPUT=$(TOP_ROUTE_DIR)/5_3_repair.odb \
-	    STAGE_OUTPUT=$(TOP_ROUTE_DIR)/5_3_eco.odb ROUTE_REPORT=5_4_route_$$round \
+	    STAGE_OUTPUT=$(TOP_ROUTE_DIR)/5_3_eco.odb ROUTE_REPORT=5_4_route_$$round ROUTE_AROUND_TRUNKS=0 \
+	    ECO_NETS=$(TOP_ROUTE_DIR)/5_3_nets_$$round.txt \
 	    $(TOP_ROUTE_OPENROAD) $(FLOW_COMMON)/detailed_route.tcl $(call log,$(TOP_ROUTE_DIR),5_4_route_$$round); \
+	  $(TOP_ROUTE_PIN) $(OPENROAD_PYTHON) -exit scripts/route_detours.py $(TOP_ROUTE_DIR)/5_3_eco.odb \
+	    $(TOP_ROUTE_DIR)/5_3_nets_$$round.txt $(TOP_ROUTE_DIR)/reports/5_4_detours_$$round.txt $(TOP_DETOUR) \
+	    $(call log,$(TOP_ROUTE_DIR),5_4_detours_$$round); \
 	done
 	if [ $(TOP_ECO_ROUNDS) -gt 0 ]; then cat $(TOP_ROUTE_DIR)/reports/5_3_repair_*.txt; fi
 	mv $(TOP_ROUTE_DIR)/5_3_eco.odb $@
@@ -64,7 +93,7 @@ $(TOP_ROUTE_DIR)/5_route.odb: $(TOP_ROUTE_DIR)/5_route.inputs
 # Finishing: fill, database, DEF and netlist, parasitics at three corners,
 # timing of both modes. The partition's scripts serve unchanged.
 TOP_PARASITICS := $(TOP_ROUTE_DIR)/6_final
-top_final_scripts = $(FLOW_COMMON)/libs.tcl $(FLOW_COMMON)/checks.tcl flow/$(GROUP)/report.tcl flow/$(GROUP)/final.tcl \
+top_final_scripts = $(FLOW_COMMON)/libs.tcl $(FLOW_COMMON)/checks.tcl $(FLOW_COMMON)/report.tcl flow/$(GROUP)/final.tcl \
   flow/$(GROUP)/extract.tcl flow/$(GROUP)/final_timing.tcl $(TOP_SDC)
 
 $(TOP_ROUTE_DIR)/6_final.inputs: $(TOP_ROUTE_DIR)/5_route.odb FORCE

@@ -26,6 +26,9 @@ set_case_analysis 1 [get_ports scan_en]
 # PORT ELECTRICAL
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
+# The cells' own fanout limit, so that repair builds buffer trees for it
+# from placement on.
+set_max_fanout 8 [current_design]
 
 set mclk_outside [at_mean_arrival mclk]
 set hclk_outside [at_mean_arrival hclk]

@@ -12,9 +12,10 @@ set_placement_padding -masters $padded -left $::env(PAD_SITES) -right $::env(PAD
 set_routing_layers -signal $::env(SIGNAL_ROUTING) -clock $::env(CLOCK_ROUTING)
 
 # REPAIR
+# Repeaters at least every MAX_WIRE_LENGTH, as in the partition.
 estimate_parasitics -placement
 report_worst_slack -max
-repair_design
+repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
 global_connect
 
 # DETAILED PLACEMENT
@@ -25,7 +26,7 @@ estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
 puts "removed [remove_buffer_chains] chained repair buffers"
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
 repair_timing -setup -skip_pin_swap -skip_buffering
 global_connect
 detailed_placement

@@ -7,7 +7,12 @@ read_db $::env(VIEW_INPUT)
 # top's straps run over them.
 if {$::env(VIEW_LEF) ne ""} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF).cover
-  puts [exec python3 scripts/top_views.py lef $::env(VIEW_LEF).cover $::env(VIEW_LEF) --open-layer TopMetal1]
+
+  # The signal pins get the gate and diffusion area behind them, so that
+  # the top's antenna check sees the partition's gates. The cells' antenna
+  # data is read from the database in OpenROAD's Python.
+  puts [exec [info nameofexecutable] -python -no_init -no_splash -threads 1 -exit scripts/top_views.py lef \
+    $::env(VIEW_LEF).cover $::env(VIEW_LEF) --database $::env(VIEW_INPUT) --open-layer TopMetal1 2>@1]
   file delete $::env(VIEW_LEF).cover
   exit
 }

@@ -39,7 +39,9 @@ group_scan_env = SCAN_CHAINS=7 SCAN_ENABLE=scan_en SCAN_IN=scan_in SCAN_OUT=scan
 # Utilization at global placement is held to 56% within two points.
 GROUP_UTILIZATION := 0.56 0.02
 # SRAM read flops stand 11 um from their pins, 1 um outside the halo.
-group_place_env = PLACE_DENSITY=0.70 PAD_SIGNAL_PINS=5 PAD_SITES=1 READ_FLOP_REACH=11
+# Repair puts a repeater at least every 400 um (about 90 fF at the slow
+# corner, which a one-drive gate takes in 0.6 ns).
+group_place_env = PLACE_DENSITY=0.70 PAD_SIGNAL_PINS=5 PAD_SITES=1 READ_FLOP_REACH=11 MAX_WIRE_LENGTH=400
 
 # CLOCK TREE
 # Port buffers go in ahead of the tree. Leaf clusters stay within the
@@ -63,15 +65,27 @@ group_layers_env = SIGNAL_ROUTING=Metal2-Metal5 TRUNK_ROUTING=Metal4-Metal5
 # south edge of the lower centre, so global routing gets 100.
 # Setup is repaired at global route with 0.1 ns to spare, and on the
 # extracted routes with 0.05 ns. Detailed routing starts from a global route
-# that is within 0.1 ns of setup and 0.02 ns of hold. Slew and capacitance
+# that is within 0.35 ns of setup and 0.02 ns of hold. The estimates now
+# read the extraction's loads, and the pair stage's corrected-delay
+# arithmetic stays 0.3 ns short at global route, as it was at extraction in
+# r04 (-0.311 ns), where the repair rounds on the extracted routes took it
+# to +0.068 ns. Slew and capacitance
 # are repaired with 15% to spare, since the second detailed route moves
 # wires again.
 # Repair on the extracted routes runs for at most three rounds. Buffers
-# that a round adds have no extracted wire until the next.
+# that a round adds have no extracted wire until the next. A net routed
+# again after a round may be at most three times its pins' half perimeter
+# long.
 ECO_ROUNDS := 3
 group_route_env = ROUTE_ADJUSTMENTS="Metal2 0.5 Metal3 0.3 Metal4 0.1 Metal5 0.05" ROUTE_CONGESTION_ITERATIONS=100 \
-  ROUTE_SETUP_MARGIN=0.1 ECO_SETUP_MARGIN=0.05 ROUTE_START_SETUP=-0.1 ROUTE_START_HOLD=-0.02 ROUTE_ITERATIONS=64 \
-  ELECTRICAL_MARGIN=15 ANTENNA_CELL=sg13g2_antennanp ANTENNA_MARGIN=10 ANTENNA_ROUNDS=3
+  ROUTE_SETUP_MARGIN=0.1 ECO_SETUP_MARGIN=0.05 ROUTE_START_SETUP=-0.35 ROUTE_START_HOLD=-0.02 ROUTE_ITERATIONS=64 \
+  ELECTRICAL_MARGIN=15 ANTENNA_CELL=sg13g2_antennanp ANTENNA_MARGIN=10 ANTENNA_ROUNDS=3 ROUTE_RETRIES=3 \
+  TRUNK_FENCE_LAYERS="Metal2 Metal3"
+GROUP_DETOUR := --limit 3 --min-span 20
+
+# The trunks are routed alone with Metal2 and Metal3 open only within 1.4 um
+# of their pins, which leaves room for the via stacks.
+TRUNK_PIN_REACH := 1.4
 
 # FINISHING
 # Slow and fast corners take the nominal extraction with 12% more and 12%

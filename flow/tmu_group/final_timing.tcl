@@ -1,7 +1,7 @@
 read_db $::env(STAGE_INPUT)
 source [file join $::env(FLOW_COMMON) libs.tcl]
 source [file join $::env(FLOW_COMMON) checks.tcl]
-source [file join [file dirname [info script]] report.tcl]
+source [file join $::env(FLOW_COMMON) report.tcl]
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(SPEF_PREFIX)_$corner.spef
 }

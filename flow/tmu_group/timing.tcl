@@ -12,9 +12,13 @@ set_placement_padding -masters $padded -left $::env(PAD_SITES) -right $::env(PAD
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 # REPAIR
+# Wires longer than MAX_WIRE_LENGTH get repeaters. At the extracted 0.44
+# ohm/um a long wire has little delay of its own and no slew violation at its
+# far end, so repair_design would leave it to the gate that drives it, and a
+# weak gate took up to 1.3 ns on one 800 um wire at global route.
 estimate_parasitics -placement
 report_worst_slack -max
-repair_design
+repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
 global_connect
 
 # DETAILED PLACEMENT
@@ -29,7 +33,7 @@ estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
 puts "removed [remove_buffer_chains] chained repair buffers"
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
 repair_timing -setup -skip_pin_swap -skip_buffering
 global_connect
 detailed_placement

@@ -3,13 +3,22 @@ source [file join $::env(FLOW_COMMON) libs.tcl]
 source [file join $::env(FLOW_COMMON) rc.tcl]
 source [file join $::env(FLOW_COMMON) checks.tcl]
 source [file join $::env(FLOW_COMMON) repair.tcl]
-source [file join [file dirname [info script]] report.tcl]
+source [file join $::env(FLOW_COMMON) report.tcl]
+
+# A level can add its own constraints and steps around the repair.
+proc level_constraints {} {}
+proc level_after_repair {} {}
+proc level_after_legalise {} {}
+if {$::env(REPAIR_HOOKS) ne ""} {
+  source $::env(REPAIR_HOOKS)
+}
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(SPEF_PREFIX)_$corner.spef
 }
 set ::clock_tree_built 1
 set ::flow_scan_enable_free 1
 read_sdc_checked $::env(FUNC_SDC)
+level_constraints
 set_dont_use $::env(DONT_USE)
 
 set padded [exec python3 scripts/padding.py $::env(KIT_CELL_LEF) $::env(PAD_SIGNAL_PINS)]
@@ -36,8 +45,6 @@ puts $status repaired
 close $status
 puts "extracted routes: setup $setup ns, hold $hold ns, $slews slew and $loads capacitance violations"
 
-# Each net's pins, with their cells and places, to find the nets that the
-# repair touches.
 proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -55,22 +62,51 @@ foreach net [$block getNets] {
     dict set before [$net getName] [net_pins $net]
   }
 }
+set cells {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+}
 
 # REPAIR
 # The routed wires are extracted, so slew, setup and hold are repaired on
 # what the router built. The cells that change are legalised, and every net
 # whose pins changed or moved loses its wire and is routed again.
 global_route -start_incremental
-repair_design -slew_margin $::env(ELECTRICAL_MARGIN) -cap_margin $::env(ELECTRICAL_MARGIN)
+repair_design -slew_margin $::env(ELECTRICAL_MARGIN) -cap_margin $::env(ELECTRICAL_MARGIN) \
+  -max_wire_length $::env(MAX_WIRE_LENGTH)
 repair_timing -setup -skip_pin_swap -setup_margin $::env(ECO_SETUP_MARGIN)
 puts "removed [remove_buffer_chains] chained repair buffers"
 repair_timing -setup -skip_pin_swap -skip_buffering -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+level_after_repair
+
+# Cells that the repair left as they were are locked while the new and
+# resized ones are legalised. Otherwise the legaliser shifts thousands of
+# neighbours, and their nets, clock trunks among them, are routed again.
+# Locked tree cells also keep their mirroring under the routed trunks.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells $name] && [dict get $cells $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "[llength $locked] unchanged cells locked for legalisation"
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
+level_after_legalise
 global_connect
 
+# The nets routed again are listed, so that the route can report their
+# detours.
 set changed 0
+set listed [open $::env(ECO_NETS) w]
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
@@ -83,8 +119,10 @@ foreach net [$block getNets] {
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
+  puts $listed $name
   incr changed
 }
+close $listed
 global_route -end_incremental
 puts "$changed nets to route again"
 

@@ -1,0 +1,71 @@
+read_db $::env(STAGE_INPUT)
+source [file join $::env(FLOW_COMMON) libs.tcl]
+source [file join $::env(FLOW_COMMON) checks.tcl]
+set reports [file join $::env(BUILD_DIR) reports]
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+
+set padded [exec python3 scripts/padding.py $::env(KIT_CELL_LEF) $::env(PAD_SIGNAL_PINS)]
+set_placement_padding -masters $padded -left $::env(PAD_SITES) -right $::env(PAD_SITES)
+
+# TRUNKS ALONE
+# The trunks are routed before any other net, so that they find the trunk
+# layers as the global route left them. Every other signal net is made
+# special for this run, which the router leaves alone. The router refuses
+# guides on special nets, so theirs are set aside and put back afterwards.
+set others {}
+set kept_guides {}
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend kept_guides [list $net [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested] [$guide isConnectedToTerm]]
+    odb::dbGuide_destroy $guide
+  }
+  $net setSpecial
+  lappend others $net
+}
+puts "nets left out of the trunk route: [llength $others], guides set aside: [llength $kept_guides]"
+
+# LOW LAYER FENCE
+# The layers below the trunk layers are blocked except near the trunk pins
+# and around the macros, so that a trunk leaves the trunk layers only for
+# the via stacks to its pins. The boxes come from trunk_fence.py.
+set fence {}
+set channel [open $::env(TRUNK_FENCE)]
+foreach line [split [string trim [read $channel]] "\n"] {
+  foreach layer $::env(TRUNK_FENCE_LAYERS) {
+    lappend fence [odb::dbObstruction_create $block [$tech findLayer $layer] {*}$line]
+  }
+}
+close $channel
+puts "fence obstructions: [llength $fence]"
+
+set_routing_layers -signal $::env(SIGNAL_ROUTING)
+set drc_report $reports/$::env(ROUTE_REPORT)_drc.rpt
+detailed_route -droute_end_iter $::env(ROUTE_ITERATIONS) -output_drc $drc_report -verbose 1
+
+foreach obstruction $fence {
+  odb::dbObstruction_destroy $obstruction
+}
+foreach net $others {
+  $net clearSpecial
+}
+set rect [$block getDieArea]
+foreach entry $kept_guides {
+  lassign $entry net layer via_layer x0 y0 x1 y1 congested to_term
+  $rect init $x0 $y0 $x1 $y1
+  set guide [odb::dbGuide_create $net $layer $via_layer $rect $congested]
+  $guide setIsConnectedToTerm $to_term
+}
+puts "guides put back: [llength $kept_guides]"
+
+# A violation left here is repaired by the finishing route after the
+# trunks are released. The partition's mclk port net once kept one short
+# against the reserved lane under its pin through all 64 passes.
+set markers [regexp -all -line {^\s*violation type:} [exec cat $drc_report]]
+puts "trunk route violations: $markers"
+write_db $::env(STAGE_OUTPUT)

@@ -1,0 +1,165 @@
+# CLOCK TREE CELLS
+# optimize_mirroring after the tree leaves many cells mirrored against their
+# row, and a legalisation turns every free cell back to the row's
+# orientation. Once the trunks are routed, a flipped tree cell leaves its
+# pins away from the wires (DRT-0206), and a moved one takes its trunk off
+# Metal4 and Metal5 in the next incremental route. Every legalisation from
+# global routing on therefore holds the tree cells.
+proc hold_tree_cells {} {
+  set held {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus FIRM
+        lappend held $inst
+      }
+    }
+  }
+  return $held
+}
+
+proc release_tree_cells {held} {
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# TRUNK GUIDES
+# Below the trunk layers a trunk may only drop to its pins by via stacks.
+# The router takes any layer next to a guide, so the guides of each trunk
+# below the trunk layers are cut down to its pins and a reach around them.
+# A pin whose lowest trunk-layer guide lies in the next gcell gets a short
+# guide on that layer into it.
+proc box_list {rect} {
+  return [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+}
+
+proc low_guides_at_pins {net pins reach lowest} {
+  foreach guide [$net getGuides] {
+    if {[[$guide getLayer] getRoutingLevel] >= $lowest} {
+      continue
+    }
+    lassign [box_list [$guide getBox]] gx0 gy0 gx1 gy1
+    set touches 0
+    foreach pin $pins {
+      lassign $pin px0 py0 px1 py1
+      if {$px0 - $reach < $gx1 && $px1 + $reach > $gx0 && $py0 - $reach < $gy1 && $py1 + $reach > $gy0} {
+        set touches 1
+        break
+      }
+    }
+    if {!$touches} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc trunk_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [box_list [$iterm getBBox]]
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend pins [box_list $box]
+      }
+    }
+  }
+  return $pins
+}
+
+# Trunks that leave the trunk layers away from their pins.
+proc low_trunks {block reach lowest} {
+  set names {}
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] eq "NULL"} {
+      continue
+    }
+    if {![low_guides_at_pins $net [trunk_pins $net] $reach $lowest]} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+
+proc clip_trunk_guides {block reach lowest} {
+  set clipped 0
+  set kept 0
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] eq "NULL"} {
+      continue
+    }
+    set pins [trunk_pins $net]
+    set uppers {}
+    set upper_guide ""
+    foreach guide [$net getGuides] {
+      if {[[$guide getLayer] getRoutingLevel] == $lowest} {
+        lappend uppers [box_list [$guide getBox]]
+        set upper_guide $guide
+      }
+    }
+    # A trunk with all its pins in one gcell and no guide on the lowest
+    # trunk layer keeps its guides: cut down to its pins they would no
+    # longer meet.
+    if {![llength $uppers] || ![low_guides_at_pins $net $pins $reach $lowest]} {
+      incr kept
+      continue
+    }
+    foreach guide [$net getGuides] {
+      set layer [$guide getLayer]
+      if {[$layer getRoutingLevel] >= $lowest} {
+        continue
+      }
+      lassign [box_list [$guide getBox]] gx0 gy0 gx1 gy1
+      set boxes {}
+      foreach pin $pins {
+        lassign $pin px0 py0 px1 py1
+        set x0 [expr {max($px0 - $reach, $gx0)}]
+        set y0 [expr {max($py0 - $reach, $gy0)}]
+        set x1 [expr {min($px1 + $reach, $gx1)}]
+        set y1 [expr {min($py1 + $reach, $gy1)}]
+        if {$x0 < $x1 && $y0 < $y1} {
+          lappend boxes [list $x0 $y0 $x1 $y1]
+        }
+      }
+      if {![llength $boxes]} {
+        continue
+      }
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        set best ""
+        set best_gap 0
+        foreach upper $uppers {
+          lassign $upper ux0 uy0 ux1 uy1
+          set gap [expr {max(0, $ux0 - $x1, $x0 - $ux1) + max(0, $uy0 - $y1, $y0 - $uy1)}]
+          if {$best eq "" || $gap < $best_gap} {
+            set best $upper
+            set best_gap $gap
+          }
+        }
+        set rect [$guide getBox]
+        $rect init {*}$box
+        set new [odb::dbGuide_create $net $layer [$guide getViaLayer] $rect [$guide isCongested]]
+        $new setIsConnectedToTerm [$guide isConnectedToTerm]
+        if {$best ne "" && $best_gap > 0 && [$layer getRoutingLevel] == $lowest - 1} {
+          lassign $best ux0 uy0 ux1 uy1
+          set cx [expr {min(max(($x0 + $x1) / 2, $ux0), $ux1)}]
+          set cy [expr {min(max(($y0 + $y1) / 2, $uy0), $uy1)}]
+          set bridge [$guide getBox]
+          $bridge init [expr {min($x0, $cx)}] [expr {min($y0, $cy)}] [expr {max($x1, $cx)}] [expr {max($y1, $cy)}]
+          odb::dbGuide_create $net [$upper_guide getLayer] [$upper_guide getViaLayer] $bridge 0
+        }
+      }
+      odb::dbGuide_destroy $guide
+      incr clipped
+    }
+  }
+  puts "trunks whose guides stay whole: $kept"
+  return $clipped
+}
