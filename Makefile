@@ -326,10 +326,11 @@ endif
 include flow/tigress_tmu.mk
 include flow/figures.mk
 include flow/handoff.mk
+include tb/limit_unit.mk
 
 # TESTS
 # Every step runs even after a failure, and the last line counts them.
-CI_STEPS := model-tests bench-signoff four-state group-place group-floorplan-faults group-scan-shift group-early top-early top-scan-shift
+CI_STEPS := model-tests bench-signoff limit-saturation four-state group-place group-floorplan-faults group-scan-shift group-early top-early top-scan-shift
 SIGNOFF_CI_DIR := build/signoff/ci
 
 .PHONY: test model-tests bench-signoff

@@ -41,13 +41,14 @@
       "rtl/tmu_bridge_hclk.sv",
       "rtl/tmu_bridge_mclk.sv",
       "rtl/tmu_capture_fifo.sv",
-      "rtl/tmu_cfg_port.sv",
       "rtl/tmu_deskew_loader.sv",
       "rtl/tmu_interrupt.sv",
       "rtl/tmu_limit_check.sv",
       "rtl/tmu_log_writer.sv",
       "rtl/tmu_register_file.sv",
       "rtl/tmu_run_control.sv",
+      "rtl/tmu_group_port.sv",
+      "rtl/tmu_merge.sv",
       "rtl/tigress_tmu.sv",
       "tb/tmu_tb_pkg.sv",
       "tb/tmu_tb_if.sv",
@@ -59,9 +60,9 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=pairing +seed=2",
-      "+test=wrap +seed=3",
+      "+test=pairing,wrap +seed=2",
       "+test=table +seed=4",
+      "+test=access +seed=13",
       "+test=log +seed=5",
       "+test=mrst +seed=6",
       "+test=hrst +seed=7",

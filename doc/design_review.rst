@@ -78,3 +78,62 @@ DR-14 low      A bin can only be preloaded between    The partition's ``keep_bin
                so the count overflow can never be
                reached in a short test.
 ===== ======== ====================================== ========================================== ==========================================
+
+Third review
+------------
+
+Revision 1 moves the limits and fail counters into the groups' limit checks
+(see :doc:`specification`, Revision 1). DR-15 to DR-17 were found in the
+revised plan before its RTL. DR-18 to DR-24 were found in the specified
+design, where it departs from the plan in structure, by working cases
+through the specification and the interface.
+
+===== ======== ====================================== ========================================== ==========================================
+ID    Severity Failing case                           Fix                                        Covered by
+===== ======== ====================================== ========================================== ==========================================
+DR-15 high     With all four groups' returns and FIFO The two groups on each side are merged     Net count across each cut
+               heads carried to the centre, each cut  before the cut, one access outstanding and (scripts/cut_nets.py) on the placed top,
+               at the log macros still carries about  one group captured, about 140 nets a cut.  global route overflow on the freeze
+               364 nets, more than the about 270                                                 outline (r09), and ``workload`` capture
+               horizontal tracks there.                                                          latency 8 for every group
+DR-16 high     Group 2 refuses a deskew write in a    Each return carries acknowledge, error and ``access`` (DESKEW_DATA sampled at t+1,
+               run, but the return carries only       read word. The error becomes the AHB ERROR t+2 and t+3 in every group, entry,
+               acknowledge and data, so AHB answers   and the loader does not advance.           DESKEW_ADDR and every measurement of the
+               OKAY, the entry keeps its old value                                               run checked) and the model test of the
+               and the loader advances.                                                          same case
+DR-17 low      A 16-bit fail counter saturates after  Fail counters of 24 bits, saturating at    Model test of the saturation, ``saturate``
+               0.57 ms of failing results on one pin, 2^24-1.                                    (65,572 failing results counted exactly
+               against 146 ms for a bin's count.                                                 past 16 bits) and the unit bench ``make
+                                                                                                 limit-saturation`` (one counter driven
+                                                                                                 past 2^24-1)
+DR-18 medium   Only one group is captured and the     One-entry FIFOs, one-entry merge registers The invariant in the specification,
+               writer never waits, so no FIFO ever    from the OR of the two heads, the writer   ``log`` and ``access`` (log order after a
+               holds more than one entry: FIFO        ORs west and east. The overflow bits and   change of group), assertions ``one_entry``
+               entries 2 to 4, the merge buffers'     the overflow interrupt are reserved and    and ``one_return`` in the merge stages
+               second entry and grant, the overflow   read zero.
+               bits and their interrupt can never be
+               reached.
+DR-19 medium   An mclk reset during a table write:    The interface gives the edge A+4 of the    ``access`` (mclk reset before and after
+               before the partition samples it the    macro write, the entry for a reset before  A+4 of a table write)
+               entry is unchanged, after the macro    and after it, the ERROR in both cases, and
+               write it holds the new value, yet the  the host's reload after an mclk reset.
+               transfer ends in ERROR either way,
+               which the interface contradicted.
+DR-20 low      The partition-not-ready ERROR can      The branch, its interface row and the      Assertion ``request_when_ready`` in
+               never happen: partitions are ready by  ready net into the north strip are         ``tigress_tmu`` in every bench run,
+               r+3 and the first access reaches them  removed.                                   ``mrst`` (access in the first cycle after
+               after r+6.                                                                        release)
+DR-21 low      The merge buffer's grant ran from one  Removed with DR-18. The specification      Not checked by a path report yet
+               column to the far group's FIFO and     lists every flop-to-flop path of the north
+               back in one cycle.                     strip.
+DR-22 low      About 3,500 mclk flops on six top      The DR-18 change removes 633 flops, 2,864  Floorplan and scan check on the placed top
+               chains is 580 a chain against 500      mclk flops on six chains.                  (at most 478 a chain, r09) and the scan
+               planned.                                                                          shift simulation
+DR-23 low      No result is ever checked at the FAIL  The interface gives the old run's last     ``access`` (FAIL read at t+8, t+9 and
+               clear edge t+9, so the specified count check at t+8, the new run's first at t+10, t+10) and the model tests
+               of 1 at that edge cannot be produced.  and a count of 0 after t+9.
+DR-24 low      An asynchronous reset 0.2 to 0.4 ns    None yet. The flops that drive the deskew  Open, listed in the README
+               after a deskew write edge changes the  macros' inputs are to lose their
+               macro's address and data inside its    asynchronous reset at the next partition
+               hold window.                           RTL change.
+===== ======== ====================================== ========================================== ==========================================

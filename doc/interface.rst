@@ -281,10 +281,14 @@ partition is idle. The partition, not the top, decides this.
 * After ``run_stop`` with no drive left pending, the drain ends at edge u+6.
   A request sampled by the partition at edge u+8 or later is accepted.
 
+At the top, a window or DESKEW_DATA access that the mclk side takes at edge
+A (see Register access timing) is sampled by the partition at edge A+3.
 Through the clock-domain bridge the host sees this as: an access that gets
-an OKAY response has taken effect, an access that gets an error has changed
-nothing, and every measurement of the run used the entries as they stood at
-its start.
+an OKAY response has taken effect, an access that the partition refuses
+gets an ERROR and has changed nothing, and every measurement of the run
+used the entries as they stood at its start. An ERROR can also end an
+access during an mclk reset, and such a write may have taken effect (see
+Resets).
 
 Top ports
 ---------
@@ -341,6 +345,34 @@ answer is back. An ERROR response is the usual two cycles, ``ahb_hresp``
 high with ``ahb_hreadyout`` low and then high. ``ahb_hrdata`` is zero except
 in the cycle that ends a read with OKAY.
 
+Register access timing
+~~~~~~~~~~~~~~~~~~~~~~
+
+The mclk side takes a transfer at an mclk edge called A below and has its
+answer at edge A+n. The bridge takes one transfer at a time, so no two
+accesses ever overlap on the mclk side. n depends only on the access:
+
+=================================================== ===
+Access                                              n
+=================================================== ===
+ID, CAPTURE, STATUS, IRQ_STATUS, IRQ_MASK,          1
+DESKEW_ADDR
+capture log read while the writer is busy (ERROR)   1
+capture log read                                    3
+LIMIT, FAIL                                         5
+group window, DESKEW_DATA                           9
+=================================================== ===
+
+The figure of 9 holds with the partition's acknowledge three edges after it
+samples a request, as in this build. Edge A comes after the AHB address
+phase, and the response after edge A+n, each through the bridge's
+synchronisers, so AHB sees n only as wait states. A LIMIT or FAIL access
+waits about four mclk periods (35 ns) longer than a local register, and a
+window access about eight (70 ns) longer.
+
+A write to a local register (CAPTURE, IRQ_STATUS, IRQ_MASK, DESKEW_ADDR)
+takes effect at edge A+1.
+
 Register map, byte addresses:
 
 =============== ====== ====================================================
@@ -350,19 +382,20 @@ Address         Access Register
 0x0004          RW     CAPTURE
 0x0008          RO     STATUS
 0x000C          W1C    IRQ_STATUS
-0x0010          RW     IRQ_MASK, bits 2:0, reset 0
+0x0010          RW     IRQ_MASK, bits 2 and 0, reset 0
 0x0014          RW     DESKEW_ADDR
 0x0018          RW     DESKEW_DATA
 0x0100-0x017C   RW     LIMIT of pin p at 0x0100 + 4p
-0x0200-0x027C   RO     FAIL counter of pin p at 0x0200 + 4p, bits 15:0
+0x0200-0x027C   RO     FAIL counter of pin p at 0x0200 + 4p, bits 23:0
 0x1000-0x4FFF   cfg    group g window at 0x1000 + 0x1000 g, word address
                        haddr[11:2] of that partition's configuration space
 0x8000-0x8FFF   RO     capture log, entry i word w at 0x8000 + 8i + 4w
 =============== ====== ====================================================
 
 An access to a group window is passed to that partition's configuration bus
-and answered with its ``cfg_error`` and ``cfg_rdata``. An access to a group
-whose partition is in reset gets an ERROR.
+and answered with its ``cfg_error`` and ``cfg_rdata``. The reset order
+keeps every request away from a partition in reset (see Resets), so
+``cfg_req`` is never high while that partition's ``drv_ready`` is low.
 
 CAPTURE, reset 0:
 
@@ -384,24 +417,60 @@ Bits   Name         Meaning
 2      full         the log holds 512 entries
 3      idle         the log writer is idle, so the log can be read
 13:4   count        entries written since capture was enabled, 0 to 512
-19:16  overflow     sticky, a group FIFO was full when a result came
+19:16  reserved     read as zero
 ====== ============ ==========================================================
 
-IRQ_STATUS bits, each set by its event and cleared by writing 1: bit 0 the
-log became full, bit 1 a FIFO overflowed, bit 2 a result failed its limit
-check. ``irq`` is high while any bit of IRQ_STATUS AND IRQ_MASK is set. It is
-an hclk flop and follows the register within four hclk cycles.
+Every other bit of STATUS reads as zero. Bits 19:16 held FIFO overflow
+flags in the first build. They are reserved because no result can find its
+FIFO occupied (see Capture log).
+
+IRQ_STATUS and IRQ_MASK have one bit for each event. A status bit is set by
+its event and cleared by writing 1 to it.
+
+==== ============ ============================================================
+Bit  Name         Event
+==== ============ ============================================================
+0    full         the log became full, set at the edge of its 512th write
+1    reserved     reads as zero in both registers, a write has no effect
+2    fail         a result failed its limit check, set two edges after its
+                  check edge (e+8 for a compare accepted at edge e)
+==== ============ ============================================================
+
+A bit whose event comes at the edge of a write that clears it stays set.
+``irq`` is high while any bit of IRQ_STATUS AND IRQ_MASK is set. It is an
+hclk flop and follows the register within four hclk cycles.
 
 LIMIT of pin p, reset 0xFFFF0000: bits 31:16 high, bits 15:0 low. A result
 fails when its range flag is set, or delay < low, or delay > high. The
-pin's FAIL counter then counts it, saturating at 65535. A result takes the
-limit that stood two edges before it reached the check, so a limit written
-while results flow applies from some result within two edges of the write.
+check edge of a result is e+6 for its compare accepted at edge e, and the
+result is checked against its pin's word as it stood before that edge. A
+LIMIT write taken at edge A is written at edge A+3, so every result checked
+at edge A+4 or later uses the new word and every result checked earlier the
+old one. Both halves come from one word, so a result never sees a mix of
+old and new halves. A run start leaves the limits as they are.
+
+FAIL of pin p counts the results of the run that fail their limit check, in
+bits 23:0, and bits 31:24 read as zero. It saturates at 2^24-1
+(16,777,215), where further failing results leave it. The counter counts a
+result at its check edge. Every FAIL counter is cleared at edge t+9. No
+result is checked at that edge: the previous run's last result is checked
+at edge t+8 at the latest (its compare accepted at t+2) and the new run's
+first at edge t+10 at the earliest (its compare accepted at t+4, one edge
+after the run's first drive). A counter that stood at 2^24-1 therefore
+reads 0 after edge t+9 until the new run's first failing result.
+A FAIL read taken at edge A returns the count as it stood after edge A+2,
+which includes every result checked at edge A+2 or earlier and none checked
+later. A read with A+2 before t+9 therefore returns the previous run's
+count, including a result checked at t+8, and one with A+2 at t+9 or later
+the new run's. FAIL is read-only,
+so a write gets an ERROR from the slave and never reaches the counter, at
+a run start as at any other time.
 
 DESKEW_ADDR, reset 0: bits 7:0 entry, bit 8 table (0 drive, 1 compare),
 bits 10:9 group. A read or write of DESKEW_DATA is passed to that table
 entry of that group and, when it is answered OKAY, the entry field counts up
-by one, wrapping from 255 to 0. An ERROR leaves DESKEW_ADDR as it was.
+by one at edge A+9, wrapping from 255 to 0. An ERROR leaves DESKEW_ADDR as
+it was.
 
 Capture log
 -----------
@@ -422,25 +491,56 @@ Word   Bits   Field
 ====== ====== ==============================================================
 
 Writing CAPTURE with enable set, when it was clear, empties the log (count
-0, full 0) and clears the overflow bits. Writing it with enable set when it
-was already set changes group and mode and keeps the log. From then on each
-result of the selected group (or each failing one, with fails_only) is put
-into that group's FIFO, which holds four entries, and the log writer moves
-one entry a cycle from the FIFOs into the log at the next free index.
+0, full 0). Writing it with enable set when it was already set changes group
+and mode and keeps the log. A CAPTURE write taken at edge A takes effect at
+edge A+1, and every result checked at edge A+2 or later is taken under the
+new value. Each result of the selected group (or each failing one, with
+fails_only) is taken into that group's FIFO at its check edge. The two
+groups on each side of the log macros share a merge register (groups 0 and
+1 west, groups 2 and 3 east), and the log writer writes the entry that
+reaches it into the log at the next free index.
 
-* A compare accepted at edge e, without contention, is written to the log at
-  edge e+7. Its timestamp is then e+7-t, modulo 2^20.
-* After a change of group, entries already in the old group's FIFO are
-  still written. Entries of one group keep their order. Where two groups'
-  FIFOs both hold entries, the order between them in the log is free.
-* When the log becomes full it freezes. The FIFOs are emptied and nothing
-  more is taken until capture is enabled again. A result that finds its FIFO
-  full is dropped and sets that group's overflow bit.
-* Clearing enable stops new results. Entries already in the FIFOs are still
-  written.
-* The log writer is idle when enable is clear and every FIFO is empty, or
-  when the log is full. A read of the log is answered only then. A read while
-  the writer is busy gets an ERROR, so the host can never slow the writer.
+Since only one group is selected, at most one result is taken at an edge.
+The writer never waits, because the log cannot be read during capture. So
+every stage of the path holds at most one entry and passes it on at the
+next edge: each FIFO and each merge register is one entry deep, and no
+result is held back. A taken result is lost only when the log fills
+before it is written.
+
+==== ==========================================================
+Edge Capture path of a compare accepted at edge e
+==== ==========================================================
+e    compare accepted by the partition
+e+4  result on ``res_*``
+e+5  top input register of the group's limit check
+e+6  check edge: limit compare, FAIL counter, FIFO write
+e+7  merge register of the group's side
+e+8  log write
+==== ==========================================================
+
+* A result taken at its check edge c is written to the log at edge c+2,
+  unless the log is full by then. A compare accepted at edge e is thus
+  written at edge e+8, and its timestamp is e+8-t, modulo 2^20. An entry
+  written at edge t+11 or later counts from t, and one written earlier still
+  counts from the previous run's start.
+* The log holds its entries in the order of their check edges. After a
+  change of group, the old group's results taken up to edge A+1 are still
+  written, ahead of the new group's.
+* When the log becomes full at edge F, with the result checked at edge F-2,
+  it freezes. Nothing more is written until capture is enabled again.
+  Results taken at edges F-1 and F are lost, and no result checked at edge
+  F+1 or later is taken.
+* Clearing enable stops new results from edge A+2 on. Results taken up to
+  edge A+1 are still written, the last of them at edge A+3.
+* Writing CAPTURE with enable set when it was clear empties the log at edge
+  A+1. Every entry of an earlier capture has been written or lost by then,
+  so the new log holds only results checked at edge A+2 or later.
+* The log writer is idle when the log is full or enable is clear. A read of
+  the log is answered only then. A read while the writer is busy gets an
+  ERROR, so the host can never slow the writer. A read never meets a write,
+  because the last entry after enable is cleared is written at edge A+3 of
+  the clearing write, and the bridge takes its next transfer at edge A+5 at
+  the earliest.
 
 Resets
 ------
@@ -455,14 +555,24 @@ take their reset values.
 
 A reset of the mclk domain alone:
 
-* clears the run, the pending bits, the bins, the counters and the FIFOs, and
-  drops every record and result in flight;
+* clears the run, the pending bits, the bins, the counters, the FAIL
+  counters, the FIFOs and the merge registers, and drops every record and
+  result in flight;
 * holds ``drv<g>_ready`` and ``cmp<g>_ready`` low until it is released;
 * answers every AHB transfer with an ERROR as soon as the hclk side sees the
   reset, and ends a transfer that is waiting for the mclk side with an
-  ERROR. A write that had already been taken by the mclk side before the
-  reset has taken effect, and no write is ever performed twice or at
-  another address.
+  ERROR. No write is ever performed twice or at another address.
+
+A deskew table keeps its contents through the reset, so a table write that
+meets an mclk reset needs care. A window or DESKEW_DATA write taken by the
+mclk side at edge A reaches the table's macro at edge A+4. An mclk reset
+asserted before edge A+4 leaves the entry unchanged, and one asserted at
+edge A+4 or later leaves it written. The transfer ends with an ERROR in both
+cases when the reset comes before the answer leaves the mclk side at edge
+A+9, and DESKEW_ADDR is reset. A window write to a bin, the bin map or the
+control word reaches its register at edge A+5, which the reset clears in
+any case. After an mclk reset the host must read back or reload the deskew
+tables.
 
 A reset of the hclk domain alone:
 
@@ -483,37 +593,77 @@ values.
 The minimum length of each reset is 16 hclk periods (320 ns, which is 37
 mclk periods), for both ``mrst_n`` and ``hrst_n``, alone or together. It
 covers the other side's synchroniser (three cycles of its clock), the
-longest mclk access (eight mclk cycles) and the own synchroniser's release,
-with margin. Both clocks must run during a reset.
+longest mclk access (ten mclk cycles, a window access) and the own
+synchroniser's release, with margin. Both clocks must run during a reset.
 
 The first AHB transfer after ``hrst_n`` rises is taken at the first edge at
 which ``ahb_hreadyout`` is high. ``ahb_hreadyout`` rises at the third hclk
 edge after the rise, once the slave's reset synchroniser has released it, so
-the first transfer is taken at the fourth edge. The first stream record after ``mrst_n`` rises is taken at the first
-edge at which ready is high.
+the first transfer is taken at the fourth edge. The first stream record
+after ``mrst_n`` rises is taken at the first edge at which ready is high.
+
+``mrst_n`` resets the top and every partition together, and nothing else
+lowers ``drv<g>_ready``. Let r be the first mclk edge after ``mrst_n``
+rises. Every partition's ``drv_ready`` is high by edge r+3, while the
+bridge's mclk side, which must first see its own release and then a request
+toggle through its synchroniser, takes its first access at edge A = r+6 at
+the earliest. That access reaches the partition's ``cfg_req`` at edge A+2.
+So ``cfg_req`` is never high while ``drv_ready`` of its partition is low,
+and no request reaches a partition in reset.
 
 Requests that meet
 ------------------
 
-================================== ===========================================
-Case                               Outcome
-================================== ===========================================
-drive and compare to one slot at   compare first, then drive
-one edge
-drive to a pending slot            old drive counted missing, new one pending
-compare 0 edges after its drive    does not see it (see Pairing)
-compare 1 or more edges after      sees it, measured when the vectors agree
-deskew access against a run        accepted only while idle, else ERROR
-bin read during its update         word 0 snapshot before that edge's update
-bin, bin map or table write in a   ERROR, nothing changes
-run
-limit write while results flow     applies from a result within two edges
-log read during capture            ERROR
-FIFO full                          result dropped, sticky overflow bit
-change of capture group            old FIFO drains, order between groups
-                                   free
-reset of one domain during a       see Resets
-bridge transfer
-run_start and run_stop at one edge run_stop ignored
-run_start during a drain           drain ends, new run starts
-================================== ===========================================
+==================================== ============================================
+Case                                 Outcome
+==================================== ============================================
+drive and compare to one slot at one compare first, then drive
+edge
+drive to a pending slot              old drive counted missing, new one pending
+compare 0 edges after its drive      does not see it (see Pairing)
+compare 1 or more edges after its    sees it, measured when the vectors agree
+drive
+deskew access against a run          accepted only while idle, else ERROR, entry
+                                     and DESKEW_ADDR unchanged
+bin read during its update           word 0 snapshot before that edge's update
+bin, bin map or table write in a run ERROR, nothing changes
+two register accesses                never overlap, the bridge takes one at a
+                                     time
+LIMIT write while results flow       results checked at A+4 or later use the new
+                                     word, earlier ones the old, never a mix of
+                                     halves
+LIMIT write at a run start           takes effect, a run start leaves the limits
+                                     alone
+FAIL read while its counter counts   the count after edge A+2
+FAIL read at a run start             previous run's count when A+2 is before t+9,
+                                     else the new run's
+FAIL write, at any time              ERROR, counter unchanged
+failing result at a FAIL counter of  counter stays at 2^24-1
+2^24-1
+old run's last result, checked at     counted in the old run's count, which a
+t+8                                  read with A+2 = t+8 returns
+new run's first result, checked at   counted from zero
+t+10
+FAIL counter at 2^24-1 at a run      reads 0 from t+9 until the new run's first
+start                                failing result
+IRQ_STATUS clear and an event of     bit stays set
+that bit at one edge
+log read during capture              ERROR
+results of two groups at             each written two edges after its check
+consecutive check edges              edge, in check order
+change of capture group              old group's results taken up to A+1 are
+                                     written, ahead of the new group's
+CAPTURE write while results flow     results checked at A+2 or later under the
+                                     new value
+capture enabled again                log emptied at A+1, holds only results
+                                     checked at A+2 or later
+results taken at F-1 and F, log full never written
+at F
+log read after enable is cleared     answered, every entry already written
+mclk reset during a window or        ERROR, entry written when the reset comes
+DESKEW_DATA write                    at A+4 or later, unchanged before
+reset of one domain during a bridge  see Resets
+transfer
+run_start and run_stop at one edge   run_stop ignored
+run_start during a drain             drain ends, new run starts
+==================================== ============================================

@@ -22,8 +22,9 @@ Level            Instances    Contents
                               table, pair stage, bins, counters, configuration
                               slave, result output
 ``tigress_tmu``  1            AHB-Lite slave, clock-domain bridge, register file,
-                              deskew loader, run control, limit checks with fail
-                              counters, group FIFOs, capture log, interrupt
+                              deskew loader, run control, group bus, group ports,
+                              limit checks with fail counters, group FIFOs, merge
+                              stages, capture log, interrupt
 ================ ============ ====================================================
 
 The partition is hardened once and placed four times as ``u_group0`` to
@@ -45,12 +46,16 @@ Edge Register                           Work before the edge
                                         delay, clamp
 4    bins, ``res_*`` register            min, max, sum and count update
 5    top input register                 channel crossing to the top
-6    limit check, group FIFO            limit compare, fail counter
-7    capture log                        log write from the FIFO head
+6    fail counter, group FIFO           limit word select, limit compare
+7    merge register                     OR of the two FIFO heads of one side,
+                                        each gated by its valid bit
+8    capture log                        OR of west and east, log write
 ==== ================================== =========================================
 
-The compare-to-log latency is 7 cycles against the limit of 9, so two cycles
-are left for a split pair stage or a longer channel crossing.
+The compare-to-log latency is 8 cycles against the limit of 9. Edges 5 and 6
+are in the group's own column of the north strip, edge 7 in the column of
+group 1 (west) or group 2 (east), and edge 8 at the log macros, so one cycle
+is left for a split pair stage or a longer channel crossing.
 
 A drive takes the same edges 0 to 3, so drives and compares meet in one pair
 stage in acceptance order, and its store write is taken by port B at edge 4.
@@ -85,6 +90,238 @@ leaves 8.695 - 0.261 - 1.05 x 6.56 = 1.54 ns for wire and setup, so its
 output flops must stand at its pins. Address and data inputs have several
 nanoseconds of slack, so the macro clock may be advanced by useful skew.
 
+Top units
+---------
+
+The top's own logic stands in the north strip. The centre of the north
+edge, between the log macros, holds the AHB-Lite slave, the bridge, the
+register file, the deskew loader, the interrupt, the run control and the log
+writer. Each group's column above its partition holds that group's port,
+limit check and FIFO. The two merge stages stand in the columns of groups 1
+and 2, next to the cut at the log macros.
+
+=============================== ================== ======== ====================================
+Instance                        Module             Placed   Contents
+=============================== ================== ======== ====================================
+``u_ahb_slave``                 tmu_ahb_slave      centre   address phase, decode, response
+``u_bridge_hclk``               tmu_bridge_hclk    centre   hclk side of the bridge
+``u_bridge_mclk``               tmu_bridge_mclk    centre   mclk side, access registers
+``u_register_file``             tmu_register_file  centre   decode, local registers, access
+                                                            sequencer, group bus request flops
+``u_deskew_loader``             tmu_deskew_loader  centre   DESKEW_ADDR with auto-increment
+``u_interrupt``                 tmu_interrupt      centre   IRQ_STATUS, IRQ_MASK, ``irq``
+``u_run_control``               tmu_run_control    centre   run pins, run state, group stages
+``u_log_writer``                tmu_log_writer     centre   CAPTURE, log count, timestamp,
+                                                            log write, read flops
+``u_log_low``, ``u_log_high``   tmu_sram_1p512x32  centre   capture log, 512 x 64 bits
+``g_group[g].u_group_port``     tmu_group_port     group g  request stage, registered return
+``g_group[g].u_limit_check``    tmu_limit_check    group g  top input register, 8 limit words,
+                                                            8 fail counters
+``g_group[g].u_capture_fifo``   tmu_capture_fifo   group g  one-entry FIFO
+``u_merge_west``                tmu_merge          group 1  merge of groups 0 and 1
+``u_merge_east``                tmu_merge          group 2  merge of groups 2 and 3
+``u_group0`` to ``u_group3``    tmu_group          row      the partitions
+=============================== ================== ======== ====================================
+
+The register file holds no per-pin state. Run state, capture select and
+mode, interrupt status and mask, the deskew loader address and the log read
+stay at the centre, and every limit word and fail counter lives in its
+group's limit check.
+
+Group bus
+~~~~~~~~~
+
+The register file reaches the four groups over one group bus. A request
+leaves from flops at the centre and is taken into the request stage of every
+group port at the next edge, and only the port of the named group acts on
+it.
+
+=========== ==== ==============================================================
+Field       Bits Meaning
+=========== ==== ==============================================================
+strobe      1    one-cycle request
+group       2    group 0 to 3
+target      2    0 partition window, 1 limit word, 2 fail counter
+address     10   window: partition word address, limit and fail: pin in 2:0
+write       1    write when 1
+write data  32   write data
+=========== ==== ==============================================================
+
+The write flag and data come straight from the bridge's mclk access
+registers, which hold them for the whole access, and the other fields from
+request flops in the register file. Only repeaters stand between these flops
+and the group ports. The wire to groups 0 and 3 is about 1.2 mm long, the
+longest in the north strip, and it has the whole cycle.
+
+The group port acts on a request in one of two ways:
+
+* A window or DESKEW_DATA access goes out on the partition's ``cfg_*``
+  ports straight from the request stage. The partition's ``cfg_ack``,
+  ``cfg_error`` and ``cfg_rdata`` are taken into the port's return register.
+* A LIMIT or FAIL access is served by the group's limit check. A write sets
+  the limit word at the next edge, and a read loads the word, or the fail
+  counter extended with zeros, into the return register.
+
+The port does not look at the partition's ``drv_ready``. One ``mrst_n``
+resets the top and every partition, every partition is ready three edges
+after the reset is released, and the bridge cannot take its first access
+before the sixth (see Resets in :doc:`interface`). So no request can reach
+a partition in reset, and no net runs from the partition's south edge up to
+its port.
+
+The return register holds acknowledge, error and read word, all zero except
+in the cycle of an acknowledge. The partition's error (a deskew access
+refused during a run) becomes the AHB ERROR response, and the deskew loader
+does not advance on it.
+
+Merge stages
+~~~~~~~~~~~~
+
+Only one register access is outstanding and only one group is captured at a
+time, so the two groups on each side of the log macros are merged before
+the cut. ``u_merge_west`` in group 1's column merges groups 0 and 1, and
+``u_merge_east`` in group 2's column merges groups 2 and 3. Each stage holds:
+
+* a return register, the AND-OR merge of its two groups' returns, each gated
+  by its own acknowledge;
+* a head register of one entry, loaded at every edge with the OR of its two
+  FIFO heads, each gated by its valid bit, and one bit that names the group
+  of the pair;
+* a registered copy of the two groups' limit-fail events, which the centre
+  collects for IRQ_STATUS.
+
+The capture path never holds more than one entry in any stage. The capture
+select names one group, so at most one FIFO of the four is written at a
+check edge. The log writer writes whatever reaches it and stops only when
+the log is full, since the host cannot read the log during capture. An
+entry thus moves on by one stage at every edge (FIFO at its check edge,
+merge register one edge later, log one edge after that), and the entry
+checked at the next edge, from whichever group, follows one stage behind.
+So each group FIFO and each merge register is one entry deep, nothing is
+granted or popped, and a result is lost only when the log fills (see
+Capture log in :doc:`interface`). The log writer writes the OR of the two
+merge heads, of which at most one is valid.
+
+The centre sees two returns and two merge heads, and the register file
+takes the return of the side that acknowledges. Every flop-to-flop path in
+the north strip stays within one group's column or crosses at most one
+column:
+
+* a FIFO head and valid bit, a return register and a fail event of group 0
+  or 3 into the merge stage in the neighbouring column;
+* a merge head register through the log writer to the log macros' inputs,
+  and a merge fail event into IRQ_STATUS, from next to the cut to the
+  centre;
+* a merge return register through the register file to the bridge;
+* the flop-to-flop wires from the centre to the group ports, FIFOs and
+  limit checks of groups 0 and 3 (the group bus, the capture select and
+  mode, the run's clear and the run stages), which cross the column of group
+  1 or 2 with repeaters only.
+
+No path runs out to a group and back in one cycle.
+
+Register access
+~~~~~~~~~~~~~~~
+
+Edges are counted from edge A, at which the bridge's mclk side takes a
+transfer into its access registers. The partition acknowledges three edges
+after it samples a request.
+
+==== =========================== ============================================
+Edge LIMIT and FAIL              Window and DESKEW_DATA
+==== =========================== ============================================
+A    access registers            access registers
+A+1  group bus request flops     group bus request flops
+A+2  group port request stage    group port request stage, ``cfg_req``
+A+3  limit word written, group   partition samples the request
+     return register
+A+4  merge return register       partition stage 1, deskew table write
+A+5  answer to the hclk side     partition stage 2
+A+6                              ``cfg_ack`` register
+A+7                              group return register
+A+8                              merge return register
+A+9                              answer to the hclk side
+==== =========================== ============================================
+
+Local registers answer at A+1 and a log read at A+3, as before. LIMIT and
+FAIL accesses take four mclk cycles more than before and window accesses
+two more. The hclk side waits with ``ahb_hreadyout`` low, so AHB sees only
+more wait states.
+
+Limit check
+~~~~~~~~~~~
+
+Each limit check holds its group's 8 limit words (reset 0xFFFF0000) and 8
+fail counters of 24 bits, and each word and each counter has its own clock
+gate. The result in the top input register selects its pin's word, and both
+compares follow in the same cycle, because the words are now local to the
+column. A limit write at edge A+3 therefore applies to every result checked
+from edge A+4. One word holds both limits, so a result never sees a mix of
+old and new halves. A fail counter saturates at 2^24-1 like a bin's count,
+so a pin's fail count can be set against its measurement count over a whole
+run (146 ms of failing results at one per cycle). The run's clear reaches
+the counters at edge t+9, between the check edges of the previous run's
+last possible result (t+8) and the new run's first (t+10), so no result is
+ever checked at the clear edge and every counter restarts from zero.
+
+Size of the top
+~~~~~~~~~~~~~~~
+
+The revision adds the group ports, the merge stages and 8 bits to each fail
+counter, and removes the central read multiplexer and the limit
+pre-selection registers. Its first synthesis still had four-entry FIFOs and
+two-entry merge buffers, and the current one has one-entry FIFOs and merge
+registers. The figures are Yosys's at the slow corner, with the partitions
+as black boxes, and the cell count and area include the flops, gates and
+buffers but not the log macros.
+
+============== ================ ========================== ============
+Figure         First synthesis  Revision 1, four entries   Revision 1
+============== ================ ========================== ============
+flops          3,181            3,612                      2,979
+mclk flops                                                 2,864
+hclk flops                                                 115
+clock gates    5                64                         64
+buffers        2,334            2,557                      1,942
+cells          19,610           22,051                     17,209
+cell area um2  293,461          338,495                    273,305
+============== ================ ========================== ============
+
+Each group column holds 615 flops (limit check 491, group port 81, FIFO
+43), each merge stage 79 and the centre 361, of which 115 are hclk flops.
+The 2,864 mclk flops give at most 478 flops on each of the six mclk
+chains, within the 500 planned, and the hclk chain holds 115.
+
+Revision 1
+~~~~~~~~~~
+
+The first routed top missed setup at the slow corner by 2.1 ns on the
+register file's read paths, and global routing converged only with a north
+strip 121 um taller than the freeze outline (1729.77 um, aspect 1.82). Both
+came from the register file at the middle of the north edge. It held the
+32 x 32-bit LIMIT table behind one clock gate and read the 32 fail counters
+through one 64-to-1 multiplexer, so 384 bits of each group ran between the
+centre and the group's limit check, on nets of up to 708 um. Between 400
+and 580 nets crossed each vertical cut at the log macros. The clock tree
+behind the single gate of the 1,024 limit flops also arrived up to 5.7 ns
+late.
+
+Revision 1 moves the limit words and the fail counters into each group's
+limit check, reaches them and the partitions over one group bus, and merges
+the two groups on each side before the cut. Each cut then carries about 135
+nets: the group bus (48), one return (34), one merge head with its valid
+and group bits (44), the capture selects and mode, the fail event and the
+run control. The top returns to the freeze outline with a north strip of
+about 297 um.
+
+A second look at the capture path showed that it never holds more than one
+entry in a stage (see Merge stages). The group FIFOs and merge stages are
+therefore one entry deep, with no grant, pop, round-robin or overflow
+logic, and the overflow bits of STATUS, IRQ_STATUS and IRQ_MASK are
+reserved. The group ports no longer sample ``drv_ready``, because the reset
+order already keeps every request away from a partition in reset. Together
+this removes 633 flops (see Size of the top).
+
 Clocks and resets
 -----------------
 
@@ -103,8 +340,8 @@ The clocks are asynchronous. Setup uncertainty is 3% of each period (0.261,
 ports carrying the 25 MHz shift clock).
 
 Clock gates are ``sg13g2_slgcp_1`` cells inside ``tmu_clock_gate``, with the
-test enable on ``scan_en``. Every bin, every pair-table row and every table
-of the top has its own gate.
+test enable on ``scan_en``. Every bin, every pair-table row, every limit
+word and every fail counter has its own gate.
 
 The only crossings are in the bridge and the interrupt. The bridge carries
 one request at a time with a request toggle and an acknowledge toggle, each
@@ -119,10 +356,11 @@ reset.
 The minimum reset length of 16 hclk periods (320 ns) is derived from the
 slowest chain that a reset must clear: the far side's synchroniser (3 hclk
 periods, 60 ns), the longest mclk access already taken by the mclk side
-(8 mclk periods, 70 ns), the request toggle being held at its reset value
-for the far side's three flops (3 hclk periods, 60 ns) and the own
-synchroniser's release (2 periods of the own clock). That is 230 ns, and
-320 ns leaves margin for a metastable stage in each synchroniser.
+(10 mclk periods, 87 ns, a window access), the request toggle being held at
+its reset value for the far side's three flops (3 hclk periods, 60 ns) and
+the own synchroniser's release (2 periods of the own clock). That is
+247 ns, and 320 ns leaves margin for a metastable stage in each
+synchroniser.
 
 Scan is full. Each chain holds one clock domain and at most about 500 flops.
 The partition has 7 chains. The top has 6 mclk chains and 1 hclk chain of
@@ -157,12 +395,6 @@ height is the 25.20 um south strip, the partition and a north strip of
 about 297 um, which holds the log macros at its north edge above the top's
 cells. The height is 1608.81 um and the aspect ratio 1.96.
 
-The first routed top needed a north strip 121 um taller (1729.77 um, aspect
-1.82) before global routing converged, because 400 to 580 nets of the
-register file crossed each vertical cut at the log macros. Revision 1 moves
-the limits and fail counters into the groups' limit checks and brings the
-top back to the freeze outline.
-
 RTL freeze
 ----------
 
@@ -181,6 +413,11 @@ tigress_tmu  3154.56 x 1608.81      5,075,087
 
 A later RTL change needs a reason from a report, a review or a failing
 test.
+
+Revision 1 changed the top's RTL after the freeze, for the reasons in the
+run records r06 (the north strip that global routing needed) and r07 (the
+slow-corner setup miss on the register file's read paths). The partition's
+RTL is unchanged.
 
 Floorplan
 ---------
@@ -204,10 +441,11 @@ The top is a rectangle of about 2:1. The partitions stand in a row with
 plain channels of at most 25 um, above a south strip of standard-cell rows
 about 25 um high that holds a buffer and an antenna diode for each of the
 528 stream ports. The stream ports are on the south edge directly below
-their partition pins. The north strip holds each group's input registers,
-limit check and FIFO above its partition, the two log macros in the middle
-with their pins to the south, and the AHB slave, bridge and register file at
-the middle of the north edge, where the AHB, run, clock and reset pins are.
+their partition pins. The north strip holds each group's port, limit check
+and FIFO above its partition, the merge stages in the columns of groups 1
+and 2, the two log macros in the middle with their pins to the south, and
+the AHB slave, bridge and register file at the middle of the north edge,
+where the AHB, run, clock and reset pins are.
 
 Manufacturability rules
 -----------------------
@@ -265,3 +503,7 @@ also at the fast corner.
 * AHB inputs and outputs have 10 ns of the 20 ns hclk period, so the slave
   registers its inputs in the address phase and drives its outputs from
   flops.
+* In the north strip a combinational path crosses at most about one group's
+  width. The only longer nets are the flop-to-flop wires from the centre to
+  the group ports and FIFOs of groups 0 and 3, about 1.2 mm with repeaters
+  and nothing else.

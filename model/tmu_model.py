@@ -10,7 +10,6 @@ SLOTS = PINS * VECTORS_PER_PIN
 DESKEW_ENTRIES = 256
 BIN_MAP_ENTRIES = 16
 LOG_ENTRIES = 512
-FIFO_DEPTH = 4
 
 # FIELD LIMITS
 TIME_BITS = 38
@@ -19,6 +18,7 @@ TIME_SIGN = 1 << (TIME_BITS - 1)
 WORD_MASK = 0xFFFFFFFF
 DELAY_MAX = 0xFFFF
 COUNT_MAX = (1 << 24) - 1
+FAIL_MAX = (1 << 24) - 1
 SUM_MASK = (1 << 40) - 1
 COUNTER_MAX = 0xFFFF
 TIMESTAMP_MASK = (1 << 20) - 1
@@ -27,7 +27,10 @@ TIMESTAMP_MASK = (1 << 20) - 1
 RUN_PIPE = 2                  # run pins to partition run pins
 RESULT_LATENCY = 4            # compare acceptance to res_valid
 CHECK_LATENCY = 2             # res_valid to limit check and FIFO write
-LIMIT_LAG = 2                 # limit write to first check that uses it
+LOG_LATENCY = RESULT_LATENCY + CHECK_LATENCY + 2    # merge buffer, then log write
+EVENT_LAG = 2                 # check edge to the IRQ_STATUS fail bit
+FAIL_CLEAR = RUN_PIPE + 1 + RESULT_LATENCY + CHECK_LATENCY    # run start to FAIL clear
+TIMESTAMP_SWITCH = FAIL_CLEAR + 2    # run start to the first log write stamped from it
 DRAIN_MIN = 3                 # drain start to earliest end
 DRAIN_LIMIT = 1024            # drain start to forced end
 
@@ -40,6 +43,20 @@ PAIR_TABLE_LAG = 4
 # last record of the run has read its table. A drain ending at u+6 then
 # gives the first accepted request at u+8.
 IDLE_GUARD = 2
+
+# REGISTER ACCESS TIMING
+# Edges from the edge A that takes a transfer on the mclk side to its answer.
+LOCAL_ACCESS = 1
+LOG_ACCESS = 3
+LIMIT_ACCESS = 5
+WINDOW_ACCESS = 9
+NOT_READY_ACCESS = 5
+
+# Edges from A to the edge at which the access acts: a local register is
+# written at A+1, a LIMIT word at A+3, a FAIL read returns the count after
+# A+2, and a partition samples a window or DESKEW_DATA request at A+3.
+LOCAL_ACTS = 1
+GROUP_BUS_ACTS = 3
 
 # TOP REGISTERS
 ID_CODE = 0x746D01
@@ -57,8 +74,8 @@ GROUP_WINDOW_BASE = 0x1000
 GROUP_WINDOW_SIZE = 0x1000
 LOG_BASE = 0x8000
 IRQ_LOG_FULL = 1 << 0
-IRQ_FIFO_OVERFLOW = 1 << 1
 IRQ_LIMIT_FAIL = 1 << 2
+IRQ_BITS = IRQ_LOG_FULL | IRQ_LIMIT_FAIL
 
 # PARTITION CONFIGURATION SPACE
 DRIVE_DESKEW_BASE = 0x000
@@ -523,10 +540,19 @@ class TmuPartition:
 
 # CAPTURE LOG
 class CaptureLog:
-    """Group FIFOs, log writer and the 512-entry log."""
+    """Group FIFOs, merge registers, the log writer and the 512-entry log.
 
-    def __init__(self, fifo_depth=FIFO_DEPTH):
-        self.fifo_depth = fifo_depth
+    Only the selected group's results are taken, at most one an edge, and the
+    writer never waits, so every stage holds one entry and passes it on at the
+    next edge. The path is kept as two stages: the FIFO of the check edge and
+    the merge register one edge later, whose entry is written at the edge
+    after that.
+
+    CAPTURE writes act at once. The limit check of an edge takes results under
+    the capture state latched at the end of the edge before, so a write made
+    between edges X-1 and X (taken at A = X-1) applies from the check at X+1."""
+
+    def __init__(self):
         self.memory = [(0, 0)] * LOG_ENTRIES
         self.reset()
 
@@ -536,8 +562,9 @@ class CaptureLog:
         self.fails_only = False
         self.count = 0
         self.full = False
-        self.overflow = 0
-        self.fifos = [deque() for _ in range(GROUPS)]
+        self.fifo = None
+        self.merge = None
+        self.latch()
 
     @property
     def control(self):
@@ -548,10 +575,18 @@ class CaptureLog:
         if enable and not self.enable:
             self.count = 0
             self.full = False
-            self.overflow = 0
+            self.flush()
         self.enable = enable
         self.group = (value >> 1) & 3
         self.fails_only = bool(value & 8)
+
+    def flush(self):
+        self.fifo = None
+        self.merge = None
+
+    def latch(self):
+        """End of an edge: the state that the next edge's check takes results under."""
+        self.taking = (self.capturing, self.group, self.fails_only)
 
     @property
     def capturing(self):
@@ -559,46 +594,36 @@ class CaptureLog:
 
     @property
     def idle(self):
-        return self.full or (not self.enable and not any(self.fifos))
+        return self.full or not self.enable
 
-    def offer(self, group, entry, failed, edge):
-        """FIFO write of one checked result. Returns True on an overflow."""
-        if not self.capturing or group != self.group:
+    def advance(self, timestamp):
+        """Log write and merge register of one edge. Returns True when the
+        write fills the log, which loses the entries still on the path."""
+        entry, self.merge, self.fifo = self.merge, self.fifo, None
+        if entry is None or self.full:
             return False
-        if self.fails_only and not failed:
-            return False
-        fifo = self.fifos[group]
-        if len(fifo) >= self.fifo_depth:
-            self.overflow |= 1 << group
-            return True
-        fifo.append((edge, entry))
-        return False
-
-    def write_next(self, timestamp):
-        """One log write. Returns True when it fills the log."""
-        if self.full:
-            return False
-        heads = [(fifo[0][0], group) for group, fifo in enumerate(self.fifos) if fifo]
-        if not heads:
-            return False
-
-        # oldest head first, then the lower group
-        _, group = min(heads)
-        _, entry = self.fifos[group].popleft()
         self.memory[self.count] = replace(entry, timestamp=timestamp).words()
         self.count += 1
         if self.count < LOG_ENTRIES:
             return False
-
         self.full = True
-        for fifo in self.fifos:
-            fifo.clear()
+        self.flush()
         return True
+
+    def offer(self, group, entry, failed):
+        """FIFO write of one checked result."""
+        capturing, selected, fails_only = self.taking
+        if not capturing or group != selected:
+            return
+        if fails_only and not failed:
+            return
+        assert self.fifo is None, "two results taken at one edge"
+        self.fifo = entry
 
     @property
     def status_bits(self):
         return (int(self.capturing) << 1 | int(self.full) << 2 | int(self.idle) << 3
-                | self.count << 4 | self.overflow << 16)
+                | self.count << 4)
 
 
 def per_group(value):
@@ -610,15 +635,57 @@ def per_group(value):
     return value + [None] * (GROUPS - len(value))
 
 
+# REGISTER ACCESS TIMING
+def is_local(address):
+    return address in (REG_ID, REG_CAPTURE, REG_STATUS, REG_IRQ_STATUS, REG_IRQ_MASK,
+                       REG_DESKEW_ADDR)
+
+
+def is_limit(address):
+    return LIMIT_BASE <= address < FAIL_BASE + 4 * GROUPS * PINS
+
+
+def is_window(address):
+    return (address == REG_DESKEW_DATA
+            or GROUP_WINDOW_BASE <= address < GROUP_WINDOW_BASE + GROUPS * GROUP_WINDOW_SIZE)
+
+
+def is_log(address):
+    return LOG_BASE <= address < LOG_BASE + 8 * LOG_ENTRIES
+
+
+def access_cycles(address, log_busy=False, group_ready=True):
+    """n, the edges from A to the answer of a transfer that the mclk side takes."""
+    if is_local(address):
+        return LOCAL_ACCESS
+    if is_log(address):
+        return LOCAL_ACCESS if log_busy else LOG_ACCESS
+    if is_limit(address):
+        return LIMIT_ACCESS
+    if is_window(address):
+        return WINDOW_ACCESS if group_ready else NOT_READY_ACCESS
+    raise ValueError(f"no register at {address:#06x}")
+
+
+def acting_offset(address):
+    """Edges from A to the edge X at which the model performs the access.
+    Call the model's access between steps X-1 and X."""
+    if is_limit(address) or is_window(address):
+        return GROUP_BUS_ACTS
+    return LOCAL_ACTS
+
+
 # TOP
 class TmuTop:
-    """tigress_tmu. step() is one mclk edge, AHB accesses fall between edges."""
+    """tigress_tmu. step() is one mclk edge, and AHB accesses fall between
+    edges. An access made between steps X-1 and X acts at edge X, so it models
+    the transfer taken at A = X - acting_offset(address)."""
 
-    def __init__(self, bins=TMU_BINS, fifo_depth=FIFO_DEPTH):
+    def __init__(self, bins=TMU_BINS):
         self.bin_count = bins
         self.edge = -1
         self.groups = [TmuPartition(bins) for _ in range(GROUPS)]
-        self.capture = CaptureLog(fifo_depth)
+        self.capture = CaptureLog()
         self._reset_registers()
 
     def reset(self):
@@ -630,7 +697,8 @@ class TmuTop:
 
     def _reset_registers(self):
         self.running = False
-        self.run_start_edge = self.edge + 1
+        self.timestamp_origin = self.edge + 1
+        self.start_edges = deque(maxlen=4)
         self.run_pipe = deque([(False, False)] * (RUN_PIPE + 1), maxlen=RUN_PIPE + 1)
         self.result_pipe = deque([[None] * GROUPS] * (CHECK_LATENCY + 1),
                                  maxlen=CHECK_LATENCY + 1)
@@ -639,6 +707,7 @@ class TmuTop:
         self.limit_writes = deque()
         self.fails = [0] * (GROUPS * PINS)
         self.fail_clear_edges = set()
+        self.events = {}
         self.irq_status = 0
         self.irq_mask = 0
         self.deskew_address = 0
@@ -647,6 +716,15 @@ class TmuTop:
     def irq(self):
         return bool(self.irq_status & self.irq_mask)
 
+    def _timestamp(self, edge):
+        base = self.timestamp_origin
+        for start in reversed(self.start_edges):
+            if edge >= start + TIMESTAMP_SWITCH:
+                base = start
+                break
+        return (edge - base) & TIMESTAMP_MASK
+
+
     # STREAMS
     def step(self, drives=None, compares=None, run_start=False, run_stop=False):
         """Advance one edge. drives and compares are per group (list or dict) of
@@ -654,8 +732,8 @@ class TmuTop:
         self.edge += 1
         edge = self.edge
 
-        # limits for this edge's check
-        while self.limit_writes and self.limit_writes[0][0] <= edge - LIMIT_LAG:
+        # A LIMIT word written at edge X serves the checks from X+1 on.
+        while self.limit_writes and self.limit_writes[0][0] < edge:
             _, pin, value = self.limit_writes.popleft()
             self.checked_limits[pin] = value
 
@@ -664,9 +742,8 @@ class TmuTop:
         stop = bool(run_stop) and not start and self.running
         if start:
             self.running = True
-            self.run_start_edge = edge
-            first_check = edge + RUN_PIPE + 1 + RESULT_LATENCY + CHECK_LATENCY
-            self.fail_clear_edges.add(first_check)
+            self.start_edges.append(edge)
+            self.fail_clear_edges.add(edge + FAIL_CLEAR)
         elif stop:
             self.running = False
         self.run_pipe.append((start, stop))
@@ -677,9 +754,9 @@ class TmuTop:
                    for group, drive, compare
                    in zip(self.groups, per_group(drives), per_group(compares))]
 
-        # log writer takes what the FIFOs held before this edge
-        timestamp = (edge - self.run_start_edge) & TIMESTAMP_MASK
-        if self.capture.write_next(timestamp):
+        # log writer and merge registers
+        filled = self.capture.advance(self._timestamp(edge))
+        if filled:
             self.irq_status |= IRQ_LOG_FULL
 
         # limit check and FIFO write
@@ -690,6 +767,10 @@ class TmuTop:
         for group, result in enumerate(self.result_pipe[0]):
             if result is not None:
                 self._check(group, result, edge)
+
+        # fail events of the checks two edges back
+        self.irq_status |= self.events.pop(edge, 0)
+        self.capture.latch()
         return results
 
     def _check(self, group, result, edge):
@@ -699,22 +780,21 @@ class TmuTop:
         high = limit >> 16
         failed = int(bool(result.range_flag) or result.delay < low or result.delay > high)
         if failed:
-            self.fails[pin] = saturating_increment(self.fails[pin])
-            self.irq_status |= IRQ_LIMIT_FAIL
+            self.fails[pin] = saturating_increment(self.fails[pin], FAIL_MAX)
+            self.events[edge + EVENT_LAG] = IRQ_LIMIT_FAIL
 
         entry = LogEntry(vector=result.vector, delay=result.delay, timestamp=0, fail=failed,
                          range_flag=result.range_flag, tset=result.tset,
                          polarity=result.polarity, pin=pin)
-        if self.capture.offer(group, entry, failed, edge):
-            self.irq_status |= IRQ_FIFO_OVERFLOW
+        self.capture.offer(group, entry, failed)
 
     # AHB
     def ahb_read(self, address, size=2):
-        """Returns (ok, hrdata). A group access is sampled at the next edge."""
+        """Returns (ok, hrdata)."""
         return self._transfer(address, None, size)
 
     def ahb_write(self, address, data, size=2):
-        """Returns (ok, 0). A register write is taken at the next edge."""
+        """Returns (ok, 0)."""
         return self._transfer(address, data & WORD_MASK, size)
 
     @property
@@ -744,12 +824,12 @@ class TmuTop:
             return True, self.capture.control
         if address == REG_IRQ_STATUS:
             if write:
-                self.irq_status &= ~data & 0x7
+                self.irq_status &= ~data & IRQ_BITS
                 return done
             return True, self.irq_status
         if address == REG_IRQ_MASK:
             if write:
-                self.irq_mask = data & 0x7
+                self.irq_mask = data & IRQ_BITS
                 return done
             return True, self.irq_mask
         if address == REG_DESKEW_ADDR:
@@ -774,7 +854,7 @@ class TmuTop:
             return error if failed else (True, value)
 
         # capture log
-        if LOG_BASE <= address < LOG_BASE + 8 * LOG_ENTRIES:
+        if is_log(address):
             if write or not self.capture.idle:
                 return error
             index, word = divmod(address - LOG_BASE, 8)

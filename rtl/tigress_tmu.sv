@@ -65,7 +65,6 @@ module tigress_tmu (
   logic       run_clear;
 
   // PARTITION PORTS
-  logic [3:0]        group_ready;
   logic [3:0]        group_cfg_req;
   logic [3:0]        group_cfg_write;
   logic [3:0][9:0]   group_cfg_addr;
@@ -104,8 +103,6 @@ module tigress_tmu (
   logic [31:0] done_data;
 
   // REGISTERS
-  logic [31:0][31:0] limit;
-  logic [31:0][15:0] fail_count;
   logic              capture_write;
   logic              irq_status_write;
   logic              irq_mask_write;
@@ -116,31 +113,38 @@ module tigress_tmu (
   logic [1:0]        deskew_group;
   logic [8:0]        deskew_word;
   logic              deskew_advance;
-  logic [3:0]        cfg_send;
-  logic [9:0]        cfg_addr;
+
+  // GROUP BUS
+  logic              bus_strobe;
+  logic [1:0]        bus_group;
+  logic [1:0]        bus_target;
+  logic [9:0]        bus_addr;
   logic [3:0]        port_ack;
   logic [3:0]        port_error;
-  logic [3:0][31:0]  port_rdata;
+  logic [3:0][31:0]  port_data;
+  logic [1:0]        side_ack;           // {east, west}
+  logic [1:0]        side_error;
+  logic [1:0][31:0]  side_data;
 
   // CAPTURE PATH
   logic [3:0]        result_valid;
   logic [3:0]        result_fail;
   logic [3:0][41:0]  result_entry;
+  logic [3:0]        fail_event;
   logic [3:0]        group_selected;
   logic              fails_only;
-  logic              flush;
-  logic [3:0]        fifo_not_empty;
+  logic [3:0]        fifo_valid;
   logic [3:0][41:0]  fifo_head;
-  logic [3:0]        fifo_overflow;
-  logic [3:0]        fifo_pop;
+  logic [1:0]        side_valid;         // {east, west}
+  logic [1:0]        side_second;
+  logic [1:0][41:0]  side_head;
+  logic [1:0]        side_fail;
   logic [3:0]        capture_value;
   logic              capturing;
   logic              log_full;
   logic              writer_idle;
   logic [9:0]        log_count;
-  logic [3:0]        overflow;
   logic              full_event;
-  logic              overflow_event;
   logic              log_read;
   logic [31:0]       log_low_data;
   logic [31:0]       log_high_data;
@@ -273,8 +277,6 @@ module tigress_tmu (
     .res_data  (group_res_data[3])
   );
 
-  assign group_ready = {drv3_ready, drv2_ready, drv1_ready, drv0_ready};
-
   // The chains of the top's own flops are stitched in by the scan flow.
   assign scan_out[34:28] = '0;
 
@@ -360,11 +362,9 @@ module tigress_tmu (
   tmu_register_file u_register_file (
     .clk               (mclk),
     .rst_n             (mclk_rst_n),
-    .scan_en           (scan_en),
     .access_start      (access_start),
     .access_addr       (access_addr),
     .access_write      (access_write),
-    .access_wdata      (access_wdata),
     .access_done       (access_done),
     .done_error        (done_error),
     .done_data         (done_data),
@@ -374,12 +374,9 @@ module tigress_tmu (
     .full              (log_full),
     .writer_idle       (writer_idle),
     .count             (log_count),
-    .overflow          (overflow),
     .irq_status        (irq_status),
     .irq_mask          (irq_mask),
     .deskew_addr       (deskew_addr),
-    .fail_count        (fail_count),
-    .limit             (limit),
     .capture_write     (capture_write),
     .irq_status_write  (irq_status_write),
     .irq_mask_write    (irq_mask_write),
@@ -387,12 +384,13 @@ module tigress_tmu (
     .deskew_group      (deskew_group),
     .deskew_word       (deskew_word),
     .deskew_advance    (deskew_advance),
-    .group_ready       (group_ready),
-    .cfg_send          (cfg_send),
-    .cfg_addr          (cfg_addr),
-    .cfg_ack           (port_ack),
-    .cfg_error         (port_error),
-    .cfg_rdata         (port_rdata),
+    .bus_strobe        (bus_strobe),
+    .bus_group         (bus_group),
+    .bus_target        (bus_target),
+    .bus_addr          (bus_addr),
+    .return_ack        (side_ack),
+    .return_error      (side_error),
+    .return_data       (side_data),
     .log_read          (log_read),
     .log_low_data      (log_low_data),
     .log_high_data     (log_high_data)
@@ -416,32 +414,50 @@ module tigress_tmu (
     .hclk_rst_n   (hclk_rst_n),
     .status_write (irq_status_write),
     .mask_write   (irq_mask_write),
-    .write_data   (access_wdata[2:0]),
-    .events       ({|(result_valid & result_fail), overflow_event, full_event}),
-    .irq_status   (irq_status),
-    .irq_mask     (irq_mask),
+    .write_data   ({access_wdata[2], access_wdata[0]}),
+    .full_event   (full_event),
+    .fail_event   (|side_fail),
+    .status_word  (irq_status),
+    .mask_word    (irq_mask),
     .irq          (irq)
   );
 
   // GROUP UNITS
+  // Everything under g_group[g] is placed in the north strip above
+  // partition g.
   for (genvar g = 0; g < 4; g++) begin : g_group
-    tmu_cfg_port u_cfg_port (
-      .clk       (mclk),
-      .rst_n     (mclk_rst_n),
-      .send      (cfg_send[g]),
-      .write     (access_write),
-      .addr      (cfg_addr),
-      .wdata     (access_wdata),
-      .ack       (port_ack[g]),
-      .error     (port_error[g]),
-      .rdata     (port_rdata[g]),
-      .cfg_req   (group_cfg_req[g]),
-      .cfg_write (group_cfg_write[g]),
-      .cfg_addr  (group_cfg_addr[g]),
-      .cfg_wdata (group_cfg_wdata[g]),
-      .cfg_ack   (group_cfg_ack[g]),
-      .cfg_error (group_cfg_error[g]),
-      .cfg_rdata (group_cfg_rdata[g])
+    logic [2:0]  word_pin;
+    logic        limit_write;
+    logic [31:0] write_data;
+    logic        read_fail;
+    logic [31:0] read_data;
+
+    tmu_group_port #(
+      .GROUP (2'(g))
+    ) u_group_port (
+      .clk          (mclk),
+      .rst_n        (mclk_rst_n),
+      .bus_strobe   (bus_strobe),
+      .bus_group    (bus_group),
+      .bus_target   (bus_target),
+      .bus_addr     (bus_addr),
+      .bus_write    (access_write),
+      .bus_wdata    (access_wdata),
+      .return_ack   (port_ack[g]),
+      .return_error (port_error[g]),
+      .return_data  (port_data[g]),
+      .word_pin     (word_pin),
+      .limit_write  (limit_write),
+      .write_data   (write_data),
+      .read_fail    (read_fail),
+      .read_data    (read_data),
+      .cfg_req      (group_cfg_req[g]),
+      .cfg_write    (group_cfg_write[g]),
+      .cfg_addr     (group_cfg_addr[g]),
+      .cfg_wdata    (group_cfg_wdata[g]),
+      .cfg_ack      (group_cfg_ack[g]),
+      .cfg_error    (group_cfg_error[g]),
+      .cfg_rdata    (group_cfg_rdata[g])
     );
 
     tmu_limit_check u_limit_check (
@@ -449,13 +465,17 @@ module tigress_tmu (
       .rst_n        (mclk_rst_n),
       .scan_en      (scan_en),
       .run_clear    (run_clear),
-      .limit        (limit[8*g +: 8]),
       .res_valid    (group_res_valid[g]),
       .res_data     (group_res_data[g]),
+      .word_pin     (word_pin),
+      .limit_write  (limit_write),
+      .write_data   (write_data),
+      .read_fail    (read_fail),
+      .read_data    (read_data),
       .result_valid (result_valid[g]),
       .result_fail  (result_fail[g]),
       .result_entry (result_entry[g]),
-      .fail_count   (fail_count[8*g +: 8])
+      .fail_event   (fail_event[g])
     );
 
     tmu_capture_fifo u_capture_fifo (
@@ -463,16 +483,53 @@ module tigress_tmu (
       .rst_n        (mclk_rst_n),
       .selected     (group_selected[g]),
       .fails_only   (fails_only),
-      .flush        (flush),
       .result_valid (result_valid[g]),
       .result_fail  (result_fail[g]),
       .result_entry (result_entry[g]),
-      .pop          (fifo_pop[g]),
-      .not_empty    (fifo_not_empty[g]),
-      .head         (fifo_head[g]),
-      .overflow     (fifo_overflow[g])
+      .head_valid   (fifo_valid[g]),
+      .head         (fifo_head[g])
     );
   end
+
+  // MERGE STAGES
+  // u_merge_west stands above partition 1 and u_merge_east above partition
+  // 2, so that one return and one FIFO head cross each side of the log
+  // macros.
+  tmu_merge u_merge_west (
+    .clk          (mclk),
+    .rst_n        (mclk_rst_n),
+    .group_ack    (port_ack[1:0]),
+    .group_error  (port_error[1:0]),
+    .group_data   (port_data[1:0]),
+    .return_ack   (side_ack[0]),
+    .return_error (side_error[0]),
+    .return_data  (side_data[0]),
+    .fifo_valid   (fifo_valid[1:0]),
+    .fifo_head    (fifo_head[1:0]),
+    .head_valid   (side_valid[0]),
+    .head_second  (side_second[0]),
+    .head         (side_head[0]),
+    .group_fail   (fail_event[1:0]),
+    .fail         (side_fail[0])
+  );
+
+  tmu_merge u_merge_east (
+    .clk          (mclk),
+    .rst_n        (mclk_rst_n),
+    .group_ack    (port_ack[3:2]),
+    .group_error  (port_error[3:2]),
+    .group_data   (port_data[3:2]),
+    .return_ack   (side_ack[1]),
+    .return_error (side_error[1]),
+    .return_data  (side_data[1]),
+    .fifo_valid   (fifo_valid[3:2]),
+    .fifo_head    (fifo_head[3:2]),
+    .head_valid   (side_valid[1]),
+    .head_second  (side_second[1]),
+    .head         (side_head[1]),
+    .group_fail   (fail_event[3:2]),
+    .fail         (side_fail[1])
+  );
 
   // CAPTURE LOG
   tmu_log_writer u_log_writer (
@@ -486,16 +543,12 @@ module tigress_tmu (
     .full           (log_full),
     .idle           (writer_idle),
     .count          (log_count),
-    .overflow       (overflow),
     .full_event     (full_event),
-    .overflow_event (overflow_event),
     .group_selected (group_selected),
     .fails_only     (fails_only),
-    .flush          (flush),
-    .fifo_not_empty (fifo_not_empty),
-    .fifo_head      (fifo_head),
-    .fifo_overflow  (fifo_overflow),
-    .fifo_pop       (fifo_pop),
+    .side_valid     (side_valid),
+    .side_second    (side_second),
+    .side_head      (side_head),
     .log_read       (log_read),
     .log_read_entry (access_addr[11:3]),
     .log_read_word  (access_addr[2]),
@@ -528,5 +581,12 @@ module tigress_tmu (
     .write_data (high_wdata),
     .read_data  (high_rdata)
   );
+
+  // PARTITION READY
+  // Every partition leaves reset with the top and is ready two edges before
+  // the first access can reach it, so no request meets a partition that is
+  // not ready.
+  request_when_ready: assert property (@(posedge mclk) disable iff (!mclk_rst_n)
+    (group_cfg_req & ~{drv3_ready, drv2_ready, drv1_ready, drv0_ready}) == 4'd0);
 
 endmodule

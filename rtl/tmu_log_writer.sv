@@ -12,18 +12,16 @@ module tmu_log_writer (
   output logic             full,
   output logic             idle,
   output logic [9:0]       count,
-  output logic [3:0]       overflow,
   output logic             full_event,
-  output logic             overflow_event,
 
   // GROUP FIFOS
   output logic [3:0]       group_selected,
   output logic             fails_only,
-  output logic             flush,
-  input  logic [3:0]       fifo_not_empty,
-  input  logic [3:0][41:0] fifo_head,
-  input  logic [3:0]       fifo_overflow,
-  output logic [3:0]       fifo_pop,
+
+  // MERGE STAGES
+  input  logic [1:0]       side_valid,       // {east, west}
+  input  logic [1:0]       side_second,
+  input  logic [1:0][41:0] side_head,
 
   // LOG READ
   input  logic             log_read,
@@ -46,8 +44,11 @@ module tmu_log_writer (
   logic        enable;
   logic [1:0]  group;
   logic        restart;
+  logic        enable_next;
+  logic [1:0]  group_next;
+  logic [9:0]  count_next;
+  logic        timestamp_load;
   logic [19:0] timestamp;
-  logic [1:0]  last_group;
   logic [1:0]  write_group;
   logic [41:0] entry;
 
@@ -68,75 +69,68 @@ module tmu_log_writer (
 
   assign capture_value = {fails_only, group, enable};
 
-  for (genvar g = 0; g < 4; g++) begin : g_select
-    assign group_selected[g] = enable & group == 2'(g) & ~full;
-  end
-
   // LOG STATE
-  // A restart also empties the FIFOs, so a new log holds only results taken
-  // after its enable.
+  // Idle needs no look at the capture path. The last entry taken before
+  // enable clears is written two edges after it, and the bridge takes its
+  // next transfer, a log read included, four edges after it at the
+  // earliest. Entries still on their way when the log fills are dropped.
   assign full = count[9];
   assign capturing = enable & ~full;
-  assign idle = (~enable & ~|fifo_not_empty) | full;
+  assign idle = ~capturing;
+  assign log_write = |side_valid & ~full;
   assign full_event = log_write & count[8:0] == 9'h1FF;
-  assign flush = full_event | restart;
-  assign overflow_event = |fifo_overflow;
+  assign count_next = restart ? '0 : count + 10'(log_write);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       count <= '0;
-      overflow <= '0;
-    end else if (restart) begin
-      count <= '0;
-      overflow <= '0;
     end else begin
-      count <= count + 10'(log_write);
-      overflow <= overflow | fifo_overflow;
+      count <= count_next;
     end
   end
 
-  // TIMESTAMP
-  // Reloaded when the run's first result reaches the checks, so that entries
-  // of the previous run written before then keep their own time base. The
-  // value 10 is the distance from the start pin to the first possible write.
+  // GROUP SELECT
+  // The selects leave from flops, because their wires run out to the far
+  // groups. Each is formed from the next values of the capture register and
+  // the count, so it changes at the same edge as they do.
+  assign enable_next = capture_write ? capture_data[0] : enable;
+  assign group_next = capture_write ? capture_data[2:1] : group;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      timestamp <= '0;
-    end else if (run_clear) begin
-      timestamp <= 20'd10;
+      group_selected <= '0;
     end else begin
-      timestamp <= timestamp + 20'd1;
-    end
-  end
-
-  // ROUND ROBIN
-  always_comb begin
-    write_group = last_group;
-    for (int k = 4; k >= 1; k--) begin
-      if (fifo_not_empty[2'(last_group + 2'(k))]) begin
-        write_group = 2'(last_group + 2'(k));
+      for (int g = 0; g < 4; g++) begin
+        group_selected[g] <= enable_next & group_next == 2'(g) & ~count_next[9];
       end
     end
   end
 
-  assign log_write = |fifo_not_empty;
-
-  for (genvar g = 0; g < 4; g++) begin : g_pop
-    assign fifo_pop[g] = log_write & write_group == 2'(g);
-  end
-
+  // TIMESTAMP
+  // Reloaded one edge after the run's first check, just before the run's
+  // first entry can be written, so that entries of the previous run written
+  // up to then keep their own time base. The value 11 is the distance from
+  // the start pin to that first write.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      last_group <= 2'd0;
-    end else if (log_write) begin
-      last_group <= write_group;
+      timestamp_load <= 1'b0;
+      timestamp <= '0;
+    end else begin
+      timestamp_load <= run_clear;
+      if (timestamp_load) begin
+        timestamp <= 20'd11;
+      end else begin
+        timestamp <= timestamp + 20'd1;
+      end
     end
   end
 
+  // WEST AND EAST
+  // At most one side holds an entry, and an empty side's head is zero.
+  assign entry = side_head[0] | side_head[1];
+  assign write_group = {side_valid[1], |side_second};
+
   // MACRO PORTS
-  // The head of the granted FIFO goes to the macros without a register, so
-  // the write is taken the cycle after the FIFO write.
-  assign entry = fifo_head[write_group];
   assign low_wdata = entry[41:10];
   assign high_wdata = {timestamp, entry[9:3], write_group, entry[2:0]};
   assign log_addr = log_write ? count[8:0] : log_read_entry;
@@ -153,5 +147,6 @@ module tmu_log_writer (
   // WRITER CHECKS
   read_only_when_idle: assert property (@(posedge clk) !(log_read && (log_write || !idle)));
   no_write_when_full: assert property (@(posedge clk) !(log_write && full));
+  one_side: assert property (@(posedge clk) !(&side_valid));
 
 endmodule

@@ -1,51 +1,47 @@
-// Register file, LIMIT table and access sequencer of the mclk domain.
+// Register file, access sequencer and group bus master of the mclk domain.
 module tmu_register_file (
-  input  logic              clk,
-  input  logic              rst_n,
-  input  logic              scan_en,
+  input  logic             clk,
+  input  logic             rst_n,
 
   // ACCESS
-  input  logic              access_start,
-  input  logic [15:2]       access_addr,
-  input  logic              access_write,
-  input  logic [31:0]       access_wdata,
-  output logic              access_done,
-  output logic              done_error,
-  output logic [31:0]       done_data,
+  input  logic             access_start,
+  input  logic [15:2]      access_addr,
+  input  logic             access_write,
+  output logic             access_done,
+  output logic             done_error,
+  output logic [31:0]      done_data,
 
   // REGISTERS
-  input  logic [3:0]        capture_value,
-  input  logic              running,
-  input  logic              capturing,
-  input  logic              full,
-  input  logic              writer_idle,
-  input  logic [9:0]        count,
-  input  logic [3:0]        overflow,
-  input  logic [2:0]        irq_status,
-  input  logic [2:0]        irq_mask,
-  input  logic [10:0]       deskew_addr,
-  input  logic [31:0][15:0] fail_count,
-  output logic [31:0][31:0] limit,
-  output logic              capture_write,
-  output logic              irq_status_write,
-  output logic              irq_mask_write,
-  output logic              deskew_addr_write,
+  input  logic [3:0]       capture_value,
+  input  logic             running,
+  input  logic             capturing,
+  input  logic             full,
+  input  logic             writer_idle,
+  input  logic [9:0]       count,
+  input  logic [2:0]       irq_status,
+  input  logic [2:0]       irq_mask,
+  input  logic [10:0]      deskew_addr,
+  output logic             capture_write,
+  output logic             irq_status_write,
+  output logic             irq_mask_write,
+  output logic             deskew_addr_write,
 
-  // CONFIGURATION BUS
-  input  logic [1:0]        deskew_group,
-  input  logic [8:0]        deskew_word,
-  output logic              deskew_advance,
-  input  logic [3:0]        group_ready,
-  output logic [3:0]        cfg_send,
-  output logic [9:0]        cfg_addr,
-  input  logic [3:0]        cfg_ack,
-  input  logic [3:0]        cfg_error,
-  input  logic [3:0][31:0]  cfg_rdata,
+  // GROUP BUS
+  input  logic [1:0]       deskew_group,
+  input  logic [8:0]       deskew_word,
+  output logic             deskew_advance,
+  output logic             bus_strobe,
+  output logic [1:0]       bus_group,
+  output logic [1:0]       bus_target,
+  output logic [9:0]       bus_addr,
+  input  logic [1:0]       return_ack,      // {east, west}
+  input  logic [1:0]       return_error,
+  input  logic [1:0][31:0] return_data,
 
   // LOG READ
-  output logic              log_read,
-  input  logic [31:0]       log_low_data,
-  input  logic [31:0]       log_high_data
+  output logic             log_read,
+  input  logic [31:0]      log_low_data,
+  input  logic [31:0]      log_high_data
 );
 
   localparam logic [31:0] ID_VALUE = {24'h746D01, 8'(tmu_pkg::TMU_BINS)};
@@ -58,6 +54,10 @@ module tmu_register_file (
   localparam logic [2:0] REG_DESKEW_ADDR = 3'd5;
   localparam logic [2:0] REG_DESKEW_DATA = 3'd6;
 
+  localparam logic [1:0] TARGET_WINDOW = 2'd0;
+  localparam logic [1:0] TARGET_LIMIT = 2'd1;
+  localparam logic [1:0] TARGET_FAIL = 2'd2;
+
   logic        is_log;
   logic        is_window;
   logic        is_local;
@@ -65,23 +65,21 @@ module tmu_register_file (
   logic        is_fail;
   logic        is_register;
   logic [2:0]  register_index;
-  logic [4:0]  pin;
   logic        is_deskew_data;
-  logic        is_cfg;
-  logic [1:0]  window_group;
-  logic [1:0]  cfg_group;
-  logic        target_ready;
+  logic        is_group;
+  logic [1:0]  request_group;
+  logic [1:0]  request_target;
+  logic [9:0]  request_addr;
   logic        error_now;
   logic        local_write;
-  logic        limit_write;
-  logic        limit_clk;
-  logic [31:0] register_data;
   logic [31:0] local_data;
-  logic        cfg_wait;
+  logic        group_wait;
+  logic        group_done;
+  logic        group_error;
+  logic [31:0] group_data;
   logic        log_wait;
   logic        log_ready;
   logic        local_done;
-  logic        cfg_done;
 
   // DECODE
   // The hclk side answers unmapped addresses itself, so only the bits that
@@ -93,89 +91,98 @@ module tmu_register_file (
   assign is_fail = is_local & access_addr[9];
   assign is_register = is_local & ~access_addr[9] & ~access_addr[8];
   assign register_index = access_addr[4:2];
-  assign pin = access_addr[6:2];
   assign is_deskew_data = is_register & register_index == REG_DESKEW_DATA;
-  assign is_cfg = is_window | is_deskew_data;
-
-  assign window_group = access_addr[13:12] - 2'd1;
-  assign cfg_group = is_window ? window_group : deskew_group;
-  assign cfg_addr = is_window ? access_addr[11:2] : {1'b0, deskew_word};
-  assign target_ready = group_ready[cfg_group];
-  assign error_now = (is_cfg & ~target_ready) | (is_log & ~writer_idle);
+  assign is_group = is_window | is_deskew_data | is_limit | is_fail;
 
   // LOCAL WRITES
-  assign local_write = access_start & access_write & is_local;
-  assign capture_write = local_write & is_register & register_index == REG_CAPTURE;
-  assign irq_status_write = local_write & is_register & register_index == REG_IRQ_STATUS;
-  assign irq_mask_write = local_write & is_register & register_index == REG_IRQ_MASK;
-  assign deskew_addr_write = local_write & is_register & register_index == REG_DESKEW_ADDR;
-  assign limit_write = local_write & is_limit;
-
-  // LIMIT TABLE
-  // The gate is open during reset. A reset held low from power-up has no
-  // falling edge, so in simulation the table is cleared only by a clock edge.
-  tmu_clock_gate u_limit_gate (
-    .clk         (clk),
-    .enable      (limit_write | ~rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (limit_clk)
-  );
-
-  for (genvar p = 0; p < 32; p++) begin : g_limit
-    always_ff @(posedge limit_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        limit[p] <= 32'hFFFF0000;
-      end else if (limit_write & pin == 5'(p)) begin
-        limit[p] <= access_wdata;
-      end
-    end
-  end
+  assign local_write = access_start & access_write & is_register;
+  assign capture_write = local_write & register_index == REG_CAPTURE;
+  assign irq_status_write = local_write & register_index == REG_IRQ_STATUS;
+  assign irq_mask_write = local_write & register_index == REG_IRQ_MASK;
+  assign deskew_addr_write = local_write & register_index == REG_DESKEW_ADDR;
 
   // LOCAL READS
   always_comb begin
     case (register_index)
-      REG_ID:          register_data = ID_VALUE;
-      REG_CAPTURE:     register_data = {28'd0, capture_value};
-      REG_STATUS:      register_data = {12'd0, overflow, 2'd0, count, writer_idle, full, capturing, running};
-      REG_IRQ_STATUS:  register_data = {29'd0, irq_status};
-      REG_IRQ_MASK:    register_data = {29'd0, irq_mask};
-      REG_DESKEW_ADDR: register_data = {21'd0, deskew_addr};
-      default:         register_data = 32'd0;
+      REG_ID:          local_data = ID_VALUE;
+      REG_CAPTURE:     local_data = {28'd0, capture_value};
+      REG_STATUS:      local_data = {18'd0, count, writer_idle, full, capturing, running};
+      REG_IRQ_STATUS:  local_data = {29'd0, irq_status};
+      REG_IRQ_MASK:    local_data = {29'd0, irq_mask};
+      REG_DESKEW_ADDR: local_data = {21'd0, deskew_addr};
+      default:         local_data = 32'd0;
     endcase
   end
 
-  assign local_data = is_limit ? limit[pin] : is_fail ? {16'd0, fail_count[pin]} : register_data;
+  // GROUP REQUEST
+  // A LIMIT or FAIL word of chip pin p goes to group p[4:3], word p[2:0].
+  always_comb begin
+    if (is_window) begin
+      request_group = access_addr[13:12] - 2'd1;
+      request_target = TARGET_WINDOW;
+      request_addr = access_addr[11:2];
+    end else if (is_deskew_data) begin
+      request_group = deskew_group;
+      request_target = TARGET_WINDOW;
+      request_addr = {1'b0, deskew_word};
+    end else begin
+      request_group = access_addr[6:5];
+      request_target = is_fail ? TARGET_FAIL : TARGET_LIMIT;
+      request_addr = {7'd0, access_addr[4:2]};
+    end
+  end
+
+  // The write flag and data of the bus are the bridge's access registers,
+  // which hold them until the access is done.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bus_strobe <= 1'b0;
+    end else begin
+      bus_strobe <= access_start & is_group;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (access_start & is_group) begin
+      bus_group <= request_group;
+      bus_target <= request_target;
+      bus_addr <= request_addr;
+    end
+  end
+
+  // GROUP RETURN
+  // One access is outstanding at a time, so at most one side acknowledges,
+  // and a return is zero outside its acknowledge.
+  assign group_done = group_wait & |return_ack;
+  assign group_error = |return_error;
+  assign group_data = return_data[0] | return_data[1];
 
   // SEQUENCE
-  // A local access ends in its decode cycle. A group access waits for the
-  // partition, and a log read takes the macro cycle and its output flops.
-  assign cfg_send[0] = access_start & is_cfg & target_ready & cfg_group == 2'd0;
-  assign cfg_send[1] = access_start & is_cfg & target_ready & cfg_group == 2'd1;
-  assign cfg_send[2] = access_start & is_cfg & target_ready & cfg_group == 2'd2;
-  assign cfg_send[3] = access_start & is_cfg & target_ready & cfg_group == 2'd3;
+  // A local access ends in its decode cycle, a log read takes the macro
+  // cycle and its output flops, and a group access waits for its return.
+  assign error_now = is_log & ~writer_idle;
   assign log_read = access_start & is_log & writer_idle;
-  assign local_done = access_start & (error_now | (~is_cfg & ~is_log));
-  assign cfg_done = cfg_wait & cfg_ack[cfg_group];
+  assign local_done = access_start & (error_now | (~is_group & ~is_log));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cfg_wait <= 1'b0;
+      group_wait <= 1'b0;
       log_wait <= 1'b0;
       log_ready <= 1'b0;
     end else begin
-      cfg_wait <= |cfg_send | (cfg_wait & ~cfg_done);
+      group_wait <= (access_start & is_group) | (group_wait & ~group_done);
       log_wait <= log_read;
       log_ready <= log_wait;
     end
   end
 
-  assign access_done = local_done | cfg_done | log_ready;
-  assign done_error = local_done ? error_now : cfg_done & cfg_error[cfg_group];
-  assign deskew_advance = cfg_done & is_deskew_data & ~cfg_error[cfg_group];
+  assign access_done = local_done | group_done | log_ready;
+  assign done_error = local_done ? error_now : group_done & group_error;
+  assign deskew_advance = group_done & is_deskew_data & ~group_error;
 
   always_comb begin
-    if (cfg_wait) begin
-      done_data = cfg_rdata[cfg_group];
+    if (group_wait) begin
+      done_data = group_data;
     end else if (log_ready) begin
       done_data = access_addr[2] ? log_high_data : log_low_data;
     end else begin
@@ -184,7 +191,7 @@ module tmu_register_file (
   end
 
   // SEQUENCE CHECKS
-  one_group_request: assert property (@(posedge clk) (cfg_send & (cfg_send - 4'd1)) == 4'd0);
-  ack_only_when_waiting: assert property (@(posedge clk) !(|cfg_ack && !cfg_wait));
+  one_side_answers: assert property (@(posedge clk) !(&return_ack));
+  return_only_when_waiting: assert property (@(posedge clk) !(|return_ack && !group_wait));
 
 endmodule

@@ -7,7 +7,7 @@ module tmu_run_control (
   output logic [3:0] group_run_start,
   output logic [3:0] group_run_stop,
   output logic       running,
-  output logic       run_clear        // one cycle, ends at the run's first check
+  output logic       run_clear        // one cycle, clears the fail counters at t+9
 );
 
   logic       start_q;

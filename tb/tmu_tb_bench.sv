@@ -32,6 +32,8 @@ class tmu_bench;
       @(posedge port.mclk);
       mclk_edge = mclk_edge + 1;
       if (mrst_release_time == $realtime) mrst_release_edge = mclk_edge;
+      if (mclk_edge == 1) first_mclk_ps = now_ps();
+      if (mclk_edge == 2) mclk_ps = now_ps() - first_mclk_ps;
     end
   endtask
 
@@ -39,8 +41,40 @@ class tmu_bench;
     forever begin
       @(posedge port.hclk);
       hclk_edge = hclk_edge + 1;
+      if (hclk_edge == 1) first_hclk_ps = now_ps();
+      if (hclk_edge == 2) hclk_ps = now_ps() - first_hclk_ps;
     end
   endtask
+
+  // Edge times in ps, counted from edge 1 of each clock
+  longint first_mclk_ps = 0;
+  longint first_hclk_ps = 0;
+  longint mclk_ps = 1;
+  longint hclk_ps = 1;
+
+  // $realtime goes through a real variable, because Verilator takes
+  // $realtime * 1000.0 as a product of whole nanoseconds.
+  function longint now_ps();
+    real now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
+
+  function longint mclk_time(int edge_number);
+    return first_mclk_ps + longint'(edge_number - 1) * mclk_ps;
+  endfunction
+
+  function longint hclk_time(int edge_number);
+    return first_hclk_ps + longint'(edge_number - 1) * hclk_ps;
+  endfunction
+
+  // The last mclk edge at or before a time, and the first hclk edge after it
+  function int mclk_edge_at(longint time_ps);
+    return int'((time_ps - first_mclk_ps) / mclk_ps) + 1;
+  endfunction
+
+  function longint hclk_after(longint time_ps);
+    return first_hclk_ps + ((time_ps - first_hclk_ps) / hclk_ps + 1) * hclk_ps;
+  endfunction
 
   task reset_tracker();
     fork
@@ -92,6 +126,8 @@ class tmu_bench;
   group_model model [GROUPS];
   int bins_built = MAX_BINS;
   logic [31:0] limit_model [CHIP_PINS];
+  logic [31:0] limit_before [CHIP_PINS];   // the word checked before limit_from
+  int limit_from [CHIP_PINS];              // first check edge of limit_model
   int fail_model [CHIP_PINS];
   logic [2:0] irq_status_model = 3'd0;
   logic [2:0] irq_mask_model = 3'd0;
@@ -107,6 +143,7 @@ class tmu_bench;
     end
     for (int p = 0; p < CHIP_PINS; p++) begin
       limit_model[p] = LIMIT_RESET;
+      limit_from[p] = 0;
       fail_model[p] = 0;
     end
     irq_status_model = 3'd0;
@@ -115,11 +152,17 @@ class tmu_bench;
     deskew_addr_model = 11'd0;
   endtask
 
-  function bit limit_fails(int chip_pin, logic [15:0] delay, logic range);
-    logic [15:0] low = limit_model[chip_pin][15:0];
-    logic [15:0] high = limit_model[chip_pin][31:16];
-    return range || delay < low || delay > high;
+  function bit limit_fails(int chip_pin, logic [15:0] delay, logic range, int check_edge);
+    logic [31:0] word = (check_edge < limit_from[chip_pin]) ? limit_before[chip_pin] : limit_model[chip_pin];
+    return range || delay < word[15:0] || delay > word[31:16];
   endfunction
+
+  // A LIMIT write taken at edge A serves the checks from A+4 on.
+  task note_limit_write(int chip_pin, logic [31:0] value, int taken);
+    limit_before[chip_pin] = limit_model[chip_pin];
+    limit_model[chip_pin] = value;
+    limit_from[chip_pin] = taken + LIMIT_APPLIED;
+  endtask
 
   // PLANS
   // Records and run pulses are planned by edge number, and the engine below
@@ -309,6 +352,7 @@ class tmu_bench;
           bus[active].rdata = rdata_now;
           bus[active].m_done = mclk_edge;
           bus[active].h_done = hclk_edge;
+          bus[active].t_done = now_ps();
           if (trace) $display("AHB %s %h %h %s mclk %0d..%0d", bus[active].write ? "write" : "read ", bus[active].addr,
                               bus[active].write ? bus[active].wdata : rdata_now, resp_now ? "ERROR" : "OKAY", bus[active].m_addr, mclk_edge);
         end
@@ -316,6 +360,7 @@ class tmu_bench;
         if (issue < bus.size()) begin
           bus[issue].m_addr = mclk_edge;
           bus[issue].h_addr = hclk_edge;
+          bus[issue].t_addr = now_ps();
           if (bus[issue].select && bus[issue].trans[1]) active = issue;
           else bus[issue].done = 1'b1;
           issue++;
@@ -371,15 +416,23 @@ class tmu_bench;
     end
   endtask
 
+  // Edges from the edge A that takes a transfer to its answer
+  function int access_cycles(xfer_t x);
+    if (x.addr >= ADDR_LOG) return x.error ? LOCAL_ACCESS : LOG_ACCESS;
+    if (x.addr >= 16'h1000 || x.addr == ADDR_DESKEW_DATA) return WINDOW_ACCESS;
+    if (x.addr >= ADDR_LIMIT) return LIMIT_ACCESS;
+    return LOCAL_ACCESS;
+  endfunction
+
   // Edge window in which the mclk side can have taken a transfer. The lower
   // end is the first mclk edge after the address phase, the upper end leaves
-  // one mclk edge for the answer and one hclk period for its way back.
+  // the access its own edges and one hclk period for the answer's way back.
   function int window_low(xfer_t x);
     return x.m_addr + 1;
   endfunction
 
   function int window_high(xfer_t x);
-    return x.m_done - 3;
+    return x.m_done - 2 - access_cycles(x);
   endfunction
 
   // AHB MONITOR
@@ -576,6 +629,7 @@ class tmu_bench;
   task set_limit(int chip_pin, logic [15:0] low, logic [15:0] high);
     write_word(16'(ADDR_LIMIT + 4 * chip_pin), {high, low});
     limit_model[chip_pin] = {high, low};
+    limit_from[chip_pin] = 0;
   endtask
 
   // Runs that do not check reset values write the limits they count with.
@@ -584,6 +638,7 @@ class tmu_bench;
     for (int p = 0; p < CHIP_PINS; p++) begin
       bus_write(16'(ADDR_LIMIT + 4 * p), value);
       limit_model[p] = value;
+      limit_from[p] = 0;
     end
     bus_run_okay("limits");
   endtask
@@ -603,7 +658,7 @@ class tmu_bench;
   task set_irq_mask(logic [2:0] mask);
     irq_expect = -1;
     write_word(ADDR_IRQ_MASK, {29'd0, mask});
-    irq_mask_model = mask;
+    irq_mask_model = mask & IRQ_BITS;
   endtask
 
   task set_control(int group, logic [31:0] value);
@@ -704,15 +759,26 @@ class tmu_bench;
       for (int i = 0; i < model[g].results.size(); i++) begin
         result = model[g].results[i];
         chip_pin = 8 * g + int'(result.pin);
-        result.fail = limit_fails(chip_pin, result.delay, result.range);
+        result.fail = limit_fails(chip_pin, result.delay, result.range, result.edge_number + CHECK_LATENCY);
         model[g].results[i] = result;
         if (result.fail) begin
-          fail_model[chip_pin] = count_up(fail_model[chip_pin]);
+          fail_model[chip_pin] = fail_up(fail_model[chip_pin]);
           irq_status_model[2] = 1'b1;
         end
       end
     end
   endtask
+
+  // FAIL counter of the run as it stood after a check edge
+  function int fail_count_after(int chip_pin, int check_edge);
+    int group = chip_pin / PINS;
+    int count = 0;
+    foreach (model[group].results[i]) begin
+      if (8 * group + int'(model[group].results[i].pin) != chip_pin || !model[group].results[i].fail) continue;
+      if (model[group].results[i].edge_number + CHECK_LATENCY <= check_edge) count = fail_up(count);
+    end
+    return count;
+  endfunction
 
   // Runs the partition model over the accepted records of one run. The
   // drain check lag is not fixed by the interface, so every run is worked
@@ -849,7 +915,6 @@ class tmu_bench;
     entry.word1 = {20'(stamp), result.fail, result.range, result.tset, result.polarity, 5'(8 * group + int'(result.pin))};
     entry.edge_number = result.edge_number;
     entry.start = t;
-    entry.contended = 1'b0;
     return entry;
   endfunction
 
@@ -870,8 +935,7 @@ class tmu_bench;
     if (word0 !== expected.word0) fail($sformatf("log entry %0d word 0 reads %h, expected %h", entry, word0, expected.word0));
     if (word1[11:0] !== expected.word1[11:0]) fail($sformatf("log entry %0d word 1 reads %h, expected fields %h", entry, word1, expected.word1));
     latency = int'(20'(word1[31:12] - 20'(expected.edge_number - expected.start)));
-    if (latency > LOG_LATENCY_LIMIT || latency < LOG_LATENCY) fail($sformatf("log entry %0d written %0d edges after its compare", entry, latency));
-    if (!expected.contended && latency != LOG_LATENCY) fail($sformatf("log entry %0d written %0d edges after its compare without contention, expected %0d", entry, latency, LOG_LATENCY));
+    if (latency != LOG_LATENCY) fail($sformatf("log entry %0d written %0d edges after its compare, expected %0d", entry, latency, LOG_LATENCY));
   endtask
 
   task check_log(int first, int count);
@@ -1336,8 +1400,8 @@ class tmu_bench;
     else bus_read(target);
     bus_execute();
     x = bus[0];
-    low = window_low(x);
-    high = window_high(x);
+    low = window_low(x) + GROUP_SAMPLED;
+    high = window_high(x) + GROUP_SAMPLED;
     if (writing && !x.error && at_start) begin
       if (compare_table) model[group].compare_deskew[index] = new_value;
       else model[group].drive_deskew[index] = new_value;
@@ -1345,13 +1409,13 @@ class tmu_bench;
     settle_run(t, u);
 
     // OUTCOME
-    if (at_start ? (high <= t + 2 || low >= t + 3) : (high < drain_low[group] || low >= drain_high[group] + 2)) table_strict++;
+    if (at_start ? (high <= t + 2 || low >= t + 3) : (high < drain_low[group] + 2 || low >= drain_high[group] + 2)) table_strict++;
     if (at_start) begin
-      if (!x.error && low > t + 2) fail($sformatf("table access taken at mclk edges %0d to %0d got OKAY, run started at %0d", low, high, t));
-      if (x.error && high <= t + 2) fail($sformatf("table access taken at mclk edges %0d to %0d got ERROR before the run at %0d", low, high, t));
+      if (!x.error && low > t + 2) fail($sformatf("table access sampled by the partition at mclk edges %0d to %0d got OKAY, run started at %0d", low, high, t));
+      if (x.error && high <= t + 2) fail($sformatf("table access sampled by the partition at mclk edges %0d to %0d got ERROR before the run at %0d", low, high, t));
     end else begin
-      if (!x.error && high < drain_low[group]) fail($sformatf("table access taken at mclk edges %0d to %0d got OKAY, drain ended at %0d", low, high, drain_low[group]));
-      if (x.error && low >= drain_high[group] + 2) fail($sformatf("table access taken at mclk edges %0d to %0d got ERROR, drain ended at %0d", low, high, drain_high[group]));
+      if (!x.error && high < drain_low[group] + 2) fail($sformatf("table access sampled by the partition at mclk edges %0d to %0d got OKAY, drain ended at %0d", low, high, drain_low[group]));
+      if (x.error && low >= drain_high[group] + 2) fail($sformatf("table access sampled by the partition at mclk edges %0d to %0d got ERROR, drain ended at %0d", low, high, drain_high[group]));
     end
     if (!writing && !x.error && x.rdata !== old_value) fail($sformatf("table read got %h, entry holds %h", x.rdata, old_value));
     if (writing && !x.error && !at_start) begin
@@ -1383,6 +1447,559 @@ class tmu_bench;
     foreach (table_outcome[key]) line = {line, $sformatf(" [%s:%s]", key, table_outcome[key] ? "OKAY" : "ERROR")};
     $display("table access outcomes%s", line);
     $display("table accesses whose window fixed the outcome: %0d of %0d", table_strict, table_iteration);
+  endtask
+
+  // REGISTER ACCESS TIMING
+  // The mclk side takes a transfer at an edge A that follows from where its
+  // address phase falls against mclk, so two transfers whose address phases
+  // lie a whole number of common periods of the two clocks apart are taken
+  // the same number of mclk periods apart. The bench keeps eight phases
+  // against mclk, each with one address phase edge (a slot) in every common
+  // period. A CAPTURE write in a slot of a phase shows its A in the log,
+  // where the first entry is the result checked at A+2, and so gives A of
+  // every slot of that phase.
+  localparam int PHASES = 8;
+
+  typedef struct packed {
+    int phase;
+    int k;
+    int hclk;                       // edge that ends the address phase
+    int a;
+  } slot_t;
+
+  int cycle_hclk = 0;
+  int cycle_mclk = 0;
+  int phase_hclk [PHASES];          // slot 0 of each phase
+  int phase_a [PHASES];
+  bit phase_known [PHASES];
+  int slot_after = 0;               // hclk edge of the last slot taken
+  int access_tsets [2] = '{3, 12};
+
+  // Transfers taken at a known edge A, for the answer path check
+  int seen_a [$];
+  int seen_n [$];
+  bit seen_error [$];
+  longint seen_done [$];
+  string seen_what [$];
+
+  task find_common_period();
+    for (int h = 1; h <= 4000; h++) begin
+      if ((longint'(h) * hclk_ps) % mclk_ps == 0) begin
+        cycle_hclk = h;
+        cycle_mclk = int'(longint'(h) * hclk_ps / mclk_ps);
+        return;
+      end
+    end
+    fail($sformatf("bench: mclk (%0d ps) and hclk (%0d ps) have no common period within 4000 hclk periods", mclk_ps, hclk_ps));
+  endtask
+
+  function longint clearance(int hclk_number);
+    longint offset = (hclk_time(hclk_number) - first_mclk_ps) % mclk_ps;
+    return (offset < mclk_ps - offset) ? offset : mclk_ps - offset;
+  endfunction
+
+  // Phase p starts at an hclk edge near (p + 0.5) / 8 of the mclk period,
+  // from which 60 hclk edges in a row keep 20 ps from every mclk edge, so
+  // that no flop of a slot transfer samples at a coincident edge of the other
+  // clock. Consecutive phases lie at least 140 hclk edges apart, which
+  // leaves room for a short sequence of transfers between two slots.
+  task place_phases();
+    int candidate = hclk_edge + 20;
+    longint target;
+    longint offset;
+    bit clear;
+    for (int p = 0; p < PHASES; p++) begin
+      target = longint'((real'(p) + 0.5) / real'(PHASES) * real'(mclk_ps));
+      forever begin
+        offset = (hclk_time(candidate) - first_mclk_ps) % mclk_ps;
+        clear = (offset - target < 400) && (target - offset < 400);
+        for (int k = 0; k < 60 && clear; k++) if (clearance(candidate + k) < 20) clear = 1'b0;
+        if (clear) break;
+        candidate++;
+      end
+      phase_hclk[p] = candidate;
+      candidate += 140;
+    end
+    if (phase_hclk[PHASES - 1] - phase_hclk[0] > cycle_hclk - 140) fail("bench: the slot phases do not fit in one common period");
+    slot_after = 0;
+  endtask
+
+  // The first slot after the last one taken, of one phase or of any phase
+  // (phase < 0), whose address phase is at least lead mclk edges away
+  task next_slot(int phase, int lead, output slot_t slot);
+    slot_t candidate;
+    slot.hclk = -1;
+    for (int p = 0; p < PHASES; p++) begin
+      if (phase >= 0 && p != phase) continue;
+      candidate.phase = p;
+      candidate.k = (slot_after - phase_hclk[p]) / cycle_hclk - 2;
+      forever begin
+        candidate.hclk = phase_hclk[p] + candidate.k * cycle_hclk;
+        if (candidate.hclk > slot_after && mclk_edge_at(hclk_time(candidate.hclk)) >= mclk_edge + lead) break;
+        candidate.k++;
+      end
+      candidate.a = phase_a[p] + candidate.k * cycle_mclk;
+      if (slot.hclk < 0 || candidate.hclk < slot.hclk) slot = candidate;
+    end
+    slot_after = slot.hclk;
+  endtask
+
+  // The bus process drives an address phase at a falling hclk edge, so it is
+  // started two falling edges ahead of the slot's rising edge.
+  task slot_access(slot_t slot, xfer_t request, output xfer_t result);
+    @(negedge port.hclk);
+    if (hclk_edge > slot.hclk - 2) fail($sformatf("bench: slot at hclk edge %0d passed before its transfer", slot.hclk));
+    while (hclk_edge < slot.hclk - 2) @(negedge port.hclk);
+    bus.delete();
+    bus.push_back(request);
+    bus_execute();
+    result = bus[0];
+    if (result.aborted || !result.done) fail($sformatf("slot transfer at %h not completed", request.addr));
+    if (result.t_addr != hclk_time(slot.hclk)) fail($sformatf("bench: slot transfer took its address phase at %0d ps, not at hclk edge %0d", result.t_addr, slot.hclk));
+  endtask
+
+  task note_slot(xfer_t x, int taken, int cycles, string what);
+    seen_a.push_back(taken);
+    seen_n.push_back(cycles);
+    seen_error.push_back(x.error);
+    seen_done.push_back(x.t_done);
+    seen_what.push_back(what);
+  endtask
+
+  // Pairs on one pin of a group, a compare at every edge from first_compare
+  // to last_compare, each one edge behind its drive
+  task plan_pin_pairs(int group, int pin, int first_compare, int last_compare, int tsets [$], inout logic [15:0] vector, inout logic [37:0] drive_time);
+    for (int e = first_compare; e <= last_compare; e++) begin
+      plan_pair(group, e - 1, e, pin, rng.below(2), tsets[rng.below(tsets.size())], rng.below(2), tsets[rng.below(tsets.size())],
+                vector, drive_time, pick_delay(rng, 3));
+      vector++;
+      drive_time = drive_time + 38'(rng.between(1, 3000));
+    end
+  endtask
+
+  // CAPTURE written in full-rate traffic of a group. The new log holds the
+  // results checked from A+2 on, and nothing before.
+  task anchor_phase(int phase);
+    int group = rng.below(GROUPS);
+    int estimate;
+    int t;
+    int u;
+    int first = -1;
+    int count;
+    int taken;
+    int pins [$];
+    int tsets [$] = '{access_tsets[0], access_tsets[1]};
+    logic [15:0] vector = 16'(rng.word());
+    logic [37:0] drive_time = random_time();
+    slot_t slot;
+    xfer_t x;
+    next_slot(phase, 60, slot);
+    estimate = mclk_edge_at(hclk_time(slot.hclk));
+    t = estimate - 40;
+    u = estimate + 30;
+    plan_start(t);
+    prune_accepted(t - 64);
+    all_pins(pins);
+    plan_stream(group, t + 3, u - 4, 1, tsets, pins, 3, vector, drive_time);
+    plan_stop(u);
+    slot_access(slot, make_xfer(1'b1, ADDR_CAPTURE, {28'd0, 1'b0, 2'(group), 1'b1}), x);
+    if (x.error) fail("CAPTURE write in a slot got ERROR");
+    capture_model = {1'b0, 2'(group), 1'b1};
+    settle_run(t, u);
+    set_capture(capture_model & 4'b1110);
+    wait_mclk(8);
+    bus.delete();
+    bus_read(ADDR_STATUS);
+    for (int i = 0; i < 3; i++) begin
+      bus_read(log_address(i, 0));
+      bus_read(log_address(i, 1));
+    end
+    bus_run_okay("log after CAPTURE was enabled in a slot");
+    count = status_count(bus[0].rdata);
+    foreach (model[group].results[i]) begin
+      if (first < 0 && {model[group].results[i].vector, model[group].results[i].delay} == bus[1].rdata) first = i;
+    end
+    if (first <= 0) fail($sformatf("first log entry %h after CAPTURE was enabled matches no result after the first", bus[1].rdata));
+    if (model[group].results[first - 1].edge_number != model[group].results[first].edge_number - 1) fail("bench: anchor traffic has a gap before the first logged result");
+    if (count != model[group].results.size() - first) fail($sformatf("log holds %0d entries after CAPTURE was enabled, expected %0d", count, model[group].results.size() - first));
+    log_model.delete();
+    for (int i = first; i < model[group].results.size(); i++) log_model.push_back(log_entry(group, model[group].results[i], t));
+    for (int i = 0; i < 3; i++) check_log_words(i, bus[1 + 2 * i].rdata, bus[2 + 2 * i].rdata);
+    taken = model[group].results[first].edge_number + CHECK_LATENCY - CAPTURE_APPLIED;
+    if (phase_known[phase] && taken != slot.a) fail($sformatf("CAPTURE write in slot %0d of phase %0d taken at edge %0d, expected %0d from an earlier slot", slot.k, phase, taken, slot.a));
+    phase_a[phase] = taken - slot.k * cycle_mclk;
+    phase_known[phase] = 1'b1;
+    note_slot(x, taken, LOCAL_ACCESS, "CAPTURE write");
+  endtask
+
+  // LIMIT written while one pin's results flow. The words and delays are
+  // random, so that the log's fail bits show which word each result met.
+  // The results checked at A+3 and A+4 get delays that pass the old word
+  // and fail the new one.
+  task limit_write_in_traffic();
+    int group = rng.below(GROUPS);
+    int pin = rng.below(PINS);
+    int chip_pin = 8 * group + pin;
+    int tsets [$] = '{access_tsets[0], access_tsets[1]};
+    int t;
+    int u;
+    logic [15:0] old_low = 16'(rng.between(5000, 20000));
+    logic [15:0] old_high = 16'(rng.between(40000, 55000));
+    logic [15:0] new_low = 16'(rng.between(25000, 35000));
+    logic [15:0] new_high = 16'(rng.between(58000, 65000));
+    logic [15:0] vector = 16'(rng.word());
+    logic [37:0] drive_time = random_time();
+    longint delay;
+    slot_t slot;
+    xfer_t x;
+    set_limit(chip_pin, old_low, old_high);
+    start_capture(group, 1'b0);
+    next_slot(-1, 60, slot);
+    t = slot.a - 40;
+    u = slot.a + 30;
+    plan_start(t);
+    prune_accepted(t - 64);
+    for (int e = t + 4; e <= u; e++) begin
+      delay = pick_delay(rng, 3);
+      if (e + CHECK_LATENCY == slot.a + LIMIT_APPLIED - 1 || e + CHECK_LATENCY == slot.a + LIMIT_APPLIED) delay = rng.between(int'(old_low), int'(new_low) - 1);
+      plan_pair(group, e - 1, e, pin, rng.below(2), tsets[rng.below(2)], rng.below(2), tsets[rng.below(2)], vector, drive_time, delay);
+      vector++;
+      drive_time = drive_time + 38'(rng.between(1, 3000));
+    end
+    plan_stop(u);
+    slot_access(slot, make_xfer(1'b1, 16'(ADDR_LIMIT + 4 * chip_pin), {new_high, new_low}), x);
+    if (x.error) fail("LIMIT write in a slot got ERROR");
+    note_limit_write(chip_pin, {new_high, new_low}, slot.a);
+    note_slot(x, slot.a, LIMIT_ACCESS, "LIMIT write");
+    settle_run(t, u);
+    check_fails();
+    log_model.delete();
+    expect_log_group(group, t, 1'b0);
+    finish_capture("log of a LIMIT write while results flow");
+    read_expect(16'(ADDR_LIMIT + 4 * chip_pin), {new_high, new_low}, "LIMIT after its write while results flow");
+  endtask
+
+  // A FAIL read of a pin that fails every result. sampled is the edge of
+  // the read's count from t: t+9 is the clear and t+10 the first check.
+  // With first_run set, the run starts long before the read.
+  task fail_read_slot(int chip_pin, int sampled, bit first_run);
+    int group = chip_pin / PINS;
+    int tsets [$] = '{access_tsets[0], access_tsets[1]};
+    int previous = fail_model[chip_pin];
+    int t;
+    int u;
+    int expected;
+    logic [15:0] vector = 16'(rng.word());
+    logic [37:0] drive_time = random_time();
+    slot_t slot;
+    xfer_t x;
+    next_slot(-1, 60, slot);
+    t = first_run ? slot.a - 40 : slot.a + FAIL_SAMPLED - sampled;
+    u = slot.a + 30;
+    plan_start(t);
+    prune_accepted(t - 64);
+    plan_pin_pairs(group, chip_pin % PINS, t + 4, u, tsets, vector, drive_time);
+    plan_stop(u);
+    slot_access(slot, make_xfer(1'b0, 16'(ADDR_FAIL + 4 * chip_pin), 32'd0), x);
+    if (x.error) fail("FAIL read in a slot got ERROR");
+    note_slot(x, slot.a, LIMIT_ACCESS, "FAIL read");
+    settle_run(t, u);
+    expected = (slot.a + FAIL_SAMPLED < t + FAIL_CLEAR) ? previous : fail_count_after(chip_pin, slot.a + FAIL_SAMPLED);
+    if (x.rdata !== 32'(expected))
+      fail($sformatf("FAIL read taken at edge %0d, run start at %0d, returned %0d, expected %0d (%0d before the run)", slot.a, t, x.rdata, expected, previous));
+    check_fails();
+  endtask
+
+  // A LIMIT write with the run start at A+offset. The new word serves
+  // every check of the run.
+  task limit_write_at_start(int chip_pin, int offset);
+    int group = chip_pin / PINS;
+    int tsets [$] = '{access_tsets[0], access_tsets[1]};
+    int t;
+    int u;
+    logic [31:0] value = {16'(rng.between(20000, 40000)), 16'(rng.between(10000, 19999))};
+    logic [15:0] vector = 16'(rng.word());
+    logic [37:0] drive_time = random_time();
+    slot_t slot;
+    xfer_t x;
+    set_limit(chip_pin, 16'd0, 16'hffff);
+    next_slot(-1, 60, slot);
+    t = slot.a + offset;
+    u = t + 30;
+    plan_start(t);
+    prune_accepted(t - 64);
+    plan_pin_pairs(group, chip_pin % PINS, t + 4, u, tsets, vector, drive_time);
+    plan_stop(u);
+    slot_access(slot, make_xfer(1'b1, 16'(ADDR_LIMIT + 4 * chip_pin), value), x);
+    if (x.error) fail("LIMIT write at a run start got ERROR");
+    note_limit_write(chip_pin, value, slot.a);
+    note_slot(x, slot.a, LIMIT_ACCESS, "LIMIT write");
+    settle_run(t, u);
+    if (fail_model[chip_pin] == 0) fail("bench: no result of the run fails the new LIMIT word");
+    check_fails();
+    read_expect(16'(ADDR_LIMIT + 4 * chip_pin), value, "LIMIT written at a run start");
+  endtask
+
+  // A FAIL write at a run start gets an ERROR, and the count goes on.
+  task fail_write_at_start(int chip_pin);
+    int group = chip_pin / PINS;
+    int tsets [$] = '{access_tsets[0], access_tsets[1]};
+    int t;
+    int u;
+    logic [15:0] vector = 16'(rng.word());
+    logic [37:0] drive_time = random_time();
+    slot_t slot;
+    xfer_t x;
+    next_slot(-1, 60, slot);
+    t = slot.a - 7;
+    u = t + 30;
+    plan_start(t);
+    prune_accepted(t - 64);
+    plan_pin_pairs(group, chip_pin % PINS, t + 4, u, tsets, vector, drive_time);
+    plan_stop(u);
+    slot_access(slot, make_xfer(1'b1, 16'(ADDR_FAIL + 4 * chip_pin), 32'h00ff_0000), x);
+    if (!x.error) fail("FAIL write at a run start got OKAY");
+    settle_run(t, u);
+    check_fails();
+  endtask
+
+  // One transfer in a slot of a phase for its answer time
+  task probe_slot(int phase, xfer_t request, bit error, int cycles, string what, output xfer_t x);
+    slot_t slot;
+    next_slot(phase, 8, slot);
+    slot_access(slot, request, x);
+    if (x.error != error) fail($sformatf("%s in a slot got %s", what, x.error ? "ERROR" : "OKAY"));
+    note_slot(x, slot.a, cycles, what);
+  endtask
+
+  // DESKEW_DATA written so that the partition samples it at edge t+sampled,
+  // where run_start reaches the partition at t+2. Every record of the run
+  // reads the entry, and the log gives each measurement's delay.
+  task deskew_at_start(int group, int sampled);
+    int compare_table = (group + sampled) % 2;
+    string table_name = compare_table ? "compare" : "drive";
+    string outcome;
+    int pin = rng.below(PINS);
+    int polarity = rng.below(2);
+    int tset = access_tsets[rng.below(2)];
+    int index = table_index(pin, polarity, tset);
+    int other_polarity;
+    int other_tset;
+    int t;
+    int u;
+    bit accepted = (sampled <= 2);
+    logic [31:0] old_value = model_deskew(group, compare_table, index);
+    logic [31:0] new_value = old_value + 32'(rng.between(100, 9000));
+    logic [10:0] pointer = {2'(group), 1'(compare_table), 8'(index)};
+    logic [15:0] vector = 16'(rng.word());
+    logic [37:0] drive_time = random_time();
+    slot_t slot;
+    xfer_t x;
+    write_word(ADDR_DESKEW_ADDR, {21'd0, pointer});
+    deskew_addr_model = pointer;
+    start_capture(group, 1'b0);
+    next_slot(-1, 60, slot);
+    t = slot.a + GROUP_SAMPLED - sampled;
+    u = t + 16;
+    plan_start(t);
+    prune_accepted(t - 64);
+    for (int i = 0; i < 12; i++) begin
+      other_polarity = rng.below(2);
+      other_tset = access_tsets[rng.below(2)];
+      if (compare_table) plan_pair(group, t + 3 + i, t + 4 + i + i % 3, pin, other_polarity, other_tset, polarity, tset, vector, drive_time, rng.between(1000, 60000));
+      else plan_pair(group, t + 3 + i, t + 4 + i + i % 3, pin, polarity, tset, other_polarity, other_tset, vector, drive_time, rng.between(1000, 60000));
+      vector++;
+      drive_time = drive_time + 38'(rng.between(1, 3000));
+    end
+    plan_stop(u);
+    slot_access(slot, make_xfer(1'b1, ADDR_DESKEW_DATA, new_value), x);
+    note_slot(x, slot.a, WINDOW_ACCESS, "DESKEW_DATA write");
+    outcome = x.error ? "ERROR" : "OKAY";
+    if (x.error == accepted)
+      fail($sformatf("DESKEW_DATA write to group %0d %s table entry %0d, sampled by the partition at t+%0d (A %0d, t %0d), got %s", group,
+                     table_name, index, sampled, slot.a, t, outcome));
+    if (accepted) begin
+      note_deskew(group, compare_table, index, new_value);
+      deskew_addr_model[7:0] = deskew_addr_model[7:0] + 8'd1;
+    end
+    settle_run(t, u);
+    if (model[group].results.size() != 12) fail("bench: a record of the deskew run was not measured");
+    check_group(group, 1'b0);
+    log_model.delete();
+    expect_log_group(group, t, 1'b0);
+    finish_capture("log of a run that starts at a DESKEW_DATA write");
+    read_expect(table_address(group, compare_table, index), accepted ? new_value : old_value, "deskew entry after a DESKEW_DATA write at a run start");
+    read_expect(ADDR_DESKEW_ADDR, {21'd0, deskew_addr_model}, "DESKEW_ADDR after a DESKEW_DATA write at a run start");
+  endtask
+
+  // DESKEW_DATA write met by an mclk reset asserted between edges
+  // A+reset_after and A+reset_after+1. The write reaches the table at A+4,
+  // so the entry is written when reset_after is 4 or more. The transfer
+  // ends with an ERROR and DESKEW_ADDR takes its reset value.
+  task deskew_write_at_reset(int phase, int reset_after);
+    int group = rng.below(GROUPS);
+    int compare_table = rng.below(2);
+    int index = rng.below(TABLE_ENTRIES);
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    slot_t slot;
+    xfer_t x;
+    ensure_deskew(group, compare_table, index);
+    old_value = model_deskew(group, compare_table, index);
+    new_value = old_value ^ (rng.word() | 32'd1);
+    write_word(ADDR_DESKEW_ADDR, {21'd0, 2'(group), 1'(compare_table), 8'(index)});
+    next_slot(phase, 20, slot);
+    fork
+      slot_access(slot, make_xfer(1'b1, ADDR_DESKEW_DATA, new_value), x);
+      begin
+        while (mclk_edge < slot.a + reset_after) @(negedge port.mclk);
+        irq_expect = -1;
+        port.mrst_n = 1'b0;
+        #(RESET_NS);
+        port.mrst_n = 1'b1;
+      end
+    join
+    if (!x.error) fail($sformatf("DESKEW_DATA write met by an mclk reset after edge A+%0d got OKAY", reset_after));
+    wait_hclk(8);
+    model_reset_mclk();
+    settle_irq();
+    note_deskew(group, compare_table, index, (reset_after >= 4) ? new_value : old_value);
+    read_expect(table_address(group, compare_table, index), model_deskew(group, compare_table, index),
+                $sformatf("deskew entry after a DESKEW_DATA write met by an mclk reset after edge A+%0d", reset_after));
+    read_expect(ADDR_DESKEW_ADDR, 32'd0, "DESKEW_ADDR after an mclk reset");
+  endtask
+
+  // Answer times of the log, LIMIT and a partition in every phase, and of
+  // the other kinds in one phase. The anchors' CAPTURE writes stand for the
+  // local registers in every phase.
+  task probe_answers();
+    xfer_t x;
+    int chip_pin;
+    int group;
+    for (int kind = 0; kind < 4; kind++) begin
+      for (int p = 0; p < PHASES; p++) begin
+        chip_pin = rng.below(CHIP_PINS);
+        group = rng.below(GROUPS);
+        case (kind)
+          0: begin
+            probe_slot(p, make_xfer(1'b0, log_address(0, 1), 32'd0), 1'b0, LOG_ACCESS, "log read", x);
+            if (x.rdata !== log_model[0].word1) fail($sformatf("log read in a slot returned %h, expected %h", x.rdata, log_model[0].word1));
+          end
+          1: begin
+            set_capture(4'd1);
+            probe_slot(p, make_xfer(1'b0, log_address(0, 0), 32'd0), 1'b1, LOCAL_ACCESS, "log read while capturing", x);
+            set_capture(4'd0);
+          end
+          2: begin
+            probe_slot(p, make_xfer(1'b0, 16'(ADDR_LIMIT + 4 * chip_pin), 32'd0), 1'b0, LIMIT_ACCESS, "LIMIT read", x);
+            if (x.rdata !== limit_model[chip_pin]) fail($sformatf("LIMIT read in a slot returned %h, expected %h", x.rdata, limit_model[chip_pin]));
+          end
+          default: begin
+            probe_slot(p, make_xfer(1'b0, group_address(group, WORD_GROUP_STATUS), 32'd0), 1'b0, WINDOW_ACCESS, "partition status read", x);
+            if (x.rdata !== {28'd0, model[group].pending_left, 3'b100}) fail($sformatf("partition status read in a slot returned %h", x.rdata));
+          end
+        endcase
+      end
+    end
+    chip_pin = rng.below(CHIP_PINS);
+    group = rng.below(GROUPS);
+    probe_slot(-1, make_xfer(1'b0, ADDR_ID, 32'd0), 1'b0, LOCAL_ACCESS, "ID read", x);
+    probe_slot(-1, make_xfer(1'b1, ADDR_IRQ_MASK, 32'd0), 1'b0, LOCAL_ACCESS, "IRQ_MASK write", x);
+    irq_mask_model = 3'd0;
+    probe_slot(-1, make_xfer(1'b0, 16'(ADDR_FAIL + 4 * chip_pin), 32'd0), 1'b0, LIMIT_ACCESS, "FAIL read", x);
+    if (x.rdata !== 32'(fail_model[chip_pin])) fail($sformatf("FAIL read in a slot returned %0d, expected %0d", x.rdata, fail_model[chip_pin]));
+    write_word(ADDR_DESKEW_ADDR, {21'd0, 2'(group), 1'b1, 8'd7});
+    ensure_deskew(group, 1, 7);
+    probe_slot(-1, make_xfer(1'b0, ADDR_DESKEW_DATA, 32'd0), 1'b0, WINDOW_ACCESS, "DESKEW_DATA read", x);
+    if (x.rdata !== model[group].compare_deskew[7]) fail($sformatf("DESKEW_DATA read in a slot returned %h", x.rdata));
+    deskew_addr_model = {2'(group), 1'b1, 8'd8};
+    read_expect(ADDR_DESKEW_ADDR, {21'd0, deskew_addr_model}, "DESKEW_ADDR after a DESKEW_DATA read");
+  endtask
+
+  // Every answer seen at the ports must follow from its A and n by one
+  // answer path: the answer leaves the mclk side `extra` edges after A+n
+  // and ends the data phase `sync` hclk edges after the first hclk edge
+  // that follows, with errors given their own count for the second cycle of
+  // the response. The phases put A+n of each kind over a span of one mclk
+  // period against hclk, so a wrong n shows only where that span holds an
+  // hclk edge between A+n and the wrong edge.
+  task check_answer_path();
+    int fits = 0;
+    bit fit;
+    string line = "";
+    string outcome;
+    longint expected;
+    for (int extra = 0; extra <= 4; extra++) begin
+      for (int sync = 0; sync <= 8; sync++) begin
+        for (int sync_error = 0; sync_error <= 8; sync_error++) begin
+          fit = 1'b1;
+          foreach (seen_a[i]) begin
+            expected = hclk_after(mclk_time(seen_a[i] + seen_n[i] + extra)) + longint'(seen_error[i] ? sync_error : sync) * hclk_ps;
+            if (expected != seen_done[i]) fit = 1'b0;
+          end
+          if (fit) begin
+            fits++;
+            line = {line, $sformatf(" [%0d, %0d, %0d]", extra, sync, sync_error)};
+          end
+        end
+      end
+    end
+    if (fits == 0) begin
+      foreach (seen_a[i]) begin
+        outcome = seen_error[i] ? "ERROR" : "OKAY";
+        $display("slot transfer %0d: %s, A %0d, n %0d, %s, data phase ends %0d ps after edge A+n", i, seen_what[i], seen_a[i], seen_n[i],
+                 outcome, seen_done[i] - mclk_time(seen_a[i] + seen_n[i]));
+      end
+      fail($sformatf("the answers of %0d transfers at known edges fit no single answer path with the access times of the interface", seen_a.size()));
+    end
+    $display("answer paths that fit all %0d slot transfers [mclk edges after A+n, hclk edges for OKAY, for ERROR]:%s", seen_a.size(), line);
+  endtask
+
+  task test_access();
+    int tsets [$] = '{access_tsets[0], access_tsets[1]};
+    int chip_pin;
+    set_all_limits(LIMIT_RESET);
+    for (int g = 0; g < GROUPS; g++) load_deskew(g, tsets, 4000);
+    set_capture(4'd0);
+
+    // PHASES
+    find_common_period();
+    place_phases();
+    for (int p = 0; p < PHASES; p++) anchor_phase(p);
+    anchor_phase(0);
+    $display("slot phases %0d hclk periods apart, transfers taken %0d to %0d mclk edges after their address phase", cycle_hclk,
+             phase_a[0] - mclk_edge_at(hclk_time(phase_hclk[0])), phase_a[PHASES - 1] - mclk_edge_at(hclk_time(phase_hclk[PHASES - 1])));
+
+    // LIMIT AND FAIL EDGES
+    limit_write_in_traffic();
+    chip_pin = rng.below(CHIP_PINS);
+    set_limit(chip_pin, 16'hffff, 16'h0000);
+    fail_read_slot(chip_pin, 0, 1'b1);
+    for (int sampled = FAIL_CLEAR - 1; sampled <= FAIL_CLEAR + 1; sampled++) fail_read_slot(chip_pin, sampled, 1'b0);
+    limit_write_at_start(rng.below(CHIP_PINS), LIMIT_APPLIED - 1);
+    limit_write_at_start(rng.below(CHIP_PINS), 0);
+    chip_pin = rng.below(CHIP_PINS);
+    set_limit(chip_pin, 16'hffff, 16'h0000);
+    fail_write_at_start(chip_pin);
+
+    // DESKEW_DATA AT RUN START
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int sampled = 1; sampled <= 3; sampled++) deskew_at_start(g, sampled);
+    end
+
+    // ANSWER TIMES
+    probe_answers();
+    check_answer_path();
+    check_fails();
+
+    // MCLK RESET DURING A TABLE WRITE
+    // The reset may move the bridge's handshake, so the phase is found again
+    // before the second write.
+    deskew_write_at_reset(0, 3);
+    phase_known[0] = 1'b0;
+    anchor_phase(0);
+    deskew_write_at_reset(0, 4);
+    check_fails();
   endtask
 
   // BUSY STREAMS
@@ -1448,8 +2065,6 @@ class tmu_bench;
     int chip_pin;
     int stamp;
     int last_stamp;
-    int contended_max;
-    int latency;
     int low;
     int high;
     logic [31:0] data;
@@ -1534,29 +2149,25 @@ class tmu_bench;
       end else begin
         fail($sformatf("log entry %0d comes from pin %0d of a group not selected", i, chip_pin));
       end
-      entry.contended = first_second_entry >= 0;
       log_model.push_back(entry);
     end
     if (next_first == 0 || first_second_entry < 0) fail("change of capture group left one group out of the log");
     if (next_second != model[second_group].results.size()) fail("log of the second group stops before the end of the run");
-    low = window_low(x);
-    high = window_high(x);
-    if (model[first_group].results[next_first - 1].edge_number > high + 2) fail("first group still captured after the change of group");
-    if (next_first < model[first_group].results.size() && model[first_group].results[next_first].edge_number < low - 10) fail("first group stopped before the change of group");
-    if (model[second_group].results[second_start].edge_number < low - 10) fail("second group captured before the change of group");
-    if (second_start > 0 && model[second_group].results[second_start - 1].edge_number > high + 2) fail("second group not captured after the change of group");
-    contended_max = 0;
-    for (int i = 0; i < count; i++) begin
-      if (!log_model[i].contended) begin
-        check_log_words(i, words[2 * i], words[2 * i + 1]);
-      end else begin
-        if (words[2 * i] !== log_model[i].word0 || words[2 * i + 1][11:0] !== log_model[i].word1[11:0]) fail($sformatf("log entry %0d after the change of group reads %h %h, expected %h %h", i, words[2 * i], words[2 * i + 1], log_model[i].word0, log_model[i].word1));
-        latency = latency_of(i, words[2 * i + 1]);
-        if (latency < LOG_LATENCY || latency > LOG_LATENCY_LIMIT + 3) fail($sformatf("log entry %0d after the change of group written %0d edges after its compare", i, latency));
-        if (latency > contended_max) contended_max = latency;
-      end
-    end
-    $display("log latency after the change of group: %0d edges at most", contended_max);
+    // A CAPTURE write taken at A serves the checks from A+2 on, which are
+    // those of the compares from A-4 on.
+    low = window_low(x) + CAPTURE_APPLIED - CHECK_LATENCY;
+    high = window_high(x) + CAPTURE_APPLIED - CHECK_LATENCY;
+    if (model[first_group].results[next_first - 1].edge_number >= high) fail("first group still captured after the change of group");
+    if (next_first < model[first_group].results.size() && model[first_group].results[next_first].edge_number < low) fail("first group stopped before the change of group");
+    if (model[second_group].results[second_start].edge_number < low) fail("second group captured before the change of group");
+    if (second_start > 0 && model[second_group].results[second_start - 1].edge_number >= high) fail("second group not captured after the change of group");
+
+    // Both groups give a result at every edge, so the new group's first
+    // check follows the old group's last.
+    if (model[second_group].results[second_start].edge_number != model[first_group].results[next_first - 1].edge_number + 1)
+      fail($sformatf("change of group: first group's last logged compare at %0d, second group's first at %0d", model[first_group].results[next_first - 1].edge_number,
+                     model[second_group].results[second_start].edge_number));
+    for (int i = 0; i < count; i++) check_log_words(i, words[2 * i], words[2 * i + 1]);
     check_fails();
 
     // FAILING RESULTS ONLY
@@ -1646,10 +2257,10 @@ class tmu_bench;
     count = status_count(data);
     if (data !== top_status(1'b0, 1'b0, 1'b0, 1'b1, count, 4'd0)) fail($sformatf("STATUS after capture was disabled reads %h", data));
     if (count == 0 || count >= model[stop_group].results.size()) fail($sformatf("log holds %0d entries after capture was disabled mid-run", count));
-    low = window_low(x);
-    high = window_high(x);
-    if (model[stop_group].results[count - 1].edge_number > high + 2) fail("results captured after capture was disabled");
-    if (model[stop_group].results[count].edge_number < low - 10) fail("capture stopped before it was disabled");
+    low = window_low(x) + CAPTURE_APPLIED - CHECK_LATENCY;
+    high = window_high(x) + CAPTURE_APPLIED - CHECK_LATENCY;
+    if (model[stop_group].results[count - 1].edge_number >= high) fail("results captured after capture was disabled");
+    if (model[stop_group].results[count].edge_number < low) fail("capture stopped before it was disabled");
     log_model.delete();
     for (int i = 0; i < count; i++) log_model.push_back(log_entry(stop_group, model[stop_group].results[i], t));
     check_log(0, count);
@@ -2146,7 +2757,7 @@ class tmu_bench;
     end
     value = rng.word();
     bus_write(ADDR_IRQ_MASK, value);
-    irq_mask_model = value[2:0];
+    irq_mask_model = value[2:0] & IRQ_BITS;
     value = rng.word();
     bus_write(ADDR_DESKEW_ADDR, value);
     deskew_addr_model = value[10:0];
@@ -2665,7 +3276,7 @@ class tmu_bench;
     low = window_low(x);
     high = window_high(x);
     if (switch_entry == count || switch_entry == 0) fail("limit write did not apply once during the run");
-    if (model[group].results[switch_entry].edge_number < low - 9 || model[group].results[switch_entry].edge_number > high + 1)
+    if (model[group].results[switch_entry].edge_number < low + LIMIT_APPLIED - CHECK_LATENCY || model[group].results[switch_entry].edge_number > high + LIMIT_APPLIED - CHECK_LATENCY)
       fail($sformatf("new limit applied from the compare at edge %0d, write taken in edges %0d to %0d", model[group].results[switch_entry].edge_number, low, high));
     for (int i = 0; i < switch_entry; i++) model[group].results[i].fail = 1'b0;
     fail_model[chip_pin] = count - switch_entry;
@@ -2889,7 +3500,7 @@ class tmu_bench;
     set_capture(4'd0);
     value = rng.word();
     write_word(ADDR_IRQ_MASK, value);
-    irq_mask_model = value[2:0];
+    irq_mask_model = value[2:0] & IRQ_BITS;
     read_expect(ADDR_IRQ_MASK, {29'd0, irq_mask_model}, "IRQ_MASK");
     value = rng.word();
     write_word(ADDR_DESKEW_ADDR, value);
@@ -3085,7 +3696,7 @@ class tmu_bench;
     // ACCESSES DURING A RUN
     for (int g = 0; g < GROUPS; g++) load_deskew(g, tsets, 1000);
     open_run(t);
-    u = t + 600;
+    u = t + 900;
     plan_busy(t + 3, u + 2, 4'hf, 0, tsets, lags);
     plan_stop(u);
     wait_until_edge(t + 10);
@@ -3121,7 +3732,12 @@ class tmu_bench;
   // pending, for its unmatched-compare counter. Each counter takes 65536
   // edges of one stream, so only the pins named below are brought to the
   // top. The traffic pauses a few counts below it, with the run still open,
-  // so that the reads there are exact.
+  // so that the reads there are exact. The missing-edge and unmatched-compare
+  // counters then hold at 65535, and the FAIL counters go on into bit 16.
+  //
+  // A FAIL counter would need 2^24-1 failing results, 146 ms of traffic, to
+  // reach its top, and the bench may not reach inside the design to preload
+  // it, so its saturation at 2^24-1 is left to the model's tests.
   task test_saturate();
     int tsets [$] = '{2, 14};
     int lengths [2] = '{COUNTER_MAX - 3, 40};
@@ -3133,6 +3749,7 @@ class tmu_bench;
     int pins [$];
     int counts [$];
     int totals [$];
+    int tops [$];
     int first_edge;
     int last_edge;
     int t;
@@ -3173,7 +3790,7 @@ class tmu_bench;
         // With no stop given, the model takes the run up to its last record.
         wait_until_edge(plan_horizon + 24);
         model_run(t, -1, -1);
-        saturation_counts(fail_pins, missing_pins, unmatched_pins, counts, totals);
+        saturation_counts(fail_pins, missing_pins, unmatched_pins, counts, totals, tops);
         foreach (counts[i]) if (counts[i] < COUNTER_MAX - 8 || counts[i] >= COUNTER_MAX) fail($sformatf("bench: counter %0d of the saturation run at %0d before its top", i, counts[i]));
         for (int g = 0; g < GROUPS; g++) check_group(g, 1'b0, 1'b1, group_status(1'b1, 1'b0, 1'b0, 1'b0));
         check_fails();
@@ -3187,34 +3804,45 @@ class tmu_bench;
     u = last_edge;
     plan_stop(u);
     settle_run(t, u);
-    saturation_counts(fail_pins, missing_pins, unmatched_pins, counts, totals);
-    foreach (counts[i]) if (counts[i] != COUNTER_MAX || totals[i] < COUNTER_MAX + 5) fail($sformatf("bench: counter %0d of the saturation run ends at %0d after %0d counts", i, counts[i], totals[i]));
+    saturation_counts(fail_pins, missing_pins, unmatched_pins, counts, totals, tops);
+    foreach (counts[i]) begin
+      if (totals[i] < COUNTER_MAX + 5 || counts[i] != ((totals[i] < tops[i]) ? totals[i] : tops[i]))
+        fail($sformatf("bench: counter %0d of the saturation run ends at %0d after %0d counts", i, counts[i], totals[i]));
+    end
     check_groups(1'b0);
     check_fails();
     settle_irq();
   endtask
 
-  // The model's value of each counter the saturation run drives, and the
-  // number of records that counted into it.
-  task saturation_counts(int fail_pins [GROUPS], int missing_pins [GROUPS], int unmatched_pins [GROUPS], ref int counts [$], ref int totals [$]);
+  // The model's value of each counter the saturation run drives, the
+  // number of records that counted into it and the value it holds at.
+  task saturation_counts(int fail_pins [GROUPS], int missing_pins [GROUPS], int unmatched_pins [GROUPS], ref int counts [$], ref int totals [$], ref int tops [$]);
     counts.delete();
     totals.delete();
+    tops.delete();
     for (int g = 0; g < GROUPS; g++) begin
       if (fail_pins[g] >= 0) begin
         counts.push_back(fail_model[8 * g + fail_pins[g]]);
         totals.push_back(model[g].results.size());
+        tops.push_back(FAIL_MAX);
       end else begin
         counts.push_back(model[g].missing[missing_pins[g]]);
         totals.push_back(model[g].drives_taken - model[g].results.size() - model[g].live);
+        tops.push_back(COUNTER_MAX);
         counts.push_back(model[g].unmatched[unmatched_pins[g]]);
         totals.push_back(model[g].compares_taken - model[g].results.size());
+        tops.push_back(COUNTER_MAX);
       end
     end
   endtask
 
   // MAIN
+  // A run may name several tests, separated by commas, which follow one
+  // another after one power-on.
   task main();
     int name_hash = 0;
+    string names [$];
+    int first = 0;
     for (int g = 0; g < GROUPS; g++) begin
       port.drv_data[g] = 64'd0;
       port.cmp_data[g] = 64'd0;
@@ -3232,23 +3860,32 @@ class tmu_bench;
       limit_model[p] = LIMIT_RESET;
       fail_model[p] = 0;
     end
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        names.push_back(test_name.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
     start_processes();
     power_on();
-    case (test_name)
-      "workload": test_workload();
-      "pairing": test_pairing();
-      "wrap": test_wrap();
-      "table": test_table();
-      "log": test_log();
-      "mrst": test_mrst();
-      "hrst": test_hrst();
-      "both": test_both();
-      "bins": test_bins();
-      "runs": test_runs();
-      "ahb": test_ahb();
-      "saturate": test_saturate();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (names[i]) begin
+      case (names[i])
+        "workload": test_workload();
+        "pairing": test_pairing();
+        "wrap": test_wrap();
+        "table": test_table();
+        "access": test_access();
+        "log": test_log();
+        "mrst": test_mrst();
+        "hrst": test_hrst();
+        "both": test_both();
+        "bins": test_bins();
+        "runs": test_runs();
+        "ahb": test_ahb();
+        "saturate": test_saturate();
+        default: fail($sformatf("unknown test %s", names[i]));
+      endcase
+    end
     pass();
   endtask
 

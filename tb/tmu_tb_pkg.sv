@@ -13,6 +13,7 @@ package tmu_tb_pkg;
   localparam int LOG_ENTRIES = 512;
   localparam int DRAIN_LIMIT = 1024;
   localparam int COUNTER_MAX = 65535;
+  localparam int FAIL_MAX = 24'hff_ffff;
   localparam int NEVER = 32'h3fff_ffff;
 
   // ADDRESS MAP
@@ -36,13 +37,26 @@ package tmu_tb_pkg;
   localparam int WORD_CONTROL = 'h291;
   localparam logic [31:0] ID_VALUE = 32'h746d_0100;
   localparam logic [31:0] LIMIT_RESET = 32'hffff_0000;
+  localparam logic [2:0] IRQ_BITS = 3'b101;     // bit 1 is reserved
   localparam logic [1:0] IDLE = 2'b00;
   localparam logic [1:0] BUSY = 2'b01;
   localparam logic [1:0] NONSEQ = 2'b10;
   localparam logic [1:0] SEQ = 2'b11;
   localparam int RESET_NS = 320;
-  localparam int LOG_LATENCY = 7;
-  localparam int LOG_LATENCY_LIMIT = 9;
+  localparam int LOG_LATENCY = 8;
+  localparam int CHECK_LATENCY = 6;     // compare acceptance to its limit check
+  localparam int FAIL_CLEAR = 9;        // run_start edge to the FAIL counters' clear
+
+  // REGISTER ACCESS TIMING
+  // mclk edges from the edge A that takes a transfer on the mclk side
+  localparam int LOCAL_ACCESS = 1;      // to the answer
+  localparam int LOG_ACCESS = 3;
+  localparam int LIMIT_ACCESS = 5;
+  localparam int WINDOW_ACCESS = 9;
+  localparam int CAPTURE_APPLIED = 2;   // to the first check under a new CAPTURE
+  localparam int LIMIT_APPLIED = 4;     // to the first check under a new LIMIT word
+  localparam int FAIL_SAMPLED = 2;      // to the edge whose count a FAIL read returns
+  localparam int GROUP_SAMPLED = 3;     // to the partition's sampling of a request
 
   function automatic logic [15:0] group_address(int group, int word);
     return 16'(32'h1000 + 32'h1000 * group + 4 * word);
@@ -75,6 +89,8 @@ package tmu_tb_pkg;
     int          m_done;
     int          h_addr;
     int          h_done;
+    longint      t_addr;        // ps, hclk edge that ends the address phase
+    longint      t_done;        // ps, hclk edge that ends the data phase
   } xfer_t;
 
 
@@ -83,7 +99,6 @@ package tmu_tb_pkg;
     logic [31:0] word1;
     int          edge_number;
     int          start;
-    logic        contended;
   } log_expect_t;
 
 
@@ -166,9 +181,14 @@ package tmu_tb_pkg;
     return next;
   endfunction
 
-  // The missing-edge, unmatched-compare and FAIL counters hold at their top.
+  // The missing-edge and unmatched-compare counters hold at 65535, the FAIL
+  // counters at 2^24-1.
   function automatic int count_up(int value);
     return (value < COUNTER_MAX) ? value + 1 : COUNTER_MAX;
+  endfunction
+
+  function automatic int fail_up(int value);
+    return (value < FAIL_MAX) ? value + 1 : FAIL_MAX;
   endfunction
 
   // PSEUDO-RANDOM SOURCE

@@ -9,9 +9,9 @@ ROOT = Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT))
 
 from model.tmu_model import (  # noqa: E402
-    COUNT_MAX, DELAY_MAX, DRAIN_LIMIT, LIMIT_RESET, LOG_ENTRIES, TIME_MASK,
+    COUNT_MAX, DELAY_MAX, DRAIN_LIMIT, FAIL_MAX, LIMIT_RESET, LOG_ENTRIES, LOG_LATENCY, TIME_MASK,
     TMU_BINS, Bin, CaptureLog, GroupStatus, LogEntry, Record, Result, TmuPartition, TmuTop,
-    pack_record, unpack_record,
+    access_cycles, acting_offset, pack_record, unpack_record,
 )
 
 CASES = ROOT / "tests" / "cases"
@@ -68,6 +68,15 @@ class Bench:
 
     def at(self, edge, action):
         self.actions[edge].append(action)
+
+    def taken_at(self, edge, write, address, data=0, answers=None):
+        """The transfer that the mclk side takes at edge A, with its answer
+        appended to answers."""
+        def access(top):
+            answer = top.ahb_write(address, data) if write else top.ahb_read(address)
+            if answers is not None:
+                answers.append(answer)
+        self.at(edge + acting_offset(address), access)
 
     def run_to(self, last_edge):
         top = self.top
@@ -390,7 +399,7 @@ def test_dr4_log_reads_refused_while_writer_busy():
         assert entry.vector == index
         assert entry.delay == 100 + index
         assert entry.pin == 8 * group + pin
-        assert entry.timestamp == compare_edges[index] + 7 - start
+        assert entry.timestamp == compare_edges[index] + 8 - start
 
 
 def test_log_full_freezes_and_opens():
@@ -413,7 +422,7 @@ def test_log_full_freezes_and_opens():
     assert bench.top.irq and bench.read(IRQ_STATUS) & 1
     last = LogEntry.from_words(bench.read(log_address(511, 0)), bench.read(log_address(511, 1)))
     assert last.vector == 511
-    assert last.timestamp == 4 + 511 + 7
+    assert last.timestamp == 4 + 511 + 8
 
     # W1C clears the interrupt
     bench.write(IRQ_STATUS, 1)
@@ -455,52 +464,389 @@ def test_fails_only_capture_and_limits():
     assert all(entry.fail and not entry.range_flag for entry in logged)
 
 
-def test_limit_write_applies_two_edges_later():
+def full_rate_pairs(bench, first, count, delay=400, pin=0, group=0, lag=1, vector=0):
+    """A drive at every edge from first, each compared lag edges later. The
+    result of the drive at edge e is checked at e + lag + 6."""
+    for index in range(count):
+        drive, compare = pair(vector + index, drive_time=1000 * index, delay=delay,
+                              pin=8 * group + pin)
+        bench.drive(first + index, drive, group)
+        bench.compare(first + index + lag, compare, group)
+
+
+def test_limit_write_applies_from_a_plus_4():
     pin, start = 1, 0
     bench = Bench()
     bench.starts.add(start)
-    for index in range(30):
-        drive, compare = pair(index, drive_time=1000 * index, delay=400, pin=pin)
-        bench.drive(start + 3 + index, drive)
-        bench.compare(start + 4 + index, compare)
+    full_rate_pairs(bench, start + 3, 30, pin=pin)
     bench.stops.add(start + 32)
 
-    write_edge = 20
-    bench.at(write_edge, lambda top: top.ahb_write(limit_address(pin), 300 << 16))
+    # checks at 10 to 39, the word written at A+3 serves the checks from A+4
+    taken = 20
+    bench.taken_at(taken, True, limit_address(pin), 300 << 16)
     fails = {}
     for edge in range(10, 40):
         bench.at(edge, lambda top: fails.setdefault(top.edge, top.fails[pin]))
     bench.run_to(40)
 
     assert bench.read(limit_address(pin)) == 300 << 16
-
-    # the write is taken at edge 20 and fails the result checked at edge 22 first
-    assert fails[write_edge + 1] == 0
-    assert fails[write_edge + 2] == 1
-    assert bench.read(fail_address(pin)) == 30 - (write_edge + 2 - 10)
+    assert fails[taken + 3] == 0
+    assert fails[taken + 4] == 1
+    assert bench.read(fail_address(pin)) == 39 - (taken + 4) + 1
 
 
-def test_fifo_overflow_drops_and_sets_sticky_bit():
-    log = CaptureLog(fifo_depth=2)
-    log.write_control(1 | 3 << 1)
-    entry = LogEntry(0, 0, 0, 0, 0, 0, 0, 24)
-    assert not log.offer(3, entry, 0, edge=1)
-    assert not log.offer(3, entry, 0, edge=2)
-    assert log.offer(3, entry, 0, edge=3)
-    assert log.overflow == 1 << 3
-    assert not log.offer(2, entry, 0, edge=3)
+def test_limit_word_never_mixes_halves():
+    """Delays alternate between 950 and 2500. The old word [900, 1000] fails
+    2500, the new word [2000, 3000] fails 950, one mix of their halves passes
+    both and the other fails both."""
+    pin, start = 2, 0
+    bench = Bench()
+    bench.write(limit_address(pin), 1000 << 16 | 900)
+    bench.write(CAPTURE, 1)
+    bench.starts.add(start)
+    delays = [950 if index % 2 else 2500 for index in range(40)]
+    for index, delay in enumerate(delays):
+        drive, compare = pair(index, drive_time=5000 * index, delay=delay, pin=pin)
+        bench.drive(start + 3 + index, drive)
+        bench.compare(start + 4 + index, compare)
+    bench.stops.add(start + 42)
+    taken = 20
+    bench.taken_at(taken, True, limit_address(pin), 3000 << 16 | 2000)
+    bench.run_to(60)
 
-    # order between groups follows FIFO age
-    log.write_control(1 | 2 << 1)
-    log.offer(2, replace(entry, vector=9), 0, edge=0)
-    log.write_next(timestamp=5)
-    assert LogEntry.from_words(*log.memory[0]).vector == 9
-    assert log.count == 1 and not log.idle
+    # the result of index i is checked at t + 10 + i
+    failing = [index for index, delay in enumerate(delays)
+               if (delay == 2500) == (start + 10 + index < taken + 4)]
+    assert bench.read(fail_address(pin)) == len(failing)
+    assert [entry.vector for entry in logged_entries(bench) if entry.fail] == failing
 
-    # enable from clear clears the overflow bits
-    log.write_control(0)
-    log.write_control(1)
-    assert log.overflow == 0 and log.count == 0
+
+def test_fail_read_returns_count_after_a_plus_2():
+    pin, start = 3, 0
+    bench = Bench()
+    bench.write(limit_address(pin), 0xFFFF)
+    bench.starts.add(start)
+    full_rate_pairs(bench, start + 3, 40, pin=pin)
+    bench.stops.add(start + 42)
+    answers = []
+    for taken in (5, 6, 7, 20, 21):
+        bench.taken_at(taken, False, fail_address(pin), answers=answers)
+    bench.run_to(60)
+
+    # first check at t+10, one failing result at every edge after it
+    expected = [max(0, taken + 2 - (start + 10) + 1) for taken in (5, 6, 7, 20, 21)]
+    assert [data for _, data in answers] == expected
+    assert all(ok for ok, _ in answers)
+
+
+@pytest.mark.parametrize("offset", [6, 7, 8, 9, 10])
+def test_fail_read_at_a_run_start(offset):
+    """A+2 = t+offset. Before t+9 the read gives the last run's count, from t+9
+    the new run's."""
+    pin = 4
+    bench = Bench()
+    bench.write(limit_address(pin), 0xFFFF)
+    bench.starts.add(0)
+    full_rate_pairs(bench, 3, 25, pin=pin)
+    bench.stops.add(26)
+    bench.run_to(60)
+    assert bench.read(fail_address(pin)) == 25
+
+    start = 70
+    bench.starts.add(start)
+    full_rate_pairs(bench, start + 3, 10, pin=pin, vector=1000)
+    answers = []
+    bench.taken_at(start + offset - 2, False, fail_address(pin), answers=answers)
+    bench.run_to(start + 40)
+
+    # the new run's results are checked from t+10 on
+    (ok, data), = answers
+    assert ok
+    assert data == (25 if offset < 9 else max(0, offset - 10 + 1))
+
+
+@pytest.mark.parametrize("offset, expected", [(7, 18), (8, 19), (9, 0), (10, 1)])
+def test_fail_clear_between_two_runs(offset, expected):
+    """A run start at t while results flow. The old run's last result is
+    checked at t+8, the counters clear at t+9 and the new run's first result
+    is checked at t+10. A+2 = t+offset."""
+    pin = 5
+    bench = Bench()
+    bench.write(limit_address(pin), 0xFFFF)
+    bench.starts.add(0)
+    start = 20
+    bench.starts.add(start)
+    full_rate_pairs(bench, 3, 30, pin=pin)
+    answers = []
+    bench.taken_at(start + offset - 2, False, fail_address(pin), answers=answers)
+    bench.run_to(start + 20)
+    assert answers == [(True, expected)]
+
+
+@pytest.mark.parametrize("offset", [-2, 0, 1, 3, 5])
+def test_limit_write_at_a_run_start(offset):
+    """Run start t = A + offset. The write takes effect and the run leaves it."""
+    pin = 6
+    bench = Bench()
+    taken = 20
+    start = taken + offset
+    bench.starts.add(start)
+    full_rate_pairs(bench, start + 3, 20, pin=pin)
+    bench.stops.add(start + 25)
+    bench.taken_at(taken, True, limit_address(pin), 0xFFFF)
+    bench.run_to(start + 40)
+    assert bench.read(limit_address(pin)) == 0xFFFF
+    assert bench.read(fail_address(pin)) == 20
+
+
+def test_fail_write_refused_at_any_time():
+    pin = 7
+    bench = Bench()
+    bench.write(limit_address(pin), 0xFFFF)
+    bench.starts.add(0)
+    full_rate_pairs(bench, 3, 10, pin=pin)
+    answers = []
+    for taken in range(0, 14):
+        bench.taken_at(taken, True, fail_address(pin), 0x12345, answers)
+    bench.run_to(30)
+    assert answers == [(False, 0)] * 14
+    assert bench.read(fail_address(pin)) == 10
+
+
+# DR-17 FAIL COUNTER WIDTH
+def test_dr17_fail_counter_saturates_at_24_bits():
+    pin = 9
+    bench = Bench()
+    bench.write(limit_address(pin), 0xFFFF)
+    bench.starts.add(0)
+    bench.run_to(12)
+
+    # preloaded below each carry, then driven over it
+    for preload, results, expected in ((0xFFFD, 5, 0x10002), (0xFFFFFD, 5, FAIL_MAX),
+                                       (FAIL_MAX, 3, FAIL_MAX)):
+        bench.top.fails[pin] = preload
+        first = bench.top.edge + 2
+        full_rate_pairs(bench, first, results, pin=1, group=1, vector=first)
+        bench.run_to(first + results + 10)
+        assert bench.read(fail_address(pin)) == expected
+    assert bench.read(fail_address(pin)) >> 24 == 0
+
+    # the next run clears it at t+9
+    start = bench.top.edge + 2
+    bench.starts.add(start)
+    bench.run_to(start + 8)
+    assert bench.read(fail_address(pin)) == FAIL_MAX
+    bench.run_to(start + 9)
+    assert bench.read(fail_address(pin)) == 0
+
+
+# REGISTER ACCESS TIMING
+def test_access_cycles_of_each_register():
+    assert [access_cycles(address) for address in (0x0000, CAPTURE, STATUS, IRQ_STATUS,
+                                                   IRQ_MASK, DESKEW_ADDR)] == [1] * 6
+    assert access_cycles(log_address(3, 1)) == 3
+    assert access_cycles(log_address(3, 1), log_busy=True) == 1
+    assert access_cycles(limit_address(31)) == 5
+    assert access_cycles(fail_address(0)) == 5
+    assert access_cycles(window(2, 0x290)) == 9
+    assert access_cycles(DESKEW_DATA) == 9
+    assert access_cycles(DESKEW_DATA, group_ready=False) == 5
+    assert access_cycles(window(0, 0x000), group_ready=False) == 5
+    with pytest.raises(ValueError):
+        access_cycles(0x5000)
+    assert [acting_offset(address) for address in (CAPTURE, limit_address(0), fail_address(0),
+                                                   window(1, 0), DESKEW_DATA, log_address(0, 0))] \
+        == [1, 3, 3, 3, 3, 1]
+
+
+# CAPTURE PATH
+def logged_entries(bench):
+    bench.write(CAPTURE, bench.read(CAPTURE) & ~1)
+    bench.run_to(bench.top.edge + 12)
+    count = (bench.read(STATUS) >> 4) & 0x3FF
+    return [LogEntry.from_words(bench.read(log_address(index, 0)),
+                                bench.read(log_address(index, 1))) for index in range(count)]
+
+
+def test_capture_write_applies_from_a_plus_2():
+    start = 0
+    bench = Bench()
+    bench.starts.add(start)
+    for group in (0, 2):
+        full_rate_pairs(bench, start + 3, 60, group=group, vector=group << 8)
+
+    # a compare accepted at e = vector + 4 is checked at e + 6
+    bench.taken_at(20, True, CAPTURE, 1)
+    bench.taken_at(35, True, CAPTURE, 1 | 2 << 1)
+    bench.taken_at(50, True, CAPTURE, 2 << 1)
+    bench.stops.add(start + 62)
+    bench.run_to(90)
+    entries = logged_entries(bench)
+
+    checked = [(entry.pin // 8, (entry.vector & 0xFF) + 4 + 6) for entry in entries]
+    assert checked == [(0, edge) for edge in range(22, 37)] + [(2, edge) for edge in range(37, 52)]
+    for entry in entries:
+        assert entry.timestamp == (entry.vector & 0xFF) + 4 + 8 - start
+
+
+def test_capture_disable_and_enable_again():
+    bench = Bench()
+    bench.starts.add(0)
+    full_rate_pairs(bench, 3, 60)
+    bench.taken_at(10, True, CAPTURE, 1)
+    bench.taken_at(30, True, CAPTURE, 0)
+    written = {}
+    for edge in range(30, 36):
+        bench.at(edge, lambda top: written.setdefault(top.edge, top.capture.count))
+    bench.run_to(35)
+    written[35] = bench.top.capture.count
+
+    # checked up to A+1, the last written at A+3, and the log readable from A+5
+    assert written[33] == 31 - 12 + 1
+    assert written[33] == written[35]
+    assert bench.top.capture.idle
+    first = LogEntry.from_words(bench.read(log_address(0, 0)), bench.read(log_address(0, 1)))
+    assert first.vector + 4 + 6 == 12
+
+    # enabled again at the earliest next transfer, the log holds checks from A+2
+    bench.taken_at(35, True, CAPTURE, 1)
+    bench.stops.add(62)
+    bench.run_to(90)
+    entries = logged_entries(bench)
+    assert [entry.vector + 4 + 6 for entry in entries] == list(range(37, 60 + 4 + 6))
+
+
+def test_timestamp_counts_from_the_new_start_at_t_plus_11():
+    first, second = 0, 40
+    bench = Bench()
+    bench.write(CAPTURE, 1)
+    bench.starts.update({first, second})
+    full_rate_pairs(bench, first + 3, 40)
+    full_rate_pairs(bench, second + 3, 10, vector=100)
+    bench.run_to(second + 40)
+    written = {}
+    for entry in logged_entries(bench):
+        edge = entry.vector % 100 + (second if entry.vector >= 100 else first) + 4 + 8
+        written[edge] = entry.timestamp
+    assert written[second + 10] == second + 10 - first
+    assert written[second + 12] == 12
+    assert all(stamp == edge - (first if edge < second + 11 else second)
+               for edge, stamp in written.items())
+
+
+def test_capture_path_keeps_full_rate_and_order():
+    assert LOG_LATENCY == 8
+    for group in range(4):
+        bench = Bench()
+        bench.write(CAPTURE, 1 | group << 1)
+        bench.starts.add(0)
+        full_rate_pairs(bench, 3, 200, group=group)
+        bench.stops.add(205)
+        bench.run_to(230)
+        entries = logged_entries(bench)
+        assert [entry.vector for entry in entries] == list(range(200))
+        assert all(entry.timestamp == entry.vector + 4 + 8 for entry in entries)
+
+
+@pytest.mark.parametrize("second", [1, 2, 3])
+def test_change_of_group_keeps_check_order(second):
+    bench = Bench()
+    bench.write(CAPTURE, 1)
+    bench.starts.add(0)
+    full_rate_pairs(bench, 3, 80, group=0)
+    full_rate_pairs(bench, 3, 80, group=second, vector=1000)
+    bench.taken_at(40, True, CAPTURE, 1 | second << 1)
+    bench.stops.add(85)
+    bench.run_to(110)
+    entries = logged_entries(bench)
+    checked = [entry.vector % 1000 + 4 + 6 for entry in entries]
+    assert checked == list(range(10, 90))
+    assert [entry.pin // 8 for entry in entries] == [0] * (41 - 10 + 1) + [second] * (89 - 42 + 1)
+    assert all(entry.timestamp == edge + 2 for entry, edge in zip(entries, checked))
+    assert not bench.read(STATUS) >> 14
+
+
+def test_overflow_bits_are_reserved():
+    top = TmuTop()
+    assert top.ahb_write(IRQ_MASK, 0x2) == (True, 0)
+    assert top.ahb_read(IRQ_MASK) == (True, 0)
+    top.irq_status = 0x5
+    assert top.ahb_write(IRQ_STATUS, 0x2) == (True, 0)
+    assert top.ahb_read(IRQ_STATUS) == (True, 0x5)
+
+
+def test_irq_bits_two_edges_after_the_check():
+    pin = 3
+    bench = Bench()
+    bench.write(limit_address(pin), 0xFFFF)
+    bench.starts.add(0)
+    drive, compare = pair(5, drive_time=100, delay=60, pin=pin)
+    bench.drive(3, drive)
+    bench.compare(4, compare)
+    status = {}
+    for edge in range(8, 16):
+        bench.at(edge, lambda top: status.setdefault(top.edge, top.irq_status))
+    bench.run_to(20)
+
+    # checked at 10, set at 12
+    assert [edge for edge, bits in status.items() if bits & 4] == [12, 13, 14]
+
+
+@pytest.mark.parametrize("clear_taken, stays", [(10, True), (11, True), (12, False)])
+def test_irq_clear_at_the_edge_of_the_event(clear_taken, stays):
+    """The bit is set at edge 12, and the W1C write taken at A clears at A+1."""
+    pin = 3
+    bench = Bench()
+    bench.write(limit_address(pin), 0xFFFF)
+    bench.starts.add(0)
+    drive, compare = pair(5, drive_time=100, delay=60, pin=pin)
+    bench.drive(3, drive)
+    bench.compare(4, compare)
+    bench.run_to(9)
+    bench.taken_at(clear_taken, True, IRQ_STATUS, 0x4)
+    bench.run_to(20)
+    assert bool(bench.read(IRQ_STATUS) & 4) == stays
+
+
+# DR-16 DESKEW WRITE AT RUN START
+@pytest.mark.parametrize("group", range(4))
+@pytest.mark.parametrize("sampled", [1, 2, 3])
+def test_dr16_deskew_data_at_run_start(group, sampled):
+    """The partition samples a DESKEW_DATA write taken at A at edge A+3 =
+    t + sampled, and run_start reaches it at t+2."""
+    table = (group + sampled) % 2
+    pin, polarity, tset = 3, 1, 6
+    entry = (pin << 5) | (polarity << 4) | tset
+    old, new = 100, 340
+    bench = Bench()
+    bench.write(DESKEW_ADDR, group << 9 | table << 8 | entry)
+    bench.write(DESKEW_DATA, old)
+    bench.write(DESKEW_ADDR, group << 9 | table << 8 | entry)
+    bench.write(CAPTURE, 1 | group << 1)
+
+    taken = 20
+    start = taken + 3 - sampled
+    bench.starts.add(start)
+    fields = {"pin": 8 * group + pin, "polarity": polarity, "tset": tset}
+    for index in range(6):
+        drive_time = 5000 * index
+        bench.drive(start + 3 + index, Record.timed(drive_time, vector=index, **fields), group)
+        bench.compare(start + 4 + index, Record.timed(drive_time + 1000, vector=index, **fields),
+                      group)
+    bench.stops.add(start + 12)
+    answers = []
+    bench.taken_at(taken, True, DESKEW_DATA, new, answers)
+    bench.run_to(start + 40)
+
+    (ok, _), = answers
+    assert ok == (sampled <= 2)
+    written = new if ok else old
+    assert bench.read(window(group, table << 8 | entry)) == written
+    assert bench.read(DESKEW_ADDR) == group << 9 | table << 8 | (entry + ok)
+
+    # drive deskew moves the drive back, compare deskew the compare
+    delay = 1000 + written if table == 0 else 1000 - written
+    assert [result.delay for _, _, result in bench.results] == [delay] * 6
 
 
 # BIN COUNT OVERFLOW
@@ -669,7 +1015,7 @@ def test_ahb_address_rules():
     assert top.ahb_read(CAPTURE) == (True, 0)
     assert top.ahb_read(STATUS) == (True, 0x8)
     assert top.ahb_write(IRQ_MASK, 0xFF) == (True, 0)
-    assert top.ahb_read(IRQ_MASK) == (True, 0x7)
+    assert top.ahb_read(IRQ_MASK) == (True, 0x5)
     assert top.ahb_read(log_address(511, 1)) == (True, 0)
 
 
