@@ -327,6 +327,7 @@ include flow/tigress_tmu.mk
 include flow/figures.mk
 include flow/handoff.mk
 include tb/limit_unit.mk
+include formal/formal.mk
 
 # TESTS
 # Every step runs even after a failure, and the last line counts them.
@@ -434,7 +435,7 @@ flat-timing: $(SCAN_SHIFT_DIR)/$(TOP).v $(SCAN_SHIFT_DIR)/$(GROUP).v
 # and the project's own checks on the final databases. Every step runs even
 # after a failure.
 SIGNOFF_STEPS := group-signoff group-rules group-topmetal2 top-signoff top-rules top-topmetal2 \
-  final-flat-timing final-scan-shift four-state figures handoff
+  final-flat-timing final-scan-shift four-state figures handoff formal limit-saturation
 final_netlists = SCAN_SHIFT_DIR=build/scan_shift_final GROUP_SHIFT_SOURCE=$(GROUP_DIR)/6_final.odb \
   TOP_SHIFT_SOURCE=$(TOP_DIR)/6_final.odb
 

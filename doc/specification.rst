@@ -507,3 +507,56 @@ also at the fast corner.
   width. The only longer nets are the flop-to-flop wires from the centre to
   the group ports and FIFOs of groups 0 and 3, about 1.2 mm with repeaters
   and nothing else.
+
+Formal proofs of surviving mutants
+----------------------------------
+
+Three mutants of the partition survive the benches, and we prove that the
+chip cannot see them. Each proof is a miter of the partition RTL against a
+copy with the mutation. Both copies get the same inputs, and the miter
+asserts that every output is equal at every mclk cycle. The SRAMs are
+behavioural models in ``formal/``: a write or a read takes the edge and the
+output holds between reads. A read and a write at one edge leave the output
+undefined, so in the mutated copy it may take any value. The proof script
+keeps one copy of everything the mutation cannot reach and one array per
+SRAM, and the miter asserts that both copies write the same words.
+
+The proofs assume the rules of :doc:`interface` (partition ports and
+resets). The partition runs in functional mode, with ``test_mode`` and
+``scan_en`` low. ``mrst_n`` is low from power-up and for at least 37 mclk
+cycles each time. The configuration bus carries one request at a time, the
+next no earlier than the cycle of ``cfg_ack``, and none while ``drv_ready``
+is low. The design's own assertions are left out. Two internal facts are
+asserted and proved as well, so that induction closes: the bins and their
+snapshot are equal in both copies, and the configuration slave holds one
+request at a time.
+
+=============================== ================================= ====== ======================
+Mutant                          Scope                             Result Engine, time
+=============================== ================================= ====== ======================
+``A_REN`` = enable, compare     partition                         PASS   abc pdr, 63 s
+table
+``A_REN`` = enable, drive table partition                         PASS   abc pdr, 136 s
+``res_valid`` never reset       partition ports                   FAIL   first cycle of a reset
+``res_valid`` never reset       partition ports, that cycle free  PASS   k-induction, 4 s
+``res_valid`` never reset       with the top's limit check input  PASS   k-induction, 5 s
+=============================== ================================= ====== ======================
+
+The table mutants need the whole partition. The table output reaches
+``res_data`` through the pair stage and ``cfg_rdata`` through the bins and
+the configuration slave, and whether a stale output is ever used depends on
+the run control and the configuration slave. The unreset ``res_valid``
+shows at the partition port in the first mclk cycle of each reset, at
+power-up or when ``mrst_n`` falls just after a result, and nowhere else. The
+top reads ``res_valid`` and ``res_data`` only through the input registers of
+``tmu_limit_check``, which are reset by the top's own mclk synchroniser.
+One ``mrst_n`` and one mclk drive both synchronisers, so they release at the
+same edge as the partition, and there the copies never differ.
+
+Each proof has a mutant that must fail under the same setup: the read enable
+stuck at 0 on each table (counterexamples at cycles 45 and 44), and
+``res_valid`` reset to 1 (cycle 1 at the port, cycle 40 at the limit
+check). ``make formal`` runs all nine in about six minutes on two cores and
+fails when a proof does not pass or a bad case does not fail. Not covered:
+shift mode, resets longer than the minimum, and a cover check of each
+proof's reach beyond the failing bad cases.
