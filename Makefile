@@ -182,10 +182,10 @@ $(GROUP_DIR)/5_1_global.odb: $(GROUP_DIR)/5_1_global.inputs
 group_detail_scripts = $(FLOW_COMMON)/libs.tcl $(FLOW_COMMON)/checks.tcl $(FLOW_COMMON)/trunks.tcl \
   $(FLOW_COMMON)/route_trunks.tcl $(FLOW_COMMON)/detailed_route.tcl scripts/trunk_fence.py scripts/hold_trunks.py \
   scripts/padding.py
-group_detail_env = $(group_env) $(group_route_all_env) ECO_NETS=
+group_detail_env = $(group_env) $(group_route_all_env) $(GROUP_RIP_REACH) ECO_NETS=
 
 $(GROUP_DIR)/5_2_route.inputs: $(GROUP_DIR)/5_1_global.odb FORCE
-	$(call stamp,$@,$< $(group_detail_scripts),$(group_route_all_env))
+	$(call stamp,$@,$< $(group_detail_scripts),$(group_route_all_env) $(GROUP_RIP_REACH))
 
 $(GROUP_DIR)/5_2_route.odb: $(GROUP_DIR)/5_2_route.inputs
 	$(GROUP_PIN) $(OPENROAD_PYTHON) -exit scripts/trunk_fence.py $(GROUP_DIR)/5_1_global.odb \
@@ -213,7 +213,7 @@ group_eco_scripts = $(FLOW_COMMON)/libs.tcl $(FLOW_COMMON)/rc.tcl $(FLOW_COMMON)
   $(FLOW_COMMON)/detailed_route.tcl scripts/padding.py scripts/route_detours.py $(GROUP_SDC)
 
 $(GROUP_DIR)/5_route.inputs: $(GROUP_DIR)/5_2_route.odb FORCE
-	$(call stamp,$@,$< $(group_eco_scripts),$(group_route_all_env) ECO_ROUNDS=$(ECO_ROUNDS) $(GROUP_DETOUR))
+	$(call stamp,$@,$< $(group_eco_scripts),$(group_route_all_env) ECO_ROUNDS=$(ECO_ROUNDS) $(GROUP_DETOUR) $(GROUP_RIP_REACH))
 
 $(GROUP_DIR)/5_route.odb: $(GROUP_DIR)/5_route.inputs
 	cp $(GROUP_DIR)/5_2_route.odb $(GROUP_DIR)/5_3_eco.odb
@@ -227,7 +227,7 @@ $(GROUP_DIR)/5_route.odb: $(GROUP_DIR)/5_route.inputs
 	    $(GROUP_PIN) $(OPENROAD) $(FLOW_COMMON)/route_repair.tcl $(call log,$(GROUP_DIR),5_3_repair_$$round); \
 	  if grep -q clean $(GROUP_DIR)/5_3_status; then break; fi; \
 	  env $(group_env) $(group_route_all_env) STAGE_INPUT=$(GROUP_DIR)/5_3_repair.odb STAGE_OUTPUT=$(GROUP_DIR)/5_3_eco.odb \
-	    ROUTE_REPORT=5_4_route_$$round ROUTE_AROUND_TRUNKS=0 ECO_NETS=$(GROUP_DIR)/5_3_nets_$$round.txt \
+	    ROUTE_REPORT=5_4_route_$$round ROUTE_AROUND_TRUNKS=0 ECO_NETS=$(GROUP_DIR)/5_3_nets_$$round.txt $(GROUP_RIP_REACH) \
 	    $(GROUP_PIN) $(OPENROAD) $(FLOW_COMMON)/detailed_route.tcl $(call log,$(GROUP_DIR),5_4_route_$$round); \
 	  $(GROUP_PIN) $(OPENROAD_PYTHON) -exit scripts/route_detours.py $(GROUP_DIR)/5_3_eco.odb \
 	    $(GROUP_DIR)/5_3_nets_$$round.txt $(GROUP_DIR)/reports/5_4_detours_$$round.txt $(GROUP_DETOUR) \

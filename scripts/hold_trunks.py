@@ -16,8 +16,9 @@ block = db.getChip().getBlock()
 dbu = block.getDbUnitsPerMicron()
 
 
+# A clock port net routes with the other nets, as in route_trunks.tcl.
 def trunk_nets():
-    return [net for net in block.getNets() if net.getNonDefaultRule() is not None]
+    return [net for net in block.getNets() if net.getNonDefaultRule() is not None and not net.getBTerms()]
 
 
 # HOLD

@@ -146,27 +146,51 @@ def main():
     # Each group's port, limit check and FIFO belong in the north strip above
     # their own partition, and each log macro's read flops
     # at its pins. Global placement starts from here: every cell named under
-    # a group stands at the middle of the strip above its partition, the
+    # a group stands at the middle of the strip above its partition (beside
+    # a log macro, see below), the
     # read flops below their macro's pins, every other cell of the top at the
     # middle of the north edge, and the placer spreads them from there.
     north_bottom = um(partition_top + partition_halo)
     north_middle = (north_bottom + um(core_top)) // 2
     seeded = [0] * len(partitions)
     read_flops = [entry.split(":") for entry in os.environ["FP_READ_FLOPS"].split()]
+    # A group whose column holds a log macro is seeded in the part of the
+    # column beside the macro, away from the centre, and its merge stage at
+    # the macro's outer edge, so that only the merged pair runs under the
+    # macro to the centre.
+    def column_seed(index):
+        box = partitions[index].getBBox()
+        low, high = box.xMin(), box.xMax()
+        for macro in logs:
+            edge_low = macro.getBBox().xMin() - um(macro_halo)
+            edge_high = macro.getBBox().xMax() + um(macro_halo)
+            if edge_low < high and edge_high > low:
+                if (low + high) // 2 < um(centre):
+                    high = min(high, edge_low)
+                else:
+                    low = max(low, edge_high)
+        return (low + high) // 2
+
+    def merge_seed(index):
+        box = partitions[index].getBBox()
+        for macro in logs:
+            macro_box = macro.getBBox()
+            if macro_box.xMin() < box.xMax() and macro_box.xMax() > box.xMin():
+                if macro_box.xMax() < um(centre):
+                    return macro_box.xMin() - um(macro_halo + 20)
+                return macro_box.xMax() + um(macro_halo + 20)
+        sys.exit(f"top_floorplan: no log macro above {partitions[index].getName()} for its merge stage")
+
     merges = [entry.split(":") for entry in os.environ["FP_MERGE_CELLS"].split()]
     for cell in cells:
         x, y = um(centre), north_middle
         for index, inst in enumerate(partitions):
             if cell.getName().startswith(os.environ["FP_GROUP_CELLS"].replace("{g}", str(index))):
-                box = inst.getBBox()
-                x = (box.xMin() + box.xMax()) // 2
+                x = column_seed(index)
                 seeded[index] += 1
-        # A merge stage stands in its group's column, next to the cut at the
-        # log macros.
         for prefix, index in merges:
             if cell.getName().startswith(prefix):
-                box = partitions[int(index)].getBBox()
-                x = box.xMax() - um(40) if box.xMax() < um(centre) else box.xMin() + um(40)
+                x = merge_seed(int(index))
         for macro_name, prefix in read_flops:
             if cell.getName().startswith(prefix):
                 box = block.findInst(macro_name).getBBox()

@@ -28,7 +28,7 @@ def main():
     window = int(reach * dbu)
     clearance = int(MACRO_CLEARANCE_UM * dbu)
 
-    trunks = [net for net in block.getNets() if net.getNonDefaultRule() is not None]
+    trunks = [net for net in block.getNets() if net.getNonDefaultRule() is not None and not net.getBTerms()]
     if not trunks:
         sys.exit(f"trunk_fence: no net with the trunk rule in {database}")
 

@@ -58,15 +58,65 @@ while {[check_antennas -report_file $reports/$::env(ROUTE_REPORT)_antennas.rpt] 
 
 # LAST VIOLATIONS
 # The router can stay at a few violations to its last pass. The nets named
-# in them lose their wires and are routed again from their guides.
+# in them lose their wires and are routed again from their guides, and so
+# do the signal nets of the cells and pins within RIP_REACH of each one, so
+# that the router can move them aside. The partition's mclk port net once
+# kept a short against the reserved lane under its pin until the nets of
+# the Metal4 pins beside it were routed again too. Trunks are only routed
+# again when a violation names them.
+proc nets_near {block box reach} {
+  lassign $box x0 y0 x1 y1
+  set found {}
+  set objects [$block getBTerms]
+  foreach inst [$block getInsts] {
+    lappend objects $inst
+  }
+  foreach object $objects {
+    set bbox [$object getBBox]
+    if {[$bbox xMax] < $x0 - $reach || [$bbox xMin] > $x1 + $reach || [$bbox yMax] < $y0 - $reach
+        || [$bbox yMin] > $y1 + $reach} {
+      continue
+    }
+    set nets {}
+    if {[string match "*dbBTerm*" $object]} {
+      lappend nets [$object getNet]
+    } else {
+      foreach iterm [$object getITerms] {
+        lappend nets [$iterm getNet]
+      }
+    }
+    foreach net $nets {
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getNonDefaultRule] eq "NULL"} {
+        lappend found $net
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
 set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
 set retries 0
 while {[violation_count $drc_report] && $retries < $::env(ROUTE_RETRIES)} {
-  set names [lsort -unique [regexp -all -inline {net:\S+} [exec cat $drc_report]]]
-  set ripped 0
-  foreach name $names {
+  set text [exec cat $drc_report]
+  set nets {}
+  foreach name [lsort -unique [regexp -all -inline {net:\S+} $text]] {
     set net [$block findNet [string range $name 4 end]]
-    if {$net eq "NULL" || [$net isSpecial]} {
+    if {$net ne "NULL"} {
+      lappend nets $net
+    }
+  }
+  set named [llength $nets]
+  foreach {match x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $text] {
+    set box {}
+    foreach value [list $x0 $y0 $x1 $y1] {
+      lappend box [expr {round($value * $micron)}]
+    }
+    lappend nets {*}[nets_near $block $box [expr {round($::env(RIP_REACH) * $micron)}]]
+  }
+  set ripped 0
+  foreach net [lsort -unique $nets] {
+    if {[$net isSpecial]} {
       continue
     }
     set wire [$net getWire]
@@ -75,7 +125,7 @@ while {[violation_count $drc_report] && $retries < $::env(ROUTE_RETRIES)} {
       incr ripped
     }
   }
-  puts "violation retry [expr {$retries + 1}]: [llength $names] nets named, $ripped routed again"
+  puts "violation retry [expr {$retries + 1}]: $named nets named, $ripped nets routed again"
   if {!$ripped} {
     break
   }

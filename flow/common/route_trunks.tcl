@@ -13,10 +13,15 @@ set_placement_padding -masters $padded -left $::env(PAD_SITES) -right $::env(PAD
 # layers as the global route left them. Every other signal net is made
 # special for this run, which the router leaves alone. The router refuses
 # guides on special nets, so theirs are set aside and put back afterwards.
+# A clock port net routes with the other nets, since its pin's via stack
+# leaves the trunk layers further than the fence allows.
 set others {}
 set kept_guides {}
 foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[$net getNonDefaultRule] ne "NULL" && ![llength [$net getBTerms]]} {
     continue
   }
   foreach guide [$net getGuides] {

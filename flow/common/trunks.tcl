@@ -106,8 +106,10 @@ proc clip_trunk_guides {block reach lowest} {
     }
     # A trunk with all its pins in one gcell and no guide on the lowest
     # trunk layer keeps its guides: cut down to its pins they would no
-    # longer meet.
-    if {![llength $uppers] || ![low_guides_at_pins $net $pins $reach $lowest]} {
+    # longer meet. So does a clock port net. The partition's mclk pin has
+    # only the lower half of a free Metal5 band above a reserved lane, and
+    # its via stack leaves the row of Metal4 pins on Metal3.
+    if {![llength $uppers] || [llength [$net getBTerms]] || ![low_guides_at_pins $net $pins $reach $lowest]} {
       incr kept
       continue
     }

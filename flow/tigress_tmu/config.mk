@@ -10,8 +10,8 @@ top_synth_env = SYNTH_TOP=$(TOP) SYNTH_PERIOD_PS=8695 SYNTH_DRIVER=sg13g2_buf_4 
 # flops, ties and repair, and at least for the channel, halos and height of
 # the log macros, which set it. A channel of 80 um under them gives the
 # freeze outline's strip of about 297 um. Each group's port, limit check and
-# FIFO are seeded above their partition, and each merge stage in its group's
-# column next to the cut at the log macros.
+# FIFO are seeded above their partition, beside the log macro where one
+# stands over the column, and each merge stage at its macro's outer edge.
 top_floorplan_env = FP_STRIP_HEIGHT=25.2 FP_CHANNEL=24.96 FP_EDGE=20.16 FP_CORE_MARGIN_SITES=10 \
   FP_CORE_MARGIN_ROWS=1 FP_UTILIZATION=0.60 FP_GROWTH=1.35 FP_PARTITION_HALO=2.0 FP_MACRO_HALO=10 \
   FP_LOG_GAP=240 FP_LOG_CHANNEL=80 FP_MIN_ROW_SITES=10 \
@@ -46,18 +46,22 @@ top_ports_env = PORT_BUFFER=sg13g2_buf_4 PORT_DIODE=sg13g2_antennanp PORT_BRANCH
   PORT_STREAMS="drv* cmp*" PORT_CLOCKS="mclk hclk" PORT_STRIP_HEIGHT=25.2
 
 # PLACEMENT
-top_place_env = PLACE_DENSITY=0.70 PAD_SIGNAL_PINS=5 PAD_SITES=1 SIGNAL_ROUTING=Metal2-TopMetal1 \
+# A placement density of 0.5 spreads the north strip's cells so that the
+# global route converges on the freeze outline: at 0.7 it stopped with an
+# overflow of 1,785 around the log macros, at 0.5 it routes (r09).
+top_place_env = PLACE_DENSITY=0.50 PAD_SIGNAL_PINS=5 PAD_SITES=1 SIGNAL_ROUTING=Metal2-TopMetal1 \
   CLOCK_ROUTING=Metal2-TopMetal1 MAX_WIRE_LENGTH=400
 
 # ROUTING
 # Signals route on Metal2 to TopMetal1, trunks on Metal5 and TopMetal1.
-# Metal3 keeps 0.15 of its tracks, against 0.3 in the partition, because
-# the reserved lanes leave Metal5 few horizontal tracks here. A global route
-# that has not converged after 30 rounds stops the stage. A diode of the
+# Metal3 gives up 0.1 of its tracks, against 0.3 in the partition, because
+# the reserved lanes leave Metal5 few horizontal tracks here (0.15 left an
+# overflow of 89 at density 0.5). A global route that has not converged
+# after 100 rounds stops the stage. A diode of the
 # same net within 20 um of a partition pin, or of a gate that a partition
 # drives, serves that pin or gate. The south strip's port diodes stand
 # within 12 um of theirs.
-top_route_env = ROUTE_ADJUSTMENTS="Metal2 0.5 Metal3 0.15 Metal4 0.1 Metal5 0.05" ROUTE_CONGESTION_ITERATIONS=30 \
+top_route_env = ROUTE_ADJUSTMENTS="Metal2 0.5 Metal3 0.1 Metal4 0.1 Metal5 0.05" ROUTE_CONGESTION_ITERATIONS=100 \
   ROUTE_SETUP_MARGIN=0.1 ECO_SETUP_MARGIN=0.05 ROUTE_START_SETUP=-0.1 ROUTE_START_HOLD=-0.02 ROUTE_ITERATIONS=64 \
   ANTENNA_CELL=sg13g2_antennanp ANTENNA_MARGIN=10 ANTENNA_ROUNDS=3 DIODE_REACH=20 ROUTE_RETRIES=3 \
   TRUNK_FENCE_LAYERS="Metal2 Metal3 Metal4"
@@ -65,6 +69,7 @@ top_route_env = ROUTE_ADJUSTMENTS="Metal2 0.5 Metal3 0.15 Metal4 0.1 Metal5 0.05
 # The trunks are routed alone with Metal2 to Metal4 open only within 1.4 um
 # of their pins, as in the partition.
 TOP_TRUNK_PIN_REACH := 1.4
+TOP_RIP_REACH := RIP_REACH=5
 
 # A net routed again after a repair round may be at most three times its
 # pins' half perimeter long, as in the partition.

@@ -374,50 +374,6 @@ proc port_registers {net direction {depth 0}} {
   return [lsort -unique $found]
 }
 
-# PARTITION CAPTURE REGISTERS
-# The top's registers that take a partition's outputs (the limit check's
-# input register and the group port's return register) are clocked from
-# that partition's own clock pin net, so that they arrive close to the
-# partition's registers instead of after them. Left in the top's tree they
-# arrived up to 1 ns after the partitions' registers at the slow corner,
-# and hold repair put 590 buffers on those paths. The fanout limit below
-# splits each group's net into leaves.
-set captured 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $::env(PARTITION)} {
-    continue
-  }
-  set pin_net [[[$block findInst clock_partition_[$inst getName]] findITerm X] getNet]
-  set clock_pins {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      foreach clock_pin [port_registers [$iterm getNet] in] {
-        if {[clock_port_of $clock_pin] eq $port && $clock_pin ni $clock_pins} {
-          lappend clock_pins $clock_pin
-        }
-      }
-    }
-  }
-  if {![llength $clock_pins]} {
-    flow_fail "no top register takes an output of [$inst getName]"
-  }
-  set x 0
-  set y 0
-  foreach clock_pin $clock_pins {
-    lassign [centre [[$clock_pin getInst] getBBox]] pin_x pin_y
-    incr x $pin_x
-    incr y $pin_y
-  }
-  set feed [clock_buffer $::env(CTS_ROOT_BUFFER) clock_capture_[$inst getName] $pin_net \
-    [expr {$x / [llength $clock_pins]}] [expr {$y / [llength $clock_pins]}]]
-  foreach clock_pin $clock_pins {
-    $clock_pin disconnect
-    $clock_pin connect $feed
-  }
-  incr captured [llength $clock_pins]
-}
-puts "partition capture registers: $captured"
-
 set port_clock_pins {}
 foreach {patterns direction} [list $::env(PORT_INPUTS) in $::env(PORT_OUTPUTS) out] {
   foreach pattern $patterns {

@@ -201,7 +201,16 @@ report_corners "global route, repaired" $reports/5_1_global.txt a
 # Antenna repair comes last: after it, repair_timing read an inconsistent
 # estimate (EST-0104), and the next legalisation crashed in the incremental
 # global route. The rounds on the extracted routes take over from here.
+# The trunks are made special for the repair, which leaves them out: a held
+# trunk refuses a diode (ODB-0373), and the detailed route's antenna rounds
+# mend them on their own layers.
+foreach {net rule} $trunk_rules {
+  $net setSpecial
+}
 repair_antennas $::env(ANTENNA_CELL) -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
+foreach {net rule} $trunk_rules {
+  $net clearSpecial
+}
 global_connect
 lift_out_of_strip
 detailed_placement

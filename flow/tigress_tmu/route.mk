@@ -34,10 +34,10 @@ $(TOP_ROUTE_DIR)/5_1_global.odb: $(TOP_ROUTE_DIR)/5_1_global.inputs
 top_detail_scripts = $(FLOW_COMMON)/libs.tcl $(FLOW_COMMON)/checks.tcl $(FLOW_COMMON)/trunks.tcl \
   $(FLOW_COMMON)/route_trunks.tcl $(FLOW_COMMON)/detailed_route.tcl scripts/trunk_fence.py scripts/hold_trunks.py \
   scripts/padding.py
-top_detail_env = $(top_stage_env) $(top_route_all_env) ECO_NETS=
+top_detail_env = $(top_stage_env) $(top_route_all_env) $(TOP_RIP_REACH) ECO_NETS=
 
 $(TOP_ROUTE_DIR)/5_2_route.inputs: $(TOP_ROUTE_DIR)/5_1_global.odb FORCE
-	$(call stamp,$@,$< $(VIEWS) $(top_detail_scripts),$(top_route_all_env) $(TOP_TRUNK_PIN_REACH))
+	$(call stamp,$@,$< $(VIEWS) $(top_detail_scripts),$(top_route_all_env) $(TOP_TRUNK_PIN_REACH) $(TOP_RIP_REACH))
 
 $(TOP_ROUTE_DIR)/5_2_route.odb: $(TOP_ROUTE_DIR)/5_2_route.inputs
 	$(TOP_ROUTE_PIN) $(OPENROAD_PYTHON) -exit scripts/trunk_fence.py $(TOP_ROUTE_DIR)/5_1_global.odb \
@@ -64,7 +64,7 @@ top_eco_scripts = $(FLOW_COMMON)/libs.tcl $(FLOW_COMMON)/rc.tcl $(FLOW_COMMON)/c
   scripts/route_detours.py $(TOP_SDC)
 
 $(TOP_ROUTE_DIR)/5_route.inputs: $(TOP_ROUTE_DIR)/5_2_route.odb FORCE
-	$(call stamp,$@,$< $(VIEWS) $(top_eco_scripts),$(top_route_all_env) $(top_eco_env) ECO_ROUNDS=$(TOP_ECO_ROUNDS) $(TOP_DETOUR))
+	$(call stamp,$@,$< $(VIEWS) $(top_eco_scripts),$(top_route_all_env) $(top_eco_env) ECO_ROUNDS=$(TOP_ECO_ROUNDS) $(TOP_DETOUR) $(TOP_RIP_REACH))
 
 $(TOP_ROUTE_DIR)/5_route.odb: $(TOP_ROUTE_DIR)/5_route.inputs
 	cp $(TOP_ROUTE_DIR)/5_2_route.odb $(TOP_ROUTE_DIR)/5_3_eco.odb
@@ -81,7 +81,7 @@ $(TOP_ROUTE_DIR)/5_route.odb: $(TOP_ROUTE_DIR)/5_route.inputs
 	  if grep -q clean $(TOP_ROUTE_DIR)/5_3_status; then break; fi; \
 	  env $(top_stage_env) $(top_route_all_env) $(top_eco_env) STAGE_INPUT=$(TOP_ROUTE_DIR)/5_3_repair.odb \
 	    STAGE_OUTPUT=$(TOP_ROUTE_DIR)/5_3_eco.odb ROUTE_REPORT=5_4_route_$$round ROUTE_AROUND_TRUNKS=0 \
-	    ECO_NETS=$(TOP_ROUTE_DIR)/5_3_nets_$$round.txt \
+	    ECO_NETS=$(TOP_ROUTE_DIR)/5_3_nets_$$round.txt $(TOP_RIP_REACH) \
 	    $(TOP_ROUTE_OPENROAD) $(FLOW_COMMON)/detailed_route.tcl $(call log,$(TOP_ROUTE_DIR),5_4_route_$$round); \
 	  $(TOP_ROUTE_PIN) $(OPENROAD_PYTHON) -exit scripts/route_detours.py $(TOP_ROUTE_DIR)/5_3_eco.odb \
 	    $(TOP_ROUTE_DIR)/5_3_nets_$$round.txt $(TOP_ROUTE_DIR)/reports/5_4_detours_$$round.txt $(TOP_DETOUR) \

@@ -87,6 +87,10 @@ GROUP_DETOUR := --limit 3 --min-span 20
 # of their pins, which leaves room for the via stacks.
 TRUNK_PIN_REACH := 1.4
 
+# A violation that outlasts the router's passes takes the nets of the cells
+# and pins within 5 um with it when its nets are routed again.
+GROUP_RIP_REACH := RIP_REACH=5
+
 # FINISHING
 # Slow and fast corners take the nominal extraction with 12% more and 12%
 # less capacitance.
