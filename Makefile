@@ -178,11 +178,15 @@ $(GROUP_DIR)/5_1_global.odb: $(GROUP_DIR)/5_1_global.inputs
 
 # Detailed route, trunks first: the trunks alone behind a fence on the
 # layers below theirs, then held as special nets while the other nets route
-# around them, then released for a finishing route with antenna repair
+# around them, then released for a finishing route with antenna repair. A
+# finishing route that keeps violations is written, and a second router
+# session starts from it: the partition's mclk port net kept a short
+# against the reserved lane under its pin through every retry of the first
+# session, and a new session, with its own pin access, cleared it.
 group_detail_scripts = $(FLOW_COMMON)/libs.tcl $(FLOW_COMMON)/checks.tcl $(FLOW_COMMON)/trunks.tcl \
   $(FLOW_COMMON)/route_trunks.tcl $(FLOW_COMMON)/detailed_route.tcl scripts/trunk_fence.py scripts/hold_trunks.py \
   scripts/padding.py
-group_detail_env = $(group_env) $(group_route_all_env) $(GROUP_RIP_REACH) ECO_NETS=
+group_detail_env = $(group_env) $(group_route_all_env) $(GROUP_RIP_REACH) ECO_NETS= ROUTE_RIP_FIRST=
 
 $(GROUP_DIR)/5_2_route.inputs: $(GROUP_DIR)/5_1_global.odb FORCE
 	$(call stamp,$@,$< $(group_detail_scripts),$(group_route_all_env) $(GROUP_RIP_REACH))
@@ -200,10 +204,13 @@ $(GROUP_DIR)/5_2_route.odb: $(GROUP_DIR)/5_2_route.inputs
 	  $(GROUP_PIN) $(OPENROAD) $(FLOW_COMMON)/detailed_route.tcl $(call log,$(GROUP_DIR),5_2_3_signals)
 	$(GROUP_PIN) $(OPENROAD_PYTHON) -exit scripts/hold_trunks.py release $(GROUP_DIR)/5_2_3_signals.odb \
 	  $(GROUP_DIR)/5_2_4_released.odb $(GROUP_DIR)/5_2_1_trunks.odb $(call log,$(GROUP_DIR),5_2_4_release)
-	env $(group_detail_env) STAGE_INPUT=$(GROUP_DIR)/5_2_4_released.odb STAGE_OUTPUT=$@.tmp \
+	env $(group_detail_env) STAGE_INPUT=$(GROUP_DIR)/5_2_4_released.odb STAGE_OUTPUT=$(GROUP_DIR)/5_2_5_finish.odb \
 	  ROUTE_REPORT=5_2_route ROUTE_AROUND_TRUNKS=0 \
-	  $(GROUP_PIN) $(OPENROAD) $(FLOW_COMMON)/detailed_route.tcl $(call log,$(GROUP_DIR),5_2_route)
-	mv $@.tmp $@
+	  $(GROUP_PIN) $(OPENROAD) $(FLOW_COMMON)/detailed_route.tcl > $(GROUP_DIR)/logs/5_2_route.log 2>&1 \
+	  || env $(group_detail_env) STAGE_INPUT=$(GROUP_DIR)/5_2_5_finish.odb STAGE_OUTPUT=$(GROUP_DIR)/5_2_5_finish.odb \
+	  ROUTE_REPORT=5_2_route_again ROUTE_AROUND_TRUNKS=0 ROUTE_RIP_FIRST=$(GROUP_DIR)/reports/5_2_route_drc.rpt \
+	  $(GROUP_PIN) $(OPENROAD) $(FLOW_COMMON)/detailed_route.tcl $(call log,$(GROUP_DIR),5_2_route_again)
+	mv $(GROUP_DIR)/5_2_5_finish.odb $@
 
 # Repair on the extracted routes: each round extracts, repairs setup, hold,
 # slew and capacitance, and routes the changed nets again, until a round
@@ -227,7 +234,7 @@ $(GROUP_DIR)/5_route.odb: $(GROUP_DIR)/5_route.inputs
 	    $(GROUP_PIN) $(OPENROAD) $(FLOW_COMMON)/route_repair.tcl $(call log,$(GROUP_DIR),5_3_repair_$$round); \
 	  if grep -q clean $(GROUP_DIR)/5_3_status; then break; fi; \
 	  env $(group_env) $(group_route_all_env) STAGE_INPUT=$(GROUP_DIR)/5_3_repair.odb STAGE_OUTPUT=$(GROUP_DIR)/5_3_eco.odb \
-	    ROUTE_REPORT=5_4_route_$$round ROUTE_AROUND_TRUNKS=0 ECO_NETS=$(GROUP_DIR)/5_3_nets_$$round.txt $(GROUP_RIP_REACH) \
+	    ROUTE_REPORT=5_4_route_$$round ROUTE_AROUND_TRUNKS=0 ECO_NETS=$(GROUP_DIR)/5_3_nets_$$round.txt $(GROUP_RIP_REACH) ROUTE_RIP_FIRST= \
 	    $(GROUP_PIN) $(OPENROAD) $(FLOW_COMMON)/detailed_route.tcl $(call log,$(GROUP_DIR),5_4_route_$$round); \
 	  $(GROUP_PIN) $(OPENROAD_PYTHON) -exit scripts/route_detours.py $(GROUP_DIR)/5_3_eco.odb \
 	    $(GROUP_DIR)/5_3_nets_$$round.txt $(GROUP_DIR)/reports/5_4_detours_$$round.txt $(GROUP_DETOUR) \

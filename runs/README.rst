@@ -22,6 +22,12 @@ r06 tigress_tmu  global route +0.124   0.000   +0.050 0        n/a   458,550    
 r06 tigress_tmu  route        n/a      n/a     n/a    0        2     n/a          cc87381
 r07 tigress_tmu  route        -2.095   -426.96 -0.211 0        0     458,751      bffc46e
 r07 tigress_tmu  repair rnd 1 -4.784   -332.59 +0.043 0        0     n/a          391b610
+r08 tmu_group    placement    +0.054   0.000   n/a    n/a      n/a   n/a          5bda8bf
+r08 tmu_group    global route -0.290   -3.395  +0.052 0        n/a   n/a          5bda8bf
+r08 tmu_group    route        n/a      n/a     n/a    0        6     n/a          3b52c7b
+r09 tigress_tmu  placement    +0.002   0.000   n/a    n/a      n/a   n/a          3b52c7b
+r09 tigress_tmu  clock tree   +0.013   0.000   +0.042 n/a      n/a   n/a          3b52c7b
+r09 tigress_tmu  global route +0.111   0.000   +0.050 0        n/a   n/a          3b52c7b
 === ============ ============ ======== ======= ====== ======== ===== ============ =======
 
 Records:
@@ -34,3 +40,7 @@ Records:
 * :doc:`r06_tigress_tmu_route`, the top's floorplan for routing and its
   routing.
 * :doc:`r07_tigress_tmu_final`, the top to GDS and its first sign-off run.
+* :doc:`r08_tmu_group_trunks`, wire parasitics fitted to extraction and the
+  partition's trunks routed first.
+* :doc:`r09_tigress_tmu_revision1`, revision 1 of the top on the freeze
+  outline, to global route.

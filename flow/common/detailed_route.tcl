@@ -15,6 +15,20 @@ proc violation_count {path} {
   return [regexp -all -line {^\s*violation type:} [exec cat $path]]
 }
 
+# A second session starts by taking the wires off the nets that the first
+# session's violations name, so that the router routes them from their
+# guides with pin access of its own.
+if {$::env(ROUTE_RIP_FIRST) ne ""} {
+  set first [exec cat $::env(ROUTE_RIP_FIRST)]
+  foreach name [lsort -unique [regexp -all -inline {net:\S+} $first]] {
+    set net [[ord::get_db_block] findNet [string range $name 4 end]]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      puts "wire taken off [$net getName]"
+    }
+  }
+}
+
 # DETAILED ROUTE
 # The router follows the global route's guides, which the database holds.
 set_routing_layers -signal $::env(SIGNAL_ROUTING)

@@ -30,11 +30,12 @@ $(TOP_ROUTE_DIR)/5_1_global.odb: $(TOP_ROUTE_DIR)/5_1_global.inputs
 	  $(TOP_ROUTE_OPENROAD) flow/$(TOP)/global_route.tcl $(call log,$(TOP_ROUTE_DIR),5_1_global)
 	mv $@.tmp $@
 
-# Detailed route, trunks first, as in the partition
+# Detailed route, trunks first, with a second session after a finishing
+# route that keeps violations, as in the partition
 top_detail_scripts = $(FLOW_COMMON)/libs.tcl $(FLOW_COMMON)/checks.tcl $(FLOW_COMMON)/trunks.tcl \
   $(FLOW_COMMON)/route_trunks.tcl $(FLOW_COMMON)/detailed_route.tcl scripts/trunk_fence.py scripts/hold_trunks.py \
   scripts/padding.py
-top_detail_env = $(top_stage_env) $(top_route_all_env) $(TOP_RIP_REACH) ECO_NETS=
+top_detail_env = $(top_stage_env) $(top_route_all_env) $(TOP_RIP_REACH) ECO_NETS= ROUTE_RIP_FIRST=
 
 $(TOP_ROUTE_DIR)/5_2_route.inputs: $(TOP_ROUTE_DIR)/5_1_global.odb FORCE
 	$(call stamp,$@,$< $(VIEWS) $(top_detail_scripts),$(top_route_all_env) $(TOP_TRUNK_PIN_REACH) $(TOP_RIP_REACH))
@@ -52,10 +53,13 @@ $(TOP_ROUTE_DIR)/5_2_route.odb: $(TOP_ROUTE_DIR)/5_2_route.inputs
 	  $(TOP_ROUTE_OPENROAD) $(FLOW_COMMON)/detailed_route.tcl $(call log,$(TOP_ROUTE_DIR),5_2_3_signals)
 	$(TOP_ROUTE_PIN) $(OPENROAD_PYTHON) -exit scripts/hold_trunks.py release $(TOP_ROUTE_DIR)/5_2_3_signals.odb \
 	  $(TOP_ROUTE_DIR)/5_2_4_released.odb $(TOP_ROUTE_DIR)/5_2_1_trunks.odb $(call log,$(TOP_ROUTE_DIR),5_2_4_release)
-	env $(top_detail_env) STAGE_INPUT=$(TOP_ROUTE_DIR)/5_2_4_released.odb STAGE_OUTPUT=$@.tmp \
+	env $(top_detail_env) STAGE_INPUT=$(TOP_ROUTE_DIR)/5_2_4_released.odb STAGE_OUTPUT=$(TOP_ROUTE_DIR)/5_2_5_finish.odb \
 	  ROUTE_REPORT=5_2_route ROUTE_AROUND_TRUNKS=0 \
-	  $(TOP_ROUTE_OPENROAD) $(FLOW_COMMON)/detailed_route.tcl $(call log,$(TOP_ROUTE_DIR),5_2_route)
-	mv $@.tmp $@
+	  $(TOP_ROUTE_OPENROAD) $(FLOW_COMMON)/detailed_route.tcl > $(TOP_ROUTE_DIR)/logs/5_2_route.log 2>&1 \
+	  || env $(top_detail_env) STAGE_INPUT=$(TOP_ROUTE_DIR)/5_2_5_finish.odb \
+	  STAGE_OUTPUT=$(TOP_ROUTE_DIR)/5_2_5_finish.odb ROUTE_REPORT=5_2_route_again ROUTE_AROUND_TRUNKS=0 ROUTE_RIP_FIRST=$(TOP_ROUTE_DIR)/reports/5_2_route_drc.rpt \
+	  $(TOP_ROUTE_OPENROAD) $(FLOW_COMMON)/detailed_route.tcl $(call log,$(TOP_ROUTE_DIR),5_2_route_again)
+	mv $(TOP_ROUTE_DIR)/5_2_5_finish.odb $@
 
 # Repair on the extracted routes, in rounds as in the partition
 top_eco_scripts = $(FLOW_COMMON)/libs.tcl $(FLOW_COMMON)/rc.tcl $(FLOW_COMMON)/checks.tcl $(FLOW_COMMON)/repair.tcl \
@@ -81,7 +85,7 @@ $(TOP_ROUTE_DIR)/5_route.odb: $(TOP_ROUTE_DIR)/5_route.inputs
 	  if grep -q clean $(TOP_ROUTE_DIR)/5_3_status; then break; fi; \
 	  env $(top_stage_env) $(top_route_all_env) $(top_eco_env) STAGE_INPUT=$(TOP_ROUTE_DIR)/5_3_repair.odb \
 	    STAGE_OUTPUT=$(TOP_ROUTE_DIR)/5_3_eco.odb ROUTE_REPORT=5_4_route_$$round ROUTE_AROUND_TRUNKS=0 \
-	    ECO_NETS=$(TOP_ROUTE_DIR)/5_3_nets_$$round.txt $(TOP_RIP_REACH) \
+	    ECO_NETS=$(TOP_ROUTE_DIR)/5_3_nets_$$round.txt $(TOP_RIP_REACH) ROUTE_RIP_FIRST= \
 	    $(TOP_ROUTE_OPENROAD) $(FLOW_COMMON)/detailed_route.tcl $(call log,$(TOP_ROUTE_DIR),5_4_route_$$round); \
 	  $(TOP_ROUTE_PIN) $(OPENROAD_PYTHON) -exit scripts/route_detours.py $(TOP_ROUTE_DIR)/5_3_eco.odb \
 	    $(TOP_ROUTE_DIR)/5_3_nets_$$round.txt $(TOP_ROUTE_DIR)/reports/5_4_detours_$$round.txt $(TOP_DETOUR) \
