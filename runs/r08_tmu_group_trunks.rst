@@ -91,7 +91,12 @@ passes::
         bbox = (380.0200, 1285.3000) - (380.2200, 1285.5200) on Layer Metal5
 
 The pin has only the lower half of a free Metal5 band inside the die, and
-Metal4 signal pins stand beside it along the north edge. In r04 the router
+it stands straight over a Metal4 signal pin of the north row::
+
+    cfg_rdata[4] Metal4 380.06 1285.53 380.26 1286.25
+    mclk         Metal5 379.42 1285.73 380.42 1286.25
+
+so no via can drop from it to Metal4 in place. In r04 the router
 left it by a short Metal5 jog, a via stack and 4 um of Metal3, which the
 cut-down guides and the fence no longer allow. The port net now routes with
 the other nets and keeps its guides whole. The short stayed all the same:
@@ -122,6 +127,6 @@ Not done
   checkout stops at this stage.
 * Why the two trunks lost their wires is not known yet. The antenna rounds
   and the retries both remove wires, and neither should touch a trunk.
-* The fix for ``mclk`` that the evidence points to is a pin away from the
-  row of Metal4 pins, which moves the partition's pins and rebuilds it
-  from its floorplan.
+* The fix for ``mclk`` that the evidence points to is a gap in the row of
+  signal pins under it (``scripts/pins.py``), which moves the partition's
+  pins and rebuilds it from its floorplan.

@@ -95,8 +95,8 @@ Open, with the items listed in `signoff/pending`:
   clocks).
 * The partition's rebuild with fitted parasitics and trunks routed first
   stopped in its finishing detailed route: the `mclk` port net keeps a short
-  against the reserved lane under its pin, whose band it shares with a row
-  of Metal4 signal pins, and two trunks were left without wires
+  against the reserved lane under its pin, which stands straight over the
+  Metal4 pin of `cfg_rdata[4]`, and two trunks were left without wires
   ([r08](runs/r08_tmu_group_trunks.rst)). A clean `make` stops there. r04's
   database, built by the earlier flow, still passes the sign-off command, but
   its trunks leave 63 shapes off Metal4 and Metal5 in the rules script.
