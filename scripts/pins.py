@@ -86,8 +86,15 @@ def main():
     west_start = centre - gap / 2 - (len(south_west) - 1) * pitch
     place_row(south_west, west_start, south_y)
     place_row(south_east, centre + gap / 2, south_y)
-    north_start = centre - (len(north) - 1) * pitch / 2
-    place_row(north, north_start, north_y)
+    # The north row leaves a gap at the middle for the clock pin, so that no
+    # Metal4 pin stands under it and its via stack can drop in place. With
+    # the row through the middle, mclk stood over cfg_rdata[4] and kept a
+    # short against the reserved lane below it (r08).
+    clock_gap = float(os.environ["PIN_CLOCK_GAP"])
+    north_west = north[:len(north) // 2]
+    north_east = north[len(north) // 2:]
+    place_row(north_west, centre - clock_gap / 2 - (len(north_west) - 1) * pitch, north_y)
+    place_row(north_east, centre + clock_gap / 2, north_y)
 
     # CLOCK PIN
     # The north edge lies in the middle of a free Metal5 band. The pin takes

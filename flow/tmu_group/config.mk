@@ -26,7 +26,7 @@ group_rules_env = SIGNAL_LAYERS="Metal1 Metal2 Metal3 Metal4 Metal5" RESERVED_LA
 
 # PINS
 group_pins_env = PIN_LAYERS="Metal2 Metal4" PIN_PITCH=1.92 PIN_STREAM_GAP=3.84 \
-  PIN_CLOCK=mclk PIN_CLOCK_LAYER=Metal5 PIN_CLOCK_WIDTH=1.0 \
+  PIN_CLOCK=mclk PIN_CLOCK_LAYER=Metal5 PIN_CLOCK_WIDTH=1.0 PIN_CLOCK_GAP=7.68 \
   PIN_SOUTH_WEST="drv_valid drv_ready drv_data*" PIN_SOUTH_EAST="cmp_valid cmp_ready cmp_data*" \
   PIN_NORTH="mrst_n test_mode scan_en scan_in* scan_out* run_start run_stop cfg_req cfg_write cfg_addr* \
     cfg_wdata* cfg_ack cfg_error cfg_rdata* res_valid res_data*"
