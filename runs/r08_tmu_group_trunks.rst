@@ -127,6 +127,7 @@ Not done
   checkout stops at this stage.
 * Why the two trunks lost their wires is not known yet. The antenna rounds
   and the retries both remove wires, and neither should touch a trunk.
-* The fix for ``mclk`` that the evidence points to is a gap in the row of
-  signal pins under it (``scripts/pins.py``), which moves the partition's
-  pins and rebuilds it from its floorplan.
+* The fix that the evidence points to, a gap of 7.68 um in the north row
+  of signal pins under the ``mclk`` pin (``scripts/pins.py``), is in the
+  flow from 662ee5e and passes the floorplan check, but the partition has
+  not been rebuilt with it.

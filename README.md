@@ -97,7 +97,9 @@ Open, with the items listed in `signoff/pending`:
   stopped in its finishing detailed route: the `mclk` port net keeps a short
   against the reserved lane under its pin, which stands straight over the
   Metal4 pin of `cfg_rdata[4]`, and two trunks were left without wires
-  ([r08](runs/r08_tmu_group_trunks.rst)). A clean `make` stops there. r04's
+  ([r08](runs/r08_tmu_group_trunks.rst)). The north pin row now leaves a
+  gap under `mclk` (662ee5e), but the partition has not been rebuilt with
+  it, so nothing shows yet that a clean `make` gets past this stage. r04's
   database, built by the earlier flow, still passes the sign-off command, but
   its trunks leave 63 shapes off Metal4 and Metal5 in the rules script.
 * Hold at the top: r07's 2,508 hold buffers came from the single-gated
