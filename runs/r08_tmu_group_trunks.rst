@@ -129,5 +129,17 @@ Not done
   and the retries both remove wires, and neither should touch a trunk.
 * The fix that the evidence points to, a gap of 7.68 um in the north row
   of signal pins under the ``mclk`` pin (``scripts/pins.py``), is in the
-  flow from 662ee5e and passes the floorplan check, but the partition has
-  not been rebuilt with it.
+  flow from 662ee5e and passes the floorplan check. A rebuild with it went
+  through placement and the clock tree and then crashed OpenROAD in the
+  global route's first setup repair, in the removal of chained repair
+  buffers::
+
+      [WARNING RSZ-0062] Unable to repair all setup violations.
+      Signal 11 received
+       2# grt::GlobalRouter::removeNet(odb::dbNet*)
+       5# rsz::UnbufferMove::removeBuffer(sta::Instance*)
+       7# rsz::remove_buffers_cmd(...)
+
+  The same script passed on r08's placement, so the crash depends on the
+  buffers that a repair leaves, and the partition has not been rebuilt with
+  the gap yet.

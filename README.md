@@ -98,8 +98,10 @@ Open, with the items listed in `signoff/pending`:
   against the reserved lane under its pin, which stands straight over the
   Metal4 pin of `cfg_rdata[4]`, and two trunks were left without wires
   ([r08](runs/r08_tmu_group_trunks.rst)). The north pin row now leaves a
-  gap under `mclk` (662ee5e), but the partition has not been rebuilt with
-  it, so nothing shows yet that a clean `make` gets past this stage. r04's
+  gap under `mclk` (662ee5e). A rebuild with it crashed OpenROAD (signal
+  11 in the global router's net removal under `remove_buffers`) in the
+  global route's repair, so nothing shows yet that a clean `make` gets past
+  these stages. r04's
   database, built by the earlier flow, still passes the sign-off command, but
   its trunks leave 63 shapes off Metal4 and Metal5 in the rules script.
 * Hold at the top: r07's 2,508 hold buffers came from the single-gated
