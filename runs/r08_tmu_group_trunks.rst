@@ -131,7 +131,7 @@ Not done
   of signal pins under the ``mclk`` pin (``scripts/pins.py``), is in the
   flow from 662ee5e and passes the floorplan check. A rebuild with it went
   through placement and the clock tree and then crashed OpenROAD in the
-  global route's first setup repair, in the removal of chained repair
+  global route's second round of setup repair, in the removal of chained repair
   buffers::
 
       [WARNING RSZ-0062] Unable to repair all setup violations.
