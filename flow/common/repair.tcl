@@ -24,9 +24,13 @@ proc remove_buffer_chains {{prefix rebuffer}} {
       }
     }
   }
-  # remove_buffers with no names strips every buffer of the design.
-  if {[llength $chained]} {
-    remove_buffers {*}$chained
+  # One buffer a call: remove_buffers with no names strips every buffer of
+  # the design, and given two neighbours of one chain at once it crashed in
+  # the global router (signal 11 in GlobalRouter::removeNet, the partition's
+  # second setup round at global route), since the first removal destroys
+  # the net between them.
+  foreach name $chained {
+    remove_buffers $name
   }
   return [llength $chained]
 }
