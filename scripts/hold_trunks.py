@@ -83,7 +83,10 @@ def hold():
 
 # RELEASE
 # The router drops the wires of special nets when it writes its results,
-# so the trunk wires are copied back from the database that was held.
+# so the trunk wires are copied back from the database that was held, and
+# their guides with them: a trunk without guides that the finishing route's
+# antenna rounds took the wire off was never routed again (r08 left two
+# trunks of the partition without a wire so).
 def shape_list(wire):
     found = []
     iterator = odb.dbWirePathItr()
@@ -102,7 +105,7 @@ def release():
     held_db = odb.dbDatabase.create()
     odb.read_db(held_db, sys.argv[4])
     held_block = held_db.getChip().getBlock()
-    released = 0
+    released = guides = 0
     for net in trunk_nets():
         if not net.isSpecial():
             sys.exit(f"hold_trunks: trunk {net.getName()} is not held")
@@ -117,9 +120,17 @@ def release():
             sys.exit(f"hold_trunks: trunk {net.getName()} was not copied exactly")
         for swire in list(net.getSWires()):
             odb.dbSWire_destroy(swire)
+        for guide in list(net.getGuides()):
+            odb.dbGuide_destroy(guide)
+        for guide in source_net.getGuides():
+            copy = odb.dbGuide.create(net, guide.getLayer(), guide.getViaLayer(), guide.getBox(), guide.isCongested())
+            copy.setIsConnectedToTerm(guide.isConnectedToTerm())
+            guides += 1
+        if not list(net.getGuides()):
+            sys.exit(f"hold_trunks: trunk {net.getName()} has no guides in {sys.argv[4]}")
         net.clearSpecial()
         released += 1
-    print(f"released trunks {released}")
+    print(f"released trunks {released} with {guides} guides")
 
 
 if mode == HOLD:
