@@ -28,6 +28,54 @@ proc release_tree_cells {held} {
   }
 }
 
+# HELD TRUNKS
+# The incremental global route of a repair round routes again nets that it
+# finds in its way, and a trunk routed again there left the trunk layers:
+# at the top onto Metal2 to Metal4, in the partition four gated trees onto
+# Metal2 and Metal3 after its first legalisation. The trunks and their tree
+# cells are held through timing repair, so that none of them is routed
+# again. A clock gate stays touchable: repair buffers its enable, and a
+# dont-touch gate stopped the partition's repair_design (RSZ-3006). Returns
+# the held nets and cells for release_trunks.
+proc on_data_path {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm isInputSignal] && [$net getSigType] ne "CLOCK" && [$net getNonDefaultRule] eq "NULL"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc hold_trunks {nets} {
+  set cells {}
+  foreach net $nets {
+    $net setDoNotTouch 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$inst isFixed] && [lsearch -exact $cells $inst] < 0} {
+        lappend cells $inst
+        $inst setPlacementStatus FIRM
+        if {![on_data_path $inst]} {
+          $inst setDoNotTouch 1
+        }
+      }
+    }
+  }
+  return [list $nets $cells]
+}
+
+proc release_trunks {held} {
+  lassign $held nets cells
+  foreach net $nets {
+    $net setDoNotTouch 0
+  }
+  foreach inst $cells {
+    $inst setDoNotTouch 0
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # TRUNK GUIDES
 # Below the trunk layers a trunk may only drop to its pins by via stacks.
 # The router takes any layer next to a guide, so the guides of each trunk
@@ -38,21 +86,21 @@ proc box_list {rect} {
   return [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
 }
 
+# Whether a guide comes within reach of one of the pins
+proc guide_meets_pins {guide pins reach} {
+  lassign [box_list [$guide getBox]] gx0 gy0 gx1 gy1
+  foreach pin $pins {
+    lassign $pin px0 py0 px1 py1
+    if {$px0 - $reach < $gx1 && $px1 + $reach > $gx0 && $py0 - $reach < $gy1 && $py1 + $reach > $gy0} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc low_guides_at_pins {net pins reach lowest} {
   foreach guide [$net getGuides] {
-    if {[[$guide getLayer] getRoutingLevel] >= $lowest} {
-      continue
-    }
-    lassign [box_list [$guide getBox]] gx0 gy0 gx1 gy1
-    set touches 0
-    foreach pin $pins {
-      lassign $pin px0 py0 px1 py1
-      if {$px0 - $reach < $gx1 && $px1 + $reach > $gx0 && $py0 - $reach < $gy1 && $py1 + $reach > $gy0} {
-        set touches 1
-        break
-      }
-    }
-    if {!$touches} {
+    if {[[$guide getLayer] getRoutingLevel] < $lowest && ![guide_meets_pins $guide $pins $reach]} {
       return 0
     }
   }
@@ -86,6 +134,42 @@ proc low_trunks {block reach lowest} {
     }
   }
   return $names
+}
+
+# The global router gives the clock layers only to a clock net that clocks
+# no register, and a clock gate's clock pin counts as a register's, so the
+# top's trunks into the limit checks' gates came out on Metal2 to Metal4
+# (9 trunks). Each guide of a trunk below the trunk layers that meets none
+# of its pins is lifted onto every trunk layer, in the same gcells, so that
+# the detailed router takes the trunk layers where the global route ran.
+# Returns the number of trunks lifted.
+proc lift_low_trunk_guides {block reach lowest highest} {
+  set tech [$block getTech]
+  set lifted 0
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] eq "NULL" || [llength [$net getBTerms]]} {
+      continue
+    }
+    set pins [trunk_pins $net]
+    set away {}
+    foreach guide [$net getGuides] {
+      if {[[$guide getLayer] getRoutingLevel] < $lowest && ![guide_meets_pins $guide $pins $reach]} {
+        lappend away $guide
+      }
+    }
+    if {![llength $away]} {
+      continue
+    }
+    foreach guide $away {
+      for {set level $lowest} {$level <= $highest} {incr level} {
+        set layer [$tech findRoutingLayer $level]
+        odb::dbGuide_create $net $layer $layer [$guide getBox] 0
+      }
+      odb::dbGuide_destroy $guide
+    }
+    incr lifted
+  }
+  return $lifted
 }
 
 proc clip_trunk_guides {block reach lowest} {

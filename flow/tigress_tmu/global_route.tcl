@@ -141,21 +141,13 @@ report_corners "global route" $reports/5_1_global.txt w
 
 # HELD TRUNKS
 # Without their rule, trunks that the repair rounds routed again went onto
-# Metal2 to Metal4. The trunks and their tree cells are held during timing
-# repair, so that none of them is routed again.
-set held {}
+# Metal2 to Metal4 (flow/common/trunks.tcl).
+set trunk_nets {}
 foreach {net rule} $trunk_rules {
-  $net setDoNotTouch 1
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![$inst isFixed] && [lsearch -exact $held $inst] < 0} {
-      lappend held $inst
-      $inst setPlacementStatus FIRM
-      $inst setDoNotTouch 1
-    }
-  }
+  lappend trunk_nets $net
 }
-puts "trunk cells held during repair: [llength $held]"
+set held_trunks [hold_trunks $trunk_nets]
+puts "trunk cells held during repair: [llength [lindex $held_trunks 1]]"
 
 # REPAIR
 # Setup at the slow corner and hold at the fast one, each round legalised
@@ -222,12 +214,8 @@ check_strip
 # their TopMetal1 pins too.
 foreach {net rule} $trunk_rules {
   $net setNonDefaultRule $rule
-  $net setDoNotTouch 0
 }
-foreach inst $held {
-  $inst setDoNotTouch 0
-  $inst setPlacementStatus PLACED
-}
+release_trunks $held_trunks
 
 report_corners "global route, antenna diodes" $reports/5_1_global.txt a
 report_checks -corner slow -path_delay max -group_path_count 10 -format full_clock_expanded \
@@ -239,11 +227,16 @@ puts [exec cat $reports/5_1_global.txt]
 # TRUNK GUIDES
 # As in the partition, each trunk's guides below Metal5 are cut down to its
 # pins. A trunk that the global route took below Metal5 away from its pins
-# keeps its guides whole, since cut down they would no longer meet
-# (DRT-0218).
+# first has those guides lifted onto Metal5 and TopMetal1
+# (flow/common/trunks.tcl); kept whole, its trunk-alone route ran below
+# Metal5, and cut down without the lift its guides no longer met (DRT-0218).
 set lowest_trunk [[[ord::get_db_tech] findLayer [lindex [split $::env(TRUNK_ROUTING) -] 0]] getRoutingLevel]
+set highest_trunk [[[ord::get_db_tech] findLayer [lindex [split $::env(TRUNK_ROUTING) -] 1]] getRoutingLevel]
 set low [low_trunks $block $dbu $lowest_trunk]
 puts "trunks below the trunk layers away from their pins: [llength $low], such as [lrange $low 0 4]"
+puts "trunks lifted onto the trunk layers: [lift_low_trunk_guides $block $dbu $lowest_trunk $highest_trunk]"
+set low [low_trunks $block $dbu $lowest_trunk]
+puts "trunks below the trunk layers away from their pins after lifting: [llength $low]"
 puts "trunk guides cut down to their pins: [clip_trunk_guides $block $dbu $lowest_trunk]"
 
 # Detailed routing starts only with timing nearly met.
