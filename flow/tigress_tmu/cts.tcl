@@ -562,6 +562,16 @@ puts "trunk rule $::env(TRUNK_NDR) on $trunks nets"
 source [file join [file dirname [info script]] lift.tcl]
 lift_out_of_strip
 detailed_placement
+
+# Tree cells whose trunk pins reach no free Metal5 band move a row or two,
+# and are held while the other cells make room for them.
+source [file join $::env(FLOW_COMMON) trunks.tcl]
+source [file join [file dirname [info script]] strap_rows.tcl]
+lassign [tree_cells_off_straps $::env(TRUNK_PIN_REACH)] under moved
+set held [hold_tree_cells]
+detailed_placement
+release_tree_cells $held
+puts "tree cells with trunk pins under Metal5 straps: $under, moved $moved, left [tree_cells_under_straps $::env(TRUNK_PIN_REACH)]"
 check_placement -verbose
 check_strip
 

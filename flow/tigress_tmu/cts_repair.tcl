@@ -4,7 +4,9 @@ source [file join $::env(FLOW_COMMON) rc.tcl]
 source [file join $::env(FLOW_COMMON) checks.tcl]
 source [file join $::env(FLOW_COMMON) repair.tcl]
 source [file join $::env(FLOW_COMMON) report.tcl]
+source [file join $::env(FLOW_COMMON) trunks.tcl]
 source [file join [file dirname [info script]] lift.tcl]
+source [file join [file dirname [info script]] strap_rows.tcl]
 
 # CONSTRAINTS
 # With the tree built, the SDC counts the port budgets from the mean clock
@@ -55,18 +57,24 @@ global_connect
 # legalising them moves cells of the long paths across the groups by up to
 # 200 um. Setup and hold are repaired once more on the legal placement.
 lift_out_of_strip
+set held [hold_tree_cells]
 detailed_placement
+release_tree_cells $held
 estimate_parasitics -placement
 report_corners "repaired, legalised" $reports/4_cts.txt a
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 global_connect
 lift_out_of_strip
+set held [hold_tree_cells]
 detailed_placement
+release_tree_cells $held
 # Sizing only, for what the second legalisation moved
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap -skip_buffering
+set held [hold_tree_cells]
 detailed_placement
+release_tree_cells $held
 optimize_mirroring
 check_placement -verbose
 check_strip
@@ -84,6 +92,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 
 set summary [open $reports/4_cts.txt a]
 puts $summary "  standard cells [standard_cells], [expr {[standard_cells] - $cells}] added by repair"
+puts $summary "  tree cells with trunk pins under Metal5 straps [tree_cells_under_straps $::env(TRUNK_PIN_REACH)]"
 close $summary
 puts [exec cat $reports/4_cts.txt]
 
