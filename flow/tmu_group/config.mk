@@ -65,11 +65,13 @@ group_layers_env = SIGNAL_ROUTING=Metal2-Metal5 TRUNK_ROUTING=Metal4-Metal5
 # south edge of the lower centre, so global routing gets 100.
 # Setup is repaired at global route with 0.1 ns to spare, and on the
 # extracted routes with 0.05 ns. Detailed routing starts from a global route
-# that is within 0.35 ns of setup and 0.02 ns of hold. The estimates now
+# that is within 0.45 ns of setup and 0.02 ns of hold. The estimates now
 # read the extraction's loads, and the pair stage's corrected-delay
-# arithmetic stays 0.3 ns short at global route, as it was at extraction in
-# r04 (-0.311 ns), where the repair rounds on the extracted routes took it
-# to +0.068 ns. Slew and capacitance
+# arithmetic, some 45 gates from compare_deskew to result_data with little
+# wire, stays 0.3 to 0.45 ns short at global route (r08 -0.290, r10 -0.418
+# ns after the clock tree's +0.019 ns), as it was at extraction in r04
+# (-0.311 ns), where the repair rounds on the extracted routes took it to
+# +0.068 ns. Slew and capacitance
 # are repaired with 15% to spare, since the second detailed route moves
 # wires again.
 # Repair on the extracted routes runs for at most three rounds. Buffers
@@ -78,7 +80,7 @@ group_layers_env = SIGNAL_ROUTING=Metal2-Metal5 TRUNK_ROUTING=Metal4-Metal5
 # long.
 ECO_ROUNDS := 3
 group_route_env = ROUTE_ADJUSTMENTS="Metal2 0.5 Metal3 0.3 Metal4 0.1 Metal5 0.05" ROUTE_CONGESTION_ITERATIONS=100 \
-  ROUTE_SETUP_MARGIN=0.1 ECO_SETUP_MARGIN=0.05 ROUTE_START_SETUP=-0.35 ROUTE_START_HOLD=-0.02 ROUTE_ITERATIONS=64 \
+  ROUTE_SETUP_MARGIN=0.1 ECO_SETUP_MARGIN=0.05 ROUTE_START_SETUP=-0.45 ROUTE_START_HOLD=-0.02 ROUTE_ITERATIONS=64 \
   ELECTRICAL_MARGIN=15 ANTENNA_CELL=sg13g2_antennanp ANTENNA_MARGIN=10 ANTENNA_ROUNDS=3 ROUTE_RETRIES=3 \
   TRUNK_FENCE_LAYERS="Metal2 Metal3"
 GROUP_DETOUR := --limit 3 --min-span 20

@@ -29,6 +29,18 @@ global_route -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) -congest
 estimate_parasitics -global_routing
 report_corners "global route" $reports/5_1_global.txt w
 
+# HELD TRUNKS
+# As at the top, the trunks and their tree cells are held through the
+# repair rounds (flow/common/trunks.tcl).
+set trunk_nets {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    lappend trunk_nets $net
+  }
+}
+set held_trunks [hold_trunks $trunk_nets]
+puts "trunk cells held during repair: [llength [lindex $held_trunks 1]]"
+
 # REPAIR
 # The routes read 1.2 to 1.4 ns worse than the placement estimate on the
 # long nets of the bin updates and of the deskew reads, so setup is repaired
@@ -46,9 +58,13 @@ proc legalise {} {
   estimate_parasitics -global_routing
 }
 
-# Each setup round can string dozens of buffers on one path (50 on a path
-# from compare_deskew once, -1.75 ns after legalisation). The chains are
-# removed after every round, and the round ends by sizing alone.
+# A setup round with buffering can string dozens of buffers on one path (50
+# on a path from compare_deskew once, -1.75 ns after legalisation). The
+# first round's chains are removed before the legalisation that moves
+# cells by up to 240 um, and the round ends by sizing alone. The second
+# round sizes only: with buffering it strung more than a dozen buf_1 on
+# the worst path, and that path read -0.464 ns with its chains removed and
+# -1.597 ns after legalisation with them kept, against -0.418 ns sized.
 proc repair_setup {} {
   repair_timing -setup -skip_pin_swap -setup_margin $::env(ROUTE_SETUP_MARGIN)
   puts "removed [remove_buffer_chains] chained repair buffers"
@@ -61,14 +77,34 @@ repair_design -slew_margin $::env(ELECTRICAL_MARGIN) -cap_margin $::env(ELECTRIC
 repair_setup
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 legalise
-repair_setup
+repair_timing -setup -skip_pin_swap -skip_buffering -setup_margin $::env(ROUTE_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 legalise
 report_corners "global route, repaired" $reports/5_1_global.txt a
+release_trunks $held_trunks
+
+set micron [[ord::get_db_block] getDbUnitsPerMicron]
+set lowest [[[ord::get_db_tech] findLayer [lindex [split $::env(TRUNK_ROUTING) -] 0]] getRoutingLevel]
+puts "trunks off their layers after the repair rounds: [llength [low_trunks [ord::get_db_block] $micron $lowest]]"
 
 # ANTENNAS
+# As at the top, the trunks are made special for the repair, which then
+# leaves them out: a trunk that took a diode here was routed again off its
+# layers (four trunks on Metal2 and Metal3 after the rebuild with the pin
+# gap under mclk). The detailed route's antenna rounds mend the trunks on
+# their own layers.
 set held [hold_tree_cells]
+set trunk_nets {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL" && ![$net isSpecial]} {
+    $net setSpecial
+    lappend trunk_nets $net
+  }
+}
 repair_antennas $::env(ANTENNA_CELL) -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
+foreach net $trunk_nets {
+  $net clearSpecial
+}
 release_tree_cells $held
 global_connect
 check_placement -verbose
@@ -85,8 +121,6 @@ puts [exec cat $reports/5_1_global.txt]
 # TRUNK GUIDES
 # Every trunk must leave Metal4 and Metal5 only at its pins, else the
 # detailed router would follow its lower guides.
-set micron [[ord::get_db_block] getDbUnitsPerMicron]
-set lowest [[[ord::get_db_tech] findLayer [lindex [split $::env(TRUNK_ROUTING) -] 0]] getRoutingLevel]
 set low [low_trunks [ord::get_db_block] $micron $lowest]
 puts "trunks with guides below the trunk layers away from their pins: [llength $low]"
 if {[llength $low]} {
