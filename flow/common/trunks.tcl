@@ -147,7 +147,7 @@ proc lift_low_trunk_guides {block reach lowest highest} {
   set tech [$block getTech]
   set lifted 0
   foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] eq "NULL" || [llength [$net getBTerms]]} {
+    if {[$net getNonDefaultRule] eq "NULL"} {
       continue
     }
     set pins [trunk_pins $net]
@@ -190,10 +190,11 @@ proc clip_trunk_guides {block reach lowest} {
     }
     # A trunk with all its pins in one gcell and no guide on the lowest
     # trunk layer keeps its guides: cut down to its pins they would no
-    # longer meet. So does a clock port net. The partition's mclk pin has
-    # only the lower half of a free Metal5 band above a reserved lane, and
-    # its via stack leaves the row of Metal4 pins on Metal3.
-    if {![llength $uppers] || [llength [$net getBTerms]] || ![low_guides_at_pins $net $pins $reach $lowest]} {
+    # longer meet. The clock port nets are cut down too, now that no
+    # Metal4 pin stands under the partition's mclk pin: kept whole, the
+    # partition's mclk net ran 10 shapes on Metal2 and Metal3 beside its root
+    # buffer.
+    if {![llength $uppers] || ![low_guides_at_pins $net $pins $reach $lowest]} {
       incr kept
       continue
     }
