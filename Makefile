@@ -214,13 +214,17 @@ $(GROUP_DIR)/5_2_route.odb: $(GROUP_DIR)/5_2_route.inputs
 
 # Repair on the extracted routes: each round extracts, repairs setup, hold,
 # slew and capacitance, and routes the changed nets again, until a round
-# finds nothing to repair or ECO_ROUNDS have run
+# finds nothing to repair or ECO_ROUNDS have run. Then the trunks that the
+# rules script finds off their layers are routed again, for at most
+# TRUNK_CLEANUP_ROUNDS rounds.
 group_eco_scripts = $(FLOW_COMMON)/libs.tcl $(FLOW_COMMON)/rc.tcl $(FLOW_COMMON)/checks.tcl $(FLOW_COMMON)/repair.tcl \
   $(FLOW_COMMON)/report.tcl $(FLOW_COMMON)/trunks.tcl flow/$(GROUP)/extract.tcl $(FLOW_COMMON)/route_repair.tcl \
-  $(FLOW_COMMON)/detailed_route.tcl scripts/padding.py scripts/route_detours.py $(GROUP_SDC)
+  $(FLOW_COMMON)/detailed_route.tcl $(FLOW_COMMON)/trunk_cleanup.tcl scripts/check_rules.py scripts/padding.py \
+  scripts/route_detours.py $(GROUP_SDC)
 
 $(GROUP_DIR)/5_route.inputs: $(GROUP_DIR)/5_2_route.odb FORCE
-	$(call stamp,$@,$< $(group_eco_scripts),$(group_route_all_env) ECO_ROUNDS=$(ECO_ROUNDS) $(GROUP_DETOUR) $(GROUP_RIP_REACH))
+	$(call stamp,$@,$< $(group_eco_scripts),$(group_route_all_env) ECO_ROUNDS=$(ECO_ROUNDS) $(GROUP_DETOUR) $(GROUP_RIP_REACH) \
+	  TRUNK_CLEANUP_ROUNDS=$(TRUNK_CLEANUP_ROUNDS))
 
 $(GROUP_DIR)/5_route.odb: $(GROUP_DIR)/5_route.inputs
 	cp $(GROUP_DIR)/5_2_route.odb $(GROUP_DIR)/5_3_eco.odb
@@ -241,6 +245,21 @@ $(GROUP_DIR)/5_route.odb: $(GROUP_DIR)/5_route.inputs
 	    $(call log,$(GROUP_DIR),5_4_detours_$$round); \
 	done
 	cat $(GROUP_DIR)/reports/5_3_repair_*.txt
+	for round in $$(seq 1 $(TRUNK_CLEANUP_ROUNDS)); do \
+	  rm -rf $(GROUP_DIR)/reports/5_5_rules_$$round; status=0; \
+	  $(GROUP_PIN) $(OPENROAD_PYTHON) -exit scripts/check_rules.py partition $(GROUP_DIR)/5_3_eco.odb \
+	    $(GROUP_DIR)/reports/5_5_rules_$$round > $(GROUP_DIR)/logs/5_5_rules_$$round.log 2>&1 || status=$$?; \
+	  if [ $$status -gt 1 ] || [ ! -s $(GROUP_DIR)/reports/5_5_rules_$$round/summary.rpt ]; then \
+	    tail -5 $(GROUP_DIR)/logs/5_5_rules_$$round.log; exit 1; fi; \
+	  grep "^trunks" $(GROUP_DIR)/logs/5_5_rules_$$round.log; \
+	  if [ ! -s $(GROUP_DIR)/reports/5_5_rules_$$round/trunks.rpt ]; then break; fi; \
+	  env $(group_env) $(group_route_all_env) STAGE_INPUT=$(GROUP_DIR)/5_3_eco.odb STAGE_OUTPUT=$(GROUP_DIR)/5_5_cleanup.odb \
+	    TRUNK_REPORT=$(GROUP_DIR)/reports/5_5_rules_$$round/trunks.rpt \
+	    $(GROUP_PIN) $(OPENROAD) $(FLOW_COMMON)/trunk_cleanup.tcl $(call log,$(GROUP_DIR),5_5_cleanup_$$round); \
+	  env $(group_env) $(group_route_all_env) STAGE_INPUT=$(GROUP_DIR)/5_5_cleanup.odb STAGE_OUTPUT=$(GROUP_DIR)/5_3_eco.odb \
+	    ROUTE_REPORT=5_5_route_$$round ROUTE_AROUND_TRUNKS=0 ECO_NETS= $(GROUP_RIP_REACH) ROUTE_RIP_FIRST= \
+	    $(GROUP_PIN) $(OPENROAD) $(FLOW_COMMON)/detailed_route.tcl $(call log,$(GROUP_DIR),5_5_route_$$round); \
+	done
 	mv $(GROUP_DIR)/5_3_eco.odb $@
 
 # Finishing: fill, database, DEF and netlist, parasitics at three corners,

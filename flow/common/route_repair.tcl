@@ -76,7 +76,13 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design -slew_margin $::env(ELECTRICAL_MARGIN) -cap_margin $::env(ELECTRICAL_MARGIN) \
   -max_wire_length $::env(MAX_WIRE_LENGTH)
-repair_timing -setup -skip_pin_swap -setup_margin $::env(ECO_SETUP_MARGIN)
+# Buffering here builds each new tree from the global routes, and stopped a
+# partition round on a net whose incremental route reached one pin of three
+# (RSZ-0074) at +0.049 ns against the 0.05 ns margin. Such a round sizes
+# only.
+if {[catch {repair_timing -setup -skip_pin_swap -setup_margin $::env(ECO_SETUP_MARGIN)} message]} {
+  puts "setup repair with buffering stopped: $message"
+}
 puts "removed [remove_buffer_chains] chained repair buffers"
 repair_timing -setup -skip_pin_swap -skip_buffering -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)

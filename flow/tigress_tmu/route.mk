@@ -65,10 +65,11 @@ $(TOP_ROUTE_DIR)/5_2_route.odb: $(TOP_ROUTE_DIR)/5_2_route.inputs
 top_eco_scripts = $(FLOW_COMMON)/libs.tcl $(FLOW_COMMON)/rc.tcl $(FLOW_COMMON)/checks.tcl $(FLOW_COMMON)/repair.tcl \
   $(FLOW_COMMON)/report.tcl flow/$(TOP)/lift.tcl flow/$(TOP)/repair_hooks.tcl flow/$(GROUP)/extract.tcl \
   $(FLOW_COMMON)/route_repair.tcl $(FLOW_COMMON)/trunks.tcl $(FLOW_COMMON)/detailed_route.tcl scripts/padding.py \
-  scripts/route_detours.py $(TOP_SDC)
+  scripts/route_detours.py $(FLOW_COMMON)/trunk_cleanup.tcl scripts/check_rules.py $(TOP_SDC)
 
 $(TOP_ROUTE_DIR)/5_route.inputs: $(TOP_ROUTE_DIR)/5_2_route.odb FORCE
-	$(call stamp,$@,$< $(VIEWS) $(top_eco_scripts),$(top_route_all_env) $(top_eco_env) ECO_ROUNDS=$(TOP_ECO_ROUNDS) $(TOP_DETOUR) $(TOP_RIP_REACH))
+	$(call stamp,$@,$< $(VIEWS) $(top_eco_scripts),$(top_route_all_env) $(top_eco_env) ECO_ROUNDS=$(TOP_ECO_ROUNDS) $(TOP_DETOUR) $(TOP_RIP_REACH) \
+	  TRUNK_CLEANUP_ROUNDS=$(TRUNK_CLEANUP_ROUNDS))
 
 $(TOP_ROUTE_DIR)/5_route.odb: $(TOP_ROUTE_DIR)/5_route.inputs
 	cp $(TOP_ROUTE_DIR)/5_2_route.odb $(TOP_ROUTE_DIR)/5_3_eco.odb
@@ -92,6 +93,22 @@ $(TOP_ROUTE_DIR)/5_route.odb: $(TOP_ROUTE_DIR)/5_route.inputs
 	    $(call log,$(TOP_ROUTE_DIR),5_4_detours_$$round); \
 	done
 	if [ $(TOP_ECO_ROUNDS) -gt 0 ]; then cat $(TOP_ROUTE_DIR)/reports/5_3_repair_*.txt; fi
+	for round in $$(seq 1 $(TRUNK_CLEANUP_ROUNDS)); do \
+	  rm -rf $(TOP_ROUTE_DIR)/reports/5_5_rules_$$round; status=0; \
+	  $(TOP_ROUTE_PIN) $(OPENROAD_PYTHON) -exit scripts/check_rules.py top $(TOP_ROUTE_DIR)/5_3_eco.odb \
+	    $(TOP_ROUTE_DIR)/reports/5_5_rules_$$round > $(TOP_ROUTE_DIR)/logs/5_5_rules_$$round.log 2>&1 || status=$$?; \
+	  if [ $$status -gt 1 ] || [ ! -s $(TOP_ROUTE_DIR)/reports/5_5_rules_$$round/summary.rpt ]; then \
+	    tail -5 $(TOP_ROUTE_DIR)/logs/5_5_rules_$$round.log; exit 1; fi; \
+	  grep "^trunks" $(TOP_ROUTE_DIR)/logs/5_5_rules_$$round.log; \
+	  if [ ! -s $(TOP_ROUTE_DIR)/reports/5_5_rules_$$round/trunks.rpt ]; then break; fi; \
+	  env $(top_stage_env) $(top_route_all_env) STAGE_INPUT=$(TOP_ROUTE_DIR)/5_3_eco.odb \
+	    STAGE_OUTPUT=$(TOP_ROUTE_DIR)/5_5_cleanup.odb TRUNK_REPORT=$(TOP_ROUTE_DIR)/reports/5_5_rules_$$round/trunks.rpt \
+	    $(TOP_ROUTE_OPENROAD) $(FLOW_COMMON)/trunk_cleanup.tcl $(call log,$(TOP_ROUTE_DIR),5_5_cleanup_$$round); \
+	  env $(top_stage_env) $(top_route_all_env) $(top_eco_env) STAGE_INPUT=$(TOP_ROUTE_DIR)/5_5_cleanup.odb \
+	    STAGE_OUTPUT=$(TOP_ROUTE_DIR)/5_3_eco.odb ROUTE_REPORT=5_5_route_$$round ROUTE_AROUND_TRUNKS=0 ECO_NETS= \
+	    $(TOP_RIP_REACH) ROUTE_RIP_FIRST= \
+	    $(TOP_ROUTE_OPENROAD) $(FLOW_COMMON)/detailed_route.tcl $(call log,$(TOP_ROUTE_DIR),5_5_route_$$round); \
+	done
 	mv $(TOP_ROUTE_DIR)/5_3_eco.odb $@
 
 # Finishing: fill, database, DEF and netlist, parasitics at three corners,

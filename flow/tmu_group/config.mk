@@ -79,6 +79,10 @@ group_layers_env = SIGNAL_ROUTING=Metal2-Metal5 TRUNK_ROUTING=Metal4-Metal5
 # again after a round may be at most three times its pins' half perimeter
 # long.
 ECO_ROUNDS := 3
+
+# A round of rerouting the trunks that the rules script names took the
+# partition from 32 shapes off Metal4 and Metal5 to 18.
+TRUNK_CLEANUP_ROUNDS := 2
 group_route_env = ROUTE_ADJUSTMENTS="Metal2 0.5 Metal3 0.3 Metal4 0.1 Metal5 0.05" ROUTE_CONGESTION_ITERATIONS=100 \
   ROUTE_SETUP_MARGIN=0.1 ECO_SETUP_MARGIN=0.05 ROUTE_START_SETUP=-0.45 ROUTE_START_HOLD=-0.02 ROUTE_ITERATIONS=64 \
   ELECTRICAL_MARGIN=15 ANTENNA_CELL=sg13g2_antennanp ANTENNA_MARGIN=10 ANTENNA_ROUNDS=3 ROUTE_RETRIES=3 \
