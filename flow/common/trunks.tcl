@@ -152,19 +152,37 @@ proc lift_low_trunk_guides {block reach lowest highest} {
     }
     set pins [trunk_pins $net]
     set away {}
+    set at_pins {}
     foreach guide [$net getGuides] {
-      if {[[$guide getLayer] getRoutingLevel] < $lowest && ![guide_meets_pins $guide $pins $reach]} {
+      if {[[$guide getLayer] getRoutingLevel] >= $lowest} {
+        continue
+      }
+      if {[guide_meets_pins $guide $pins $reach]} {
+        lappend at_pins $guide
+      } else {
         lappend away $guide
       }
     }
     if {![llength $away]} {
       continue
     }
-    foreach guide $away {
-      for {set level $lowest} {$level <= $highest} {incr level} {
+    # The gcells at the pins get every layer up to the trunk layers too, so
+    # that the lifted guides meet the via stacks at the pins (without them
+    # three of the top's lifted trunks stopped the router with DRT-0218).
+    set made [dict create]
+    foreach guide [concat $away $at_pins] {
+      set first [expr {[lsearch -exact $at_pins $guide] < 0 ? $lowest : [[$guide getLayer] getRoutingLevel] + 1}]
+      for {set level $first} {$level <= $highest} {incr level} {
+        set key [list $level {*}[box_list [$guide getBox]]]
+        if {[dict exists $made $key]} {
+          continue
+        }
+        dict set made $key 1
         set layer [$tech findRoutingLayer $level]
         odb::dbGuide_create $net $layer $layer [$guide getBox] 0
       }
+    }
+    foreach guide $away {
       odb::dbGuide_destroy $guide
     }
     incr lifted

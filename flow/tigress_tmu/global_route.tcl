@@ -172,7 +172,15 @@ proc repair_setup {} {
   repair_timing -setup -skip_pin_swap -skip_buffering -setup_margin $::env(ROUTE_SETUP_MARGIN)
 }
 
+# The repeaters of repair_design stopped its own incremental route on the
+# congestion at the log macros once (GRT-0232), where the first route had
+# none. Congestion is allowed there, and the next legalisation's incremental
+# route, which routes the repeaters' nets again, fails on any overflow left.
+# A second route from scratch after the repair rounds kept 52 overflows over
+# the corner of a log macro after 100 rounds.
+grt::set_allow_congestion 1
 repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
+grt::set_allow_congestion 0
 repair_setup
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 legalise
