@@ -303,6 +303,13 @@ $(GROUP_DIR)/6_final.gds: $(GROUP_DIR)/6_final.odb
 	  -rd out_file=$(GROUP_DIR)/6_final.tmp.gds -r $(FLOW_HOME)/util/def2stream.py $(call log,$(GROUP_DIR),6_5_gds)
 	mv $(GROUP_DIR)/6_final.tmp.gds $@
 
+# The floorplan picture of the run records: cells coloured by unit, macros
+# outlined, no wires
+$(GROUP_DIR)/6_units.png: $(GROUP_DIR)/6_final.odb scripts/floorplan_image.py
+	$(GROUP_PIN) klayout -zz -r scripts/floorplan_image.py -rd layout_def=$(GROUP_DIR)/6_final.def -rd png=$@ \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEF) $(foreach macro,$(GROUP_MACROS),$(SRAM_DIR)/lef/$(macro).lef)" \
+	  $(call log,$(GROUP_DIR),6_7_units)
+
 $(GROUP_DIR)/6_final.png: $(GROUP_DIR)/6_final.odb scripts/layout_image.py
 	$(GROUP_PIN) klayout -zz -r scripts/layout_image.py -rd layout_def=$(GROUP_DIR)/6_final.def -rd png=$@ \
 	  -rd lefs="$(TECH_LEF) $(CELL_LEF) $(foreach macro,$(GROUP_MACROS),$(SRAM_DIR)/lef/$(macro).lef)" \
@@ -311,7 +318,7 @@ $(GROUP_DIR)/6_final.png: $(GROUP_DIR)/6_final.odb scripts/layout_image.py
 .PHONY: group-cts group-route group-final group-views group-rules group-topmetal2 group-signoff
 group-cts: $(GROUP_DIR)/4_cts.odb
 group-route: $(GROUP_DIR)/5_route.odb
-group-final: $(GROUP_DIR)/6_final.odb $(GROUP_DIR)/6_final.gds $(GROUP_DIR)/6_final.png
+group-final: $(GROUP_DIR)/6_final.odb $(GROUP_DIR)/6_final.gds $(GROUP_DIR)/6_final.png $(GROUP_DIR)/6_units.png
 
 # Views for the top, from the routed database and its parasitics
 group-views: $(GROUP_DIR)/6_final.odb

@@ -13,7 +13,7 @@ TOP_LEFS = $(TECH_LEF) $(CELL_LEF) $(foreach macro,$(TOP_MACROS),$(SRAM_DIR)/lef
 
 .PHONY: top-route top-final
 top-route: $(TOP_ROUTE_DIR)/5_route.odb
-top-final: $(TOP_ROUTE_DIR)/6_final.odb $(TOP_ROUTE_DIR)/6_final.gds $(TOP_ROUTE_DIR)/6_final.png
+top-final: $(TOP_ROUTE_DIR)/6_final.odb $(TOP_ROUTE_DIR)/6_final.gds $(TOP_ROUTE_DIR)/6_final.png $(TOP_ROUTE_DIR)/6_units.png
 
 # Global route: diodes at the partitions' pins, global route with repair
 # and antenna diodes
@@ -154,6 +154,10 @@ $(TOP_ROUTE_DIR)/6_final.gds: $(TOP_ROUTE_DIR)/6_gds.inputs
 	  -rd tech_file=$(TOP_ROUTE_DIR)/klayout.lyt -rd out_file=$(TOP_ROUTE_DIR)/6_final.tmp.gds \
 	  -r $(FLOW_HOME)/util/def2stream.py $(call log,$(TOP_ROUTE_DIR),6_5_gds)
 	mv $(TOP_ROUTE_DIR)/6_final.tmp.gds $@
+
+$(TOP_ROUTE_DIR)/6_units.png: $(TOP_ROUTE_DIR)/6_final.odb scripts/floorplan_image.py
+	$(TOP_ROUTE_PIN) klayout -zz -r scripts/floorplan_image.py -rd layout_def=$(TOP_ROUTE_DIR)/6_final.def -rd png=$@ \
+	  -rd lefs="$(TOP_LEFS)" -rd depth=2 $(call log,$(TOP_ROUTE_DIR),6_7_units)
 
 $(TOP_ROUTE_DIR)/6_final.png: $(TOP_ROUTE_DIR)/6_final.odb scripts/layout_image.py
 	$(TOP_ROUTE_PIN) klayout -zz -r scripts/layout_image.py -rd layout_def=$(TOP_ROUTE_DIR)/6_final.def -rd png=$@ \
