@@ -70,9 +70,12 @@ proc sram_grids {} {
     set pattern "^[string map {. \\.} $name]\$"
     define_pdn_grid -name $name -macro -instances $pattern -voltage_domains Core -grid_over_boundary -halo {0 0 0 0}
     if {[$inst getOrient] in {R0 R180 MX MY}} {
-      # An upright macro's bars run north to south. Metal5 straps in every
-      # free band alternate between VDD and VSS, so each bar meets its own.
-      add_pdn_stripe -grid $name -layer Metal5 -width 1.0 -spacing 0.68 -pitch 3.36 -offset [band_offset $bottom]
+      # An upright macro's bars run north to south. A VDD and a VSS strap
+      # stand in neighbouring free bands, so each bar meets its own, and one
+      # pair in two is left out: with a strap in every band, Metal5 had no
+      # room over the top's log macros, and the global route overflowed
+      # there after repair.
+      add_pdn_stripe -grid $name -layer Metal5 -width 1.0 -spacing 0.68 -pitch 6.72 -offset [band_offset $bottom]
     } else {
       dict for {centre net} [sram_bands $inst] {
         add_pdn_stripe -grid $name -layer Metal5 -width 1.0 -pitch $height -number_of_straps 1 \
