@@ -28,6 +28,11 @@ r08 tmu_group    route        n/a      n/a     n/a    0        6     n/a        
 r09 tigress_tmu  placement    +0.002   0.000   n/a    n/a      n/a   n/a          3b52c7b
 r09 tigress_tmu  clock tree   +0.013   0.000   +0.042 n/a      n/a   n/a          3b52c7b
 r09 tigress_tmu  global route +0.111   0.000   +0.050 0        n/a   n/a          3b52c7b
+r10 tmu_group    global route -0.418   -5.693  +0.050 0        n/a   n/a          3a81620
+r10 tmu_group    route        +0.056   0.000   +0.051 0        0     363,020      3a81620
+r10 tmu_group    global route -0.299   -3.359  +0.053 0        n/a   n/a          d8e09ec
+r10 tmu_group    route        +0.320   0.000   +0.036 0        0     359,612      d8e09ec
+r11 tigress_tmu  clock tree   +0.023   0.000   +0.050 n/a      n/a   n/a          872233e
 === ============ ============ ======== ======= ====== ======== ===== ============ =======
 
 Records:
@@ -44,3 +49,7 @@ Records:
   partition's trunks routed first.
 * :doc:`r09_tigress_tmu_revision1`, revision 1 of the top on the freeze
   outline, to global route.
+* :doc:`r10_tmu_group_rebuild`, the partition rebuilt with the pin gap under
+  ``mclk``, its trunks on their layers and its sign-off.
+* :doc:`r11_tigress_tmu_trunks`, the top's tree cells off the Metal5 straps
+  and its trunks into the clock gates lifted onto the trunk layers.

@@ -6,43 +6,41 @@ the drive edge that caused it, removes the deskew of both paths and keeps
 per-pin delay statistics, one measurement per 8.695 ns cycle in each of four
 hardened partitions (`tmu_group`) under the top level `tigress_tmu`.
 
-![Routed partition](runs/r04_tmu_group_route.png)
+![Partition, cells coloured by unit](runs/r10_tmu_group_units.png)
 
-The design is **not signed off**. The partition's routed database of r04 passes the
-sign-off command, but it was built by the flow before the wire parasitics
-were fitted and the trunks routed first, and its trunks break the rules
-script. The partition rebuilt with those changes (r08) stopped in its
-detailed route on one short of the `mclk` port net. The top's RTL changed
+The design is **not signed off**. The partition `tmu_group`, rebuilt with
+the current flow, passes the sign-off command (SIGNOFF PASS, r10 at
+d8e09ec) and the rules script reads 0 / 0 / 0 on it. The top's RTL changed
 after the freeze (revision 1, see `doc/specification.rst`): the limits and
 fail counters moved into the groups' limit checks, and the top went back to
-the freeze outline. The revised top is placed, has its clock tree and routes
-globally with no overflow on that outline, but it has not been routed in
-detail or signed off; its earlier routed database (r07) belongs to the RTL
-before the revision.
+the freeze outline. The revised top has been placed, given its clock tree
+and routed globally, but it has not been routed in detail or signed off.
+On the rebuilt partition's views its global route stopped on congestion
+over the log macros during repair (r11).
 
 ## Targets and results
 
-Figures name the run and commit behind them. The top's revised figures
-come from r09, which ran with the partition views of r04.
+Figures name the run and commit behind them.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Measurement rate | at least 460.0 Msps | 460.03 Msps | bench `+test=workload`, 70759cf |
 | Compare-to-log latency | at most 9 cycles | 8 cycles | bench `+test=workload`, 70759cf |
 | Bench, coverage, mutants (top's draw) | pass, 90%, 85% and 70% | 12 runs pass, 100% lines and 99.2% branches, 30 of 30 and 20 of 20 | `signoff --only lock,design,bench,coverage,mutants`, 70759cf |
-| `signoff`, partition | SIGNOFF PASS | SIGNOFF PASS on r04's database, built by the flow before r08's changes; the rebuild (r08) did not finish | [r04](runs/r04_tmu_group_route.rst), [r08](runs/r08_tmu_group_trunks.rst) |
+| `signoff`, partition | SIGNOFF PASS | SIGNOFF PASS (29 items) | [r10](runs/r10_tmu_group_rebuild.rst), d8e09ec |
 | `signoff`, top | SIGNOFF PASS | not run on the revised top; SIGNOFF OPEN on the r07 top before the revision | [r07](runs/r07_tigress_tmu_final.rst) |
-| Setup (slow) and hold (fast), partition, extracted | met | +0.068 ns, +0.051 ns (r04); r08 read -0.290 ns and +0.052 ns at global route | [r04](runs/r04_tmu_group_route.rst), [r08](runs/r08_tmu_group_trunks.rst) |
-| Setup and hold, top, at global route | met | +0.111 ns, +0.050 ns (estimates fitted to extraction) | [r09](runs/r09_tigress_tmu_revision1.rst) |
+| Setup (slow) and hold (fast), partition, extracted | met | +0.320 ns, +0.036 ns | [r10](runs/r10_tmu_group_rebuild.rst), d8e09ec |
+| Setup and hold, top, at global route | met | +0.109 ns, +0.050 ns on the partition views before r10's second build; stopped in repair on r10's views | [r11](runs/r11_tigress_tmu_trunks.rst) |
 | Setup (slow) and hold (slow, fast), top, extracted | met | not yet for the revised top (r07 before it: -2.095, -0.489, -0.211 ns) | [r07](runs/r07_tigress_tmu_final.rst) |
-| Top global route overflow on the freeze outline | 0 | 0 | [r09](runs/r09_tigress_tmu_revision1.rst) |
-| Routing violations and antenna nets, partition | 0, 0 | 0, 0 (r04); r08 stopped at 1 violation | [r04](runs/r04_tmu_group_route.rst), [r08](runs/r08_tmu_group_trunks.rst) |
-| Static IR drop, partition and top share | 1.0% each | 0.114% (r04) and 0.045% (r07 top) from the sign-off's `ir` check | [r04](runs/r04_tmu_group_route.rst), [r07](runs/r07_tigress_tmu_final.rst) |
-| Rules script, partition (padding, trunks, reserved tracks) | 0, 0, 0 | 0, 63, 0 (r04); 0, 5, 1 on r08's unfinished route | [r04](runs/r04_tmu_group_route.rst), [r08](runs/r08_tmu_group_trunks.rst) |
+| Top global route overflow on the freeze outline | 0 | 0 at the first route; overflow after repair on r10's views | [r09](runs/r09_tigress_tmu_revision1.rst), [r11](runs/r11_tigress_tmu_trunks.rst) |
+| Routing violations and antenna nets, partition | 0, 0 | 0, 0 | [r10](runs/r10_tmu_group_rebuild.rst), d8e09ec |
+| Static IR drop, partition (VDD, VSS) | 1.0% | 0.108%, 0.114% | [r10](runs/r10_tmu_group_rebuild.rst), d8e09ec |
+| Static IR drop, top | 1.0% | not yet for the revised top | |
+| Power at the workload's activity, partition | none | 19.19 mW | [r10](runs/r10_tmu_group_rebuild.rst), d8e09ec |
+| Rules script, partition (padding, trunks, reserved tracks) | 0, 0, 0 | 0, 0, 0 | [r10](runs/r10_tmu_group_rebuild.rst), `runs/rules/tmu_group`, d8e09ec |
 | Rules script, top | 0, 0, 0 | not yet for the revised top (r07: 0, 153, 0) | [r07](runs/r07_tigress_tmu_final.rst) |
-| TopMetal2 in the GDS | none | none (r04) | `make group-topmetal2` |
 | Scan chains of the top, longest | about 500 | 478 flops | [r09](runs/r09_tigress_tmu_revision1.rst) |
-| Partition utilization at global placement | 56% | 55.7% | [r04](runs/r04_tmu_group_route.rst), [r08](runs/r08_tmu_group_trunks.rst) |
+| Partition utilization at global placement | 56% | 55.7% | [r02](runs/r02_tmu_group_place.rst) |
 | Outline, partition and top | fixed at RTL freeze | 759.84 x 1286.25 um, 3154.56 x 1608.81 um (1.96) | [r09](runs/r09_tigress_tmu_revision1.rst) |
 | Channels between partitions | at most 25 um | 24.96 um | [r03](runs/r03_tigress_tmu_place.rst) |
 
@@ -68,10 +66,17 @@ Closed:
   global route's estimates now read 0.97 to 1.0 of the extraction, against
   0.74 to 0.85 with the platform's values.
 * Clock trunks routed first, alone behind a fence on the lower layers,
-  held while the other nets route and then released; tree cells held
-  through every legalisation. One detailed route and one repair-round
-  script serve both levels, and each repair round reports the detour of
-  every net it routed again and fails above three times its span.
+  held while the other nets route and then released with their guides;
+  trunks and tree cells held through the global route's repair rounds and
+  every legalisation; after the repair on the extracted routes, every trunk
+  that the rules script names is routed again. One detailed route, one
+  repair-round and one cleanup script serve both levels, and each repair
+  round reports the detour of every net it routed again and fails above
+  three times its span.
+* The partition (r10): rebuilt from its floorplan with the pin gap under
+  `mclk`, its tie cells beside the SRAM pins they drive, SIGNOFF PASS and
+  rules 0 / 0 / 0. The floorplan picture of each routed level, cells
+  coloured by unit (`scripts/floorplan_image.py`, `6_units.png`).
 * The top's clock pins are on TopMetal1, so its clock port nets take the
   trunk rule. Its mclk port registers take their clock from buffers of
   their own near the mean arrival. The SDCs set the fanout limit of 8.
@@ -89,21 +94,17 @@ Closed:
 Open, with the items listed in `signoff/pending`:
 
 * The revised top has not been routed in detail, extracted or signed off.
-  A detailed route with the trunks first ran only as a trial on r04's
-  partition views: the trunks alone kept 189 violations behind the fence at
-  the top (113 on Metal4, mostly at the trees of the limit checks' gated
-  clocks).
-* The partition's rebuild with fitted parasitics and trunks routed first
-  stopped in its finishing detailed route: the `mclk` port net keeps a short
-  against the reserved lane under its pin, which stands straight over the
-  Metal4 pin of `cfg_rdata[4]`, and two trunks were left without wires
-  ([r08](runs/r08_tmu_group_trunks.rst)). The north pin row now leaves a
-  gap under `mclk` (662ee5e). A rebuild with it crashed OpenROAD (signal
-  11 in the global router's net removal under `remove_buffers`) in the
-  global route's repair, so nothing shows yet that a clean `make` gets past
-  these stages. r04's
-  database, built by the earlier flow, still passes the sign-off command, but
-  its trunks leave 63 shapes off Metal4 and Metal5 in the rules script.
+  On the views of the rebuilt partition its global route stopped in repair
+  on congestion over the log macros (GRT-0232), where the macros' Metal5
+  straps filled every free band. The grid over upright macros now leaves
+  one pair of bands in two free; the top has not yet been routed with it
+  ([r11](runs/r11_tigress_tmu_trunks.rst)).
+* A trial trunk-first route of the top on older partition views, with the
+  tree cells moved off the Metal5 straps, went from 189 to 11 violations in
+  the trunks' own route ([r11](runs/r11_tigress_tmu_trunks.rst)); its
+  finishing route, repair rounds and rules script have not run.
+* Flat timing, scan shift, the four-state simulation and the hand-off views
+  have not run on the rebuilt partition with a routed top.
 * Hold at the top: r07's 2,508 hold buffers came from the single-gated
   limit table (668), the partitions' outputs (579) and the stream ports of
   groups 0 and 3 (248). With revision 1 the clock tree takes 555. Clocking
@@ -142,7 +143,7 @@ GDS, and `make signoff` builds both from this checkout and runs the
 sign-off command, the project's own checks (rules, TopMetal2, flat timing,
 scan shift, four-state, figures, formal proofs, the unit bench) and the
 hand-off views. `make signoff` has not run end to end: the revised top has
-not been routed, and the partition's checks ran one by one at the commits
-that [r04](runs/r04_tmu_group_route.rst), [r08](runs/r08_tmu_group_trunks.rst) names.
+not been routed, and the partition's checks ran one by one at the commit
+that [r10](runs/r10_tmu_group_rebuild.rst) names.
 
 `build/` holds every result and is rebuilt by make from committed files.
