@@ -33,6 +33,8 @@ r10 tmu_group    route        +0.056   0.000   +0.051 0        0     363,020    
 r10 tmu_group    global route -0.299   -3.359  +0.053 0        n/a   n/a          d8e09ec
 r10 tmu_group    route        +0.320   0.000   +0.036 0        0     359,612      d8e09ec
 r11 tigress_tmu  clock tree   +0.023   0.000   +0.050 n/a      n/a   n/a          872233e
+r11 tigress_tmu  clock tree   +0.055   0.000   +0.045 n/a      n/a   n/a          af87919
+r11 tigress_tmu  global route +0.102   0.000   +0.050 0        n/a   n/a          af87919
 === ============ ============ ======== ======= ====== ======== ===== ============ =======
 
 Records:

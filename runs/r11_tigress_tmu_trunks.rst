@@ -116,12 +116,22 @@ yet. The grid now leaves one pair of
 bands in two free over an upright macro (``flow/common/pdn.tcl``); the
 partition's macros are turned and keep their own straps.
 
+With the freed bands the top built again from its floorplan on the views
+of r10's second build (af87919). Its clock tree moved 121 of 122 tree cells
+off the straps (one had no free row within three), and its global route
+passed repair with no overflow and no congestion stop::
+
+    global route
+      setup slow wns  -0.653 ns     hold  fast wns  -0.082 ns
+    global route, repaired
+      setup slow wns   0.102 ns     hold  fast wns   0.050 ns
+    trunks lifted onto the trunk layers: 9
+
 Not done
 --------
 
-* The top has not been routed on the rebuilt partition's views with the
-  freed bands, so none of the above shows yet that its global route passes
-  repair without overflow.
+* The detailed route of that build was running when this record was
+  written.
 * The trunks' finishing route, the repair rounds, the trunk cleanup, the
   rules script and the sign-off have not run on the revised top.
 * The IR drop over the log macros with half their Metal5 straps has not

@@ -14,9 +14,9 @@ d8e09ec) and the rules script reads 0 / 0 / 0 on it. The top's RTL changed
 after the freeze (revision 1, see `doc/specification.rst`): the limits and
 fail counters moved into the groups' limit checks, and the top went back to
 the freeze outline. The revised top has been placed, given its clock tree
-and routed globally, but it has not been routed in detail or signed off.
-On the rebuilt partition's views its global route stopped on congestion
-over the log macros during repair (r11).
+and routed globally on the rebuilt partition's views (setup +0.102 ns, hold
++0.050 ns, no overflow, r11 at af87919), but it has not been routed in
+detail or signed off.
 
 ## Targets and results
 
@@ -30,9 +30,9 @@ Figures name the run and commit behind them.
 | `signoff`, partition | SIGNOFF PASS | SIGNOFF PASS (29 items) | [r10](runs/r10_tmu_group_rebuild.rst), d8e09ec |
 | `signoff`, top | SIGNOFF PASS | not run on the revised top; SIGNOFF OPEN on the r07 top before the revision | [r07](runs/r07_tigress_tmu_final.rst) |
 | Setup (slow) and hold (fast), partition, extracted | met | +0.320 ns, +0.036 ns | [r10](runs/r10_tmu_group_rebuild.rst), d8e09ec |
-| Setup and hold, top, at global route | met | +0.109 ns, +0.050 ns on the partition views before r10's second build; stopped in repair on r10's views | [r11](runs/r11_tigress_tmu_trunks.rst) |
+| Setup and hold, top, at global route | met | +0.102 ns, +0.050 ns on r10's views | [r11](runs/r11_tigress_tmu_trunks.rst), af87919 |
 | Setup (slow) and hold (slow, fast), top, extracted | met | not yet for the revised top (r07 before it: -2.095, -0.489, -0.211 ns) | [r07](runs/r07_tigress_tmu_final.rst) |
-| Top global route overflow on the freeze outline | 0 | 0 at the first route; overflow after repair on r10's views | [r09](runs/r09_tigress_tmu_revision1.rst), [r11](runs/r11_tigress_tmu_trunks.rst) |
+| Top global route overflow on the freeze outline | 0 | 0 after repair | [r11](runs/r11_tigress_tmu_trunks.rst), af87919 |
 | Routing violations and antenna nets, partition | 0, 0 | 0, 0 | [r10](runs/r10_tmu_group_rebuild.rst), d8e09ec |
 | Static IR drop, partition (VDD, VSS) | 1.0% | 0.108%, 0.114% | [r10](runs/r10_tmu_group_rebuild.rst), d8e09ec |
 | Static IR drop, top | 1.0% | not yet for the revised top | |
@@ -94,11 +94,11 @@ Closed:
 Open, with the items listed in `signoff/pending`:
 
 * The revised top has not been routed in detail, extracted or signed off.
-  On the views of the rebuilt partition its global route stopped in repair
-  on congestion over the log macros (GRT-0232), where the macros' Metal5
-  straps filled every free band. The grid over upright macros now leaves
-  one pair of bands in two free; the top has not yet been routed with it
-  ([r11](runs/r11_tigress_tmu_trunks.rst)).
+  On the views of the rebuilt partition its global route first stopped in
+  repair on congestion over the log macros (GRT-0232), where the macros'
+  Metal5 straps filled every free band. With one pair of bands in two left
+  free it passes ([r11](runs/r11_tigress_tmu_trunks.rst)); the IR drop over
+  the log macros with half their straps is not measured yet.
 * A trial trunk-first route of the top on older partition views, with the
   tree cells moved off the Metal5 straps, went from 189 to 11 violations in
   the trunks' own route ([r11](runs/r11_tigress_tmu_trunks.rst)); its
