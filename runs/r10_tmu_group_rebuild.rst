@@ -204,6 +204,20 @@ The ``record`` item compares a run with ``runs/signoff.csv``, so it was not
 applicable on the run that wrote the file. Its views for the top were
 written from this database, one corner a session.
 
+Hand-off views
+--------------
+
+The partition's part of ``make handoff`` ran on the second build, each view
+read back by the tool that uses it (``build/handoff/tmu_group/check.txt``)::
+
+    HANDOFF LEF tmu_group.lef: 759.84 x 1286.25 um, 272 signal pins, 183 with gate data
+    HANDOFF Liberty tmu_group_slow.lib: 282 pins
+    HANDOFF GDS build/handoff/tmu_group/tmu_group.gds: 759.84 x 1286.25 um, 338 cells
+    HANDOFF netlist tmu_group.v: 22267 instances of 48 cells, 272 ports
+    HANDOFF timing func slow: setup wns 0.320 ns, hold wns 0.085 ns
+    HANDOFF timing func fast: setup wns 3.681 ns, hold wns 0.036 ns
+    HANDOFF timing shift fast: setup wns 34.047 ns, hold wns 0.036 ns
+
 Not done
 --------
 
