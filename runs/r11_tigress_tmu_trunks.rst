@@ -127,6 +127,17 @@ passed repair with no overflow and no congestion stop::
       setup slow wns   0.102 ns     hold  fast wns   0.050 ns
     trunks lifted onto the trunk layers: 9
 
+The nets across the cuts at the log macros (``scripts/cut_nets.py``) stay
+where r09 had them:
+
+============================ ========= ========= ========= =========
+Database                     low west  low east  high west high east
+============================ ========= ========= ========= =========
+r09, global route (guides)   322       265       334       351
+r11, placed                  296       210       259       300
+r11, global route (guides)   334       275       337       352
+============================ ========= ========= ========= =========
+
 Not done
 --------
 
