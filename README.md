@@ -8,9 +8,11 @@ hardened partitions (`tmu_group`) under the top level `tigress_tmu`.
 
 ![Partition, cells coloured by unit](runs/r10_tmu_group_units.png)
 
-The design is **not signed off**. The partition `tmu_group`, rebuilt with
-the current flow, passes the sign-off command (SIGNOFF PASS, r10 at
-d8e09ec) and the rules script reads 0 / 0 / 0 on it. The top's RTL changed
+The design is **not signed off**. The partition `tmu_group`, rebuilt by
+the flow at d8e09ec, passes the sign-off command (SIGNOFF PASS, r10), and
+the rules script reads 0 / 0 / 0 on it. Later commits change the flow of
+the top and of upright SRAMs only, which the partition does not use, but a
+clean build at them has not been run. The top's RTL changed
 after the freeze (revision 1, see `doc/specification.rst`): the limits and
 fail counters moved into the groups' limit checks, and the top went back to
 the freeze outline. The revised top has been placed, given its clock tree
