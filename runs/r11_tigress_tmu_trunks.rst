@@ -141,8 +141,10 @@ r11, global route (guides)   334       275       337       352
 Not done
 --------
 
-* The detailed route of that build was running when this record was
-  written.
+* In that build the trunks' own route ended at 7 violations (five Metal5
+  shorts across reserved lanes, one Metal4 short and one Metal3 spacing
+  with the fence) after 64 minutes; the route of the other nets around
+  them was running when this record was written.
 * The trunks' finishing route, the repair rounds, the trunk cleanup, the
   rules script and the sign-off have not run on the revised top.
 * The IR drop over the log macros with half their Metal5 straps has not

@@ -101,10 +101,11 @@ Open, with the items listed in `signoff/pending`:
   Metal5 straps filled every free band. With one pair of bands in two left
   free it passes ([r11](runs/r11_tigress_tmu_trunks.rst)); the IR drop over
   the log macros with half their straps is not measured yet.
-* A trial trunk-first route of the top on older partition views, with the
-  tree cells moved off the Metal5 straps, went from 189 to 11 violations in
-  the trunks' own route ([r11](runs/r11_tigress_tmu_trunks.rst)); its
-  finishing route, repair rounds and rules script have not run.
+* With the tree cells moved off the Metal5 straps, the trunks' own route at
+  the top went from 189 violations (trial on older partition views) to 7 on
+  the signed-off partition's views ([r11](runs/r11_tigress_tmu_trunks.rst));
+  the top's finishing route, repair rounds, trunk cleanup and rules script
+  have not run.
 * Flat timing, scan shift, the four-state simulation and the hand-off views
   have not run on the rebuilt partition with a routed top.
 * Hold at the top: r07's 2,508 hold buffers came from the single-gated
