@@ -218,6 +218,10 @@ read back by the tool that uses it (``build/handoff/tmu_group/check.txt``)::
     HANDOFF timing func fast: setup wns 3.681 ns, hold wns 0.036 ns
     HANDOFF timing shift fast: setup wns 34.047 ns, hold wns 0.036 ns
 
+A clean build from synthesis in a folder of its own at f16f730, with the
+same thread count, gave a final DEF identical byte for byte to the signed-off
+one, and the same setup and hold at extraction.
+
 Not done
 --------
 

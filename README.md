@@ -10,9 +10,9 @@ hardened partitions (`tmu_group`) under the top level `tigress_tmu`.
 
 The design is **not signed off**. The partition `tmu_group`, rebuilt by
 the flow at d8e09ec, passes the sign-off command (SIGNOFF PASS, r10), and
-the rules script reads 0 / 0 / 0 on it. Later commits change the flow of
-the top and of upright SRAMs only, which the partition does not use, but a
-clean build at them has not been run. The top's RTL changed
+the rules script reads 0 / 0 / 0 on it. A clean build of the partition in
+a folder of its own at f16f730 gave the same final DEF, byte for byte, and
+the same timing. The top's RTL changed
 after the freeze (revision 1, see `doc/specification.rst`): the limits and
 fail counters moved into the groups' limit checks, and the top went back to
 the freeze outline. The revised top has been placed, given its clock tree
