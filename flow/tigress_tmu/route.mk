@@ -31,7 +31,10 @@ $(TOP_ROUTE_DIR)/5_1_global.odb: $(TOP_ROUTE_DIR)/5_1_global.inputs
 	mv $@.tmp $@
 
 # Detailed route, trunks first, with a second session after a finishing
-# route that keeps violations, as in the partition
+# route that keeps violations, as in the partition. The trunk and signal
+# passes take about an hour each: each leaves a key with the digest of the
+# stage's inputs, and a rerun on the same inputs starts after the last pass
+# whose key matches.
 top_detail_scripts = $(FLOW_COMMON)/libs.tcl $(FLOW_COMMON)/checks.tcl $(FLOW_COMMON)/trunks.tcl \
   $(FLOW_COMMON)/route_trunks.tcl $(FLOW_COMMON)/detailed_route.tcl scripts/trunk_fence.py scripts/hold_trunks.py \
   scripts/padding.py
@@ -41,16 +44,30 @@ $(TOP_ROUTE_DIR)/5_2_route.inputs: $(TOP_ROUTE_DIR)/5_1_global.odb FORCE
 	$(call stamp,$@,$< $(VIEWS) $(top_detail_scripts),$(top_route_all_env) $(TOP_TRUNK_PIN_REACH) $(TOP_RIP_REACH))
 
 $(TOP_ROUTE_DIR)/5_2_route.odb: $(TOP_ROUTE_DIR)/5_2_route.inputs
-	$(TOP_ROUTE_PIN) $(OPENROAD_PYTHON) -exit scripts/trunk_fence.py $(TOP_ROUTE_DIR)/5_1_global.odb \
-	  $(TOP_ROUTE_DIR)/5_2_fence.txt $(TOP_TRUNK_PIN_REACH) $(call log,$(TOP_ROUTE_DIR),5_2_0_fence)
-	env $(top_detail_env) STAGE_INPUT=$(TOP_ROUTE_DIR)/5_1_global.odb STAGE_OUTPUT=$(TOP_ROUTE_DIR)/5_2_1_trunks.odb \
-	  ROUTE_REPORT=5_2_1_trunks TRUNK_FENCE=$(TOP_ROUTE_DIR)/5_2_fence.txt \
-	  $(TOP_ROUTE_OPENROAD) $(FLOW_COMMON)/route_trunks.tcl $(call log,$(TOP_ROUTE_DIR),5_2_1_trunks)
-	$(TOP_ROUTE_PIN) $(OPENROAD_PYTHON) -exit scripts/hold_trunks.py hold $(TOP_ROUTE_DIR)/5_2_1_trunks.odb \
-	  $(TOP_ROUTE_DIR)/5_2_2_held.odb $(call log,$(TOP_ROUTE_DIR),5_2_2_hold)
-	env $(top_detail_env) STAGE_INPUT=$(TOP_ROUTE_DIR)/5_2_2_held.odb STAGE_OUTPUT=$(TOP_ROUTE_DIR)/5_2_3_signals.odb \
-	  ROUTE_REPORT=5_2_3_signals ROUTE_AROUND_TRUNKS=1 \
-	  $(TOP_ROUTE_OPENROAD) $(FLOW_COMMON)/detailed_route.tcl $(call log,$(TOP_ROUTE_DIR),5_2_3_signals)
+	key=$$(head -c 64 $<); \
+	if [ "$$(cat $(TOP_ROUTE_DIR)/5_2_2_held.key 2>/dev/null)" = "$$key" ] && [ -f $(TOP_ROUTE_DIR)/5_2_2_held.odb ] \
+	  && [ -f $(TOP_ROUTE_DIR)/5_2_1_trunks.odb ]; then \
+	  echo "5_2_route: trunks already routed on these inputs, kept"; \
+	else \
+	  rm -f $(TOP_ROUTE_DIR)/5_2_2_held.key $(TOP_ROUTE_DIR)/5_2_3_signals.key; \
+	  $(TOP_ROUTE_PIN) $(OPENROAD_PYTHON) -exit scripts/trunk_fence.py $(TOP_ROUTE_DIR)/5_1_global.odb \
+	    $(TOP_ROUTE_DIR)/5_2_fence.txt $(TOP_TRUNK_PIN_REACH) $(call log,$(TOP_ROUTE_DIR),5_2_0_fence); \
+	  env $(top_detail_env) STAGE_INPUT=$(TOP_ROUTE_DIR)/5_1_global.odb STAGE_OUTPUT=$(TOP_ROUTE_DIR)/5_2_1_trunks.odb \
+	    ROUTE_REPORT=5_2_1_trunks TRUNK_FENCE=$(TOP_ROUTE_DIR)/5_2_fence.txt \
+	    $(TOP_ROUTE_OPENROAD) $(FLOW_COMMON)/route_trunks.tcl $(call log,$(TOP_ROUTE_DIR),5_2_1_trunks); \
+	  $(TOP_ROUTE_PIN) $(OPENROAD_PYTHON) -exit scripts/hold_trunks.py hold $(TOP_ROUTE_DIR)/5_2_1_trunks.odb \
+	    $(TOP_ROUTE_DIR)/5_2_2_held.odb $(call log,$(TOP_ROUTE_DIR),5_2_2_hold); \
+	  echo $$key > $(TOP_ROUTE_DIR)/5_2_2_held.key; \
+	fi
+	key=$$(head -c 64 $<); \
+	if [ "$$(cat $(TOP_ROUTE_DIR)/5_2_3_signals.key 2>/dev/null)" = "$$key" ] && [ -f $(TOP_ROUTE_DIR)/5_2_3_signals.odb ]; then \
+	  echo "5_2_route: signals already routed on these inputs, kept"; \
+	else \
+	  env $(top_detail_env) STAGE_INPUT=$(TOP_ROUTE_DIR)/5_2_2_held.odb STAGE_OUTPUT=$(TOP_ROUTE_DIR)/5_2_3_signals.odb \
+	    ROUTE_REPORT=5_2_3_signals ROUTE_AROUND_TRUNKS=1 \
+	    $(TOP_ROUTE_OPENROAD) $(FLOW_COMMON)/detailed_route.tcl $(call log,$(TOP_ROUTE_DIR),5_2_3_signals); \
+	  echo $$key > $(TOP_ROUTE_DIR)/5_2_3_signals.key; \
+	fi
 	$(TOP_ROUTE_PIN) $(OPENROAD_PYTHON) -exit scripts/hold_trunks.py release $(TOP_ROUTE_DIR)/5_2_3_signals.odb \
 	  $(TOP_ROUTE_DIR)/5_2_4_released.odb $(TOP_ROUTE_DIR)/5_2_1_trunks.odb $(call log,$(TOP_ROUTE_DIR),5_2_4_release)
 	env $(top_detail_env) STAGE_INPUT=$(TOP_ROUTE_DIR)/5_2_4_released.odb STAGE_OUTPUT=$(TOP_ROUTE_DIR)/5_2_5_finish.odb \
