@@ -317,8 +317,8 @@ while {1} {
 # ends of the top's mclk scan chains) must each arrive within 0.5 ns of the
 # mean of the top's registers at every corner. Left in the tree they landed
 # up to 1.08 ns away. They take their clock from buffers of their own,
-# siblings of the leaf buffer whose registers arrive nearest that mean, at
-# most eight pins a buffer, placed at their registers.
+# siblings of leaf buffers whose registers arrive near that mean, at most
+# eight pins a buffer, placed at their registers.
 proc clock_port_of {iterm} {
   set net [$iterm getNet]
   for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
@@ -425,49 +425,99 @@ dict for {pin corners} $latencies {
 }
 set mean [expr {$sum / $count}]
 
-# The leaf nearest the mean whose parent has room for the new siblings
-set groups [expr {([llength $port_clock_pins] + 7) / 8}]
-set candidates {}
-dict for {name leaves} $leaf_count {
-  lappend candidates [list [expr {abs([dict get $leaf_sum $name] / $leaves - $mean)}] $name]
-}
-set tap ""
-foreach candidate [lsort -real -index 0 $candidates] {
-  lassign $candidate off name
-  set net [$block findNet $name]
-  set parent [[[[$net getFirstOutput] getInst] findITerm A] getNet]
-  if {[llength [input_loads $parent]] + $groups <= 8} {
-    set tap $net
-    break
+# CLUSTERS
+# The port registers lie at the ends of the scan chains, all along the
+# north strip. Split by x into two groups of seven, each behind one buffer,
+# they had 0.6 to 1.5 mm of clock wire a buffer, and at sign-off a clock
+# slew of 368 ps at the typical corner and a register 0.585 ns from the
+# mean. They are now clustered by place: registers within
+# PORT_CLUSTER_REACH of one another share a buffer, at most eight a buffer.
+set reach [expr {int($::env(PORT_CLUSTER_REACH) * [$block getDbUnitsPerMicron])}]
+set clusters {}
+foreach clock_pin $port_clock_pins {
+  lassign [centre [[$clock_pin getInst] getBBox]] x y
+  set joined -1
+  for {set index 0} {$index < [llength $clusters]} {incr index} {
+    set members [lindex $clusters $index]
+    if {[llength $members] >= 8} {
+      continue
+    }
+    foreach member $members {
+      lassign $member mx my
+      if {abs($mx - $x) + abs($my - $y) <= $reach} {
+        set joined $index
+        break
+      }
+    }
+    if {$joined >= 0} {
+      break
+    }
+  }
+  if {$joined < 0} {
+    lappend clusters [list [list $x $y $clock_pin]]
+  } else {
+    lset clusters $joined [concat [lindex $clusters $joined] [list [list $x $y $clock_pin]]]
   }
 }
-if {$tap eq ""} {
-  flow_fail "no leaf net near the mean has room for $groups port register buffers"
-}
-puts [format "port register tap %s, its registers %.3f ns from the mean of %.3f ns at the slow corner" \
-  $name [expr {$off * 1e9}] [expr {$mean * 1e9}]]
 
-set ranked {}
-foreach clock_pin $port_clock_pins {
-  lappend ranked [list {*}[centre [[$clock_pin getInst] getBBox]] $clock_pin]
+# TAPS
+# Each cluster's buffer is a sibling of the nearest leaf buffer whose
+# registers arrive within PORT_TAP_WINDOW of the mean and whose parent has
+# room, and stands at its registers.
+set window [expr {$::env(PORT_TAP_WINDOW) * 1e-9}]
+set taps {}
+dict for {name leaves} $leaf_count {
+  set off [expr {abs([dict get $leaf_sum $name] / $leaves - $mean)}]
+  if {$off <= $window} {
+    set net [$block findNet $name]
+    set leaf [[$net getFirstOutput] getInst]
+    lappend taps [list $net {*}[centre [$leaf getBBox]] $off]
+  }
 }
-set ranked [lsort -integer -index 0 $ranked]
-set size [expr {([llength $ranked] + $groups - 1) / $groups}]
+if {![llength $taps]} {
+  flow_fail "no leaf net arrives within $::env(PORT_TAP_WINDOW) ns of the mean of [format %.3f [expr {$mean * 1e9}]] ns"
+}
+set added [dict create]
 set index 0
-for {set first 0} {$first < [llength $ranked]} {incr first $size} {
-  set group [lrange $ranked $first [expr {$first + $size - 1}]]
+foreach members $clusters {
   set x 0
   set y 0
-  foreach item $group {
-    incr x [lindex $item 0]
-    incr y [lindex $item 1]
+  foreach member $members {
+    incr x [lindex $member 0]
+    incr y [lindex $member 1]
   }
-  set feed [sibling_buffer $tap clock_port_$index [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
-  foreach item $group {
-    set clock_pin [lindex $item 2]
+  set x [expr {$x / [llength $members]}]
+  set y [expr {$y / [llength $members]}]
+  set best ""
+  set best_distance 0
+  foreach candidate $taps {
+    lassign $candidate net tx ty off
+    set parent [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+    set extra [expr {[dict exists $added [$parent getName]] ? [dict get $added [$parent getName]] : 0}]
+    if {[llength [input_loads $parent]] + $extra >= 8} {
+      continue
+    }
+    set distance [expr {abs($tx - $x) + abs($ty - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $candidate
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    flow_fail "no leaf net near the mean has room for port register buffer $index"
+  }
+  lassign $best net tx ty off
+  set parent [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+  dict incr added [$parent getName]
+  set feed [sibling_buffer $net clock_port_$index $x $y]
+  foreach member $members {
+    set clock_pin [lindex $member 2]
     $clock_pin disconnect
     $clock_pin connect $feed
   }
+  puts [format "port register buffer %d: %d registers, tap %s %.0f um away, %.3f ns from the mean of %.3f ns" \
+    $index [llength $members] [$net getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}] \
+    [expr {$off * 1e9}] [expr {$mean * 1e9}]]
   incr index
 }
 puts "port register buffers: $index"
