@@ -1,7 +1,11 @@
 """Boxes that cover the core on the layers below the trunk layers, except
 near trunk pins and around macros, for a detailed route of the trunks alone.
 
-Run with OpenROAD's Python: trunk_fence.py DATABASE BOXES PIN_REACH_UM
+Run with OpenROAD's Python:
+  trunk_fence.py DATABASE BOXES PIN_REACH_UM [MACRO_CLEARANCE_UM | none]
+
+With 'none' the macros get no opening: a level whose trunks have no pin on
+a macro's lower layers keeps the fence over the macros' edges too.
 """
 
 import sys
@@ -21,12 +25,12 @@ def pin_boxes(net):
 
 def main():
     database, target, reach = sys.argv[1], sys.argv[2], float(sys.argv[3])
+    macro_clearance = sys.argv[4] if len(sys.argv) > 4 else str(MACRO_CLEARANCE_UM)
     db = odb.dbDatabase.create()
     odb.read_db(db, database)
     block = db.getChip().getBlock()
     dbu = block.getDbUnitsPerMicron()
     window = int(reach * dbu)
-    clearance = int(MACRO_CLEARANCE_UM * dbu)
 
     trunks = [net for net in block.getNets() if net.getNonDefaultRule() is not None and not net.getBTerms()]
     if not trunks:
@@ -37,11 +41,13 @@ def main():
     for net in trunks:
         for box in pin_boxes(net):
             openings.append((box.xMin() - window, box.yMin() - window, box.xMax() + window, box.yMax() + window))
-    for inst in block.getInsts():
-        if inst.getMaster().isBlock():
-            box = inst.getBBox()
-            openings.append((box.xMin() - clearance, box.yMin() - clearance,
-                             box.xMax() + clearance, box.yMax() + clearance))
+    if macro_clearance != "none":
+        clearance = int(float(macro_clearance) * dbu)
+        for inst in block.getInsts():
+            if inst.getMaster().isBlock():
+                box = inst.getBBox()
+                openings.append((box.xMin() - clearance, box.yMin() - clearance,
+                                 box.xMax() + clearance, box.yMax() + clearance))
 
     # STRIPS
     # The core is cut into horizontal strips at every opening's edges, and

@@ -69,6 +69,13 @@ top_route_env = ROUTE_ADJUSTMENTS="Metal2 0.5 Metal3 0.1 Metal4 0.1 Metal5 0.05"
 # The trunks are routed alone with Metal2 to Metal4 open only within 1.4 um
 # of their pins, as in the partition.
 TOP_TRUNK_PIN_REACH := 1.4
+
+# The macros get no opening in the fence. No trunk of the top has a pin on
+# a macro's lower layers, and with 2 um left open round each macro, as in
+# the partition, the trunks' own route ran along the log macros' edges on
+# Metal3 and Metal4 (403 um on Metal3 along the north edge of the high log
+# macro, 50 to 69 um on Metal4 down the west edges).
+TOP_TRUNK_MACRO_CLEARANCE := none
 TOP_RIP_REACH := RIP_REACH=5
 
 # A net routed again after a repair round may be at most three times its
@@ -79,13 +86,20 @@ TOP_DETOUR := --limit 3 --min-span 20
 # limits, as in the partition. Its detailed route stops after 20 passes,
 # since a few violations that outlast them stay to the 64th, and the nets
 # in them are then routed again, up to three times.
-top_eco_env = ELECTRICAL_MARGIN=15 ROUTE_ITERATIONS=20 ROUTE_RETRIES=3
+#
+# Setup is repaired by sizing alone. On the r07 top, whose setup missed by
+# 2.10 ns, buffering in the first round put the new nets on detours of up
+# to 7.5 times their bounding box through the north strip, and setup fell
+# to -4.78 ns, so the rounds were off until the revised top came within
+# 0.2 ns of setup at extraction.
+top_eco_env = ELECTRICAL_MARGIN=15 ROUTE_ITERATIONS=20 ROUTE_RETRIES=3 ECO_SETUP_BUFFERING=0
+TOP_ECO_ROUNDS := 2
 
-# The repair rounds are off. The incremental global route put the nets that
-# the first round changed on detours of up to 7.5 times their bounding box
-# in the north strip, and setup at the slow corner fell from -2.10 to
-# -4.78 ns.
-TOP_ECO_ROUNDS := 0
+# The trunks are not routed again after the repair rounds at this level.
+# Routed again without the fence, among the other nets, the 106 trunks
+# that the rules script named came back with 462 shapes off the trunk
+# layers, against 300 before.
+TOP_TRUNK_CLEANUP_ROUNDS := 0
 
 # FINISHING
 # Plain fill only, and the partition's extraction corners: the nominal

@@ -41,7 +41,7 @@ top_detail_scripts = $(FLOW_COMMON)/libs.tcl $(FLOW_COMMON)/checks.tcl $(FLOW_CO
 top_detail_env = $(top_stage_env) $(top_route_all_env) $(TOP_RIP_REACH) ECO_NETS= ROUTE_RIP_FIRST=
 
 $(TOP_ROUTE_DIR)/5_2_route.inputs: $(TOP_ROUTE_DIR)/5_1_global.odb FORCE
-	$(call stamp,$@,$< $(VIEWS) $(top_detail_scripts),$(top_route_all_env) $(TOP_TRUNK_PIN_REACH) $(TOP_RIP_REACH))
+	$(call stamp,$@,$< $(VIEWS) $(top_detail_scripts),$(top_route_all_env) $(TOP_TRUNK_PIN_REACH) $(TOP_TRUNK_MACRO_CLEARANCE) $(TOP_RIP_REACH))
 
 $(TOP_ROUTE_DIR)/5_2_route.odb: $(TOP_ROUTE_DIR)/5_2_route.inputs
 	key=$$(head -c 64 $<); \
@@ -51,7 +51,8 @@ $(TOP_ROUTE_DIR)/5_2_route.odb: $(TOP_ROUTE_DIR)/5_2_route.inputs
 	else \
 	  rm -f $(TOP_ROUTE_DIR)/5_2_2_held.key $(TOP_ROUTE_DIR)/5_2_3_signals.key; \
 	  $(TOP_ROUTE_PIN) $(OPENROAD_PYTHON) -exit scripts/trunk_fence.py $(TOP_ROUTE_DIR)/5_1_global.odb \
-	    $(TOP_ROUTE_DIR)/5_2_fence.txt $(TOP_TRUNK_PIN_REACH) $(call log,$(TOP_ROUTE_DIR),5_2_0_fence); \
+	    $(TOP_ROUTE_DIR)/5_2_fence.txt $(TOP_TRUNK_PIN_REACH) $(TOP_TRUNK_MACRO_CLEARANCE) \
+	    $(call log,$(TOP_ROUTE_DIR),5_2_0_fence); \
 	  env $(top_detail_env) STAGE_INPUT=$(TOP_ROUTE_DIR)/5_1_global.odb STAGE_OUTPUT=$(TOP_ROUTE_DIR)/5_2_1_trunks.odb \
 	    ROUTE_REPORT=5_2_1_trunks TRUNK_FENCE=$(TOP_ROUTE_DIR)/5_2_fence.txt \
 	    $(TOP_ROUTE_OPENROAD) $(FLOW_COMMON)/route_trunks.tcl $(call log,$(TOP_ROUTE_DIR),5_2_1_trunks); \
@@ -86,7 +87,7 @@ top_eco_scripts = $(FLOW_COMMON)/libs.tcl $(FLOW_COMMON)/rc.tcl $(FLOW_COMMON)/c
 
 $(TOP_ROUTE_DIR)/5_route.inputs: $(TOP_ROUTE_DIR)/5_2_route.odb FORCE
 	$(call stamp,$@,$< $(VIEWS) $(top_eco_scripts),$(top_route_all_env) $(top_eco_env) ECO_ROUNDS=$(TOP_ECO_ROUNDS) $(TOP_DETOUR) $(TOP_RIP_REACH) \
-	  TRUNK_CLEANUP_ROUNDS=$(TRUNK_CLEANUP_ROUNDS))
+	  TRUNK_CLEANUP_ROUNDS=$(TOP_TRUNK_CLEANUP_ROUNDS))
 
 $(TOP_ROUTE_DIR)/5_route.odb: $(TOP_ROUTE_DIR)/5_route.inputs
 	cp $(TOP_ROUTE_DIR)/5_2_route.odb $(TOP_ROUTE_DIR)/5_3_eco.odb
@@ -110,7 +111,7 @@ $(TOP_ROUTE_DIR)/5_route.odb: $(TOP_ROUTE_DIR)/5_route.inputs
 	    $(call log,$(TOP_ROUTE_DIR),5_4_detours_$$round); \
 	done
 	if [ $(TOP_ECO_ROUNDS) -gt 0 ]; then cat $(TOP_ROUTE_DIR)/reports/5_3_repair_*.txt; fi
-	for round in $$(seq 1 $(TRUNK_CLEANUP_ROUNDS)); do \
+	for round in $$(seq 1 $(TOP_TRUNK_CLEANUP_ROUNDS)); do \
 	  rm -rf $(TOP_ROUTE_DIR)/reports/5_5_rules_$$round; status=0; \
 	  $(TOP_ROUTE_PIN) $(OPENROAD_PYTHON) -exit scripts/check_rules.py top $(TOP_ROUTE_DIR)/5_3_eco.odb \
 	    $(TOP_ROUTE_DIR)/reports/5_5_rules_$$round > $(TOP_ROUTE_DIR)/logs/5_5_rules_$$round.log 2>&1 || status=$$?; \
