@@ -35,6 +35,7 @@ r10 tmu_group    route        +0.320   0.000   +0.036 0        0     359,612    
 r11 tigress_tmu  clock tree   +0.023   0.000   +0.050 n/a      n/a   n/a          872233e
 r11 tigress_tmu  clock tree   +0.055   0.000   +0.045 n/a      n/a   n/a          af87919
 r11 tigress_tmu  global route +0.102   0.000   +0.050 0        n/a   n/a          af87919
+r12 tigress_tmu  route        -0.165   -4.532  -0.074 0        0     415,560      fef21b9
 === ============ ============ ======== ======= ====== ======== ===== ============ =======
 
 Records:
@@ -55,3 +56,5 @@ Records:
   ``mclk``, its trunks on their layers and its sign-off.
 * :doc:`r11_tigress_tmu_trunks`, the top's tree cells off the Metal5 straps
   and its trunks into the clock gates lifted onto the trunk layers.
+* :doc:`r12_tigress_tmu_routed`, the revised top routed, extracted and
+  signed off once: what it missed and why.

@@ -15,10 +15,13 @@ a folder of its own at f16f730 gave the same final DEF, byte for byte, and
 the same timing. The top's RTL changed
 after the freeze (revision 1, see `doc/specification.rst`): the limits and
 fail counters moved into the groups' limit checks, and the top went back to
-the freeze outline. The revised top has been placed, given its clock tree
-and routed globally on the rebuilt partition's views (setup +0.102 ns, hold
-+0.050 ns, no overflow, r11 at af87919), but it has not been routed in
-detail or signed off.
+the freeze outline. The revised top has been routed, extracted and run
+through the sign-off command once on the rebuilt partition's views (r12 at
+fef21b9): DRC, LVS, routing, antenna, IR and 23 more checks pass; setup
+(-0.165 ns), hold (-0.074 ns), three SRAM output loads, the mclk port skew
+and clock slew stay open, and the rules script finds 451 trunk shapes off
+their layers. A build with the fixes for these (e54706f, f18582f) is
+running and not yet recorded.
 
 ## Targets and results
 
@@ -30,17 +33,20 @@ Figures name the run and commit behind them.
 | Compare-to-log latency | at most 9 cycles | 8 cycles | bench `+test=workload`, 70759cf |
 | Bench, coverage, mutants (top's draw) | pass, 90%, 85% and 70% | 12 runs pass, 100% lines and 99.2% branches, 30 of 30 and 20 of 20 | `signoff --only lock,design,bench,coverage,mutants`, 70759cf |
 | `signoff`, partition | SIGNOFF PASS | SIGNOFF PASS (29 items) | [r10](runs/r10_tmu_group_rebuild.rst), d8e09ec |
-| `signoff`, top | SIGNOFF PASS | not run on the revised top; SIGNOFF OPEN on the r07 top before the revision | [r07](runs/r07_tigress_tmu_final.rst) |
+| `signoff`, top | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass, slack, clocks and electrical open, record fails (the recorded figures are the r07 top's) | [r12](runs/r12_tigress_tmu_routed.rst), fef21b9 |
 | Setup (slow) and hold (fast), partition, extracted | met | +0.320 ns, +0.036 ns | [r10](runs/r10_tmu_group_rebuild.rst), d8e09ec |
 | Setup and hold, top, at global route | met | +0.102 ns, +0.050 ns on r10's views | [r11](runs/r11_tigress_tmu_trunks.rst), af87919 |
-| Setup (slow) and hold (slow, fast), top, extracted | met | not yet for the revised top (r07 before it: -2.095, -0.489, -0.211 ns) | [r07](runs/r07_tigress_tmu_final.rst) |
+| Setup (slow) and hold (slow, fast), top, extracted | met | -0.165, +0.117, -0.074 ns (r07 before the revision: -2.095, -0.489, -0.211 ns) | [r12](runs/r12_tigress_tmu_routed.rst), fef21b9 |
+| mclk port skew (slow) and clock slew (typ), top | 0.5 ns, 150 ps | 0.585 ns, 368 ps | [r12](runs/r12_tigress_tmu_routed.rst), fef21b9 |
+| Routing violations, DRC and LVS, top | 0, 0, match | 0, 0, match | [r12](runs/r12_tigress_tmu_routed.rst), fef21b9 |
 | Top global route overflow on the freeze outline | 0 | 0 after repair | [r11](runs/r11_tigress_tmu_trunks.rst), af87919 |
 | Routing violations and antenna nets, partition | 0, 0 | 0, 0 | [r10](runs/r10_tmu_group_rebuild.rst), d8e09ec |
 | Static IR drop, partition (VDD, VSS) | 1.0% | 0.108%, 0.114% | [r10](runs/r10_tmu_group_rebuild.rst), d8e09ec |
-| Static IR drop, top | 1.0% | not yet for the revised top | |
+| Static IR drop, top (VDD, VSS) | 1.0% | 0.075%, 0.062% | [r12](runs/r12_tigress_tmu_routed.rst), fef21b9 |
+| Power at the workload's activity, top with its partitions | none | 91.66 mW | [r12](runs/r12_tigress_tmu_routed.rst), fef21b9 |
 | Power at the workload's activity, partition | none | 19.19 mW | [r10](runs/r10_tmu_group_rebuild.rst), d8e09ec |
 | Rules script, partition (padding, trunks, reserved tracks) | 0, 0, 0 | 0, 0, 0 | [r10](runs/r10_tmu_group_rebuild.rst), `runs/rules/tmu_group`, d8e09ec |
-| Rules script, top | 0, 0, 0 | not yet for the revised top (r07: 0, 153, 0) | [r07](runs/r07_tigress_tmu_final.rst) |
+| Rules script, top | 0, 0, 0 | 0, 451, 0 | [r12](runs/r12_tigress_tmu_routed.rst), `runs/rules/tigress_tmu`, fef21b9 |
 | Scan chains of the top, longest | about 500 | 478 flops | [r09](runs/r09_tigress_tmu_revision1.rst) |
 | Partition utilization at global placement | 56% | 55.7% | [r02](runs/r02_tmu_group_place.rst) |
 | Outline, partition and top | fixed at RTL freeze | 759.84 x 1286.25 um, 3154.56 x 1608.81 um (1.96) | [r09](runs/r09_tigress_tmu_revision1.rst) |
@@ -70,8 +76,9 @@ Closed:
 * Clock trunks routed first, alone behind a fence on the lower layers,
   held while the other nets route and then released with their guides;
   trunks and tree cells held through the global route's repair rounds and
-  every legalisation; after the repair on the extracted routes, every trunk
-  that the rules script names is routed again. One detailed route, one
+  every legalisation; in the partition, after the repair on the extracted
+  routes, every trunk that the rules script names is routed again. One
+  detailed route, one
   repair-round and one cleanup script serve both levels, and each repair
   round reports the detour of every net it routed again and fails above
   three times its span.
@@ -80,8 +87,9 @@ Closed:
   rules 0 / 0 / 0. The floorplan picture of each routed level, cells
   coloured by unit (`scripts/floorplan_image.py`, `6_units.png`).
 * The top's clock pins are on TopMetal1, so its clock port nets take the
-  trunk rule. Its mclk port registers take their clock from buffers of
-  their own near the mean arrival. The SDCs set the fanout limit of 8.
+  trunk rule. The SDCs set the fanout limit of 8.
+* The revised top routed to GDS and signed off once (r12): DRC, LVS,
+  routing, antenna, IR (0.075% and 0.062%), power and the rest pass.
 * Hand-off views (`make handoff`: GDS, LEF with antenna data on the
   partition's pins and the reserved Metal5 lanes open in the top's LEF,
   Liberty at three corners, netlists, SPEF, SDC by mode), each read back by
@@ -95,19 +103,23 @@ Closed:
 
 Open, with the items listed in `signoff/pending`:
 
-* The revised top has not been routed in detail, extracted or signed off.
-  On the views of the rebuilt partition its global route first stopped in
-  repair on congestion over the log macros (GRT-0232), where the macros'
-  Metal5 straps filled every free band. With one pair of bands in two left
-  free it passes ([r11](runs/r11_tigress_tmu_trunks.rst)); the IR drop over
-  the log macros with half their straps is not measured yet.
-* With the tree cells moved off the Metal5 straps, the trunks' own route at
-  the top went from 189 violations (trial on older partition views) to 7 on
-  the signed-off partition's views ([r11](runs/r11_tigress_tmu_trunks.rst));
-  the top's finishing route, repair rounds, trunk cleanup and rules script
-  have not run.
-* Flat timing, scan shift, the four-state simulation and the hand-off views
-  have not run on the rebuilt partition with a routed top.
+* The top is not signed off ([r12](runs/r12_tigress_tmu_routed.rst),
+  fef21b9). With the repair rounds on the extracted routes off, setup
+  missed by 0.165 ns in two limit checks, hold by 0.074 ns at group 3's
+  return registers, and three log SRAM outputs carried 69 to 70 fF against
+  64 fF. The 14 mclk port registers hung on two buffers with 0.6 to 1.5 mm
+  of clock wire each: port skew 0.585 ns and clock slew 368 ps. The
+  sign-off's record check fails until the revised top's figures are
+  recorded. The fixes (port registers clustered by place behind 11
+  buffers, e54706f; two repair rounds that size for setup, f18582f) are in
+  a build that has not finished.
+* Trunks off their layers at the top: the rules script reads 451 shapes
+  (r12). The trunks' own route leaves 275, mostly short Metal4 jogs inside
+  other trunk pins' fence openings, where a pin has no free Metal5 band in
+  reach; routing the named trunks again among the other nets made it worse
+  (462), so the top no longer does.
+* Flat timing, scan shift, the four-state simulation, the hand-off views
+  and the figure scripts have not run on the routed revised top.
 * Hold at the top: r07's 2,508 hold buffers came from the single-gated
   limit table (668), the partitions' outputs (579) and the stream ports of
   groups 0 and 3 (248). With revision 1 the clock tree takes 555. Clocking
@@ -145,8 +157,12 @@ both levels. `make group-final` and `make top-final` build each level to
 GDS, and `make signoff` builds both from this checkout and runs the
 sign-off command, the project's own checks (rules, TopMetal2, flat timing,
 scan shift, four-state, figures, formal proofs, the unit bench) and the
-hand-off views. `make signoff` has not run end to end: the revised top has
-not been routed, and the partition's checks ran one by one at the commit
-that [r10](runs/r10_tmu_group_rebuild.rst) names.
+hand-off views. `make signoff` has not run end to end. A run from a clean
+clone at fef21b9 built and signed off the partition (SIGNOFF PASS, the same
+timing as r10) and was stopped in the top's trunk route, once the top built
+from the same inputs (r12) had shown the misses that its fixes address; the
+partition's and the top's checks ran one by one at the commits that
+[r10](runs/r10_tmu_group_rebuild.rst) and
+[r12](runs/r12_tigress_tmu_routed.rst) name.
 
 `build/` holds every result and is rebuilt by make from committed files.
