@@ -124,17 +124,20 @@ delay.
 ================= ================================================ =================
 Figure            Value                                            Source
 ================= ================================================ =================
-insertion delay   at ``mclk`` and ``hclk``, from the final run,
-                  not yet recorded
+insertion delay   ``mclk``: 0.61 ns to the partitions' pins, up    r12, fef21b9, the
+                  to 3.15 ns to the top's registers, whose tree    flow's final
+                  is delayed to meet the partitions' own tree;     report
+                  ``hclk``: 0.48 to 0.54 ns
 partition tree    1.08 ns slow, 0.47 ns fast, inside the top's     r06, views of the
                   arcs                                             r04 partition
-port registers    the top's mclk port registers up to 1.076 ns     r07, before
-                  from the mean arrival at the slow corner,        revision 1
-                  against the sign-off limit of 0.5 ns
-port clock leaf   the leaf buffer that now clocks the port         r09
-                  registers has its own registers 0.162 ns from
-                  the mean at the slow corner, and sign-off has
-                  not yet measured the port registers
+port registers    the top's 14 mclk port registers up to 0.585 ns  r12, fef21b9
+                  from the mean arrival at the slow corner,
+                  against the sign-off limit of 0.5 ns, behind
+                  two buffers with 0.6 to 1.5 mm of clock wire
+port clock taps   from e54706f the port registers are clustered    clock tree stage
+                  by place behind 11 buffers, each a sibling of    of the build from
+                  a leaf 5 to 275 um away whose registers arrive   e54706f; not yet
+                  0.17 to 0.23 ns from the mean                    signed off
 ================= ================================================ =================
 
 Port budgets
@@ -292,21 +295,23 @@ levels add, so the limit is shared between them.
 =============== ===== ================================ ========================================= ===========
 Level           Share Measured from                    Figure                                    Source
 =============== ===== ================================ ========================================= ===========
-``tigress_tmu`` 1.0%  the top's TopMetal1 pins         estimate at placement, the top's own      r03, before
-                                                       cells at activity 0.2: 0.07% VDD,         revision 1
-                                                       0.08% VSS
-``tmu_group``   1.0%  the partition's TopMetal1 pins   estimate at placement, activity 0.2:      r02
-                                                       0.21% VDD
-both            2.0%  the block's TopMetal1 pins       not yet measured on the final databases
+``tigress_tmu`` 1.0%  the top's TopMetal1 pins         sign-off, static, at the workload's       r12,
+                                                       activity: 0.075% VDD, 0.062% VSS          fef21b9
+``tmu_group``   1.0%  the partition's TopMetal1 pins   sign-off, static, at the workload's       r10,
+                                                       activity: 0.108% VDD, 0.114% VSS          d8e09ec
+both            2.0%  the block's TopMetal1 pins       the sum of the two: 0.183% VDD,           r10, r12
+                                                       0.176% VSS
 =============== ===== ================================ ========================================= ===========
 
-The chip's own drop up to the block's TopMetal1 pins is outside both
-shares.
+Each level's figure is the sign-off command's static analysis from that
+level's own TopMetal1 pins, with ideal supplies there. The chip's own drop
+up to the block's TopMetal1 pins is outside both shares. The top's figure
+covers the log macros, over which the grid leaves half the Metal5 bands
+free of straps (r11).
 
-Power at the sign-off workload, at the typical corner, was 19.06 mW for the
-partition (r04) and 93.55 mW for the top (r07, before revision 1, in
-``runs/signoff.csv``). The power of the final databases is not yet
-recorded.
+Power at the sign-off workload, at the typical corner, is 19.19 mW for the
+partition (r10) and 91.66 mW for the top with its four partitions and two
+log SRAMs (r12, fef21b9; the partitions enter with their own 19.19 mW).
 
 Reserved Metal5 tracks
 ----------------------
