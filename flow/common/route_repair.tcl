@@ -74,8 +74,15 @@ foreach inst [$block getInsts] {
 # what the router built. The cells that change are legalised, and every net
 # whose pins changed or moved loses its wire and is routed again.
 global_route -start_incremental
-repair_design -slew_margin $::env(ELECTRICAL_MARGIN) -cap_margin $::env(ELECTRICAL_MARGIN) \
-  -max_wire_length $::env(MAX_WIRE_LENGTH)
+# A level may leave out the wire-length bound here (ECO_WIRE_BOUND 0): it
+# is the flow's own, not a sign-off limit, and on the top the round's 60
+# long-wire buffers split nets over a log macro, where only Metal5 carries
+# signals, and left the round's route with 10 violations there.
+set wire_bound {}
+if {![info exists ::env(ECO_WIRE_BOUND)] || $::env(ECO_WIRE_BOUND)} {
+  set wire_bound [list -max_wire_length $::env(MAX_WIRE_LENGTH)]
+}
+repair_design -slew_margin $::env(ELECTRICAL_MARGIN) -cap_margin $::env(ELECTRICAL_MARGIN) {*}$wire_bound
 # Buffering here builds each new tree from the global routes, and stopped a
 # partition round on a net whose incremental route reached one pin of three
 # (RSZ-0074) at +0.049 ns against the 0.05 ns margin. Such a round sizes

@@ -92,7 +92,11 @@ TOP_DETOUR := --limit 3 --min-span 20
 # to 7.5 times their bounding box through the north strip, and setup fell
 # to -4.78 ns, so the rounds were off until the revised top came within
 # 0.2 ns of setup at extraction.
-top_eco_env = ELECTRICAL_MARGIN=15 ROUTE_ITERATIONS=20 ROUTE_RETRIES=3 ECO_SETUP_BUFFERING=0
+#
+# The rounds repair slew and load but keep no wire-length bound (r13: the
+# first round's 60 long-wire buffers over the high log macro left its route
+# with 10 violations there).
+top_eco_env = ELECTRICAL_MARGIN=15 ROUTE_ITERATIONS=20 ROUTE_RETRIES=3 ECO_SETUP_BUFFERING=0 ECO_WIRE_BOUND=0
 TOP_ECO_ROUNDS := 2
 
 # The trunks are not routed again after the repair rounds at this level.
