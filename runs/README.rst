@@ -36,6 +36,10 @@ r11 tigress_tmu  clock tree   +0.023   0.000   +0.050 n/a      n/a   n/a        
 r11 tigress_tmu  clock tree   +0.055   0.000   +0.045 n/a      n/a   n/a          af87919
 r11 tigress_tmu  global route +0.102   0.000   +0.050 0        n/a   n/a          af87919
 r12 tigress_tmu  route        -0.165   -4.532  -0.074 0        0     415,560      fef21b9
+r13 tigress_tmu  clock tree   +0.030   0.000   +0.046 n/a      n/a   n/a          e54706f
+r13 tigress_tmu  global route +0.113   0.000   +0.050 0        n/a   n/a          e54706f
+r13 tigress_tmu  repair rnd 1 n/a      n/a     n/a    0        10    n/a          f18582f
+r13 tigress_tmu  route        +0.074   0.000   +0.050 0        0     417,530      bd544f7
 === ============ ============ ======== ======= ====== ======== ===== ============ =======
 
 Records:
@@ -58,3 +62,6 @@ Records:
   and its trunks into the clock gates lifted onto the trunk layers.
 * :doc:`r12_tigress_tmu_routed`, the revised top routed, extracted and
   signed off once: what it missed and why.
+* :doc:`r13_tigress_tmu_rebuild`, the top rebuilt with r12's fixes: timing
+  met at the top, the repair rounds without a wire-length bound, flat
+  timing, and two trials on the trunks.

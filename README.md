@@ -15,13 +15,14 @@ a folder of its own at f16f730 gave the same final DEF, byte for byte, and
 the same timing. The top's RTL changed
 after the freeze (revision 1, see `doc/specification.rst`): the limits and
 fail counters moved into the groups' limit checks, and the top went back to
-the freeze outline. The revised top has been routed, extracted and run
-through the sign-off command once on the rebuilt partition's views (r12 at
-fef21b9): DRC, LVS, routing, antenna, IR and 23 more checks pass; setup
-(-0.165 ns), hold (-0.074 ns), three SRAM output loads, the mclk port skew
-and clock slew stay open, and the rules script finds 451 trunk shapes off
-their layers. A build with the fixes for these (e54706f, f18582f) is
-running and not yet recorded.
+the freeze outline. The revised top, rebuilt with the fixes that its first sign-off run
+found (r12), meets setup and hold at every corner on its extracted routes
+(+0.074 ns, +0.050 ns) and passes 27 of the sign-off command's checks at
+bd544f7 (r13), DRC, LVS and timing among them; two clock pins 0.6 ps over
+the clock slew limit and three loads over their limits stay open, and the
+rules script finds 269 trunk shapes off their layers. Flat timing of the
+whole block misses (setup -0.123 ns, hold -0.263 ns at the top's port
+registers).
 
 ## Targets and results
 
@@ -33,21 +34,23 @@ Figures name the run and commit behind them.
 | Compare-to-log latency | at most 9 cycles | 8 cycles | bench `+test=workload`, 70759cf |
 | Bench, coverage, mutants (top's draw) | pass, 90%, 85% and 70% | 12 runs pass, 100% lines and 99.2% branches, 30 of 30 and 20 of 20 | `signoff --only lock,design,bench,coverage,mutants`, 70759cf |
 | `signoff`, partition | SIGNOFF PASS | SIGNOFF PASS (29 items) | [r10](runs/r10_tmu_group_rebuild.rst), d8e09ec |
-| `signoff`, top | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass, slack, clocks and electrical open, record fails (the recorded figures are the r07 top's) | [r12](runs/r12_tigress_tmu_routed.rst), fef21b9 |
+| `signoff`, top | SIGNOFF PASS | not signed off: 27 checks pass, clocks and electrical open; slack passes once its pending row is gone (`--only slack`) | [r13](runs/r13_tigress_tmu_rebuild.rst), bd544f7 |
 | Setup (slow) and hold (fast), partition, extracted | met | +0.320 ns, +0.036 ns | [r10](runs/r10_tmu_group_rebuild.rst), d8e09ec |
 | Setup and hold, top, at global route | met | +0.102 ns, +0.050 ns on r10's views | [r11](runs/r11_tigress_tmu_trunks.rst), af87919 |
-| Setup (slow) and hold (slow, fast), top, extracted | met | -0.165, +0.117, -0.074 ns (r07 before the revision: -2.095, -0.489, -0.211 ns) | [r12](runs/r12_tigress_tmu_routed.rst), fef21b9 |
-| mclk port skew (slow) and clock slew (typ), top | 0.5 ns, 150 ps | 0.585 ns, 368 ps | [r12](runs/r12_tigress_tmu_routed.rst), fef21b9 |
-| Routing violations, DRC and LVS, top | 0, 0, match | 0, 0, match | [r12](runs/r12_tigress_tmu_routed.rst), fef21b9 |
+| Setup (slow) and hold (slow, fast), top, extracted | met | +0.074, +0.176, +0.050 ns (r12: -0.165, +0.117, -0.074 ns) | [r13](runs/r13_tigress_tmu_rebuild.rst), bd544f7 |
+| Flat timing, setup (slow) and hold (slow, fast) | met | -0.123, -0.263, -0.187 ns | [r13](runs/r13_tigress_tmu_rebuild.rst), bd544f7 |
+| Load, top | Liberty limits | 3 pins over, up to 314.9 fF against 300 fF | [r13](runs/r13_tigress_tmu_rebuild.rst), bd544f7 |
+| mclk port skew (slow) and clock slew (typ), top | 0.5 ns, 150 ps | within 0.5 ns; 150.6 ps at 2 of 2,979 pins (r12: 0.585 ns, 368 ps) | [r13](runs/r13_tigress_tmu_rebuild.rst), bd544f7 |
+| Routing violations, DRC and LVS, top | 0, 0, match | 0, 0, match | [r13](runs/r13_tigress_tmu_rebuild.rst), bd544f7 |
 | Top global route overflow on the freeze outline | 0 | 0 after repair | [r11](runs/r11_tigress_tmu_trunks.rst), af87919 |
 | Routing violations and antenna nets, partition | 0, 0 | 0, 0 | [r10](runs/r10_tmu_group_rebuild.rst), d8e09ec |
 | Static IR drop, partition (VDD, VSS) | 1.0% | 0.108%, 0.114% | [r10](runs/r10_tmu_group_rebuild.rst), d8e09ec |
-| Static IR drop, top (VDD, VSS) | 1.0% | 0.075%, 0.062% | [r12](runs/r12_tigress_tmu_routed.rst), fef21b9 |
-| Power at the workload's activity, top with its partitions | none | 91.66 mW | [r12](runs/r12_tigress_tmu_routed.rst), fef21b9 |
+| Static IR drop, top (VDD, VSS) | 1.0% | 0.073%, 0.059% | [r13](runs/r13_tigress_tmu_rebuild.rst), bd544f7 |
+| Power at the workload's activity, top with its partitions | none | 91.73 mW | [r13](runs/r13_tigress_tmu_rebuild.rst), bd544f7 |
 | Power at the workload's activity, partition | none | 19.19 mW | [r10](runs/r10_tmu_group_rebuild.rst), d8e09ec |
 | Rules script, partition (padding, trunks, reserved tracks) | 0, 0, 0 | 0, 0, 0 | [r10](runs/r10_tmu_group_rebuild.rst), `runs/rules/tmu_group`, d8e09ec |
-| Rules script, top | 0, 0, 0 | 0, 451, 0 | [r12](runs/r12_tigress_tmu_routed.rst), `runs/rules/tigress_tmu`, fef21b9 |
-| Scan chains of the top, longest | about 500 | 478 flops | [r09](runs/r09_tigress_tmu_revision1.rst) |
+| Rules script, top | 0, 0, 0 | 0, 269, 0 (r12: 0, 451, 0) | [r13](runs/r13_tigress_tmu_rebuild.rst), `runs/rules/tigress_tmu`, bd544f7 |
+| Scan chains of the top, longest | about 500 | 478 flops; every chain of both final netlists shifts | [r13](runs/r13_tigress_tmu_rebuild.rst), bd544f7 |
 | Partition utilization at global placement | 56% | 55.7% | [r02](runs/r02_tmu_group_place.rst) |
 | Outline, partition and top | fixed at RTL freeze | 759.84 x 1286.25 um, 3154.56 x 1608.81 um (1.96) | [r09](runs/r09_tigress_tmu_revision1.rst) |
 | Channels between partitions | at most 25 um | 24.96 um | [r03](runs/r03_tigress_tmu_place.rst) |
@@ -88,8 +91,12 @@ Closed:
   coloured by unit (`scripts/floorplan_image.py`, `6_units.png`).
 * The top's clock pins are on TopMetal1, so its clock port nets take the
   trunk rule. The SDCs set the fanout limit of 8.
-* The revised top routed to GDS and signed off once (r12): DRC, LVS,
-  routing, antenna, IR (0.075% and 0.062%), power and the rest pass.
+* The revised top routed to GDS twice (r12, r13). On the second build
+  setup and hold are met at every corner on the extracted routes, and
+  DRC, LVS, routing, antenna, IR (0.073% and 0.059%), power and the rest
+  of the sign-off command's checks but clocks and electrical pass; its
+  figures are recorded in `runs/signoff.csv`. Every scan chain of the
+  final netlists shifts.
 * Hand-off views (`make handoff`: GDS, LEF with antenna data on the
   partition's pins and the reserved Metal5 lanes open in the top's LEF,
   Liberty at three corners, netlists, SPEF, SDC by mode), each read back by
@@ -103,23 +110,29 @@ Closed:
 
 Open, with the items listed in `signoff/pending`:
 
-* The top is not signed off ([r12](runs/r12_tigress_tmu_routed.rst),
-  fef21b9). With the repair rounds on the extracted routes off, setup
-  missed by 0.165 ns in two limit checks, hold by 0.074 ns at group 3's
-  return registers, and three log SRAM outputs carried 69 to 70 fF against
-  64 fF. The 14 mclk port registers hung on two buffers with 0.6 to 1.5 mm
-  of clock wire each: port skew 0.585 ns and clock slew 368 ps. The
-  sign-off's record check fails until the revised top's figures are
-  recorded. The fixes (port registers clustered by place behind 11
-  buffers, e54706f; two repair rounds that size for setup, f18582f) are in
-  a build that has not finished.
-* Trunks off their layers at the top: the rules script reads 451 shapes
-  (r12). The trunks' own route leaves 275, mostly short Metal4 jogs inside
-  other trunk pins' fence openings, where a pin has no free Metal5 band in
-  reach; routing the named trunks again among the other nets made it worse
-  (462), so the top no longer does.
-* Flat timing, scan shift, the four-state simulation, the hand-off views
-  and the figure scripts have not run on the routed revised top.
+* The top is not signed off ([r13](runs/r13_tigress_tmu_rebuild.rst),
+  bd544f7). Two clock pins are 0.6 ps over the 150 ps clock slew limit at
+  the typical corner, and three loads are over their limits (a fanout
+  buffer at 314.9 fF against 300, two log SRAM outputs at 65.25 fF against
+  64): the repair rounds on the extracted routes find the loads but judge
+  their repairs on wire-load models after the incremental global route
+  (EST-0027) and change nothing. Its first build (r12, fef21b9) had missed
+  setup, hold and the port skew; the port registers now sit behind 11
+  buffers clustered by place (e54706f), and the repair rounds size for
+  setup and keep no wire-length bound (f18582f, bd544f7).
+* Flat timing of the whole block misses: setup -0.123 ns and hold
+  -0.263 ns (slow), -0.187 ns (fast). The hold misses are the top's mclk
+  port registers: flat, the port budgets count from the mean arrival over
+  the partitions' registers too, 0.75 ns earlier than the top's own mean
+  that its sign-off uses. Which mean the chip clocks its facing registers
+  at is not yet stated in the specification.
+* Trunks off their layers at the top: the rules script reads 269 shapes
+  (r13; r12: 451). Nearly all lie inside another trunk pin's fence
+  opening, where Metal5 round the limit checks' clock gates is full. Two
+  trials (smaller openings; the leaking trunks routed again with only
+  their own pins open) missed (r13).
+* The hand-off views and the figure scripts have not run on the rebuilt
+  top; the four-state simulation runs on the RTL in CI.
 * Hold at the top: r07's 2,508 hold buffers came from the single-gated
   limit table (668), the partitions' outputs (579) and the stream ports of
   groups 0 and 3 (248). With revision 1 the clock tree takes 555. Clocking
@@ -163,6 +176,8 @@ timing as r10) and was stopped in the top's trunk route, once the top built
 from the same inputs (r12) had shown the misses that its fixes address; the
 partition's and the top's checks ran one by one at the commits that
 [r10](runs/r10_tmu_group_rebuild.rst) and
-[r12](runs/r12_tigress_tmu_routed.rst) name.
+[r13](runs/r13_tigress_tmu_rebuild.rst) name. A clean build of the
+partition at 8d11885 in a folder of its own gave the signed-off final DEF
+byte for byte.
 
 `build/` holds every result and is rebuilt by make from committed files.
