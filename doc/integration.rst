@@ -134,10 +134,12 @@ port registers    the top's 14 mclk port registers up to 0.585 ns  r12, fef21b9
                   from the mean arrival at the slow corner,
                   against the sign-off limit of 0.5 ns, behind
                   two buffers with 0.6 to 1.5 mm of clock wire
-port clock taps   from e54706f the port registers are clustered    clock tree stage
-                  by place behind 11 buffers, each a sibling of    of the build from
-                  a leaf 5 to 275 um away whose registers arrive   e54706f; not yet
-                  0.17 to 0.23 ns from the mean                    signed off
+port clock taps   from e54706f the port registers are clustered    r13, bd544f7,
+                  by place behind 11 buffers, each a sibling of    sign-off
+                  a leaf 5 to 275 um away whose registers arrive
+                  0.17 to 0.23 ns from the mean; every port
+                  register within 0.5 ns of the mean at every
+                  corner
 ================= ================================================ =================
 
 Port budgets
@@ -295,12 +297,12 @@ levels add, so the limit is shared between them.
 =============== ===== ================================ ========================================= ===========
 Level           Share Measured from                    Figure                                    Source
 =============== ===== ================================ ========================================= ===========
-``tigress_tmu`` 1.0%  the top's TopMetal1 pins         sign-off, static, at the workload's       r12,
-                                                       activity: 0.075% VDD, 0.062% VSS          fef21b9
+``tigress_tmu`` 1.0%  the top's TopMetal1 pins         sign-off, static, at the workload's       r13,
+                                                       activity: 0.073% VDD, 0.059% VSS          bd544f7
 ``tmu_group``   1.0%  the partition's TopMetal1 pins   sign-off, static, at the workload's       r10,
                                                        activity: 0.108% VDD, 0.114% VSS          d8e09ec
-both            2.0%  the block's TopMetal1 pins       the sum of the two: 0.183% VDD,           r10, r12
-                                                       0.176% VSS
+both            2.0%  the block's TopMetal1 pins       the sum of the two: 0.181% VDD,           r10, r13
+                                                       0.173% VSS
 =============== ===== ================================ ========================================= ===========
 
 Each level's figure is the sign-off command's static analysis from that
@@ -310,8 +312,8 @@ covers the log macros, over which the grid leaves half the Metal5 bands
 free of straps (r11).
 
 Power at the sign-off workload, at the typical corner, is 19.19 mW for the
-partition (r10) and 91.66 mW for the top with its four partitions and two
-log SRAMs (r12, fef21b9; the partitions enter with their own 19.19 mW).
+partition (r10) and 91.73 mW for the top with its four partitions and two
+log SRAMs (r13, bd544f7; the partitions enter with their own 19.19 mW).
 
 Reserved Metal5 tracks
 ----------------------
