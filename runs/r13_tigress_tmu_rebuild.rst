@@ -173,7 +173,12 @@ Not done
 
 * The hand-off views and the figure scripts on this build.
 * The three load misses and the two clock pins 0.6 ps over the slew limit
-  (sign-off, above) need a repair that sees extracted loads.
+  (sign-off, above). The loads need a repair that judges extracted loads.
+  The two clock pins are ``g_group[1].u_group_port.cfg_wdata[18]_reg`` and
+  ``cfg_wdata[21]_reg``: their leaf buffer ``clkbuf_leaf_20_mclk_regs``
+  (``sg13g2_buf_16``) drives eight registers 170 to 457 um away from it,
+  these two the furthest; why the tree's 60 um clusters ended so wide was
+  not traced.
 * Which mean the chip's registers are clocked at, the top's registers' or
   the whole block's, decides which of the two port analyses binds; the
   specification does not say yet.
