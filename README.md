@@ -15,10 +15,11 @@ a folder of its own at f16f730 gave the same final DEF, byte for byte, and
 the same timing. The top's RTL changed
 after the freeze (revision 1, see `doc/specification.rst`): the limits and
 fail counters moved into the groups' limit checks, and the top went back to
-the freeze outline. The revised top, rebuilt with the fixes that its first sign-off run
-found (r12), meets setup and hold at every corner on its extracted routes
-(+0.074 ns, +0.050 ns) and passes 27 of the sign-off command's checks at
-bd544f7 (r13), DRC, LVS and timing among them; two clock pins 0.6 ps over
+the freeze outline. The revised top, rebuilt with the fixes that its
+first sign-off run found (r12), meets setup and hold at every corner on its
+extracted routes (+0.074 ns, +0.050 ns) at bd544f7 (r13): the sign-off
+command passes 27 checks, DRC and LVS among them, and its slack check once
+the slack row left the pending list (`--only slack`); two clock pins 0.6 ps over
 the clock slew limit and three loads over their limits stay open, and the
 rules script finds 269 trunk shapes off their layers. Flat timing of the
 whole block misses (setup -0.123 ns, hold -0.263 ns at the top's port
