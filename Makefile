@@ -444,9 +444,11 @@ FLAT_DIR ?= build/flat_timing
 FLAT_TOP_PARASITICS ?=
 FLAT_GROUP_PARASITICS ?=
 
+flat_env = PLATFORM_DIR=$(PLATFORM_DIR) TOP_NETLIST=$(SCAN_SHIFT_DIR)/$(TOP).v GROUP_NETLIST=$(SCAN_SHIFT_DIR)/$(GROUP).v
+
 flat-timing: $(SCAN_SHIFT_DIR)/$(TOP).v $(SCAN_SHIFT_DIR)/$(GROUP).v
 	mkdir -p $(FLAT_DIR)
-	if env CORNER=slow MODE=func TOP_NETLIST=$(SCAN_SHIFT_DIR)/$(TOP).v GROUP_NETLIST=$(SCAN_SHIFT_DIR)/$(GROUP).v \
+	if env $(flat_env) CORNER=slow MODE=func PARTITION_LIB=$(VIEWS_DIR)/$(GROUP)_slow.lib \
 	    TOP_SPEF=$(if $(FLAT_TOP_PARASITICS),$(FLAT_TOP_PARASITICS)_slow.spef) \
 	    GROUP_SPEF=$(if $(FLAT_GROUP_PARASITICS),$(FLAT_GROUP_PARASITICS)_slow.spef) PERIOD_OVERRIDE=5.0 \
 	    REPORT=$(FLAT_DIR)/fault.txt sta -no_init -exit scripts/flat_timing.tcl > $(FLAT_DIR)/fault.log 2>&1; then \
@@ -455,7 +457,7 @@ flat-timing: $(SCAN_SHIFT_DIR)/$(TOP).v $(SCAN_SHIFT_DIR)/$(GROUP).v
 	echo "flat timing fails at a 5 ns mclk, as it must"
 	failed=0; \
 	for mode in func shift; do for corner in slow fast; do \
-	  env CORNER=$$corner MODE=$$mode TOP_NETLIST=$(SCAN_SHIFT_DIR)/$(TOP).v GROUP_NETLIST=$(SCAN_SHIFT_DIR)/$(GROUP).v \
+	  env $(flat_env) CORNER=$$corner MODE=$$mode PARTITION_LIB=$(VIEWS_DIR)/$(GROUP)_$$corner.lib \
 	    TOP_SPEF=$(if $(FLAT_TOP_PARASITICS),$(FLAT_TOP_PARASITICS)_$$corner.spef) \
 	    GROUP_SPEF=$(if $(FLAT_GROUP_PARASITICS),$(FLAT_GROUP_PARASITICS)_$$corner.spef) REPORT=$(FLAT_DIR)/$${mode}_$$corner.txt \
 	    sta -no_init -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$${mode}_$$corner.log 2>&1 || failed=1; \
