@@ -4,6 +4,7 @@ source [file join $::env(FLOW_COMMON) rc.tcl]
 source [file join $::env(FLOW_COMMON) checks.tcl]
 source [file join $::env(FLOW_COMMON) repair.tcl]
 source [file join $::env(FLOW_COMMON) report.tcl]
+source [file join $::env(FLOW_COMMON) eco.tcl]
 
 # A level can add its own constraints and steps around the repair.
 proc level_constraints {} {}
@@ -45,29 +46,7 @@ puts $status repaired
 close $status
 puts "extracted routes: setup $setup ns, hold $hold ns, $slews slew and $loads capacitance violations"
 
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-      [$inst getLocation] [$inst getOrient]]
-  }
-  return [lsort $pins]
-}
-
-set block [ord::get_db_block]
-set before {}
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set before [$net getName] [net_pins $net]
-  }
-}
-set cells {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  }
-}
+eco_snapshot
 
 # REPAIR
 # The routed wires are extracted, so slew, setup and hold are repaired on
@@ -98,47 +77,13 @@ repair_timing -setup -skip_pin_swap -skip_buffering -setup_margin $::env(ECO_SET
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 level_after_repair
 
-# Cells that the repair left as they were are locked while the new and
-# resized ones are legalised. Otherwise the legaliser shifts thousands of
-# neighbours, and their nets, clock trunks among them, are routed again.
-# Locked tree cells also keep their mirroring under the routed trunks.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $cells $name] && [dict get $cells $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-puts "[llength $locked] unchanged cells locked for legalisation"
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+eco_legalise
 level_after_legalise
 global_connect
 
 # The nets routed again are listed, so that the route can report their
 # detours.
-set changed 0
-set listed [open $::env(ECO_NETS) w]
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [net_pins $net]} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  puts $listed $name
-  incr changed
-}
-close $listed
+set changed [eco_release_changed $::env(ECO_NETS)]
 global_route -end_incremental
 puts "$changed nets to route again"
 

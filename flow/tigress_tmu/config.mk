@@ -99,6 +99,18 @@ TOP_DETOUR := --limit 3 --min-span 20
 top_eco_env = ELECTRICAL_MARGIN=15 ROUTE_ITERATIONS=20 ROUTE_RETRIES=3 ECO_SETUP_BUFFERING=0 ECO_WIRE_BOUND=0
 TOP_ECO_ROUNDS := 2
 
+# Targeted fixes after the rounds, each at the corner where sign-off
+# judges it (flow/common/route_fix.tcl). r13's rounds left two clock pins
+# at 150.6 ps against 150 ps at typ, on a leaf whose eight registers stood
+# either side of the low log macro, 170 to 457 um from it, and three loads
+# 1 to 5% over their limits, which the rounds' estimates did not see. A
+# clock pin over 95% of the limit and its leaf's sinks within 150 um of it
+# get a buffer of their own at their centre; a load is judged with 5% more
+# wire capacitance than the slow extraction.
+TOP_FIX_CORNERS := typ slow
+top_fix_env = FIX_LOAD_MARGIN=5 FIX_SLEW_MARGIN=5 CLOCK_PIN_SLEW=0.150 FIX_CLOCK_REACH=150 \
+  CLOCK_SPLIT_BUFFER=sg13g2_buf_8 FIX_BUFFER=sg13g2_buf_4
+
 # The trunks are not routed again after the repair rounds at this level.
 # Routed again without the fence, among the other nets, the 106 trunks
 # that the rules script named came back with 462 shapes off the trunk

@@ -83,11 +83,12 @@ $(TOP_ROUTE_DIR)/5_2_route.odb: $(TOP_ROUTE_DIR)/5_2_route.inputs
 top_eco_scripts = $(FLOW_COMMON)/libs.tcl $(FLOW_COMMON)/rc.tcl $(FLOW_COMMON)/checks.tcl $(FLOW_COMMON)/repair.tcl \
   $(FLOW_COMMON)/report.tcl flow/$(TOP)/lift.tcl flow/$(TOP)/repair_hooks.tcl flow/$(GROUP)/extract.tcl \
   $(FLOW_COMMON)/route_repair.tcl $(FLOW_COMMON)/trunks.tcl $(FLOW_COMMON)/detailed_route.tcl scripts/padding.py \
-  scripts/route_detours.py $(FLOW_COMMON)/trunk_cleanup.tcl scripts/check_rules.py $(TOP_SDC)
+  scripts/route_detours.py $(FLOW_COMMON)/trunk_cleanup.tcl scripts/check_rules.py $(FLOW_COMMON)/eco.tcl \
+  $(FLOW_COMMON)/route_fix.tcl $(TOP_SDC)
 
 $(TOP_ROUTE_DIR)/5_route.inputs: $(TOP_ROUTE_DIR)/5_2_route.odb FORCE
 	$(call stamp,$@,$< $(VIEWS) $(top_eco_scripts),$(top_route_all_env) $(top_eco_env) ECO_ROUNDS=$(TOP_ECO_ROUNDS) $(TOP_DETOUR) $(TOP_RIP_REACH) \
-	  TRUNK_CLEANUP_ROUNDS=$(TOP_TRUNK_CLEANUP_ROUNDS))
+	  TRUNK_CLEANUP_ROUNDS=$(TOP_TRUNK_CLEANUP_ROUNDS) FIX_CORNERS="$(TOP_FIX_CORNERS)" $(top_fix_env))
 
 $(TOP_ROUTE_DIR)/5_route.odb: $(TOP_ROUTE_DIR)/5_route.inputs
 	cp $(TOP_ROUTE_DIR)/5_2_route.odb $(TOP_ROUTE_DIR)/5_3_eco.odb
@@ -111,6 +112,29 @@ $(TOP_ROUTE_DIR)/5_route.odb: $(TOP_ROUTE_DIR)/5_route.inputs
 	    $(call log,$(TOP_ROUTE_DIR),5_4_detours_$$round); \
 	done
 	if [ $(TOP_ECO_ROUNDS) -gt 0 ]; then cat $(TOP_ROUTE_DIR)/reports/5_3_repair_*.txt; fi
+	rm -f $(TOP_ROUTE_DIR)/5_6_nets.txt $(TOP_ROUTE_DIR)/reports/5_6_fix_*.txt
+	if [ -n "$(TOP_FIX_CORNERS)" ]; then \
+	  env $(top_stage_env) $(top_route_all_env) STAGE_INPUT=$(TOP_ROUTE_DIR)/5_3_eco.odb \
+	    SPEF_PREFIX=$(TOP_ROUTE_DIR)/5_6_route $(TOP_ROUTE_OPENROAD) flow/$(GROUP)/extract.tcl \
+	    $(call log,$(TOP_ROUTE_DIR),5_6_extract); \
+	  cp $(TOP_ROUTE_DIR)/5_3_eco.odb $(TOP_ROUTE_DIR)/5_6_fix.odb; touch $(TOP_ROUTE_DIR)/5_6_nets.txt; \
+	  for corner in $(TOP_FIX_CORNERS); do \
+	    env $(top_stage_env) $(top_route_all_env) $(top_fix_env) STAGE_INPUT=$(TOP_ROUTE_DIR)/5_6_fix.odb \
+	      STAGE_OUTPUT=$(TOP_ROUTE_DIR)/5_6_fix.odb SPEF_PREFIX=$(TOP_ROUTE_DIR)/5_6_route FIX_CORNER=$$corner \
+	      FIX_REPORT=5_6_fix_$$corner ECO_NETS=$(TOP_ROUTE_DIR)/5_6_nets.txt REPAIR_HOOKS=flow/$(TOP)/repair_hooks.tcl \
+	      $(TOP_ROUTE_OPENROAD) $(FLOW_COMMON)/route_fix.tcl $(call log,$(TOP_ROUTE_DIR),5_6_fix_$$corner); \
+	  done; \
+	  cat $(TOP_ROUTE_DIR)/reports/5_6_fix_*.txt; \
+	  if [ -s $(TOP_ROUTE_DIR)/5_6_nets.txt ]; then \
+	    env $(top_stage_env) $(top_route_all_env) $(top_eco_env) STAGE_INPUT=$(TOP_ROUTE_DIR)/5_6_fix.odb \
+	      STAGE_OUTPUT=$(TOP_ROUTE_DIR)/5_3_eco.odb ROUTE_REPORT=5_6_route ROUTE_AROUND_TRUNKS=0 \
+	      ECO_NETS=$(TOP_ROUTE_DIR)/5_6_nets.txt $(TOP_RIP_REACH) ROUTE_RIP_FIRST= \
+	      $(TOP_ROUTE_OPENROAD) $(FLOW_COMMON)/detailed_route.tcl $(call log,$(TOP_ROUTE_DIR),5_6_route); \
+	    $(TOP_ROUTE_PIN) $(OPENROAD_PYTHON) -exit scripts/route_detours.py $(TOP_ROUTE_DIR)/5_3_eco.odb \
+	      $(TOP_ROUTE_DIR)/5_6_nets.txt $(TOP_ROUTE_DIR)/reports/5_6_detours.txt $(TOP_DETOUR) \
+	      $(call log,$(TOP_ROUTE_DIR),5_6_detours); \
+	  fi; \
+	fi
 	for round in $$(seq 1 $(TOP_TRUNK_CLEANUP_ROUNDS)); do \
 	  rm -rf $(TOP_ROUTE_DIR)/reports/5_5_rules_$$round; status=0; \
 	  $(TOP_ROUTE_PIN) $(OPENROAD_PYTHON) -exit scripts/check_rules.py top $(TOP_ROUTE_DIR)/5_3_eco.odb \

@@ -1,0 +1,206 @@
+# TARGETED FIXES ON THE EXTRACTED ROUTES
+# The last electrical misses that the repair rounds leave, judged on the
+# extracted routes at the corner where sign-off judges each, one corner a
+# session (FIX_CORNER):
+#   typ   clock pins over the clock-pin slew limit, with their leaf's sinks
+#         near them, get a buffer of their own on the same leaf net;
+#   slow  outputs over their capacitance limit: a buffer is sized up, any
+#         other driver (an SRAM's data output) gets a buffer at its pin.
+# The repair rounds' repair_design judges loads on its own estimates of
+# the incremental global route and leaves these. Every edit is listed in
+# the stage's report, and the changed nets are appended to ECO_NETS for
+# the detailed route.
+read_db $::env(STAGE_INPUT)
+set_thread_count $::env(FLOW_THREADS)
+source [file join $::env(FLOW_COMMON) checks.tcl]
+source [file join $::env(FLOW_COMMON) eco.tcl]
+
+proc level_after_repair {} {}
+proc level_after_legalise {} {}
+if {$::env(REPAIR_HOOKS) ne ""} {
+  source $::env(REPAIR_HOOKS)
+}
+
+# ONE CORNER
+set corner $::env(FIX_CORNER)
+set cell_libs {slow sg13g2_stdcell_slow_1p08V_125C typ sg13g2_stdcell_typ_1p20V_25C}
+set sram_libs {slow slow_1p08V_125C typ typ_1p20V_25C}
+if {![dict exists $cell_libs $corner]} {
+  flow_fail "FIX_CORNER $corner is neither slow nor typ"
+}
+define_corners $corner
+read_liberty [file join $::env(PLATFORM_DIR) lib [dict get $cell_libs $corner].lib]
+foreach macro $::env(MACROS) {
+  read_liberty [file join $::env(SRAM_DIR) lib ${macro}_[dict get $sram_libs $corner].lib]
+}
+if {[info exists ::env(PARTITION_LIB_DIR)]} {
+  read_liberty [file join $::env(PARTITION_LIB_DIR) $::env(PARTITION)_$corner.lib]
+}
+source [file join $::env(FLOW_COMMON) rc.tcl]
+
+# PARASITICS
+# Loads are judged on the slow extraction with FIX_LOAD_MARGIN percent more
+# capacitance, so that a load just under its limit here is not over it in
+# sign-off's own extraction.
+set spef $::env(SPEF_PREFIX)_$corner.spef
+if {$corner eq "slow"} {
+  set channel [open $spef]
+  set text [read $channel]
+  close $channel
+  if {![regexp {\*C_UNIT ([0-9.]+) PF} $text -> unit]} {
+    flow_fail "no C_UNIT line in $spef"
+  }
+  set scale [expr {$unit * (1.0 + $::env(FIX_LOAD_MARGIN) / 100.0)}]
+  regsub {\*C_UNIT [0-9.]+ PF} $text "*C_UNIT $scale PF" text
+  set spef $::env(SPEF_PREFIX)_fix_$corner.spef
+  set channel [open $spef w]
+  puts -nonewline $channel $text
+  close $channel
+}
+read_spef $spef
+set ::clock_tree_built 1
+read_sdc_checked $::env(FUNC_SDC)
+
+set padded [exec python3 scripts/padding.py $::env(KIT_CELL_LEF) $::env(PAD_SIGNAL_PINS)]
+set_placement_padding -masters $padded -left $::env(PAD_SITES) -right $::env(PAD_SITES)
+set_routing_layers -signal $::env(SIGNAL_ROUTING) -clock $::env(TRUNK_ROUTING)
+
+set block [ord::get_db_block]
+set report [open [file join $::env(BUILD_DIR) reports $::env(FIX_REPORT).txt] w]
+puts $report "targeted fixes at the $corner corner on the extracted routes of $::env(STAGE_INPUT)"
+
+set dbu [$block getDbUnitsPerMicron]
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+}
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+proc is_buffer {inst} {
+  return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+}
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+eco_snapshot
+global_route -start_incremental
+set edits 0
+
+if {$corner eq "typ"} {
+  # CLOCK-PIN SLEW
+  set limit [expr {$::env(CLOCK_PIN_SLEW) * (1.0 - $::env(FIX_SLEW_MARGIN) / 100.0)}]
+  set over {}
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max_rise]
+    if {$slew ne "" && $slew > $limit} {
+      lappend over [list [get_full_name $pin] $slew [sta::sta_to_db_pin $pin] [get_nets -of_objects $pin]]
+    }
+  }
+  puts $report "[llength $over] clock pins over [format %.1f [expr {$limit * 1000}]] ps"
+  # Each leaf net with such a pin is split: those pins and the leaf's
+  # sinks within FIX_CLOCK_REACH of them get a buffer of their own at their
+  # centre, driven from the same net. r13's leaf held two registers west
+  # of the low log macro and six east of it, from a buffer south of it.
+  set split {}
+  set slow_pins {}
+  foreach entry $over {
+    lassign $entry name slew iterm leaf
+    set net [$iterm getNet]
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![is_buffer $driver]} {
+      puts $report "  $name [format %.1f [expr {$slew * 1000}]] ps: not driven by a clock buffer, left"
+      continue
+    }
+    puts $report [format "  %s %.1f ps on %s, %.0f um from its buffer" $name [expr {$slew * 1000}] [$net getName] \
+      [distance [centre $driver] [centre [$iterm getInst]]]]
+    dict set split [$net getName] $leaf
+    dict lappend slow_pins [$net getName] [centre [$iterm getInst]]
+  }
+  dict for {name leaf} $split {
+    set far {}
+    set xs 0.0
+    set ys 0.0
+    foreach pin [get_pins -of_objects $leaf] {
+      set sink [sta::sta_to_db_pin $pin]
+      if {[$sink isOutputSignal]} {
+        continue
+      }
+      set where [centre [$sink getInst]]
+      set near 0
+      foreach other [dict get $slow_pins $name] {
+        if {[distance $other $where] <= $::env(FIX_CLOCK_REACH)} {
+          set near 1
+        }
+      }
+      if {$near} {
+        lappend far $pin
+        set xs [expr {$xs + [lindex $where 0]}]
+        set ys [expr {$ys + [lindex $where 1]}]
+      }
+    }
+    set location [list [expr {$xs / [llength $far]}] [expr {$ys / [llength $far]}]]
+    set before [lmap pin $far {get_property $pin arrival_max_rise}]
+    insert_buffer -buffer_cell $::env(CLOCK_SPLIT_BUFFER) -load_pins $far -location $location \
+      -buffer_name fix_clock -net_name fix_clock_net
+    incr edits
+    puts $report [format "  %s: %d sinks within %s um of those get a %s at (%.1f, %.1f): %s" $name [llength $far] \
+      $::env(FIX_CLOCK_REACH) $::env(CLOCK_SPLIT_BUFFER) {*}$location [join [lmap pin $far {get_full_name $pin}] ", "]]
+    puts $report "    arrivals before, typical, on the extracted wires: [join [lmap time $before {format %.3f $time}] {, }] ns"
+  }
+} else {
+  # CAPACITANCE
+  set violations [sta::max_capacitance_violation_count]
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set pins [regexp -all -inline -line {^\S+(?=\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\))} $text]
+  if {[llength $pins] != $violations} {
+    flow_fail "read [llength $pins] of $violations capacitance violations from the report"
+  }
+  puts $report "$violations outputs over their capacitance limit with $::env(FIX_LOAD_MARGIN)% more wire capacitance"
+  set sizes {1 2 4 8 16}
+  foreach name $pins {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      flow_fail "no pin $name in the design"
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set net [$iterm getNet]
+    if {[regexp {^sg13g2_buf_(\d+)$} $master -> size] && [$net getSigType] ne "CLOCK"} {
+      set next [lindex $sizes [expr {[lsearch $sizes $size] + 1}]]
+      if {$next eq ""} {
+        puts $report "  $name: $master is the largest buffer, left"
+        continue
+      }
+      replace_cell [$inst getName] sg13g2_buf_$next
+      puts $report "  $name: $master sized to sg13g2_buf_$next"
+    } else {
+      set box [$iterm getBBox]
+      set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+      insert_buffer -net [get_nets [$net getName]] -buffer_cell $::env(FIX_BUFFER) -location $location \
+        -buffer_name fix_load
+      puts $report "  $name: $::env(FIX_BUFFER) inserted at its pin ([format %.1f [lindex $location 0]], [format %.1f [lindex $location 1]]) on [$net getName]"
+    }
+    incr edits
+  }
+}
+
+level_after_repair
+eco_legalise
+level_after_legalise
+global_connect
+set changed [eco_release_changed $::env(ECO_NETS) a]
+global_route -end_incremental
+puts $report "$edits edits, $changed nets to route again"
+close $report
+puts "$edits edits, $changed nets to route again"
+write_db $::env(STAGE_OUTPUT)
