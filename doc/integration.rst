@@ -124,12 +124,18 @@ delay.
 ================= ================================================ =================
 Figure            Value                                            Source
 ================= ================================================ =================
-insertion delay   ``mclk``: 0.61 ns to the partitions' pins, up    r12, fef21b9, the
-                  to 3.15 ns to the top's registers, whose tree    flow's final
-                  is delayed to meet the partitions' own tree;     report
-                  ``hclk``: 0.48 to 0.54 ns
-partition tree    1.08 ns slow, 0.47 ns fast, inside the top's     r06, views of the
-                  arcs                                             r04 partition
+insertion delay   ``mclk``, slow / typ / fast: 0.611 to 0.705 /    r14, 029ab1f,
+                  0.376 to 0.458 / 0.245 to 0.317 ns to the        ``make figures``
+                  partitions' pins; 1.986 to 2.854 / 1.288 to      (extracted, no
+                  1.828 / 0.890 to 1.271 ns to the top's 2,864     derate)
+                  registers, mean 2.459 / 1.579 / 1.095 ns, whose
+                  tree is delayed to meet the partitions' own
+                  tree; ``hclk``: 0.504 to 0.515 / 0.324 to 0.331
+                  / 0.217 to 0.224 ns
+partition tree    1.226 to 1.298 ns slow, 0.527 to 0.565 ns fast   r10 partition,
+                  from its own clock pin, inside the top's arcs;   ``make figures``
+                  flat, the partitions' registers arrive at 1.652
+                  to 1.820 ns at the slow corner
 port registers    the top's 14 mclk port registers up to 0.585 ns  r12, fef21b9
                   from the mean arrival at the slow corner,
                   against the sign-off limit of 0.5 ns, behind
@@ -401,9 +407,10 @@ sign-off IR drop     the power above                                 not yet mea
 IR drop at placement a uniform activity of 0.2 at the slow corner.   r02 and r03
                      The top's estimate counts its own cells only,
                      since the partition views carry no power.
-top timing           each partition by its Liberty abstract, in the  flat timing of r07 read 96 ps less
-                     flow, the sign-off and the top's Liberty        setup slack and 53 ps less hold
-                                                                     slack at the slow corner
+top timing           each partition by its Liberty abstract, in the  flat timing of r14 reads the top's
+                     flow, the sign-off and the top's Liberty        setup slack (+0.073 ns, slow) and
+                                                                     +0.036 ns of hold (fast, the
+                                                                     partition's own SRAM input)
 slow and fast SPEF   the nominal extraction scaled by 1.12 and 0.88
 fast corner          cells at -40 C against SRAMs at -55 C, the
                      kit's only fast SRAM view
@@ -460,4 +467,5 @@ fast       1.32 V, -40 C      1.32 V, -55 C      extraction x 0.88
   chip times the block by its Liberty view.
 * The partition's LEF cut to half its length must fail the read-back, and
   ``make handoff`` checks that it does.
-* ``make handoff`` has not run on the final databases yet.
+* ``make handoff`` ran on r14's final databases (029ab1f), and every view
+  read back.

@@ -491,6 +491,15 @@ Budgets
 Timing is closed at the slow corner (1.08 V, 125 C) with 5% OCV, and hold
 also at the fast corner.
 
+* Every port budget counts from the mean clock arrival at the top's own
+  registers, the partitions' registers and the SRAMs left out: those are
+  the registers that face the chip, and the chip's tree balances its own
+  registers against them. The top's sign-off, where the partitions are
+  views, takes that mean by itself. Flat timing reads the top's SDC once at
+  the top's level and times the whole block against the reference
+  registers chosen there (``scripts/flat_timing.tcl``); read flat, the SDC
+  would take the partitions' 10,292 registers into the mean, 0.75 ns
+  earlier at the slow corner.
 * The mclk cycle is 8.695 ns, less 0.261 ns of uncertainty and the 5% derate.
 * The stream inputs have 3.5 ns of input delay at the top, so about 4.9 ns
   remain to the partition's input register. The partition's own budget is

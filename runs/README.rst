@@ -40,6 +40,7 @@ r13 tigress_tmu  clock tree   +0.030   0.000   +0.046 n/a      n/a   n/a        
 r13 tigress_tmu  global route +0.113   0.000   +0.050 0        n/a   n/a          e54706f
 r13 tigress_tmu  repair rnd 1 n/a      n/a     n/a    0        10    n/a          f18582f
 r13 tigress_tmu  route        +0.074   0.000   +0.050 0        0     417,530      bd544f7
+r14 tigress_tmu  route        +0.073   0.000   +0.050 0        0     417,602      029ab1f
 === ============ ============ ======== ======= ====== ======== ===== ============ =======
 
 Records:
@@ -65,3 +66,6 @@ Records:
 * :doc:`r13_tigress_tmu_rebuild`, the top rebuilt with r12's fixes: timing
   met at the top, the repair rounds without a wire-length bound, flat
   timing, and two trials on the trunks.
+* :doc:`r14_tigress_tmu_fixes`, the fix stage for the top's last clock-pin
+  slew and load misses, flat timing against the top's own reference
+  registers, and the top's first SIGNOFF PASS.

@@ -8,22 +8,20 @@ hardened partitions (`tmu_group`) under the top level `tigress_tmu`.
 
 ![Partition, cells coloured by unit](runs/r10_tmu_group_units.png)
 
-The design is **not signed off**. The partition `tmu_group`, rebuilt by
-the flow at d8e09ec, passes the sign-off command (SIGNOFF PASS, r10), and
-the rules script reads 0 / 0 / 0 on it. A clean build of the partition in
-a folder of its own at f16f730 gave the same final DEF, byte for byte, and
-the same timing. The top's RTL changed
-after the freeze (revision 1, see `doc/specification.rst`): the limits and
-fail counters moved into the groups' limit checks, and the top went back to
-the freeze outline. The revised top, rebuilt with the fixes that its
-first sign-off run found (r12), meets setup and hold at every corner on its
-extracted routes (+0.074 ns, +0.050 ns) at bd544f7 (r13): the sign-off
-command passes 27 checks, DRC and LVS among them, and its slack check once
-the slack row left the pending list (`--only slack`); two clock pins 0.6 ps over
-the clock slew limit and three loads over their limits stay open, and the
-rules script finds 269 trunk shapes off their layers. Flat timing of the
-whole block misses (setup -0.123 ns, hold -0.263 ns at the top's port
-registers).
+The design is **not signed off as a whole**: the sign-off command passes at
+both levels, but the project's rules script still finds clock trunk shapes
+off their layers at the top. The partition `tmu_group`, rebuilt by the
+flow at d8e09ec, passes the sign-off command (SIGNOFF PASS, r10), and the
+rules script reads 0 / 0 / 0 on it. The top `tigress_tmu`, built at
+029ab1f with a fix stage for its last clock-pin slew and load misses
+(r14), passes the sign-off command too (SIGNOFF PASS, 31 checks: setup
++0.073 ns, hold +0.050 ns, DRC and LVS clean). Flat timing of the whole
+block, against the top's own reference registers, meets setup and hold
+(+0.073 ns, +0.036 ns). The rules script reads 0 / 325 / 0 at the top: 269
+trunk shapes from the trunks' own route where Metal5 is full, and 56 on
+the two leaf nets that the fix stage routed again without the trunks'
+fence. The top's RTL changed after the freeze (revision 1, see
+`doc/specification.rst`).
 
 ## Targets and results
 
@@ -35,24 +33,24 @@ Figures name the run and commit behind them.
 | Compare-to-log latency | at most 9 cycles | 8 cycles | bench `+test=workload`, 70759cf |
 | Bench, coverage, mutants (top's draw) | pass, 90%, 85% and 70% | 12 runs pass, 100% lines and 99.2% branches, 30 of 30 and 20 of 20 | `signoff --only lock,design,bench,coverage,mutants`, 70759cf |
 | `signoff`, partition | SIGNOFF PASS | SIGNOFF PASS (29 items) | [r10](runs/r10_tmu_group_rebuild.rst), d8e09ec |
-| `signoff`, top | SIGNOFF PASS | not signed off: 27 checks pass, clocks and electrical open; slack passes once its pending row is gone (`--only slack`) | [r13](runs/r13_tigress_tmu_rebuild.rst), bd544f7 |
+| `signoff`, top | SIGNOFF PASS | SIGNOFF PASS (31 checks; r13: clocks and electrical open) | [r14](runs/r14_tigress_tmu_fixes.rst), 029ab1f |
 | Setup (slow) and hold (fast), partition, extracted | met | +0.320 ns, +0.036 ns | [r10](runs/r10_tmu_group_rebuild.rst), d8e09ec |
 | Setup and hold, top, at global route | met | +0.102 ns, +0.050 ns on r10's views | [r11](runs/r11_tigress_tmu_trunks.rst), af87919 |
-| Setup (slow) and hold (slow, fast), top, extracted | met | +0.074, +0.176, +0.050 ns (r12: -0.165, +0.117, -0.074 ns) | [r13](runs/r13_tigress_tmu_rebuild.rst), bd544f7 |
-| Flat timing, setup (slow) and hold (slow, fast) | met | -0.123, -0.263, -0.187 ns | [r13](runs/r13_tigress_tmu_rebuild.rst), bd544f7 |
-| Load, top | Liberty limits | 3 pins over, up to 314.9 fF against 300 fF | [r13](runs/r13_tigress_tmu_rebuild.rst), bd544f7 |
-| mclk port skew (slow) and clock slew (typ), top | 0.5 ns, 150 ps | within 0.5 ns; 150.6 ps at 2 of 2,979 pins (r12: 0.585 ns, 368 ps) | [r13](runs/r13_tigress_tmu_rebuild.rst), bd544f7 |
-| Routing violations, DRC and LVS, top | 0, 0, match | 0, 0, match | [r13](runs/r13_tigress_tmu_rebuild.rst), bd544f7 |
+| Setup (slow) and hold (slow, fast), top, extracted | met | +0.073, +0.176, +0.050 ns (r12: -0.165, +0.117, -0.074 ns) | [r14](runs/r14_tigress_tmu_fixes.rst), 029ab1f |
+| Flat timing, setup (slow) and hold (slow, fast) | met | +0.073, +0.085, +0.036 ns (r13 with the kit's Liberty and the flat mean: -0.123, -0.263, -0.187 ns) | [r14](runs/r14_tigress_tmu_fixes.rst), 029ab1f |
+| Load, top | Liberty limits | 0 over; worst 61.2 fF of 64 fF at a log SRAM output (r13: 3 over) | [r14](runs/r14_tigress_tmu_fixes.rst), 029ab1f |
+| mclk port skew (slow) and clock slew (typ), top | 0.5 ns, 150 ps | 0.245 ns; 84.8 ps (r13: 150.6 ps at 2 pins; r12: 0.585 ns, 368 ps) | [r14](runs/r14_tigress_tmu_fixes.rst), 029ab1f |
+| Routing violations, DRC and LVS, top | 0, 0, match | 0, 0, match | [r14](runs/r14_tigress_tmu_fixes.rst), 029ab1f |
 | Top global route overflow on the freeze outline | 0 | 0 after repair | [r11](runs/r11_tigress_tmu_trunks.rst), af87919 |
 | Routing violations and antenna nets, partition | 0, 0 | 0, 0 | [r10](runs/r10_tmu_group_rebuild.rst), d8e09ec |
 | Static IR drop, partition (VDD, VSS) | 1.0% | 0.108%, 0.114% | [r10](runs/r10_tmu_group_rebuild.rst), d8e09ec |
-| Static IR drop, top (VDD, VSS) | 1.0% | 0.073%, 0.059% | [r13](runs/r13_tigress_tmu_rebuild.rst), bd544f7 |
-| Power at the workload's activity, top with its partitions | none | 91.73 mW | [r13](runs/r13_tigress_tmu_rebuild.rst), bd544f7 |
+| Static IR drop, top (VDD, VSS) | 1.0% | 0.069%, 0.059% | [r14](runs/r14_tigress_tmu_fixes.rst), 029ab1f |
+| Power at the workload's activity, top with its partitions | none | 91.73 mW | [r14](runs/r14_tigress_tmu_fixes.rst), 029ab1f |
 | Power at the workload's activity, partition | none | 19.19 mW | [r10](runs/r10_tmu_group_rebuild.rst), d8e09ec |
 | Rules script, partition (padding, trunks, reserved tracks) | 0, 0, 0 | 0, 0, 0 | [r10](runs/r10_tmu_group_rebuild.rst), `runs/rules/tmu_group`, d8e09ec |
-| Rules script, top | 0, 0, 0 | 0, 269, 0 (r12: 0, 451, 0) | [r13](runs/r13_tigress_tmu_rebuild.rst), `runs/rules/tigress_tmu`, bd544f7 |
-| Scan chains of the top, longest | about 500 | 478 flops; every chain of both final netlists shifts | [r13](runs/r13_tigress_tmu_rebuild.rst), bd544f7 |
-| Partition utilization at global placement | 56% | 55.7% | [r02](runs/r02_tmu_group_place.rst) |
+| Rules script, top | 0, 0, 0 | 0, 325, 0 (r13: 0, 269, 0; r12: 0, 451, 0) | [r14](runs/r14_tigress_tmu_fixes.rst), `runs/rules/tigress_tmu`, 029ab1f |
+| Scan chains of the top, longest | about 500 | 478 flops; every chain of both final netlists shifts | [r14](runs/r14_tigress_tmu_fixes.rst), 029ab1f |
+| Partition utilization at global placement | 56% | 56.0% (`make figures` on the r10 partition; r02: 55.7%) | [r10](runs/r10_tmu_group_rebuild.rst), d8e09ec |
 | Outline, partition and top | fixed at RTL freeze | 759.84 x 1286.25 um, 3154.56 x 1608.81 um (1.96) | [r09](runs/r09_tigress_tmu_revision1.rst) |
 | Channels between partitions | at most 25 um | 24.96 um | [r03](runs/r03_tigress_tmu_place.rst) |
 
@@ -92,18 +90,24 @@ Closed:
   coloured by unit (`scripts/floorplan_image.py`, `6_units.png`).
 * The top's clock pins are on TopMetal1, so its clock port nets take the
   trunk rule. The SDCs set the fanout limit of 8.
-* The revised top routed to GDS twice (r12, r13). On the second build
-  setup and hold are met at every corner on the extracted routes, and
-  DRC, LVS, routing, antenna, IR (0.073% and 0.059%), power and the rest
-  of the sign-off command's checks but clocks and electrical pass; its
-  figures are recorded in `runs/signoff.csv`. Every scan chain of the
-  final netlists shifts.
+* The revised top routed to GDS three times (r12, r13, r14). At r14
+  (029ab1f) the sign-off command passes all 31 of its checks: setup and
+  hold at every corner on the extracted routes, clock-pin slew and port
+  skew, loads, DRC, LVS, routing, antenna, IR (0.069% and 0.059%), power
+  and the rest. A fix stage after the repair rounds
+  (`flow/common/route_fix.tcl`) mends the last clock-pin slew and load
+  misses, each judged at sign-off's corner on the extracted routes. Every
+  scan chain of the final netlists shifts.
+* Flat timing of the whole block meets setup and hold at both corners in
+  both modes (r14). Port budgets count from the mean arrival at the top's
+  own registers, in the top's sign-off and flat alike
+  (`doc/specification.rst`, Budgets).
 * Hand-off views (`make handoff`: GDS, LEF with antenna data on the
   partition's pins and the reserved Metal5 lanes open in the top's LEF,
   Liberty at three corners, netlists, SPEF, SDC by mode), each read back by
   the tool that uses it, and the figure scripts (`make figures`:
   utilization, clock insertion and skew, cut nets and detours), each seen to
-  fail on a bad input. Both have run on the r04 and r07 databases only.
+  fail on a bad input. Both ran on r14's final databases.
 * CI runs the model tests, the bench with coverage and mutants, the fail
   counter's unit bench, the four-state simulation, the partition through
   placement with its floorplan fault cases and scan shift, early sign-off
@@ -111,37 +115,22 @@ Closed:
 
 Open, with the items listed in `signoff/pending`:
 
-* The top is not signed off ([r13](runs/r13_tigress_tmu_rebuild.rst),
-  bd544f7). Two clock pins are 0.6 ps over the 150 ps clock slew limit at
-  the typical corner, and three loads are over their limits (a fanout
-  buffer at 314.9 fF against 300, two log SRAM outputs at 65.25 fF against
-  64): the repair rounds on the extracted routes find the loads but judge
-  their repairs on wire-load models after the incremental global route
-  (EST-0027) and change nothing. Its first build (r12, fef21b9) had missed
-  setup, hold and the port skew; the port registers now sit behind 11
-  buffers clustered by place (e54706f), and the repair rounds size for
-  setup and keep no wire-length bound (f18582f, bd544f7).
-* Flat timing of the whole block misses: setup -0.123 ns and hold
-  -0.263 ns (slow), -0.187 ns (fast). The hold misses are the top's mclk
-  port registers: flat, the port budgets count from the mean arrival over
-  the partitions' registers too, 0.75 ns earlier than the top's own mean
-  that its sign-off uses. Which mean the chip clocks its facing registers
-  at is not yet stated in the specification.
-* Trunks off their layers at the top: the rules script reads 269 shapes
-  (r13; r12: 451). Nearly all lie inside another trunk pin's fence
-  opening, where Metal5 round the limit checks' clock gates is full. Two
-  trials (smaller openings; the leaking trunks routed again with only
-  their own pins open) missed (r13).
-* The hand-off views and the figure scripts have not run on the rebuilt
-  top; the four-state simulation runs on the RTL in CI.
+* Trunks off their layers at the top: the rules script reads 325 shapes
+  (r14; r13: 269; r12: 451). 269 come from the trunks' own route: nearly
+  all lie inside another trunk pin's fence opening, where Metal5 round the
+  limit checks' clock gates is full. Two trials (smaller openings; the
+  leaking trunks routed again with only their own pins open) missed (r13).
+  56 lie on the two leaf nets that r14's fix stage routed again without
+  the trunks' fence.
 * Hold at the top: r07's 2,508 hold buffers came from the single-gated
   limit table (668), the partitions' outputs (579) and the stream ports of
   groups 0 and 3 (248). With revision 1 the clock tree takes 555. Clocking
   the registers that take the partitions' outputs early made hold worse and
   was dropped ([r09](runs/r09_tigress_tmu_revision1.rst)).
 * The nets across the cuts at the log macros are 265 to 351 at global
-  route, above the plan's 140: the partitions' north pins stand under the
-  macros, so groups 1 and 2's own nets cross those lines too. Global
+  route and 254 to 329 on the routed top (r14, `make figures`), above the
+  plan's 140: the partitions' north pins stand under the macros, so groups
+  1 and 2's own nets cross those lines too. Global
   routing converges all the same, at a placement density of 0.5, and only
   58% and 59% of groups 1 and 2's units stand above their partitions.
 * A reset that lands 0.2 to 0.4 ns after a deskew write edge can change the
@@ -171,13 +160,11 @@ both levels. `make group-final` and `make top-final` build each level to
 GDS, and `make signoff` builds both from this checkout and runs the
 sign-off command, the project's own checks (rules, TopMetal2, flat timing,
 scan shift, four-state, figures, formal proofs, the unit bench) and the
-hand-off views. `make signoff` has not run end to end. A run from a clean
-clone at fef21b9 built and signed off the partition (SIGNOFF PASS, the same
-timing as r10) and was stopped in the top's trunk route, once the top built
-from the same inputs (r12) had shown the misses that its fixes address; the
-partition's and the top's checks ran one by one at the commits that
+hand-off views. A clean-clone `make signoff` run at 029ab1f, the
+candidate for release 1.0, is under way; until it is recorded, the
+partition's and the top's checks have run one by one at the commits that
 [r10](runs/r10_tmu_group_rebuild.rst) and
-[r13](runs/r13_tigress_tmu_rebuild.rst) name. A clean build of the
+[r14](runs/r14_tigress_tmu_fixes.rst) name. A clean build of the
 partition at 8d11885 in a folder of its own gave the signed-off final DEF
 byte for byte.
 
