@@ -273,10 +273,9 @@ shift ``scan_en`` and ``test_mode`` are high and both clock ports carry the
 Ports                                         Chains Clock Flops a chain                 Source
 ============================================= ====== ===== ============================= ======
 ``scan_in[7g+6:7g]``, ``scan_out[7g+6:7g]``   7 each mclk  365 to 368                    r02
-``scan_in[33:28]``, ``scan_out[33:28]``       6      mclk  at most 478                   r09
-``scan_in[34]``, ``scan_out[34]``             1      hclk  every hclk flop of the top,
-                                                           length from the final run,
-                                                           not yet recorded
+``scan_in[33:28]``, ``scan_out[33:28]``       6      mclk  474 to 478                    r13
+``scan_in[34]``, ``scan_out[34]``             1      hclk  115, every hclk flop of the   r13
+                                                           top
 ============================================= ====== ===== ============================= ======
 
 * The layout flow replaces every flop with a scan flop and stitches the
@@ -284,8 +283,9 @@ Ports                                         Chains Clock Flops a chain        
   only, since the RTL ties every scan output low. No scan DEF is among the
   hand-off views.
 * No chain ends on the first stage of a synchroniser.
-* A shift simulation of all 35 chains passed on the routed databases of r07
-  (before revision 1). It has not run on the final databases yet.
+* A shift simulation of all 35 chains passes on the final netlists of
+  r13 and r14 (``make final-scan-shift``); the partition's check fails on
+  a copy with chain 0 cut at its first cell.
 
 Power
 -----
@@ -303,11 +303,11 @@ levels add, so the limit is shared between them.
 =============== ===== ================================ ========================================= ===========
 Level           Share Measured from                    Figure                                    Source
 =============== ===== ================================ ========================================= ===========
-``tigress_tmu`` 1.0%  the top's TopMetal1 pins         sign-off, static, at the workload's       r13,
-                                                       activity: 0.073% VDD, 0.059% VSS          bd544f7
+``tigress_tmu`` 1.0%  the top's TopMetal1 pins         sign-off, static, at the workload's       r14,
+                                                       activity: 0.069% VDD, 0.059% VSS          029ab1f
 ``tmu_group``   1.0%  the partition's TopMetal1 pins   sign-off, static, at the workload's       r10,
                                                        activity: 0.108% VDD, 0.114% VSS          d8e09ec
-both            2.0%  the block's TopMetal1 pins       the sum of the two: 0.181% VDD,           r10, r13
+both            2.0%  the block's TopMetal1 pins       the sum of the two: 0.177% VDD,           r10, r14
                                                        0.173% VSS
 =============== ===== ================================ ========================================= ===========
 
@@ -319,7 +319,7 @@ free of straps (r11).
 
 Power at the sign-off workload, at the typical corner, is 19.19 mW for the
 partition (r10) and 91.73 mW for the top with its four partitions and two
-log SRAMs (r13, bd544f7; the partitions enter with their own 19.19 mW).
+log SRAMs (r13 and r14; the partitions enter with their own 19.19 mW).
 
 Reserved Metal5 tracks
 ----------------------
