@@ -41,6 +41,8 @@ r13 tigress_tmu  global route +0.113   0.000   +0.050 0        n/a   n/a        
 r13 tigress_tmu  repair rnd 1 n/a      n/a     n/a    0        10    n/a          f18582f
 r13 tigress_tmu  route        +0.074   0.000   +0.050 0        0     417,530      bd544f7
 r14 tigress_tmu  route        +0.073   0.000   +0.050 0        0     417,602      029ab1f
+r15 tmu_group    route        +0.320   0.000   +0.036 0        0     359,612      029ab1f
+r15 tigress_tmu  route        +0.073   0.000   +0.050 0        0     417,602      029ab1f
 === ============ ============ ======== ======= ====== ======== ===== ============ =======
 
 Records:
@@ -69,3 +71,6 @@ Records:
 * :doc:`r14_tigress_tmu_fixes`, the fix stage for the top's last clock-pin
   slew and load misses, flat timing against the top's own reference
   registers, and the top's first SIGNOFF PASS.
+* :doc:`r15_release`, release 1.0: ``make signoff`` end to end from a clean
+  clone, SIGNOFF PASS at both levels, the top's rules script the one step
+  that failed.

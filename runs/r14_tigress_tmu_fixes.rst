@@ -131,8 +131,20 @@ Trunk shapes of the fix stage
 ``clknet_leaf_20_mclk_regs`` (now the 20 um net from the new buffer to its
 two registers) and the new net from the leaf's buffer carry the trunk rule
 like every other net of the tree, and the fix stage's route left them on
-the lower layers. From the next commit the fix stage routes its changed
-trunks first, alone behind a fence as the trunks' own route does.
+the lower layers. The new buffer turns the leaf's net into one that drives
+a tree cell, which the rules script counts as a trunk; the short net from
+the new buffer to its two registers is a leaf net.
+
+A trial on r14's database before the fix stage's route, in a folder of its
+own, routed the changed trunks first, alone behind a fence built by
+``scripts/trunk_fence.py`` as in the trunks' own route, then the other
+changed nets. The trunks' route ended at 8 violations after its 64 passes
+(35 minutes; a first attempt stopped at the end with DRT-0300 on the
+preferred access points left on the other nets' pins, which were cleared
+for the second). The route of the other changed nets that followed started
+from 2,835 violations (2,081 after its second pass): the trunks' route had
+moved routed wires round the fix, and it was stopped. Not taken into the
+flow.
 
 What was not checked
 --------------------

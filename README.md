@@ -6,7 +6,7 @@ the drive edge that caused it, removes the deskew of both paths and keeps
 per-pin delay statistics, one measurement per 8.695 ns cycle in each of four
 hardened partitions (`tmu_group`) under the top level `tigress_tmu`.
 
-![Partition, cells coloured by unit](runs/r10_tmu_group_units.png)
+![Top with its four partitions and two log SRAMs, cells coloured by unit](runs/r14_tigress_tmu_units.png)
 
 The design is **not signed off as a whole**: the sign-off command passes at
 both levels, but the project's rules script still finds clock trunk shapes
@@ -19,9 +19,25 @@ rules script reads 0 / 0 / 0 on it. The top `tigress_tmu`, built at
 block, against the top's own reference registers, meets setup and hold
 (+0.073 ns, +0.036 ns). The rules script reads 0 / 325 / 0 at the top: 269
 trunk shapes from the trunks' own route where Metal5 is full, and 56 on
-the two leaf nets that the fix stage routed again without the trunks'
-fence. The top's RTL changed after the freeze (revision 1, see
+the leaf net that the fix stage's clock buffer turned into a trunk, routed
+again without the trunks' fence. The top's RTL changed after the freeze (revision 1, see
 `doc/specification.rst`).
+
+## Release 1.0
+
+Release 1.0 is the tag `v1.0`, on the commit that records its run. Its
+`make signoff` ran end to end from a clean clone of 029ab1f with an empty
+`HOME` in 2 h 55 min ([r15](runs/r15_release.rst)): **SIGNOFF PASS** at
+both levels (partition 29 checks, top 30), the rules script 0 / 0 / 0 at
+the partition and 0 / 325 / 0 at the top, which is the one step that
+failed; flat timing, scan shift through every chain, the four-state
+simulation, the TopMetal2 check, the figures, the hand-off views, the
+formal proofs and the fail counter's unit bench pass. Its final DEFs are
+byte for byte those of r10 and r14, and every sign-off figure equals
+theirs. The commits from 029ab1f to `v1.0` change only documents, run
+records and the wording of the project's own row in `signoff/pending`.
+The design is therefore not signed off as a whole: the trunk shapes stand
+in `signoff/pending` with their figure, cause and the attempts made.
 
 ## Targets and results
 
@@ -32,8 +48,9 @@ Figures name the run and commit behind them.
 | Measurement rate | at least 460.0 Msps | 460.03 Msps | bench `+test=workload`, 70759cf |
 | Compare-to-log latency | at most 9 cycles | 8 cycles | bench `+test=workload`, 70759cf |
 | Bench, coverage, mutants (top's draw) | pass, 90%, 85% and 70% | 12 runs pass, 100% lines and 99.2% branches, 30 of 30 and 20 of 20 | `signoff --only lock,design,bench,coverage,mutants`, 70759cf |
-| `signoff`, partition | SIGNOFF PASS | SIGNOFF PASS (29 items) | [r10](runs/r10_tmu_group_rebuild.rst), d8e09ec |
-| `signoff`, top | SIGNOFF PASS | SIGNOFF PASS (31 checks; r13: clocks and electrical open) | [r14](runs/r14_tigress_tmu_fixes.rst), 029ab1f |
+| `signoff`, partition | SIGNOFF PASS | SIGNOFF PASS (29 items), again from a clean clone | [r10](runs/r10_tmu_group_rebuild.rst), d8e09ec; [r15](runs/r15_release.rst), 029ab1f |
+| `signoff`, top | SIGNOFF PASS | SIGNOFF PASS (31 checks; 30 from a clean clone, where lock has nothing to compare; r13: clocks and electrical open) | [r14](runs/r14_tigress_tmu_fixes.rst), [r15](runs/r15_release.rst), 029ab1f |
+| `make signoff` from a clean checkout | every step passes | 12 of 13 steps pass; the top's rules script fails (325 trunk shapes) | [r15](runs/r15_release.rst), 029ab1f |
 | Setup (slow) and hold (fast), partition, extracted | met | +0.320 ns, +0.036 ns | [r10](runs/r10_tmu_group_rebuild.rst), d8e09ec |
 | Setup and hold, top, at global route | met | +0.102 ns, +0.050 ns on r10's views | [r11](runs/r11_tigress_tmu_trunks.rst), af87919 |
 | Setup (slow) and hold (slow, fast), top, extracted | met | +0.073, +0.176, +0.050 ns (r12: -0.165, +0.117, -0.074 ns) | [r14](runs/r14_tigress_tmu_fixes.rst), 029ab1f |
@@ -160,12 +177,9 @@ both levels. `make group-final` and `make top-final` build each level to
 GDS, and `make signoff` builds both from this checkout and runs the
 sign-off command, the project's own checks (rules, TopMetal2, flat timing,
 scan shift, four-state, figures, formal proofs, the unit bench) and the
-hand-off views. A clean-clone `make signoff` run at 029ab1f, the
-candidate for release 1.0, is under way; until it is recorded, the
-partition's and the top's checks have run one by one at the commits that
-[r10](runs/r10_tmu_group_rebuild.rst) and
-[r14](runs/r14_tigress_tmu_fixes.rst) name. A clean build of the
-partition at 8d11885 in a folder of its own gave the signed-off final DEF
-byte for byte.
+hand-off views. It ran end to end from a clean clone at 029ab1f
+([r15](runs/r15_release.rst)): 12 steps passed and the top's rules script
+failed. A clean build of the partition at 8d11885 in a folder of its own
+also gave the signed-off final DEF byte for byte.
 
 `build/` holds every result and is rebuilt by make from committed files.
