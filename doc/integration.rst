@@ -347,13 +347,14 @@ may come within 0.31 um of a reserved centreline, at either level.
   and R180 an offset of 1.05 um modulo 1.68 um.
 * The north edge lies in the middle of a free Metal5 band, 0.84 um above the
   last centreline.
-* The rules script found no shape within the keep-out on the routed
-  partition of r04 or on the routed top of r07. It has not run on the final
-  databases yet.
+* The rules script finds no shape within the keep-out on the final
+  databases: 0 of 9,702 Metal5 shapes in the partition and 0 of 25,297 at
+  the top (r15, 029ab1f; ``runs/rules``).
 
 TopMetal2 belongs to the chip. The block draws no shape on it in any
-datatype, which ``scripts/check_topmetal2.py`` checks in the GDS. The GDS
-of the r07 top held none (r07). The final GDS has not been checked yet.
+datatype, which ``scripts/check_topmetal2.py`` checks in the GDS: the
+final GDS of each level holds none (r15, 029ab1f), and a planted square
+fails the check.
 
 Antenna data at the pins
 ------------------------
@@ -375,8 +376,9 @@ net, and ``make handoff`` checks that it fails on a case of each.
   for the partition's pins.
 * Neither LEF states the block's own metal on a pin's net
   (``ANTENNAPARTIALMETALAREA``). That metal is judged by the block's own
-  antenna check, which found no antenna net in r04 and r07. The chip's
-  check adds its own wire to the gate area that the LEF gives.
+  antenna check, which finds no antenna net on the final databases (r10,
+  r14). The chip's check adds its own wire to the gate area that the LEF
+  gives.
 
 Metal density
 -------------
@@ -399,11 +401,11 @@ on a typical-only model or on an abstract, and they are estimates.
 ==================== =============================================== ===================================
 Figure               Rests on                                        Note
 ==================== =============================================== ===================================
-power                the typical corner alone, the SRAMs by the      r04 and r07, slow and fast are not
+power                the typical corner alone, the SRAMs by the      r10 and r14, slow and fast are not
                      kit's scalar power tables, and at the top each  run
                      partition by its own run's power
-sign-off IR drop     the power above                                 not yet measured on the final
-                                                                     databases
+sign-off IR drop     the power above                                 measured on the final databases
+                                                                     (r10, r14)
 IR drop at placement a uniform activity of 0.2 at the slow corner.   r02 and r03
                      The top's estimate counts its own cells only,
                      since the partition views carry no power.
@@ -415,7 +417,7 @@ slow and fast SPEF   the nominal extraction scaled by 1.12 and 0.88
 fast corner          cells at -40 C against SRAMs at -55 C, the
                      kit's only fast SRAM view
 top DRC and LVS      the partitions and SRAMs as black boxes         the partition's own run judges its
-                                                                     inside (r04)
+                                                                     inside (r10)
 top antenna check    the partitions and SRAMs by their LEF data
 ==================== =============================================== ===================================
 
