@@ -133,7 +133,14 @@ two registers) and the new net from the leaf's buffer carry the trunk rule
 like every other net of the tree, and the fix stage's route left them on
 the lower layers. The new buffer turns the leaf's net into one that drives
 a tree cell, which the rules script counts as a trunk; the short net from
-the new buffer to its two registers is a leaf net.
+the new buffer to its two registers is a leaf net. The leaf's net now
+drives six registers and a buffer, a mix that the clock tree stage itself
+refuses (``cts.tcl``: a clock net may drive tree cells or sinks, not both),
+and it carries no trunk rule, so the incremental global route gave it
+guides on Metal1 to Metal3. A buffer beside the leaf's own, on the same
+parent trunk (which drives 6 of its 8 allowed), would keep every net pure:
+the parent stays a trunk, with its rule, and only it would need a route on
+the trunk layers. That is not built yet.
 
 A trial on r14's database before the fix stage's route, in a folder of its
 own, routed the changed trunks first, alone behind a fence built by

@@ -137,8 +137,11 @@ Open, with the items listed in `signoff/pending`:
   all lie inside another trunk pin's fence opening, where Metal5 round the
   limit checks' clock gates is full. Two trials (smaller openings; the
   leaking trunks routed again with only their own pins open) missed (r13).
-  56 lie on the two leaf nets that r14's fix stage routed again without
-  the trunks' fence.
+  56 lie on the leaf net to which r14's fix stage added a clock buffer:
+  the net then drives registers and a buffer, a mix that the clock tree
+  stage refuses, and it was routed again as a plain net. A buffer beside
+  the leaf's own, on the same parent trunk, would keep every net pure; it
+  is not built yet (r14).
 * Hold at the top: r07's 2,508 hold buffers came from the single-gated
   limit table (668), the partitions' outputs (579) and the stream ports of
   groups 0 and 3 (248). With revision 1 the clock tree takes 555. Clocking
