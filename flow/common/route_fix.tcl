@@ -3,7 +3,8 @@
 # extracted routes at the corner where sign-off judges each, one corner a
 # session (FIX_CORNER):
 #   typ   clock pins over the clock-pin slew limit, with their leaf's sinks
-#         near them, get a buffer of their own on the same leaf net;
+#         near them, get a buffer of their own beside their leaf's, on the
+#         same parent trunk;
 #   slow  outputs over their capacitance limit: a buffer is sized up, any
 #         other driver (an SRAM's data output) gets a buffer at its pin.
 # The repair rounds' repair_design judges loads on its own estimates of
@@ -14,6 +15,7 @@ read_db $::env(STAGE_INPUT)
 set_thread_count $::env(FLOW_THREADS)
 source [file join $::env(FLOW_COMMON) checks.tcl]
 source [file join $::env(FLOW_COMMON) eco.tcl]
+source [file join $::env(FLOW_COMMON) trunks.tcl]
 
 proc level_after_repair {} {}
 proc level_after_legalise {} {}
@@ -66,6 +68,7 @@ set_placement_padding -masters $padded -left $::env(PAD_SITES) -right $::env(PAD
 set_routing_layers -signal $::env(SIGNAL_ROUTING) -clock $::env(TRUNK_ROUTING)
 
 set block [ord::get_db_block]
+set tech [ord::get_db_tech]
 set report [open [file join $::env(BUILD_DIR) reports $::env(FIX_REPORT).txt] w]
 puts $report "targeted fixes at the $corner corner on the extracted routes of $::env(STAGE_INPUT)"
 
@@ -106,10 +109,12 @@ if {$corner eq "typ"} {
   puts $report "[llength $over] clock pins over [format %.1f [expr {$limit * 1000}]] ps"
   # Each leaf net with such a pin is split: those pins and the leaf's
   # sinks within FIX_CLOCK_REACH of them get a buffer of their own at their
-  # centre, driven from the same net. r13's leaf held two registers west
-  # of the low log macro and six east of it, from a buffer south of it.
+  # centre. r13's leaf held two registers west of the low log macro and six
+  # east of it, from a buffer south of it.
   set split {}
+  set drivers {}
   set slow_pins {}
+  set splits 0
   foreach entry $over {
     lassign $entry name slew iterm leaf
     set net [$iterm getNet]
@@ -121,6 +126,7 @@ if {$corner eq "typ"} {
     puts $report [format "  %s %.1f ps on %s, %.0f um from its buffer" $name [expr {$slew * 1000}] [$net getName] \
       [distance [centre $driver] [centre [$iterm getInst]]]]
     dict set split [$net getName] $leaf
+    dict set drivers [$net getName] $driver
     dict lappend slow_pins [$net getName] [centre [$iterm getInst]]
   }
   dict for {name leaf} $split {
@@ -147,11 +153,34 @@ if {$corner eq "typ"} {
     }
     set location [list [expr {$xs / [llength $far]}] [expr {$ys / [llength $far]}]]
     set before [lmap pin $far {get_property $pin arrival_max_rise}]
-    insert_buffer -buffer_cell $::env(CLOCK_SPLIT_BUFFER) -load_pins $far -location $location \
-      -buffer_name fix_clock -net_name fix_clock_net
+    # The new buffer stands beside the leaf's own, on the same parent
+    # trunk, so that every clock net still drives either tree cells or
+    # sinks, as the tree stage builds them, and only the parent, a trunk
+    # with its rule, is routed again on the trunk layers.
+    set driver [dict get $drivers $name]
+    set parent [[$driver findITerm A] getNet]
+    set loads [llength [lsearch -all -inline -not [lmap iterm [$parent getITerms] {$iterm isOutputSignal}] 1]]
+    if {$loads >= $::env(CLOCK_MAX_FANOUT)} {
+      puts $report "  $name: its parent [$parent getName] drives $loads, no room for a buffer beside its own, left"
+      continue
+    }
+    incr splits
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_SPLIT_BUFFER)] fix_clock_$splits]
+    $buffer setLocation [expr {round([lindex $location 0] * $dbu)}] [expr {round([lindex $location 1] * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    set leaf_net [odb::dbNet_create $block fix_clock_net_$splits]
+    $leaf_net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm X] connect $leaf_net
+    foreach pin $far {
+      set sink [sta::sta_to_db_pin $pin]
+      $sink disconnect
+      $sink connect $leaf_net
+    }
     incr edits
-    puts $report [format "  %s: %d sinks within %s um of those get a %s at (%.1f, %.1f): %s" $name [llength $far] \
-      $::env(FIX_CLOCK_REACH) $::env(CLOCK_SPLIT_BUFFER) {*}$location [join [lmap pin $far {get_full_name $pin}] ", "]]
+    puts $report [format "  %s: %d sinks within %s um of those get a %s at (%.1f, %.1f) beside %s, on %s: %s" $name \
+      [llength $far] $::env(FIX_CLOCK_REACH) $::env(CLOCK_SPLIT_BUFFER) {*}$location [$driver getName] [$parent getName] \
+      [join [lmap pin $far {get_full_name $pin}] ", "]]
     puts $report "    arrivals before, typical, on the extracted wires: [join [lmap time $before {format %.3f $time}] {, }] ns"
   }
 } else {
@@ -200,6 +229,13 @@ level_after_legalise
 global_connect
 set changed [eco_release_changed $::env(ECO_NETS) a]
 global_route -end_incremental
+
+# A trunk routed again keeps to the trunk layers away from its pins, as
+# after the global route (flow/common/trunks.tcl).
+set lowest_trunk [[$tech findLayer [lindex [split $::env(TRUNK_ROUTING) -] 0]] getRoutingLevel]
+set highest_trunk [[$tech findLayer [lindex [split $::env(TRUNK_ROUTING) -] 1]] getRoutingLevel]
+puts $report "trunks lifted onto the trunk layers: [lift_low_trunk_guides $block $dbu $lowest_trunk $highest_trunk]"
+puts $report "trunk guides cut down to their pins: [clip_trunk_guides $block $dbu $lowest_trunk]"
 puts $report "$edits edits, $changed nets to route again"
 close $report
 puts "$edits edits, $changed nets to route again"

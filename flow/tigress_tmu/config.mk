@@ -105,11 +105,12 @@ TOP_ECO_ROUNDS := 2
 # either side of the low log macro, 170 to 457 um from it, and three loads
 # 1 to 5% over their limits, which the rounds' estimates did not see. A
 # clock pin over 95% of the limit and its leaf's sinks within 150 um of it
-# get a buffer of their own at their centre; a load is judged with 5% more
-# wire capacitance than the slow extraction.
+# get a buffer of their own at their centre, beside their leaf's buffer on
+# its parent trunk; a load is judged with 5% more wire capacitance than the
+# slow extraction.
 TOP_FIX_CORNERS := typ slow
 top_fix_env = FIX_LOAD_MARGIN=5 FIX_SLEW_MARGIN=5 CLOCK_PIN_SLEW=0.150 FIX_CLOCK_REACH=150 \
-  CLOCK_SPLIT_BUFFER=sg13g2_buf_8 FIX_BUFFER=sg13g2_buf_4
+  CLOCK_SPLIT_BUFFER=sg13g2_buf_8 CLOCK_MAX_FANOUT=8 FIX_BUFFER=sg13g2_buf_4
 
 # The trunks are not routed again after the repair rounds at this level.
 # Routed again without the fence, among the other nets, the 106 trunks
