@@ -43,6 +43,7 @@ r13 tigress_tmu  route        +0.074   0.000   +0.050 0        0     417,530    
 r14 tigress_tmu  route        +0.073   0.000   +0.050 0        0     417,602      029ab1f
 r15 tmu_group    route        +0.320   0.000   +0.036 0        0     359,612      029ab1f
 r15 tigress_tmu  route        +0.073   0.000   +0.050 0        0     417,602      029ab1f
+r16 tigress_tmu  route        +0.074   0.000   +0.050 0        0     417,602      de914cb
 === ============ ============ ======== ======= ====== ======== ===== ============ =======
 
 Records:
@@ -74,3 +75,5 @@ Records:
 * :doc:`r15_release`, release 1.0: ``make signoff`` end to end from a clean
   clone, SIGNOFF PASS at both levels, the top's rules script the one step
   that failed.
+* :doc:`r16_tigress_tmu_sibling`, after release 1.0: the fix stage's clock
+  buffer beside the leaf's own, the top's trunk shapes from 325 to 310.

@@ -10,17 +10,21 @@ hardened partitions (`tmu_group`) under the top level `tigress_tmu`.
 
 The design is **not signed off as a whole**: the sign-off command passes at
 both levels, but the project's rules script still finds clock trunk shapes
-off their layers at the top. The partition `tmu_group`, rebuilt by the
+off their layers at the top. Release 1.0 (below) stands on 029ab1f; this
+README also gives r16, one change to the top's fix stage after it
+(de914cb). The partition `tmu_group`, rebuilt by the
 flow at d8e09ec, passes the sign-off command (SIGNOFF PASS, r10), and the
 rules script reads 0 / 0 / 0 on it. The top `tigress_tmu`, built at
 029ab1f with a fix stage for its last clock-pin slew and load misses
 (r14), passes the sign-off command too (SIGNOFF PASS, 31 checks: setup
 +0.073 ns, hold +0.050 ns, DRC and LVS clean). Flat timing of the whole
 block, against the top's own reference registers, meets setup and hold
-(+0.073 ns, +0.036 ns). The rules script reads 0 / 325 / 0 at the top: 269
-trunk shapes from the trunks' own route where Metal5 is full, and 56 on
-the leaf net that the fix stage's clock buffer turned into a trunk, routed
-again without the trunks' fence. The top's RTL changed after the freeze (revision 1, see
+(+0.073 ns, +0.036 ns). The rules script reads 0 / 325 / 0 at the top in
+release 1.0: 269 trunk shapes from the trunks' own route where Metal5 is
+full, and 56 on the leaf net that the fix stage's clock buffer turned into
+a trunk. With that buffer beside the leaf's own (r16, de914cb) the top
+still passes the sign-off command and reads 0 / 310 / 0: the 269 and 41 on
+the parent trunk that the fix stage routes again. The top's RTL changed after the freeze (revision 1, see
 `doc/specification.rst`).
 
 ## Release 1.0
@@ -49,7 +53,7 @@ Figures name the run and commit behind them.
 | Compare-to-log latency | at most 9 cycles | 8 cycles | bench `+test=workload`, 70759cf |
 | Bench, coverage, mutants (top's draw) | pass, 90%, 85% and 70% | 12 runs pass, 100% lines and 99.2% branches, 30 of 30 and 20 of 20 | `signoff --only lock,design,bench,coverage,mutants`, 70759cf |
 | `signoff`, partition | SIGNOFF PASS | SIGNOFF PASS (29 items), again from a clean clone | [r10](runs/r10_tmu_group_rebuild.rst), d8e09ec; [r15](runs/r15_release.rst), 029ab1f |
-| `signoff`, top | SIGNOFF PASS | SIGNOFF PASS (31 checks; 30 from a clean clone, where lock has nothing to compare; r13: clocks and electrical open) | [r14](runs/r14_tigress_tmu_fixes.rst), [r15](runs/r15_release.rst), 029ab1f |
+| `signoff`, top | SIGNOFF PASS | SIGNOFF PASS (31 checks; 30 from a clean clone, where lock has nothing to compare; r13: clocks and electrical open); SIGNOFF PASS again at r16 | [r14](runs/r14_tigress_tmu_fixes.rst), [r15](runs/r15_release.rst), 029ab1f; [r16](runs/r16_tigress_tmu_sibling.rst), de914cb |
 | `make signoff` from a clean checkout | every step passes | 12 of 13 steps pass; the top's rules script fails (325 trunk shapes) | [r15](runs/r15_release.rst), 029ab1f |
 | Setup (slow) and hold (fast), partition, extracted | met | +0.320 ns, +0.036 ns | [r10](runs/r10_tmu_group_rebuild.rst), d8e09ec |
 | Setup and hold, top, at global route | met | +0.102 ns, +0.050 ns on r10's views | [r11](runs/r11_tigress_tmu_trunks.rst), af87919 |
@@ -65,7 +69,7 @@ Figures name the run and commit behind them.
 | Power at the workload's activity, top with its partitions | none | 91.73 mW | [r14](runs/r14_tigress_tmu_fixes.rst), 029ab1f |
 | Power at the workload's activity, partition | none | 19.19 mW | [r10](runs/r10_tmu_group_rebuild.rst), d8e09ec |
 | Rules script, partition (padding, trunks, reserved tracks) | 0, 0, 0 | 0, 0, 0 | [r10](runs/r10_tmu_group_rebuild.rst), `runs/rules/tmu_group`, d8e09ec |
-| Rules script, top | 0, 0, 0 | 0, 325, 0 (r13: 0, 269, 0; r12: 0, 451, 0) | [r14](runs/r14_tigress_tmu_fixes.rst), `runs/rules/tigress_tmu`, 029ab1f |
+| Rules script, top | 0, 0, 0 | 0, 310, 0 (release 1.0, r14 and r15: 0, 325, 0; r13: 0, 269, 0; r12: 0, 451, 0) | [r16](runs/r16_tigress_tmu_sibling.rst), `runs/rules/tigress_tmu`, de914cb |
 | Scan chains of the top, longest | about 500 | 478 flops; every chain of both final netlists shifts | [r14](runs/r14_tigress_tmu_fixes.rst), 029ab1f |
 | Partition utilization at global placement | 56% | 56.0% (`make figures` on the r10 partition; r02: 55.7%) | [r10](runs/r10_tmu_group_rebuild.rst), d8e09ec |
 | Outline, partition and top | fixed at RTL freeze | 759.84 x 1286.25 um, 3154.56 x 1608.81 um (1.96) | [r09](runs/r09_tigress_tmu_revision1.rst) |
@@ -132,16 +136,17 @@ Closed:
 
 Open, with the items listed in `signoff/pending`:
 
-* Trunks off their layers at the top: the rules script reads 325 shapes
-  (r14; r13: 269; r12: 451). 269 come from the trunks' own route: nearly
-  all lie inside another trunk pin's fence opening, where Metal5 round the
-  limit checks' clock gates is full. Two trials (smaller openings; the
-  leaking trunks routed again with only their own pins open) missed (r13).
-  56 lie on the leaf net to which r14's fix stage added a clock buffer:
-  the net then drives registers and a buffer, a mix that the clock tree
-  stage refuses, and it was routed again as a plain net. A buffer beside
-  the leaf's own, on the same parent trunk, would keep every net pure; it
-  is not built yet (r14).
+* Trunks off their layers at the top: the rules script reads 310 shapes
+  (r16; release 1.0: 325; r13: 269; r12: 451). 269 come from the trunks'
+  own route: nearly all lie inside another trunk pin's fence opening,
+  where Metal5 round the limit checks' clock gates is full. Two trials
+  (smaller openings; the leaking trunks routed again with only their own
+  pins open) missed (r13). 41 lie on the parent trunk that the fix stage's
+  clock buffer joins (r16), routed again without the trunks' fence; in
+  release 1.0 the buffer sat on the leaf net itself, a mix of registers
+  and a buffer that the tree stage refuses, and added 56 (r14). A trial
+  that routed the fix stage's trunk behind the fence left the other
+  changed nets at 2,835 violations (r14).
 * Hold at the top: r07's 2,508 hold buffers came from the single-gated
   limit table (668), the partitions' outputs (579) and the stream ports of
   groups 0 and 3 (248). With revision 1 the clock tree takes 555. Clocking
