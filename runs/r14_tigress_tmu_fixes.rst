@@ -140,7 +140,7 @@ and it carries no trunk rule, so the incremental global route gave it
 guides on Metal1 to Metal3. A buffer beside the leaf's own, on the same
 parent trunk (which drives 6 of its 8 allowed), would keep every net pure:
 the parent stays a trunk, with its rule, and only it would need a route on
-the trunk layers. That is not built yet.
+the trunk layers. Built from de914cb (r16).
 
 A trial on r14's database before the fix stage's route, in a folder of its
 own, routed the changed trunks first, alone behind a fence built by
