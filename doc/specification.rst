@@ -252,8 +252,10 @@ Limit check
 ~~~~~~~~~~~
 
 Each limit check holds its group's 8 limit words (reset 0xFFFF0000) and 8
-fail counters of 24 bits, and each word and each counter has its own clock
-gate. The result in the top input register selects its pin's word, and both
+fail counters of 24 bits. The 8 words share one clock gate and each has its
+own write enable, and each counter has its own gate. The words' flops stand
+interleaved across the check's bit slices, so a gate for each word gave 32
+clock trees that crossed one another over the whole check (r17). The result in the top input register selects its pin's word, and both
 compares follow in the same cycle, because the words are now local to the
 column. A limit write at edge A+3 therefore applies to every result checked
 from edge A+4. One word holds both limits, so a result never sees a mix of
@@ -271,21 +273,22 @@ The revision adds the group ports, the merge stages and 8 bits to each fail
 counter, and removes the central read multiplexer and the limit
 pre-selection registers. Its first synthesis still had four-entry FIFOs and
 two-entry merge buffers, and the current one has one-entry FIFOs and merge
-registers. The figures are Yosys's at the slow corner, with the partitions
-as black boxes, and the cell count and area include the flops, gates and
-buffers but not the log macros.
+registers. The last column has one clock gate for each group's limit table
+in place of one for each word. The figures are Yosys's at the slow corner,
+with the partitions as black boxes, and the cell count and area include the
+flops, gates and buffers but not the log macros.
 
-============== ================ ========================== ============
-Figure         First synthesis  Revision 1, four entries   Revision 1
-============== ================ ========================== ============
-flops          3,181            3,612                      2,979
-mclk flops                                                 2,864
-hclk flops                                                 115
-clock gates    5                64                         64
-buffers        2,334            2,557                      1,942
-cells          19,610           22,051                     17,209
-cell area um2  293,461          338,495                    273,305
-============== ================ ========================== ============
+============== ================ ========================== ============ ============
+Figure         First synthesis  Revision 1, four entries   Revision 1   Table gates
+============== ================ ========================== ============ ============
+flops          3,181            3,612                      2,979        2,979
+mclk flops                                                 2,864        2,864
+hclk flops                                                 115          115
+clock gates    5                64                         64           36
+buffers        2,334            2,557                      1,942        1,859
+cells          19,610           22,051                     17,209       16,828
+cell area um2  293,461          338,495                    273,305      270,221
+============== ================ ========================== ============ ============
 
 Each group column holds 615 flops (limit check 491, group port 81, FIFO
 43), each merge stage 79 and the centre 361, of which 115 are hclk flops.
@@ -340,8 +343,8 @@ The clocks are asynchronous. Setup uncertainty is 3% of each period (0.261,
 ports carrying the 25 MHz shift clock).
 
 Clock gates are ``sg13g2_slgcp_1`` cells inside ``tmu_clock_gate``, with the
-test enable on ``scan_en``. Every bin, every pair-table row, every limit
-word and every fail counter has its own gate.
+test enable on ``scan_en``. Every bin, every pair-table row and every fail
+counter has its own gate, and so has each group's limit table.
 
 The only crossings are in the bridge and the interrupt. The bridge carries
 one request at a time with a request toggle and an acknowledge toggle, each

@@ -45,21 +45,25 @@ module tmu_limit_check (
   end
 
   // LIMIT WORDS
-  // Each gate is open during reset. A reset held low from power-up has no
+  // One gate serves the whole table and each word has its own write
+  // enable. The words' flops stand interleaved across the check's bit
+  // slices, where a clock tree for each word would cross all the others.
+  // The gate is open during reset. A reset held low from power-up has no
   // falling edge, so in simulation a word is cleared only by a clock edge.
+  logic limit_clk;
+
+  tmu_clock_gate u_limit_gate (
+    .clk         (clk),
+    .enable      (limit_write | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (limit_clk)
+  );
+
   for (genvar p = 0; p < 8; p++) begin : g_limit
     logic        write_word;
-    logic        limit_clk;
     logic [31:0] word;
 
     assign write_word = limit_write & word_pin == 3'(p);
-
-    tmu_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (write_word | ~rst_n),
-      .test_enable (scan_en),
-      .gated_clk   (limit_clk)
-    );
 
     always_ff @(posedge limit_clk or negedge rst_n) begin
       if (!rst_n) begin
