@@ -56,12 +56,17 @@ top_place_env = PLACE_DENSITY=0.50 PAD_SIGNAL_PINS=5 PAD_SITES=1 SIGNAL_ROUTING=
 # Signals route on Metal2 to TopMetal1, trunks on Metal5 and TopMetal1.
 # Metal3 gives up 0.1 of its tracks, against 0.3 in the partition, because
 # the reserved lanes leave Metal5 few horizontal tracks here (0.15 left an
-# overflow of 89 at density 0.5). A global route that has not converged
+# overflow of 89 at density 0.5). Metal5 gives up none: with one track in
+# 1.68 um a gcell edge holds at most four, one or two over the log macros'
+# straps, and the router rounds an adjusted capacity down, so 0.05 took
+# 10.5% of Metal5 and the only track of each gcell over the log macros
+# that had one (r17: 26 overflows there after the first repair round,
+# none without). A global route that has not converged
 # after 100 rounds stops the stage. A diode of the
 # same net within 20 um of a partition pin, or of a gate that a partition
 # drives, serves that pin or gate. The south strip's port diodes stand
 # within 12 um of theirs.
-top_route_env = ROUTE_ADJUSTMENTS="Metal2 0.5 Metal3 0.1 Metal4 0.1 Metal5 0.05" ROUTE_CONGESTION_ITERATIONS=100 \
+top_route_env = ROUTE_ADJUSTMENTS="Metal2 0.5 Metal3 0.1 Metal4 0.1 Metal5 0" ROUTE_CONGESTION_ITERATIONS=100 \
   ROUTE_SETUP_MARGIN=0.1 ECO_SETUP_MARGIN=0.05 ROUTE_START_SETUP=-0.1 ROUTE_START_HOLD=-0.02 ROUTE_ITERATIONS=64 \
   ANTENNA_CELL=sg13g2_antennanp ANTENNA_MARGIN=10 ANTENNA_ROUNDS=3 DIODE_REACH=20 ROUTE_RETRIES=3 \
   TRUNK_FENCE_LAYERS="Metal2 Metal3 Metal4"
