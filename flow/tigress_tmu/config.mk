@@ -114,6 +114,11 @@ TOP_ECO_ROUNDS := 2
 # its parent trunk; a load is judged with 5% more wire capacitance than the
 # slow extraction.
 TOP_FIX_CORNERS := typ slow
+
+# Repair rounds again after the fix stage, while it changes anything. In
+# r17 its clock buffer lengthened the parent trunk that also clocks the low
+# log SRAM, whose inputs then missed hold by 63 ps at the fast corner.
+TOP_FIX_ECO_ROUNDS := 2
 top_fix_env = FIX_LOAD_MARGIN=5 FIX_SLEW_MARGIN=5 CLOCK_PIN_SLEW=0.150 FIX_CLOCK_REACH=150 \
   CLOCK_SPLIT_BUFFER=sg13g2_buf_8 CLOCK_MAX_FANOUT=8 FIX_BUFFER=sg13g2_buf_4
 

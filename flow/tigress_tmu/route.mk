@@ -86,31 +86,37 @@ top_eco_scripts = $(FLOW_COMMON)/libs.tcl $(FLOW_COMMON)/rc.tcl $(FLOW_COMMON)/c
   scripts/route_detours.py $(FLOW_COMMON)/trunk_cleanup.tcl scripts/check_rules.py $(FLOW_COMMON)/eco.tcl \
   $(FLOW_COMMON)/route_fix.tcl $(TOP_SDC)
 
+# A repair round: extraction, repair on the extracted routes, a route of
+# the changed nets and their detours, until a round finds nothing to fix
+define top_eco_rounds
+for round in $$(seq $(1) $(2)); do \
+  env $(top_stage_env) $(top_route_all_env) STAGE_INPUT=$(TOP_ROUTE_DIR)/5_3_eco.odb \
+    SPEF_PREFIX=$(TOP_ROUTE_DIR)/5_3_route $(TOP_ROUTE_OPENROAD) flow/$(GROUP)/extract.tcl \
+    $(call log,$(TOP_ROUTE_DIR),5_3_extract_$$round); \
+  env $(top_stage_env) $(top_route_all_env) $(top_eco_env) STAGE_INPUT=$(TOP_ROUTE_DIR)/5_3_eco.odb \
+    SPEF_PREFIX=$(TOP_ROUTE_DIR)/5_3_route STAGE_OUTPUT=$(TOP_ROUTE_DIR)/5_3_repair.odb \
+    ECO_REPORT=5_3_repair_$$round ECO_STATUS=$(TOP_ROUTE_DIR)/5_3_status \
+    ECO_NETS=$(TOP_ROUTE_DIR)/5_3_nets_$$round.txt REPAIR_HOOKS=flow/$(TOP)/repair_hooks.tcl \
+    $(TOP_ROUTE_OPENROAD) $(FLOW_COMMON)/route_repair.tcl $(call log,$(TOP_ROUTE_DIR),5_3_repair_$$round); \
+  if grep -q clean $(TOP_ROUTE_DIR)/5_3_status; then break; fi; \
+  env $(top_stage_env) $(top_route_all_env) $(top_eco_env) STAGE_INPUT=$(TOP_ROUTE_DIR)/5_3_repair.odb \
+    STAGE_OUTPUT=$(TOP_ROUTE_DIR)/5_3_eco.odb ROUTE_REPORT=5_4_route_$$round ROUTE_AROUND_TRUNKS=0 \
+    ECO_NETS=$(TOP_ROUTE_DIR)/5_3_nets_$$round.txt $(TOP_RIP_REACH) ROUTE_RIP_FIRST= \
+    $(TOP_ROUTE_OPENROAD) $(FLOW_COMMON)/detailed_route.tcl $(call log,$(TOP_ROUTE_DIR),5_4_route_$$round); \
+  $(TOP_ROUTE_PIN) $(OPENROAD_PYTHON) -exit scripts/route_detours.py $(TOP_ROUTE_DIR)/5_3_eco.odb \
+    $(TOP_ROUTE_DIR)/5_3_nets_$$round.txt $(TOP_ROUTE_DIR)/reports/5_4_detours_$$round.txt $(TOP_DETOUR) \
+    $(call log,$(TOP_ROUTE_DIR),5_4_detours_$$round); \
+done
+endef
+
 $(TOP_ROUTE_DIR)/5_route.inputs: $(TOP_ROUTE_DIR)/5_2_route.odb FORCE
-	$(call stamp,$@,$< $(VIEWS) $(top_eco_scripts),$(top_route_all_env) $(top_eco_env) ECO_ROUNDS=$(TOP_ECO_ROUNDS) $(TOP_DETOUR) $(TOP_RIP_REACH) \
+	$(call stamp,$@,$< $(VIEWS) $(top_eco_scripts),$(top_route_all_env) $(top_eco_env) ECO_ROUNDS=$(TOP_ECO_ROUNDS) FIX_ECO_ROUNDS=$(TOP_FIX_ECO_ROUNDS) $(TOP_DETOUR) $(TOP_RIP_REACH) \
 	  TRUNK_CLEANUP_ROUNDS=$(TOP_TRUNK_CLEANUP_ROUNDS) FIX_CORNERS="$(TOP_FIX_CORNERS)" $(top_fix_env))
 
 $(TOP_ROUTE_DIR)/5_route.odb: $(TOP_ROUTE_DIR)/5_route.inputs
 	cp $(TOP_ROUTE_DIR)/5_2_route.odb $(TOP_ROUTE_DIR)/5_3_eco.odb
 	rm -f $(TOP_ROUTE_DIR)/reports/5_3_repair_*.txt
-	for round in $$(seq 1 $(TOP_ECO_ROUNDS)); do \
-	  env $(top_stage_env) $(top_route_all_env) STAGE_INPUT=$(TOP_ROUTE_DIR)/5_3_eco.odb \
-	    SPEF_PREFIX=$(TOP_ROUTE_DIR)/5_3_route $(TOP_ROUTE_OPENROAD) flow/$(GROUP)/extract.tcl \
-	    $(call log,$(TOP_ROUTE_DIR),5_3_extract_$$round); \
-	  env $(top_stage_env) $(top_route_all_env) $(top_eco_env) STAGE_INPUT=$(TOP_ROUTE_DIR)/5_3_eco.odb \
-	    SPEF_PREFIX=$(TOP_ROUTE_DIR)/5_3_route STAGE_OUTPUT=$(TOP_ROUTE_DIR)/5_3_repair.odb \
-	    ECO_REPORT=5_3_repair_$$round ECO_STATUS=$(TOP_ROUTE_DIR)/5_3_status \
-	    ECO_NETS=$(TOP_ROUTE_DIR)/5_3_nets_$$round.txt REPAIR_HOOKS=flow/$(TOP)/repair_hooks.tcl \
-	    $(TOP_ROUTE_OPENROAD) $(FLOW_COMMON)/route_repair.tcl $(call log,$(TOP_ROUTE_DIR),5_3_repair_$$round); \
-	  if grep -q clean $(TOP_ROUTE_DIR)/5_3_status; then break; fi; \
-	  env $(top_stage_env) $(top_route_all_env) $(top_eco_env) STAGE_INPUT=$(TOP_ROUTE_DIR)/5_3_repair.odb \
-	    STAGE_OUTPUT=$(TOP_ROUTE_DIR)/5_3_eco.odb ROUTE_REPORT=5_4_route_$$round ROUTE_AROUND_TRUNKS=0 \
-	    ECO_NETS=$(TOP_ROUTE_DIR)/5_3_nets_$$round.txt $(TOP_RIP_REACH) ROUTE_RIP_FIRST= \
-	    $(TOP_ROUTE_OPENROAD) $(FLOW_COMMON)/detailed_route.tcl $(call log,$(TOP_ROUTE_DIR),5_4_route_$$round); \
-	  $(TOP_ROUTE_PIN) $(OPENROAD_PYTHON) -exit scripts/route_detours.py $(TOP_ROUTE_DIR)/5_3_eco.odb \
-	    $(TOP_ROUTE_DIR)/5_3_nets_$$round.txt $(TOP_ROUTE_DIR)/reports/5_4_detours_$$round.txt $(TOP_DETOUR) \
-	    $(call log,$(TOP_ROUTE_DIR),5_4_detours_$$round); \
-	done
+	$(call top_eco_rounds,1,$(TOP_ECO_ROUNDS))
 	if [ $(TOP_ECO_ROUNDS) -gt 0 ]; then cat $(TOP_ROUTE_DIR)/reports/5_3_repair_*.txt; fi
 	rm -f $(TOP_ROUTE_DIR)/5_6_nets.txt $(TOP_ROUTE_DIR)/reports/5_6_fix_*.txt
 	if [ -n "$(TOP_FIX_CORNERS)" ]; then \
@@ -134,6 +140,10 @@ $(TOP_ROUTE_DIR)/5_route.odb: $(TOP_ROUTE_DIR)/5_route.inputs
 	      $(TOP_ROUTE_DIR)/5_6_nets.txt $(TOP_ROUTE_DIR)/reports/5_6_detours.txt $(TOP_DETOUR) \
 	      $(call log,$(TOP_ROUTE_DIR),5_6_detours); \
 	  fi; \
+	fi
+	if [ -s $(TOP_ROUTE_DIR)/5_6_nets.txt ]; then \
+	  $(call top_eco_rounds,$$(($(TOP_ECO_ROUNDS) + 1)),$$(($(TOP_ECO_ROUNDS) + $(TOP_FIX_ECO_ROUNDS)))); \
+	  cat $(TOP_ROUTE_DIR)/reports/5_3_repair_*.txt; \
 	fi
 	for round in $$(seq 1 $(TOP_TRUNK_CLEANUP_ROUNDS)); do \
 	  rm -rf $(TOP_ROUTE_DIR)/reports/5_5_rules_$$round; status=0; \
