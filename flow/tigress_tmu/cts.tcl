@@ -461,21 +461,28 @@ foreach clock_pin $port_clock_pins {
 }
 
 # TAPS
-# Each cluster's buffer is a sibling of the nearest leaf buffer whose
-# registers arrive within PORT_TAP_WINDOW of the mean and whose parent has
-# room, and stands at its registers.
+# Each cluster's buffer is a sibling of a leaf buffer whose registers
+# arrive near the mean and whose parent has room, and stands at its
+# registers, so that the parent trunk runs out to it. In r17 the nearest
+# tap within 0.25 ns of the mean stood 1,017 um from its register, which
+# then arrived 0.600 ns after the mean at sign-off. A tap within
+# PORT_TAP_REACH comes first: the nearest within PORT_TAP_WINDOW of the
+# mean, else the one closest to the mean within PORT_TAP_LIMIT. Only where
+# no such tap has room does a farther one within the window serve.
 set window [expr {$::env(PORT_TAP_WINDOW) * 1e-9}]
+set limit [expr {$::env(PORT_TAP_LIMIT) * 1e-9}]
+set tap_reach [expr {int($::env(PORT_TAP_REACH) * [$block getDbUnitsPerMicron])}]
 set taps {}
 dict for {name leaves} $leaf_count {
   set off [expr {abs([dict get $leaf_sum $name] / $leaves - $mean)}]
-  if {$off <= $window} {
+  if {$off <= $limit} {
     set net [$block findNet $name]
     set leaf [[$net getFirstOutput] getInst]
     lappend taps [list $net {*}[centre [$leaf getBBox]] $off]
   }
 }
 if {![llength $taps]} {
-  flow_fail "no leaf net arrives within $::env(PORT_TAP_WINDOW) ns of the mean of [format %.3f [expr {$mean * 1e9}]] ns"
+  flow_fail "no leaf net arrives within $::env(PORT_TAP_LIMIT) ns of the mean of [format %.3f [expr {$mean * 1e9}]] ns"
 }
 set added [dict create]
 set index 0
@@ -489,7 +496,7 @@ foreach members $clusters {
   set x [expr {$x / [llength $members]}]
   set y [expr {$y / [llength $members]}]
   set best ""
-  set best_distance 0
+  set best_rank {}
   foreach candidate $taps {
     lassign $candidate net tx ty off
     set parent [[[[$net getFirstOutput] getInst] findITerm A] getNet]
@@ -498,8 +505,19 @@ foreach members $clusters {
       continue
     }
     set distance [expr {abs($tx - $x) + abs($ty - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
+    if {$distance <= $tap_reach && $off <= $window} {
+      set rank [list 0 $distance]
+    } elseif {$distance <= $tap_reach} {
+      set rank [list 1 $off]
+    } elseif {$off <= $window} {
+      set rank [list 2 $distance]
+    } else {
+      continue
+    }
+    if {$best eq "" || [lindex $rank 0] < [lindex $best_rank 0] \
+        || ([lindex $rank 0] == [lindex $best_rank 0] && [lindex $rank 1] < [lindex $best_rank 1])} {
       set best $candidate
+      set best_rank $rank
       set best_distance $distance
     }
   }
