@@ -11,7 +11,10 @@ around it.
 
 A figure measured on a layout names the run record under ``runs/`` that
 holds it. Where the final databases have not produced a figure yet, the
-notes say so instead of giving a number.
+notes say so instead of giving a number. The figures are release 1.0's
+(r14 and r15, 029ab1f). The top has since been rebuilt with one clock gate
+for each limit table (r17, r18), and its hand-off views have not been made
+from that database.
 
 Outline
 -------

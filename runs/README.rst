@@ -44,6 +44,8 @@ r14 tigress_tmu  route        +0.073   0.000   +0.050 0        0     417,602    
 r15 tmu_group    route        +0.320   0.000   +0.036 0        0     359,612      029ab1f
 r15 tigress_tmu  route        +0.073   0.000   +0.050 0        0     417,602      029ab1f
 r16 tigress_tmu  route        +0.074   0.000   +0.050 0        0     417,602      de914cb
+r17 tigress_tmu  global route +0.101   0.000   +0.050 0        n/a   n/a          d613fa9
+r17 tigress_tmu  route        +0.052   0.000   +0.051 0        0     406,333      114ef0f
 === ============ ============ ======== ======= ====== ======== ===== ============ =======
 
 Records:
@@ -77,3 +79,9 @@ Records:
   that failed.
 * :doc:`r16_tigress_tmu_sibling`, after release 1.0: the fix stage's clock
   buffer beside the leaf's own, the top's trunk shapes from 325 to 310.
+* :doc:`r17_tigress_tmu_table_gate`, one clock gate for each limit table:
+  the trunks' own route clean in 12 minutes with 76 shapes off the trunk
+  layers (236 before), Metal5 without a global-route adjustment, and
+  repair rounds again after the fix stage.
+* :doc:`r18_tigress_tmu_taps`, port register taps within 300 um and the
+  partition signed off again; the top's route had not ended.

@@ -61,7 +61,7 @@ onto Metal3 and Metal4 for a few um at a time, west of the low log macro
 near the new buffer (x 1,010 to 1,040 um, y 1,438 to 1,464 um) and south of
 it (x 1,112 to 1,132 um): routed again without the trunks' fence, a trunk
 still leaves its layers where Metal5 is full, as in the trunks' own route.
-``runs/rules/tigress_tmu`` holds this run's reports.
+``runs/rules/tigress_tmu`` held this run's reports at 45425d0; r17's replace them.
 
 Not run on this database: the hand-off views and the partition's checks
 (unchanged from r15).

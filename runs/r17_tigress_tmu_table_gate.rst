@@ -133,5 +133,5 @@ without the trunks' fence; 75 on trunks as the trunks' own route left them;
 22 on ``clknet_leaf_8_mclk`` and ``delaynet_23_mclk``, which the finishing
 route took again; and 5 on the clock ports' nets, which route with the
 other nets. Every scan chain of the final netlist shifts, DRC, LVS,
-routing, antenna and IR pass, and the TopMetal2 check was not run on this
-database.
+routing, antenna and IR pass, and the TopMetal2 check finds no TopMetal2
+shape in its GDS. ``runs/rules/tigress_tmu`` holds this run's reports.
