@@ -84,4 +84,5 @@ Records:
   layers (236 before), Metal5 without a global-route adjustment, and
   repair rounds again after the fix stage.
 * :doc:`r18_tigress_tmu_taps`, port register taps within 300 um and the
-  partition signed off again; the top's route had not ended.
+  partition signed off again; the top's route stopped at the fix stage's
+  detour check.

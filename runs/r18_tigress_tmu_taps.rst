@@ -26,7 +26,15 @@ checks, so it is now newer than the top's RTL.
 The top was built again from its tree stage in ``build/tigress_tmu``,
 eight threads on eight cores. The trunks' own route ended with 1 violation
 after 55 passes and 82 shapes off the trunk layers, the other nets' route
-with none. The finishing route's antenna round was still at 57 violations
-in its fourth pass when this record was written, so this run has no routed
-database, extraction or sign-off, and the port skew that the new taps give
-is not measured yet.
+and the finishing route with none. The stage then stopped at the detour
+check of the fix stage's route (``reports/5_6_detours.txt``)::
+
+    nets routed again 9, of at least 20 um 7, over 3.0 times their span 1, unrouted 0
+    ratio  length_um  span_um  net
+     4.85     1297.8    267.5  _00431_
+
+The fix stage had put a buffer at the output of ``_15041_`` for a load over
+its limit at the slow corner, east of the high log macro (2,153.8, 1,457.2
+um), and the route of the net between them ran 1,298 um for a span of
+268 um. So this run has no final database, extraction or sign-off, and the
+port skew that the new taps give is not measured yet.

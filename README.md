@@ -23,8 +23,9 @@ slow corner (0.600 ns against 0.5 ns, a port register whose clock tap stood
 1,017 um away) and the levels check (the partition's sign-off predated the
 RTL change). Both have fixes on main (r18): taps within 300 um at the tree
 stage (0524405), and the partition signed off again (SIGNOFF PASS, 30
-checks). The top's route with the new taps had not ended when this README
-was written, so **the top on main is not signed off**. The partition
+checks). The top's route with the new taps stopped at the detour check
+of the fix stage's route (one net at 4.85 times its span), so **the top on
+main is not signed off**. The partition
 `tmu_group`, built by the flow at d8e09ec, passes the sign-off command
 (r10, again in r18) and the rules script reads 0 / 0 / 0 on it. The top's
 RTL changed after the freeze (revision 1 and the limit tables' gates, see
@@ -150,7 +151,8 @@ Open, with the items listed in `signoff/pending`:
   and the levels check. The tree stage now takes a port register's tap
   within 300 um of it (0524405, every tap 0.226 to 0.266 ns from the mean
   at the tree stage), and the partition has passed its sign-off again, but
-  the top's route on those had not ended (r18). The last top with SIGNOFF
+  the top's route on those stopped at the detour check of the fix stage's
+  route, where a buffered load's net ran 4.85 times its span (r18). The last top with SIGNOFF
   PASS is r16 (de914cb), on the RTL of release 1.0.
 * Trunks off their layers at the top: the rules script reads 242 shapes
   (r17; r16: 310; release 1.0: 325; r12: 451). With one
