@@ -84,8 +84,14 @@ TOP_TRUNK_MACRO_CLEARANCE := none
 TOP_RIP_REACH := RIP_REACH=5
 
 # A net routed again after a repair round may be at most three times its
-# pins' half perimeter long, as in the partition.
-TOP_DETOUR := --limit 3 --min-span 20
+# pins' half perimeter long, as in the partition, unless the main route had
+# already routed it longer: then the round's route may keep that detour but
+# not lengthen it by more than 2%. r18's fix stage buffered the driver of a
+# net that the main route took round the north side of the high log macro
+# (1,304.8 um for a span of 267.5 um, where the channel under the macro is
+# full), and the net routed again kept that path at 1,297.8 um. The main
+# route's own detours are listed in reports/5_2_detours.txt.
+TOP_DETOUR := --limit 3 --min-span 20 --kept-growth 2
 
 # Repair on the extracted routes keeps 15% from the slew and capacitance
 # limits, as in the partition. Its detailed route stops after 20 passes,

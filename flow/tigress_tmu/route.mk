@@ -100,12 +100,13 @@ for round in $$(seq $(1) $(2)); do \
     $(TOP_ROUTE_OPENROAD) $(FLOW_COMMON)/route_repair.tcl $(call log,$(TOP_ROUTE_DIR),5_3_repair_$$round); \
   if grep -q clean $(TOP_ROUTE_DIR)/5_3_status; then break; fi; \
   env $(top_stage_env) $(top_route_all_env) $(top_eco_env) STAGE_INPUT=$(TOP_ROUTE_DIR)/5_3_repair.odb \
-    STAGE_OUTPUT=$(TOP_ROUTE_DIR)/5_3_eco.odb ROUTE_REPORT=5_4_route_$$round ROUTE_AROUND_TRUNKS=0 \
+    STAGE_OUTPUT=$(TOP_ROUTE_DIR)/5_4_routed.odb ROUTE_REPORT=5_4_route_$$round ROUTE_AROUND_TRUNKS=0 \
     ECO_NETS=$(TOP_ROUTE_DIR)/5_3_nets_$$round.txt $(TOP_RIP_REACH) ROUTE_RIP_FIRST= \
     $(TOP_ROUTE_OPENROAD) $(FLOW_COMMON)/detailed_route.tcl $(call log,$(TOP_ROUTE_DIR),5_4_route_$$round); \
-  $(TOP_ROUTE_PIN) $(OPENROAD_PYTHON) -exit scripts/route_detours.py $(TOP_ROUTE_DIR)/5_3_eco.odb \
+  $(TOP_ROUTE_PIN) $(OPENROAD_PYTHON) -exit scripts/route_detours.py $(TOP_ROUTE_DIR)/5_4_routed.odb \
     $(TOP_ROUTE_DIR)/5_3_nets_$$round.txt $(TOP_ROUTE_DIR)/reports/5_4_detours_$$round.txt $(TOP_DETOUR) \
-    $(call log,$(TOP_ROUTE_DIR),5_4_detours_$$round); \
+    --before $(TOP_ROUTE_DIR)/5_3_eco.odb $(call log,$(TOP_ROUTE_DIR),5_4_detours_$$round); \
+  mv $(TOP_ROUTE_DIR)/5_4_routed.odb $(TOP_ROUTE_DIR)/5_3_eco.odb; \
 done
 endef
 
@@ -114,6 +115,8 @@ $(TOP_ROUTE_DIR)/5_route.inputs: $(TOP_ROUTE_DIR)/5_2_route.odb FORCE
 	  TRUNK_CLEANUP_ROUNDS=$(TOP_TRUNK_CLEANUP_ROUNDS) FIX_CORNERS="$(TOP_FIX_CORNERS)" $(top_fix_env))
 
 $(TOP_ROUTE_DIR)/5_route.odb: $(TOP_ROUTE_DIR)/5_route.inputs
+	$(TOP_ROUTE_PIN) $(OPENROAD_PYTHON) -exit scripts/route_detours.py $(TOP_ROUTE_DIR)/5_2_route.odb - \
+	  $(TOP_ROUTE_DIR)/reports/5_2_detours.txt $(TOP_DETOUR) --all $(call log,$(TOP_ROUTE_DIR),5_2_detours)
 	cp $(TOP_ROUTE_DIR)/5_2_route.odb $(TOP_ROUTE_DIR)/5_3_eco.odb
 	rm -f $(TOP_ROUTE_DIR)/reports/5_3_repair_*.txt
 	$(call top_eco_rounds,1,$(TOP_ECO_ROUNDS))
@@ -133,12 +136,13 @@ $(TOP_ROUTE_DIR)/5_route.odb: $(TOP_ROUTE_DIR)/5_route.inputs
 	  cat $(TOP_ROUTE_DIR)/reports/5_6_fix_*.txt; \
 	  if [ -s $(TOP_ROUTE_DIR)/5_6_nets.txt ]; then \
 	    env $(top_stage_env) $(top_route_all_env) $(top_eco_env) STAGE_INPUT=$(TOP_ROUTE_DIR)/5_6_fix.odb \
-	      STAGE_OUTPUT=$(TOP_ROUTE_DIR)/5_3_eco.odb ROUTE_REPORT=5_6_route ROUTE_AROUND_TRUNKS=0 \
+	      STAGE_OUTPUT=$(TOP_ROUTE_DIR)/5_6_routed.odb ROUTE_REPORT=5_6_route ROUTE_AROUND_TRUNKS=0 \
 	      ECO_NETS=$(TOP_ROUTE_DIR)/5_6_nets.txt $(TOP_RIP_REACH) ROUTE_RIP_FIRST= \
 	      $(TOP_ROUTE_OPENROAD) $(FLOW_COMMON)/detailed_route.tcl $(call log,$(TOP_ROUTE_DIR),5_6_route); \
-	    $(TOP_ROUTE_PIN) $(OPENROAD_PYTHON) -exit scripts/route_detours.py $(TOP_ROUTE_DIR)/5_3_eco.odb \
+	    $(TOP_ROUTE_PIN) $(OPENROAD_PYTHON) -exit scripts/route_detours.py $(TOP_ROUTE_DIR)/5_6_routed.odb \
 	      $(TOP_ROUTE_DIR)/5_6_nets.txt $(TOP_ROUTE_DIR)/reports/5_6_detours.txt $(TOP_DETOUR) \
-	      $(call log,$(TOP_ROUTE_DIR),5_6_detours); \
+	      --before $(TOP_ROUTE_DIR)/5_3_eco.odb $(call log,$(TOP_ROUTE_DIR),5_6_detours); \
+	    mv $(TOP_ROUTE_DIR)/5_6_routed.odb $(TOP_ROUTE_DIR)/5_3_eco.odb; \
 	  fi; \
 	fi
 	if [ -s $(TOP_ROUTE_DIR)/5_6_nets.txt ]; then \

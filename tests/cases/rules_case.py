@@ -1,42 +1,15 @@
-import os
 import sys
 
 import odb
 
-KIT = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_stdcell", "lef")
-
-
-def um(value):
-    return round(value * 1000)
-
-
-def place(block, master_name, name, x_um, y_um, lib):
-    inst = odb.dbInst_create(block, lib.findMaster(master_name), name)
-    inst.setLocation(um(x_um), um(y_um))
-    inst.setPlacementStatus("PLACED")
-    return inst
-
-
-def route(net, layer, points):
-    wire = odb.dbWire_create(net)
-    encoder = odb.dbWireEncoder()
-    encoder.begin(wire)
-    encoder.newPath(layer, "ROUTED")
-    for x_um, y_um in points:
-        encoder.addPoint(um(x_um), um(y_um))
-    encoder.end()
-
-
-def connect(net, inst, pin):
-    odb.dbITerm.connect(inst.findITerm(pin), net)
+from odb_case import connect, place, read_kit, route, um
 
 
 def main():
     mode, out = sys.argv[1], sys.argv[2]
     faulty = mode == "faulty"
     db = odb.dbDatabase.create()
-    odb.read_lef(db, os.path.join(KIT, "sg13g2_tech.lef"))
-    lib = odb.read_lef(db, os.path.join(KIT, "sg13g2_stdcell.lef"))
+    lib = read_kit(db)
     tech = db.getTech()
     chip = odb.dbChip_create(db, tech)
     block = odb.dbBlock_create(chip, "rules_case")
