@@ -46,6 +46,7 @@ r15 tigress_tmu  route        +0.073   0.000   +0.050 0        0     417,602    
 r16 tigress_tmu  route        +0.074   0.000   +0.050 0        0     417,602      de914cb
 r17 tigress_tmu  global route +0.101   0.000   +0.050 0        n/a   n/a          d613fa9
 r17 tigress_tmu  route        +0.052   0.000   +0.051 0        0     406,333      114ef0f
+r18 tigress_tmu  route        +0.062   0.000   +0.004 0        0     405,137      8b6f693
 === ============ ============ ======== ======= ====== ======== ===== ============ =======
 
 Records:
@@ -84,5 +85,6 @@ Records:
   layers (236 before), Metal5 without a global-route adjustment, and
   repair rounds again after the fix stage.
 * :doc:`r18_tigress_tmu_taps`, port register taps within 300 um and the
-  partition signed off again; the top's route stopped at the fix stage's
-  detour check.
+  partition signed off again; the detour check told the main route's
+  detours from a round's own, and the top passed the sign-off command
+  again (port skew 0.311 ns), with 106 trunk shapes left.
