@@ -155,7 +155,7 @@ top_cts_env = CLOCK_PORT=mclk CTS_ROOT_BUFFER=sg13g2_buf_16 CTS_BUFFERS="sg13g2_
   CTS_DELAY_CELL=sg13g2_dlygate4sd1_1 CTS_PARTITION_LEAD=0.45 PORT_INPUTS="run_start run_stop scan_in*" \
   PORT_OUTPUTS="scan_out*" TRUNK_ROUTING=Metal5-TopMetal1 TRUNK_NDR=clock_trunk GROUP_FLOW=flow/$(GROUP) \
   TRUNK_PIN_REACH=$(TOP_TRUNK_PIN_REACH) PORT_CLUSTER_REACH=150 PORT_TAP_WINDOW=0.25 \
-  PORT_TAP_REACH=300 PORT_TAP_LIMIT=0.35
+  PORT_TAP_REACH=300 PORT_TAP_LIMIT=0.35 CTS_LEAF_REACH=200
 top_cts_scripts = $(FLOW_COMMON)/libs.tcl $(FLOW_COMMON)/rc.tcl $(FLOW_COMMON)/checks.tcl $(FLOW_COMMON)/repair.tcl \
   flow/$(TOP)/cts.tcl flow/$(TOP)/cts_repair.tcl flow/$(TOP)/lift.tcl flow/$(TOP)/strap_rows.tcl \
   $(FLOW_COMMON)/trunks.tcl $(FLOW_COMMON)/report.tcl scripts/padding.py \

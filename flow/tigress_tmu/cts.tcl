@@ -164,6 +164,137 @@ foreach net $clock_nets {
   incr split
 }
 
+# FAR SINKS
+# The tree builder's clusters can leave a few sinks far from their leaf
+# buffer: in r18 a leaf under the low log macro held a register 335 um west
+# of its buffer and two 162 and 172 um east of it, and one under the high
+# macro held registers on both sides of it, 312 and 330 um from its buffer.
+# Their clock pins then missed the slew limit on the extracted routes, the
+# fix stage gave them a buffer of their own on the leaf's parent, and that
+# trunk, routed again with the signals, left 136 shapes off the trunk
+# layers in r17. A sink more than CTS_LEAF_REACH from its leaf buffer joins
+# the nearest leaf of the same gate (or of the port, ungated) whose buffer
+# is within that reach of it and has room under the fanout limit of 8;
+# where there is none, the far sinks of a leaf get a sibling of its buffer
+# at their centre. A leaf buffer left with no sinks is removed.
+proc gate_of {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [$net getName]
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {![string match "sg13g2_buf*" $master] && ![string match "sg13g2_dlygate*" $master]} {
+      return [$net getName]
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+proc leaf_nets {} {
+  set leaves {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set driver [[$net getFirstOutput] getInst]
+    set loads [input_loads $net]
+    if {![llength $loads] || ![string match "sg13g2_buf*" [[$driver getMaster] getName]]} {
+      continue
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {[is_tree_cell $inst] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    lappend leaves $net
+  }
+  return $leaves
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+set leaf_reach [expr {round($::env(CTS_LEAF_REACH) * $dbu)}]
+set leaves [leaf_nets]
+set leaf_gate {}
+set leaf_place {}
+foreach net $leaves {
+  dict set leaf_gate [$net getName] [gate_of $net]
+  dict set leaf_place [$net getName] [centre [[[$net getFirstOutput] getInst] getBBox]]
+}
+set rehomed 0
+set sibling_count 0
+set far_left 0
+foreach net $leaves {
+  set name [$net getName]
+  set here [dict get $leaf_place $name]
+  set stranded {}
+  foreach iterm [input_loads $net] {
+    set sink [centre [[$iterm getInst] getBBox]]
+    set away [distance $sink $here]
+    if {$away <= $leaf_reach} {
+      continue
+    }
+    set best ""
+    set best_distance 0
+    foreach other $leaves {
+      if {$other eq $net || [dict get $leaf_gate [$other getName]] ne [dict get $leaf_gate $name]
+          || [llength [input_loads $other]] >= 8} {
+        continue
+      }
+      set gap [distance $sink [dict get $leaf_place [$other getName]]]
+      if {$gap <= $leaf_reach && ($best eq "" || $gap < $best_distance)} {
+        set best $other
+        set best_distance $gap
+      }
+    }
+    set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {$best eq ""} {
+      lappend stranded $iterm
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $best
+    incr rehomed
+    puts [format "far sink %s, %.0f um from the buffer of %s, joins %s at %.0f um" $pin_name \
+      [expr {$away / double($dbu)}] $name [$best getName] [expr {$best_distance / double($dbu)}]]
+  }
+  if {[llength $stranded]} {
+    set x 0
+    set y 0
+    foreach iterm $stranded {
+      lassign [centre [[$iterm getInst] getBBox]] sx sy
+      incr x $sx
+      incr y $sy
+    }
+    set x [expr {$x / [llength $stranded]}]
+    set y [expr {$y / [llength $stranded]}]
+    set feed [sibling_buffer $net clock_far_$sibling_count $x $y]
+    if {$feed eq ""} {
+      incr far_left [llength $stranded]
+      puts "leaf $name: [llength $stranded] far sinks and no room on its parent, left"
+    } else {
+      foreach iterm $stranded {
+        $iterm disconnect
+        $iterm connect $feed
+      }
+      puts "leaf $name: [llength $stranded] far sinks get [$feed getName] at their centre"
+      incr sibling_count
+    }
+  }
+}
+set removed 0
+foreach net $leaves {
+  if {![llength [input_loads $net]]} {
+    set driver [[$net getFirstOutput] getInst]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr removed
+  }
+}
+puts "far sinks: $rehomed joined a nearer leaf, $sibling_count leaf buffers got a sibling, $far_left left, $removed empty leaves removed"
+
 # SRAMS ON THE REGISTER TREE
 # Each SRAM's clock pin joins the nearest ungated leaf net with room under
 # the fanout limit of 8, else a sibling of a leaf buffer at the pin.
