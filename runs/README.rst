@@ -47,6 +47,8 @@ r16 tigress_tmu  route        +0.074   0.000   +0.050 0        0     417,602    
 r17 tigress_tmu  global route +0.101   0.000   +0.050 0        n/a   n/a          d613fa9
 r17 tigress_tmu  route        +0.052   0.000   +0.051 0        0     406,333      114ef0f
 r18 tigress_tmu  route        +0.062   0.000   +0.004 0        0     405,137      8b6f693
+r19 tigress_tmu  global route +0.124   0.000   +0.050 0        n/a   n/a          60254d8
+r19 tigress_tmu  route        +0.064   0.000   +0.054 0        0     404,711      60254d8
 === ============ ============ ======== ======= ====== ======== ===== ============ =======
 
 Records:
@@ -88,3 +90,7 @@ Records:
   partition signed off again; the detour check told the main route's
   detours from a round's own, and the top passed the sign-off command
   again (port skew 0.311 ns), with 106 trunk shapes left.
+* :doc:`r19_tigress_tmu_far_sinks`, far sinks moved to a nearer leaf at the
+  tree stage: no clock split left for the fix stage, SIGNOFF PASS with hold
+  +0.054 ns, 140 trunk shapes (57 from the finishing route's antenna
+  rounds); two trials of the trunks routed in batches that missed.
