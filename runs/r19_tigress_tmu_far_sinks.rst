@@ -86,8 +86,15 @@ without the fence, most of them on five trunks (``clknet_5_24_0_mclk_regs``
 only the tree cells; a trial of the finishing route from r19's released
 database with every other cell locked as well (21,975 cells) began its
 route after the diodes at the same 540 violations and was stopped, so the
-cells' moves are not the cause. What the 540 are, and whether the trunks
-can be held through that route, is the next question for this class.
+cells' moves are not the cause. A second trial ran the antenna rounds in
+the route of the other nets around the held trunks instead (a third work
+tree, from r19's global route, the trunks' own route as r19's): the same
+15 antenna nets took 26 diodes, the route after them went 638, 275 and 290
+violations over three passes of about ten minutes each, and then stopped
+with ``DRT-0206 checkConnectivity error``, four nets left open
+(``_08062_``, ``_12909_``, ``_12916_``, ``_12926_``) near (2,367, 1,476)
+um. What the 540 are, and how the trunks can be kept out of their repair,
+is the next question for this class.
 
 Trials that missed: trunks routed in batches
 --------------------------------------------

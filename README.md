@@ -158,8 +158,9 @@ Open, with the items listed in `signoff/pending`:
   batches of the leaking trunks and tree cells kept apart (r17), the
   trunks routed in batches by depth or by a colouring of their pins, whose
   second batch stayed at 83 to 120 violations beside the first batch's
-  held via stacks, and the antenna rounds' legaliser with every other cell
-  locked (r19).
+  held via stacks, the antenna rounds' legaliser with every other cell
+  locked, and the antenna rounds run around the held trunks, which left
+  four nets open (r19).
 * Seven to eight nets of the top's main route run more than three times
   their span (r18, r19, `reports/5_2_detours.txt`), round the outer
   corners of the log macros, since the channel under them is full on its
