@@ -1,33 +1,41 @@
 """Route again, one at a time, the trunks that the rules script finds off
 the trunk layers, each alone with the fence open only at its own pins and
-every other routed net held.
+every other routed net held; then, together, a trunk that could not be so
+routed and the trunks that the router found in its way.
 
 In the trunks' own route every trunk pin opens the fence, so a trunk that
 finds its trunk layers full beside another trunk's pin steps down through
 that pin's opening. Routed again with only its own pins open, it has to
-stay on the trunk layers or fail. The new route is taken only where it has
-no violation, no shape off the trunk layers (judged by the rules script's
-own test) and a length within the bound; otherwise the first route stays.
-A trunk routed alone against everything else held leaves the database
-consistent whichever way it is judged.
+stay on the trunk layers or fail. Where it fails against another trunk's
+wire, the two (or more) are routed again together, each with the fence
+open at its pins only. A new route is taken only where the router names
+none of the trunks routed, they have fewer shapes off the trunk layers
+between them than before (judged by the rules script's own test) and each
+is within the length bound; otherwise the first routes stay. Trunks routed
+against everything else held leave the database consistent whichever way
+they are judged.
 
 Run with OpenROAD's Python:
   trunk_repair.py plan DATABASE TRUNK_REPORT TRUNKS
-  trunk_repair.py prepare DATABASE NET SCRATCH NETS [--reach UM]
+  trunk_repair.py prepare DATABASE NET[,NET...] SCRATCH NETS [--reach UM]
   trunk_repair.py merge DATABASE ROUTED NETS DRC_REPORT TARGET LEVEL LOG
-                  [--growth PERCENT] [--slack UM]
+                  [--growth PERCENT] [--slack UM] [--partners FILE]
 
 plan: TRUNKS lists the trunks that TRUNK_REPORT (check_rules.py's
 trunks.rpt) names, most shapes first; a clock port net without a wire is
 left to the route of the other nets.
-prepare: SCRATCH holds trunk NET without its wire, every other routed net
-held as a special net, every other net special, and with --reach no cell
-or wire further than that from the trunk's guides; NETS names the trunk for
-trunk_fence.py and route_trunks.tcl.
-merge: TARGET is DATABASE with the new wire of the trunk from ROUTED if
-DRC_REPORT (the router's violations) does not name it, the rules script's
-test finds no shape of it off the trunk layers of LEVEL, and its length
-grew by no more than the larger of --growth and --slack; LOG gets a line.
+prepare: SCRATCH holds the trunks named (a comma between two) without
+their wires, every other routed net held as a special net, every other net
+special, and with --reach no cell or wire further than that from the
+trunks' guides; NETS names the trunks for trunk_fence.py and
+route_trunks.tcl.
+merge: TARGET is DATABASE with the new wires of the trunks in NETS from
+ROUTED if DRC_REPORT (the router's violations) names none of them, the
+rules script's test finds fewer shapes of them off the trunk layers of
+LEVEL than in DATABASE, and no length grew by more than the larger of
+--growth and --slack; LOG gets a line a trunk. With --partners, a trunk
+routed alone and kept for violations that name other trunks appends a line
+to FILE: its name and theirs, a comma between two, for a route together.
 """
 
 import argparse
@@ -118,18 +126,19 @@ def plan(arguments):
 # PREPARE
 def prepare(arguments):
     _, block = read_block(arguments.database)
-    trunk = find_net(block, arguments.net, arguments.database)
-    if trunk.getNonDefaultRule() is None or trunk.getWire() is None or not list(trunk.getGuides()):
-        fail(f"{arguments.net} has no trunk rule, wire or guides")
-    odb.dbWire_destroy(trunk.getWire())
+    group = [find_net(block, name, arguments.database) for name in arguments.net.split(",")]
+    for trunk in group:
+        if trunk.getNonDefaultRule() is None or trunk.getWire() is None or not list(trunk.getGuides()):
+            fail(f"{trunk.getName()} has no trunk rule, wire or guides")
+        odb.dbWire_destroy(trunk.getWire())
     # With --reach, cells and wires further than that from every guide of
-    # the trunk cannot meet its route, and leaving them out of the scratch
+    # the trunks cannot meet their routes, and leaving them out of the scratch
     # database spares the router their pin access and region queries.
     region = None
     if arguments.reach is not None:
         reach = round(arguments.reach * block.getDbUnitsPerMicron())
         areas = [(box.xMin() - reach, box.yMin() - reach, box.xMax() + reach, box.yMax() + reach)
-                 for box in (guide.getBox() for guide in trunk.getGuides())]
+                 for trunk in group for box in (guide.getBox() for guide in trunk.getGuides())]
         region = (min(area[0] for area in areas), min(area[1] for area in areas),
                   max(area[2] for area in areas), max(area[3] for area in areas))
 
@@ -141,7 +150,7 @@ def prepare(arguments):
 
     held = other = dropped = 0
     for net in block.getNets():
-        if net.isSpecial() or net.getSigType() in ("POWER", "GROUND") or net == trunk:
+        if net.isSpecial() or net.getSigType() in ("POWER", "GROUND") or net in group:
             continue
         wire = net.getWire()
         if wire is not None and region is not None and not any(
@@ -168,7 +177,7 @@ def prepare(arguments):
     hold_trunks.clear_access_points(block)
     odb.write_db(block.getDataBase(), arguments.scratch)
     with open(arguments.nets, "w") as out:
-        out.write(f"{arguments.net}\n")
+        out.write("".join(f"{trunk.getName()}\n" for trunk in group))
     print(f"{arguments.net}: {held} routed nets held, {other} other nets left out ({dropped} of them routed beyond "
           f"reach), {removed} cells beyond reach removed")
 
@@ -181,34 +190,42 @@ def merge(arguments):
     with open(arguments.drc_report) as report:
         named = set(re.findall(r"net:(\S+)", report.read()))
     names = read_names(arguments.nets)
+    nets = [find_net(block, name, arguments.database) for name in names]
+    news = [find_net(routed_block, name, arguments.routed) for name in names]
+    where = {name: f"{name} " if len(names) > 1 else "" for name in names}
     verdicts = []
-    for name in names:
-        net = find_net(block, name, arguments.database)
-        new = find_net(routed_block, name, arguments.routed)
+    off_before = off_after = 0
+    for name, net, new in zip(names, nets, news):
         before = wire_length(net)
+        off_before += off_layer_shapes(net, arguments.level, dbu)
         if new.getWire() is None:
-            verdicts.append("not routed")
+            verdicts.append(f"{where[name]}not routed")
             continue
         after = wire_length(new)
-        off = off_layer_shapes(new, arguments.level, dbu)
+        off_after += off_layer_shapes(new, arguments.level, dbu)
         bound = max(before * (1 + arguments.growth / 100), before + arguments.slack * dbu)
         if name in named:
-            verdicts.append("violations")
-        elif off:
-            verdicts.append(f"{off} shapes off the trunk layers")
+            verdicts.append(f"{where[name]}violations")
         elif after > bound:
-            verdicts.append(f"{after / dbu:.1f} um against {before / dbu:.1f} um")
+            verdicts.append(f"{where[name]}{after / dbu:.1f} um against {before / dbu:.1f} um")
+    if not verdicts and off_after >= off_before:
+        verdicts.append(f"{off_after} shapes off the trunk layers against {off_before}")
     taken = not verdicts
     with open(arguments.log, "a") as log:
-        for name in names:
-            net = find_net(block, name, arguments.database)
-            new = find_net(routed_block, name, arguments.routed)
+        for name, net, new in zip(names, nets, news):
             if taken:
                 before = wire_length(net)
                 hold_trunks.copy_wire(net, new)
                 log.write(f"routed again {name}: {wire_length(net) / dbu:.1f} um against {before / dbu:.1f} um\n")
             else:
                 log.write(f"first route kept {name}: {'; '.join(verdicts)}\n")
+    # A trunk routed alone and stopped by other trunks' wires is to be
+    # routed again together with them.
+    partners = sorted(other for other in named - set(names)
+                      if block.findNet(other) is not None and block.findNet(other).getNonDefaultRule() is not None)
+    if arguments.partners and not taken and len(names) == 1 and names[0] in named and partners:
+        with open(arguments.partners, "a") as out:
+            out.write(",".join(names + partners) + "\n")
     odb.write_db(db, arguments.target)
     print("new route taken" if taken else f"first route kept: {'; '.join(verdicts)}")
 
@@ -236,6 +253,7 @@ def main():
     command.add_argument("log")
     command.add_argument("--growth", type=float, default=10.0)
     command.add_argument("--slack", type=float, default=20.0)
+    command.add_argument("--partners")
     arguments = parser.parse_args()
     {"plan": plan, "prepare": prepare, "merge": merge}[arguments.command](arguments)
 

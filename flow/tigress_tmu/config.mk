@@ -102,11 +102,30 @@ TOP_TRUNK_PORTS := --ports
 # trunk keeps its first route unless the new one is free of violations,
 # stays on the trunk layers and is at most 10% or 20 um longer, whichever
 # is more. A second round takes the trunks still named, since the routes
-# taken in the first can free room for them.
+# taken in the first can free room for them. A trunk of the last round that
+# the router found blocked by other trunks' wires is then routed again
+# together with them, each with the fence open at its own pins, and the new
+# routes are taken if none has a violation, all are within the bound and
+# they have fewer shapes off the trunk layers between them than before. On
+# r20's trunk route, 2 of 16 such groups came clean and 4 more fell to one
+# shape from two to four.
 TOP_TRUNK_REPAIR_ROUNDS := 2
 TOP_TRUNK_REPAIR_ITERATIONS := 10
 TOP_TRUNK_REPAIR_REACH := --reach 20
 TOP_TRUNK_REPAIR_MERGE := --growth 10 --slack 20
+
+# The trunks' guides on Metal5 and TopMetal1 are grown by one gcell
+# (7.2 um) on each side for their own route and its repair, and put back
+# afterwards. A horizontal trunk's global route is a one-gcell row of
+# Metal5, four bands of 1.68 um, and where another trunk's via stack lands
+# in its band it stepped to the next through that trunk's fence opening on
+# Metal4 or Metal3: r20's clknet_5_14_0_mclk_regs ran 259 um in one such
+# row and stepped down to Metal3 under a pin of another trunk. On
+# r20's global route the trunks' own route then left 74 shapes off the
+# trunk layers (82 with the guides as routed) and 0 violations; routed
+# again alone with grown guides, 2 of the 22 trunks that r20's repair kept
+# came clean, and none of the first 5 others with 40 passes against 10.
+TOP_TRUNK_GUIDE_GROW := 7.2
 
 # A net routed again after a repair round may be at most three times its
 # pins' half perimeter long, as in the partition, unless the main route had

@@ -39,15 +39,38 @@ top_detail_scripts = $(FLOW_COMMON)/libs.tcl $(FLOW_COMMON)/checks.tcl $(FLOW_CO
   $(FLOW_COMMON)/route_trunks.tcl $(FLOW_COMMON)/detailed_route.tcl scripts/trunk_fence.py scripts/hold_trunks.py \
   scripts/trunk_repair.py scripts/check_rules.py scripts/padding.py
 top_detail_env = $(top_stage_env) $(top_route_all_env) $(TOP_RIP_REACH) ECO_NETS= ROUTE_RIP_FIRST= \
-  TRUNK_PORTS=$(if $(TOP_TRUNK_PORTS),1,0)
-top_trunk_settings = $(TOP_TRUNK_PIN_REACH) $(TOP_TRUNK_MACRO_CLEARANCE) $(TOP_RIP_REACH) $(TOP_TRUNK_PORTS) \
+  TRUNK_PORTS=$(if $(TOP_TRUNK_PORTS),1,0) TRUNK_GUIDE_GROW=$(TOP_TRUNK_GUIDE_GROW)
+top_trunk_settings = TRUNK_GUIDE_GROW=$(TOP_TRUNK_GUIDE_GROW) $(TOP_TRUNK_PIN_REACH) $(TOP_TRUNK_MACRO_CLEARANCE) $(TOP_RIP_REACH) $(TOP_TRUNK_PORTS) \
   TRUNK_REPAIR_ROUNDS=$(TOP_TRUNK_REPAIR_ROUNDS) $(TOP_TRUNK_REPAIR_REACH) $(TOP_TRUNK_REPAIR_MERGE) \
   TRUNK_REPAIR_ITERATIONS=$(TOP_TRUNK_REPAIR_ITERATIONS)
 
+# One route again on database $(1), in place, with logs named after $(2):
+# the trunks in shell variable $(3) (a comma between two) routed alone
+# (scripts/trunk_repair.py) and merged with merge's options $(4); adds one
+# to shell variable taken if the new route is taken.
+define top_trunk_route_again
+$(TOP_ROUTE_PIN) $(OPENROAD_PYTHON) -exit scripts/trunk_repair.py prepare $(1) "$$$(3)" \
+  $(TOP_ROUTE_DIR)/$(2)_scratch.odb $(TOP_ROUTE_DIR)/$(2)_net.txt $(TOP_TRUNK_REPAIR_REACH) \
+  $(call log,$(TOP_ROUTE_DIR),$(2)_prepare); \
+$(TOP_ROUTE_PIN) $(OPENROAD_PYTHON) -exit scripts/trunk_fence.py $(TOP_ROUTE_DIR)/$(2)_scratch.odb \
+  $(TOP_ROUTE_DIR)/$(2)_fence.txt $(TOP_TRUNK_PIN_REACH) $(TOP_TRUNK_MACRO_CLEARANCE) $(TOP_TRUNK_PORTS) \
+  --nets $(TOP_ROUTE_DIR)/$(2)_net.txt $(call log,$(TOP_ROUTE_DIR),$(2)_fence); \
+env $(top_detail_env) STAGE_INPUT=$(TOP_ROUTE_DIR)/$(2)_scratch.odb STAGE_OUTPUT=$(TOP_ROUTE_DIR)/$(2)_routed.odb \
+  ROUTE_REPORT=$(2)_one TRUNK_FENCE=$(TOP_ROUTE_DIR)/$(2)_fence.txt ROUTE_ITERATIONS=$(TOP_TRUNK_REPAIR_ITERATIONS) \
+  $(TOP_ROUTE_OPENROAD) $(FLOW_COMMON)/route_trunks.tcl $(call log,$(TOP_ROUTE_DIR),$(2)_route); \
+$(TOP_ROUTE_PIN) $(OPENROAD_PYTHON) -exit scripts/trunk_repair.py merge $(1) $(TOP_ROUTE_DIR)/$(2)_routed.odb \
+  $(TOP_ROUTE_DIR)/$(2)_net.txt $(TOP_ROUTE_DIR)/reports/$(2)_one_drc.rpt $(1).tmp top \
+  $(TOP_ROUTE_DIR)/reports/$(2)_repair.txt $(TOP_TRUNK_REPAIR_MERGE) $(4) $(call log,$(TOP_ROUTE_DIR),$(2)_merge); \
+if grep -q "new route taken" $(TOP_ROUTE_DIR)/logs/$(2)_merge.log; then taken=$$((taken + 1)); fi; \
+mv $(1).tmp $(1)
+endef
+
 # Trunk repair on database $(1), in place, with reports and logs named
 # after $(2): the rules script names the trunks off their layers, and each
-# is routed again alone (scripts/trunk_repair.py), for up to
-# TOP_TRUNK_REPAIR_ROUNDS rounds while a round takes a new route.
+# is routed again alone, for up to TOP_TRUNK_REPAIR_ROUNDS rounds while a
+# round takes a new route. Then each trunk of the last round that the
+# router found blocked by other trunks is routed again together with them,
+# once.
 define top_trunk_repair
 : > $(TOP_ROUTE_DIR)/reports/$(2)_repair.txt; \
 for round in $$(seq 1 $(TOP_TRUNK_REPAIR_ROUNDS)); do \
@@ -58,26 +81,19 @@ for round in $$(seq 1 $(TOP_TRUNK_REPAIR_ROUNDS)); do \
   echo "$(2) round $$round: $$(grep '^trunks' $$rules/summary.rpt)" | tee -a $(TOP_ROUTE_DIR)/reports/$(2)_repair.txt; \
   $(TOP_ROUTE_PIN) $(OPENROAD_PYTHON) -exit scripts/trunk_repair.py plan $(1) $$rules/trunks.rpt \
     $(TOP_ROUTE_DIR)/$(2)_trunks.txt $(call log,$(TOP_ROUTE_DIR),$(2)_plan_$$round); \
-  taken=0; \
+  taken=0; : > $(TOP_ROUTE_DIR)/$(2)_partners.txt; \
   while read -r trunk; do \
-    $(TOP_ROUTE_PIN) $(OPENROAD_PYTHON) -exit scripts/trunk_repair.py prepare $(1) "$$trunk" \
-      $(TOP_ROUTE_DIR)/$(2)_scratch.odb $(TOP_ROUTE_DIR)/$(2)_net.txt $(TOP_TRUNK_REPAIR_REACH) \
-      $(call log,$(TOP_ROUTE_DIR),$(2)_prepare); \
-    $(TOP_ROUTE_PIN) $(OPENROAD_PYTHON) -exit scripts/trunk_fence.py $(TOP_ROUTE_DIR)/$(2)_scratch.odb \
-      $(TOP_ROUTE_DIR)/$(2)_fence.txt $(TOP_TRUNK_PIN_REACH) $(TOP_TRUNK_MACRO_CLEARANCE) $(TOP_TRUNK_PORTS) \
-      --nets $(TOP_ROUTE_DIR)/$(2)_net.txt $(call log,$(TOP_ROUTE_DIR),$(2)_fence); \
-    env $(top_detail_env) STAGE_INPUT=$(TOP_ROUTE_DIR)/$(2)_scratch.odb STAGE_OUTPUT=$(TOP_ROUTE_DIR)/$(2)_routed.odb \
-      ROUTE_REPORT=$(2)_one TRUNK_FENCE=$(TOP_ROUTE_DIR)/$(2)_fence.txt ROUTE_ITERATIONS=$(TOP_TRUNK_REPAIR_ITERATIONS) \
-      $(TOP_ROUTE_OPENROAD) $(FLOW_COMMON)/route_trunks.tcl $(call log,$(TOP_ROUTE_DIR),$(2)_route); \
-    $(TOP_ROUTE_PIN) $(OPENROAD_PYTHON) -exit scripts/trunk_repair.py merge $(1) $(TOP_ROUTE_DIR)/$(2)_routed.odb \
-      $(TOP_ROUTE_DIR)/$(2)_net.txt $(TOP_ROUTE_DIR)/reports/$(2)_one_drc.rpt $(1).tmp top \
-      $(TOP_ROUTE_DIR)/reports/$(2)_repair.txt $(TOP_TRUNK_REPAIR_MERGE) $(call log,$(TOP_ROUTE_DIR),$(2)_merge); \
-    if grep -q "new route taken" $(TOP_ROUTE_DIR)/logs/$(2)_merge.log; then taken=$$((taken + 1)); fi; \
-    mv $(1).tmp $(1); \
+    $(call top_trunk_route_again,$(1),$(2),trunk,--partners $(TOP_ROUTE_DIR)/$(2)_partners.txt); \
   done < $(TOP_ROUTE_DIR)/$(2)_trunks.txt; \
   echo "$(2) round $$round: $$taken new routes taken" | tee -a $(TOP_ROUTE_DIR)/reports/$(2)_repair.txt; \
   if [ $$taken -eq 0 ]; then break; fi; \
 done; \
+sort -u $(TOP_ROUTE_DIR)/$(2)_partners.txt > $(TOP_ROUTE_DIR)/$(2)_groups.txt; taken=0; \
+echo "$(2) together: $$(wc -l < $(TOP_ROUTE_DIR)/$(2)_groups.txt) groups" | tee -a $(TOP_ROUTE_DIR)/reports/$(2)_repair.txt; \
+while read -r group; do \
+  $(call top_trunk_route_again,$(1),$(2),group,); \
+done < $(TOP_ROUTE_DIR)/$(2)_groups.txt; \
+echo "$(2) together: $$taken new routes taken" | tee -a $(TOP_ROUTE_DIR)/reports/$(2)_repair.txt; \
 rm -f $(TOP_ROUTE_DIR)/$(2)_scratch.odb $(TOP_ROUTE_DIR)/$(2)_routed.odb
 endef
 
