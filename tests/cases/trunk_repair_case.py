@@ -5,13 +5,16 @@ import odb
 from odb_case import connect, place, read_kit, um
 
 # A small top for the trunk repair: a port net to a buffer, a trunk from
-# that buffer to a second one 130 um east, a routed signal net beside the
-# trunk and a cell far from both. The trunk's wire runs on Metal5 and is
-# drawn in one of four ways:
+# that buffer to a second one 130 um east, a second trunk from there to a
+# third buffer 50 um further east, a routed signal net beside the first
+# trunk and a cell far from all. The first trunk's wire runs on Metal5 and
+# is drawn in one of five ways:
 #   dip      steps down to Metal3 for 10 um half way, far from its pins
+#   dip2     as dip, and the second trunk steps down too
 #   clean    stays on Metal5
 #   long     stays on Metal5 but runs 40 um north and back
 #   unrouted has no wire
+# The second trunk stays on Metal5 except in mode dip2.
 # 'inspect DATABASE' prints what the repair's tests look at.
 
 TRUNK_Y = 12.81
@@ -30,7 +33,7 @@ def wire_trunk(net, tech, mode):
         for x_um, y_um in points:
             encoder.addPoint(um(x_um), um(y_um))
 
-    if mode == "dip":
+    if mode in ("dip", "dip2"):
         path(metal5, [(21.0, TRUNK_Y), (80.0, TRUNK_Y)])
         path(metal3, [(80.0, TRUNK_Y), (90.0, TRUNK_Y)])
         path(metal5, [(90.0, TRUNK_Y), (151.0, TRUNK_Y)])
@@ -42,6 +45,23 @@ def wire_trunk(net, tech, mode):
         path(metal5, [(90.0, TRUNK_Y), (151.0, TRUNK_Y)])
     else:
         path(metal5, [(21.0, TRUNK_Y), (151.0, TRUNK_Y)])
+    encoder.end()
+
+
+def wire_next(net, tech, mode):
+    metal5, metal3 = tech.findLayer("Metal5"), tech.findLayer("Metal3")
+    wire = odb.dbWire_create(net)
+    encoder = odb.dbWireEncoder()
+    encoder.begin(wire)
+    if mode == "dip2":
+        for layer, start, end in ((metal5, 151.0, 170.0), (metal3, 170.0, 180.0), (metal5, 180.0, 201.0)):
+            encoder.newPath(layer, "ROUTED")
+            encoder.addPoint(um(start), um(TRUNK_Y))
+            encoder.addPoint(um(end), um(TRUNK_Y))
+    else:
+        encoder.newPath(metal5, "ROUTED")
+        encoder.addPoint(um(151.0), um(TRUNK_Y))
+        encoder.addPoint(um(201.0), um(TRUNK_Y))
     encoder.end()
 
 
@@ -60,6 +80,7 @@ def make(mode, out):
 
     first = place(block, "sg13g2_buf_8", "clkbuf_first", 20.0, 11.34, lib)
     second = place(block, "sg13g2_buf_8", "clkbuf_second", 150.0, 11.34, lib)
+    third = place(block, "sg13g2_buf_8", "clkbuf_third", 200.0, 11.34, lib)
     place(block, "sg13g2_buf_1", "far_cell", 360.0, 60.48, lib)
     beside = place(block, "sg13g2_buf_1", "beside_cell", 60.0, 15.12, lib)
 
@@ -73,6 +94,13 @@ def make(mode, out):
     metal5 = tech.findLayer("Metal5")
     odb.dbGuide_create(trunk, metal5, metal5, odb.Rect(um(14.4), um(7.2), um(158.4), um(21.6)), False)
     wire_trunk(trunk, tech, mode)
+
+    following = odb.dbNet_create(block, "clknet_next")
+    connect(following, second, "X")
+    connect(following, third, "A")
+    following.setNonDefaultRule(rule)
+    odb.dbGuide_create(following, metal5, metal5, odb.Rect(um(144.0), um(7.2), um(208.8), um(21.6)), False)
+    wire_next(following, tech, mode)
 
     signal = odb.dbNet_create(block, "signal")
     connect(signal, beside, "X")
@@ -90,7 +118,7 @@ def inspect(path):
     db = odb.dbDatabase.create()
     odb.read_db(db, path)
     block = db.getChip().getBlock()
-    for name in ("clknet_trunk", "signal", "mclk"):
+    for name in ("clknet_trunk", "clknet_next", "signal", "mclk"):
         net = block.findNet(name)
         layers = set()
         if net.getWire() is not None:
