@@ -48,35 +48,34 @@ def test_plan_fails_on_an_unparsed_line(tmp_path):
     assert "unparsed line" in planned.stdout + planned.stderr
 
 
-# PREPARE: the trunk (or each of the trunks named) loses its wire, the routed signal is held as a special
-# net with its wire copied, and the cell beyond reach leaves the scratch
-# database.
-def test_prepare_holds_the_other_nets(tmp_path):
+# PREPARE: the trunk (or each of the trunks named) loses its wire, the
+# routed signal is held as a special net with its wire copied, and the cell
+# beyond reach leaves the scratch database.
+def prepare(tmp_path, names):
     database = make_case(tmp_path, "dip")
     scratch, nets = str(tmp_path / "scratch.odb"), tmp_path / "net.txt"
-    prepared = openroad_python("scripts/trunk_repair.py", "prepare", database, "clknet_trunk", scratch, str(nets),
+    prepared = openroad_python("scripts/trunk_repair.py", "prepare", database, ",".join(names), scratch, str(nets),
                                "--reach", "20")
     assert prepared.returncode == 0, prepared.stdout + prepared.stderr
-    assert nets.read_text() == "clknet_trunk\n"
+    assert nets.read_text() == "".join(f"{name}\n" for name in names)
     shown = inspect(scratch)
-    assert "net clknet_trunk regular swires 0 layers none" in shown
     assert "net signal special swires 1 layers Metal3" in shown
+    assert "far_cell" not in shown
+    return shown
+
+
+def test_prepare_holds_the_other_nets(tmp_path):
+    shown = prepare(tmp_path, ["clknet_trunk"])
+    assert "net clknet_trunk regular swires 0 layers none" in shown
     assert "net mclk special swires 0 layers none" in shown
-    assert "far_cell" not in shown and "clkbuf_first" in shown and "beside_cell" in shown
+    assert "clkbuf_first" in shown and "beside_cell" in shown
 
 
 def test_prepare_takes_trunks_together(tmp_path):
-    database = make_case(tmp_path, "dip")
-    scratch, nets = str(tmp_path / "scratch.odb"), tmp_path / "net.txt"
-    prepared = openroad_python("scripts/trunk_repair.py", "prepare", database, "clknet_trunk,clknet_next", scratch,
-                               str(nets), "--reach", "20")
-    assert prepared.returncode == 0, prepared.stdout + prepared.stderr
-    assert nets.read_text() == "clknet_trunk\nclknet_next\n"
-    shown = inspect(scratch)
+    shown = prepare(tmp_path, ["clknet_trunk", "clknet_next"])
     assert "net clknet_trunk regular swires 0 layers none" in shown
     assert "net clknet_next regular swires 0 layers none" in shown
-    assert "net signal special swires 1 layers Metal3" in shown
-    assert "far_cell" not in shown and "clkbuf_third" in shown
+    assert "clkbuf_third" in shown
 
 
 def test_prepare_fails_on_a_trunk_without_a_wire(tmp_path):
