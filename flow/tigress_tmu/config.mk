@@ -178,6 +178,13 @@ top_fix_env = FIX_LOAD_MARGIN=5 FIX_SLEW_MARGIN=5 CLOCK_PIN_SLEW=0.150 FIX_CLOCK
 # layers, against 300 before.
 TOP_TRUNK_CLEANUP_ROUNDS := 0
 
+# The trunk repair (scripts/trunk_repair.py) runs once more after the last
+# repair round. The routes of the repair rounds take trunks that stand in
+# the way of their violations off the fence: r21's four rounds and fix
+# stage began at 303, 71, 35 and 111 violations and left 26 more shapes on
+# four trunks (16 on clknet_3_5_0_g_group[1].u_limit_check.limit_clk).
+TOP_ECO_TRUNK_REPAIR := 1
+
 # FINISHING
 # Plain fill only, and the partition's extraction corners: the nominal
 # rules with 12% more capacitance at the slow corner and 12% less at the

@@ -178,8 +178,9 @@ done
 endef
 
 $(TOP_ROUTE_DIR)/5_route.inputs: $(TOP_ROUTE_DIR)/5_2_route.odb FORCE
-	$(call stamp,$@,$< $(VIEWS) $(top_eco_scripts),$(top_route_all_env) $(top_eco_env) ECO_ROUNDS=$(TOP_ECO_ROUNDS) FIX_ECO_ROUNDS=$(TOP_FIX_ECO_ROUNDS) $(TOP_DETOUR) $(TOP_RIP_REACH) \
-	  TRUNK_CLEANUP_ROUNDS=$(TOP_TRUNK_CLEANUP_ROUNDS) FIX_CORNERS="$(TOP_FIX_CORNERS)" $(top_fix_env))
+	$(call stamp,$@,$< $(VIEWS) $(top_eco_scripts) $(top_detail_scripts),$(top_route_all_env) $(top_eco_env) ECO_ROUNDS=$(TOP_ECO_ROUNDS) FIX_ECO_ROUNDS=$(TOP_FIX_ECO_ROUNDS) $(TOP_DETOUR) $(TOP_RIP_REACH) \
+	  TRUNK_CLEANUP_ROUNDS=$(TOP_TRUNK_CLEANUP_ROUNDS) FIX_CORNERS="$(TOP_FIX_CORNERS)" $(top_fix_env) \
+	  ECO_TRUNK_REPAIR=$(TOP_ECO_TRUNK_REPAIR) $(top_trunk_settings))
 
 $(TOP_ROUTE_DIR)/5_route.odb: $(TOP_ROUTE_DIR)/5_route.inputs
 	$(TOP_ROUTE_PIN) $(OPENROAD_PYTHON) -exit scripts/route_detours.py $(TOP_ROUTE_DIR)/5_2_route.odb - \
@@ -215,6 +216,9 @@ $(TOP_ROUTE_DIR)/5_route.odb: $(TOP_ROUTE_DIR)/5_route.inputs
 	if [ -s $(TOP_ROUTE_DIR)/5_6_nets.txt ]; then \
 	  $(call top_eco_rounds,$$(($(TOP_ECO_ROUNDS) + 1)),$$(($(TOP_ECO_ROUNDS) + $(TOP_FIX_ECO_ROUNDS)))); \
 	  cat $(TOP_ROUTE_DIR)/reports/5_3_repair_*.txt; \
+	fi
+	if [ "$(TOP_ECO_TRUNK_REPAIR)" = 1 ]; then \
+	  $(call top_trunk_repair,$(TOP_ROUTE_DIR)/5_3_eco.odb,5_5_eco); \
 	fi
 	for round in $$(seq 1 $(TOP_TRUNK_CLEANUP_ROUNDS)); do \
 	  rm -rf $(TOP_ROUTE_DIR)/reports/5_5_rules_$$round; status=0; \
