@@ -125,6 +125,8 @@ TOP_TRUNK_REPAIR_MERGE := --growth 10 --slack 20
 # trunk layers (82 with the guides as routed) and 0 violations; routed
 # again alone with grown guides, 2 of the 22 trunks that r20's repair kept
 # came clean, and none of the first 5 others with 40 passes against 10.
+# In r21, with the groups as well, the trunks' route and its repair left
+# 23 shapes (r20: 38); grown by two gcells the route left 74 as with one.
 TOP_TRUNK_GUIDE_GROW := 7.2
 
 # A net routed again after a repair round may be at most three times its
