@@ -51,6 +51,8 @@ r19 tigress_tmu  global route +0.124   0.000   +0.050 0        n/a   n/a        
 r19 tigress_tmu  route        +0.064   0.000   +0.054 0        0     404,711      60254d8
 r20 tigress_tmu  global route +0.124   0.000   +0.050 0        n/a   n/a          50120bb
 r20 tigress_tmu  route        +0.085   0.000   +0.048 0        0     405,640      50120bb
+r21 tigress_tmu  route        +0.078   0.000   +0.053 0        0     404,820      418f4c9
+r22 tigress_tmu  route        +0.078   0.000   +0.053 0        0     404,820      5f265b4
 === ============ ============ ======== ======= ====== ======== ===== ============ =======
 
 Records:
@@ -100,3 +102,11 @@ Records:
   again alone, the clock port nets behind the fence and diodes only at the
   global route: 39 trunk shapes, what holds them, and two trials that
   missed.
+* :doc:`r21_tigress_tmu_grown_guides`, the trunks' guides grown by a
+  gcell for their own route and blocked trunks routed again with the
+  trunks in their way: 23 trunk shapes after the trunks' route (r20: 38)
+  and 33 after the finishing route (39), then 59 after repair rounds whose
+  routes took four trunks off the fence; SIGNOFF PASS.
+* :doc:`r22_tigress_tmu_eco_repair`, the trunk repair once more after the
+  repair rounds: 1 trunk of 21 taken, 58 shapes; what the rounds' routes
+  do to the trunks is the next question.
