@@ -108,5 +108,5 @@ Records:
   and 33 after the finishing route (39), then 59 after repair rounds whose
   routes took four trunks off the fence; SIGNOFF PASS.
 * :doc:`r22_tigress_tmu_eco_repair`, the trunk repair once more after the
-  repair rounds: 1 trunk of 21 taken, 58 shapes; what the rounds' routes
-  do to the trunks is the next question.
+  repair rounds: 1 trunk of 21 taken, 58 shapes; a probe of the first
+  round routed around the held trunks: 34 shapes against 59.

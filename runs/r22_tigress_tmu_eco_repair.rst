@@ -33,9 +33,32 @@ The three trunks that r21's repair rounds took furthest off the fence,
 their routes: routed again alone among the finished signal routes, each
 ended with violations. So a repair after the rounds cannot undo what
 their routes do to the trunks; the rounds' routes themselves have to
-leave the trunks alone, for instance routed around the trunks held as
-special nets and released afterwards, as the main route does. That was
-not tried in this session.
+leave the trunks alone.
+
+A probe after this run, in a scratch folder, not on main: the first
+repair round redone from r21's routed database (33 shapes), its edits as
+r21's (39 nets to route again), and its route made two ways:
+
+========================================= ================================
+Route of the round's nets                 Shapes off the trunk layers
+                                          after it
+========================================= ================================
+As the flow routes them (trunks free)     59; began at 303 violations, as
+                                          r21's
+Around the trunks held as special nets,   34; the route after the release
+released, then the usual route            began at 6 violations, and its
+                                          antenna round (1 net, 3 diodes)
+                                          at 38
+========================================= ================================
+
+The held route is the main route's: ``hold_trunks.py hold``, then
+``detailed_route.tcl`` with ``ROUTE_AROUND_TRUNKS=1``, then
+``hold_trunks.py release``.
+
+So r21's 26 shapes came from the first round's route alone, and with the
+trunks held through it that round adds one. The held route took about 2
+minutes and the route after the release 5. The later rounds and the fix
+stage were not run so, and the flow does not do it yet.
 
 The rules script on the final database (``rules/tigress_tmu``)::
 

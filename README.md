@@ -175,8 +175,9 @@ Open, with the items listed in `signoff/pending`:
   takes 3 back (r21); the repair rounds' routes took four trunks off the
   fence (26 shapes, 16 on one limit clock net), and the repair after them
   took only one back, since among the finished signal routes the others
-  could not be routed again clean (r22). Holding the trunks through the
-  rounds' routes is not tried yet. At double spacing a
+  could not be routed again clean (r22). A probe of the first round with
+  its route made around the held trunks left 34 shapes where the flow's
+  route left 59 (r22); the flow does not hold them there yet. At double spacing a
   trunk fills a 1.68 um band of Metal5 between reserved tracks, so one
   that changes band steps north or south, and in the case described in
   r20 three tree cells in adjacent rows sit under other trunks' TopMetal1
