@@ -2,11 +2,16 @@
 around them, and release them afterwards.
 
 Run with OpenROAD's Python:
-  hold_trunks.py hold ROUTED TARGET [--ports]
+  hold_trunks.py hold ROUTED TARGET [--ports] [--unwired]
   hold_trunks.py release ROUTED TARGET HELD_SOURCE [--ports]
 
 With --ports the clock port nets, which carry the trunk rule, are held and
 released with the trunks (a level whose trunk route takes them).
+
+With --unwired a trunk without a wire (a repair changed its pins) is not
+held and is routed with the other nets; without it, such a trunk stops
+the hold. The release takes a trunk that was not held as routed, if it
+had no wire in the held source and has one now.
 
 The functions serve trunk_repair.py too.
 """
@@ -87,12 +92,15 @@ def clear_access_points(block):
     return cleared
 
 
-def hold(db, block, ports):
+def hold(db, block, ports, unwired=False):
     if not trunk_nets(block, ports):
         sys.exit("hold_trunks: no net with the trunk rule")
     extra = rule_growth(db, trunk_nets(block, ports)[0].getNonDefaultRule())
     held = shapes = vias = 0
     for net in trunk_nets(block, ports):
+        if unwired and net.getWire() is None:
+            print(f"trunk {net.getName()} has no wire: not held, routed with the other nets")
+            continue
         net_shapes, net_vias = hold_net(net, extra)
         shapes += net_shapes
         vias += net_vias
@@ -132,9 +140,12 @@ def release(block, held_path, ports):
     held_block = held_db.getChip().getBlock()
     released = guides = 0
     for net in trunk_nets(block, ports):
-        if not net.isSpecial():
-            sys.exit(f"hold_trunks: trunk {net.getName()} is not held")
         source_net = held_block.findNet(net.getName())
+        if not net.isSpecial():
+            if source_net is not None and source_net.getWire() is None and net.getWire() is not None:
+                print(f"trunk {net.getName()} was not held and is routed")
+                continue
+            sys.exit(f"hold_trunks: trunk {net.getName()} is not held")
         if source_net is None or source_net.getWire() is None:
             sys.exit(f"hold_trunks: trunk {net.getName()} has no wire in {held_path}")
         copy_wire(net, source_net)
@@ -160,12 +171,13 @@ def main():
     parser.add_argument("target")
     parser.add_argument("held_source", nargs="?")
     parser.add_argument("--ports", action="store_true")
+    parser.add_argument("--unwired", action="store_true")
     arguments = parser.parse_args()
     db = odb.dbDatabase.create()
     odb.read_db(db, arguments.source)
     block = db.getChip().getBlock()
     if arguments.mode == HOLD:
-        hold(db, block, arguments.ports)
+        hold(db, block, arguments.ports, arguments.unwired)
     else:
         if arguments.held_source is None:
             sys.exit("hold_trunks: release needs the held database")

@@ -187,6 +187,13 @@ TOP_TRUNK_CLEANUP_ROUNDS := 0
 # four trunks (16 on clknet_3_5_0_g_group[1].u_limit_check.limit_clk).
 TOP_ECO_TRUNK_REPAIR := 1
 
+# The routes of the repair rounds and of the fix stage go around the held
+# trunks, as the main route does, and are finished with the trunks
+# released (route.mk, top_eco_route). Redone so on r22's database, the
+# first round's route left 34 shapes off the trunk layers where the
+# plain route left 59.
+TOP_ECO_HOLD_TRUNKS := 1
+
 # FINISHING
 # Plain fill only, and the partition's extraction corners: the nominal
 # rules with 12% more capacitance at the slow corner and 12% less at the

@@ -153,6 +153,35 @@ top_eco_scripts = $(FLOW_COMMON)/libs.tcl $(FLOW_COMMON)/rc.tcl $(FLOW_COMMON)/c
   scripts/route_detours.py $(FLOW_COMMON)/trunk_cleanup.tcl scripts/check_rules.py $(FLOW_COMMON)/eco.tcl \
   $(FLOW_COMMON)/route_fix.tcl $(TOP_SDC)
 
+# The route of a repair round or of the fix stage: database $(1) to $(2),
+# reports and logs named after $(3), the changed nets in file $(4). With
+# TOP_ECO_HOLD_TRUNKS = 1 it is made as the main route is: the changed nets
+# routed around the held trunks, then the trunks released and the route
+# finished (antennas, last violations) with them as ordinary nets.
+# Otherwise the router may take a trunk off its fence to clear a violation
+# (r21: 26 shapes more over the rounds).
+define top_eco_route
+if [ "$(TOP_ECO_HOLD_TRUNKS)" = 1 ]; then \
+  $(TOP_ROUTE_PIN) $(OPENROAD_PYTHON) -exit scripts/hold_trunks.py hold $(1) $(TOP_ROUTE_DIR)/$(3)_held.odb \
+    $(TOP_TRUNK_PORTS) --unwired $(call log,$(TOP_ROUTE_DIR),$(3)_hold); \
+  env $(top_stage_env) $(top_route_all_env) $(top_eco_env) STAGE_INPUT=$(TOP_ROUTE_DIR)/$(3)_held.odb \
+    STAGE_OUTPUT=$(TOP_ROUTE_DIR)/$(3)_around.odb ROUTE_REPORT=$(3)_around ROUTE_AROUND_TRUNKS=1 \
+    ECO_NETS=$(4) $(TOP_RIP_REACH) ROUTE_RIP_FIRST= \
+    $(TOP_ROUTE_OPENROAD) $(FLOW_COMMON)/detailed_route.tcl $(call log,$(TOP_ROUTE_DIR),$(3)_around); \
+  $(TOP_ROUTE_PIN) $(OPENROAD_PYTHON) -exit scripts/hold_trunks.py release $(TOP_ROUTE_DIR)/$(3)_around.odb \
+    $(TOP_ROUTE_DIR)/$(3)_released.odb $(1) $(TOP_TRUNK_PORTS) $(call log,$(TOP_ROUTE_DIR),$(3)_release); \
+  rm -f $(TOP_ROUTE_DIR)/$(3)_held.odb $(TOP_ROUTE_DIR)/$(3)_around.odb; \
+  route_input=$(TOP_ROUTE_DIR)/$(3)_released.odb; \
+else \
+  route_input=$(1); \
+fi; \
+env $(top_stage_env) $(top_route_all_env) $(top_eco_env) STAGE_INPUT=$$route_input \
+  STAGE_OUTPUT=$(2) ROUTE_REPORT=$(3) ROUTE_AROUND_TRUNKS=0 \
+  ECO_NETS=$(4) $(TOP_RIP_REACH) ROUTE_RIP_FIRST= \
+  $(TOP_ROUTE_OPENROAD) $(FLOW_COMMON)/detailed_route.tcl $(call log,$(TOP_ROUTE_DIR),$(3)); \
+rm -f $(TOP_ROUTE_DIR)/$(3)_released.odb
+endef
+
 # A repair round: extraction, repair on the extracted routes, a route of
 # the changed nets and their detours, until a round finds nothing to fix
 define top_eco_rounds
@@ -166,10 +195,7 @@ for round in $$(seq $(1) $(2)); do \
     ECO_NETS=$(TOP_ROUTE_DIR)/5_3_nets_$$round.txt REPAIR_HOOKS=flow/$(TOP)/repair_hooks.tcl \
     $(TOP_ROUTE_OPENROAD) $(FLOW_COMMON)/route_repair.tcl $(call log,$(TOP_ROUTE_DIR),5_3_repair_$$round); \
   if grep -q clean $(TOP_ROUTE_DIR)/5_3_status; then break; fi; \
-  env $(top_stage_env) $(top_route_all_env) $(top_eco_env) STAGE_INPUT=$(TOP_ROUTE_DIR)/5_3_repair.odb \
-    STAGE_OUTPUT=$(TOP_ROUTE_DIR)/5_4_routed.odb ROUTE_REPORT=5_4_route_$$round ROUTE_AROUND_TRUNKS=0 \
-    ECO_NETS=$(TOP_ROUTE_DIR)/5_3_nets_$$round.txt $(TOP_RIP_REACH) ROUTE_RIP_FIRST= \
-    $(TOP_ROUTE_OPENROAD) $(FLOW_COMMON)/detailed_route.tcl $(call log,$(TOP_ROUTE_DIR),5_4_route_$$round); \
+  $(call top_eco_route,$(TOP_ROUTE_DIR)/5_3_repair.odb,$(TOP_ROUTE_DIR)/5_4_routed.odb,5_4_route_$$round,$(TOP_ROUTE_DIR)/5_3_nets_$$round.txt); \
   $(TOP_ROUTE_PIN) $(OPENROAD_PYTHON) -exit scripts/route_detours.py $(TOP_ROUTE_DIR)/5_4_routed.odb \
     $(TOP_ROUTE_DIR)/5_3_nets_$$round.txt $(TOP_ROUTE_DIR)/reports/5_4_detours_$$round.txt $(TOP_DETOUR) \
     --before $(TOP_ROUTE_DIR)/5_3_eco.odb $(call log,$(TOP_ROUTE_DIR),5_4_detours_$$round); \
@@ -180,7 +206,7 @@ endef
 $(TOP_ROUTE_DIR)/5_route.inputs: $(TOP_ROUTE_DIR)/5_2_route.odb FORCE
 	$(call stamp,$@,$< $(VIEWS) $(top_eco_scripts) $(top_detail_scripts),$(top_route_all_env) $(top_eco_env) ECO_ROUNDS=$(TOP_ECO_ROUNDS) FIX_ECO_ROUNDS=$(TOP_FIX_ECO_ROUNDS) $(TOP_DETOUR) $(TOP_RIP_REACH) \
 	  TRUNK_CLEANUP_ROUNDS=$(TOP_TRUNK_CLEANUP_ROUNDS) FIX_CORNERS="$(TOP_FIX_CORNERS)" $(top_fix_env) \
-	  ECO_TRUNK_REPAIR=$(TOP_ECO_TRUNK_REPAIR) $(top_trunk_settings))
+	  ECO_TRUNK_REPAIR=$(TOP_ECO_TRUNK_REPAIR) ECO_HOLD_TRUNKS=$(TOP_ECO_HOLD_TRUNKS) $(top_trunk_settings))
 
 $(TOP_ROUTE_DIR)/5_route.odb: $(TOP_ROUTE_DIR)/5_route.inputs
 	$(TOP_ROUTE_PIN) $(OPENROAD_PYTHON) -exit scripts/route_detours.py $(TOP_ROUTE_DIR)/5_2_route.odb - \
@@ -203,10 +229,7 @@ $(TOP_ROUTE_DIR)/5_route.odb: $(TOP_ROUTE_DIR)/5_route.inputs
 	  done; \
 	  cat $(TOP_ROUTE_DIR)/reports/5_6_fix_*.txt; \
 	  if [ -s $(TOP_ROUTE_DIR)/5_6_nets.txt ]; then \
-	    env $(top_stage_env) $(top_route_all_env) $(top_eco_env) STAGE_INPUT=$(TOP_ROUTE_DIR)/5_6_fix.odb \
-	      STAGE_OUTPUT=$(TOP_ROUTE_DIR)/5_6_routed.odb ROUTE_REPORT=5_6_route ROUTE_AROUND_TRUNKS=0 \
-	      ECO_NETS=$(TOP_ROUTE_DIR)/5_6_nets.txt $(TOP_RIP_REACH) ROUTE_RIP_FIRST= \
-	      $(TOP_ROUTE_OPENROAD) $(FLOW_COMMON)/detailed_route.tcl $(call log,$(TOP_ROUTE_DIR),5_6_route); \
+	    $(call top_eco_route,$(TOP_ROUTE_DIR)/5_6_fix.odb,$(TOP_ROUTE_DIR)/5_6_routed.odb,5_6_route,$(TOP_ROUTE_DIR)/5_6_nets.txt); \
 	    $(TOP_ROUTE_PIN) $(OPENROAD_PYTHON) -exit scripts/route_detours.py $(TOP_ROUTE_DIR)/5_6_routed.odb \
 	      $(TOP_ROUTE_DIR)/5_6_nets.txt $(TOP_ROUTE_DIR)/reports/5_6_detours.txt $(TOP_DETOUR) \
 	      --before $(TOP_ROUTE_DIR)/5_3_eco.odb $(call log,$(TOP_ROUTE_DIR),5_6_detours); \

@@ -15,7 +15,9 @@ from odb_case import connect, place, read_kit, um
 #   long     stays on Metal5 but runs 40 um north and back
 #   unrouted has no wire
 # The second trunk stays on Metal5 except in mode dip2.
-# 'inspect DATABASE' prints what the repair's tests look at.
+# 'inspect DATABASE' prints what the repair's tests look at, and
+# 'route DATABASE' gives the first trunk a clean wire in place, as a route
+# of the other nets around held trunks would.
 
 TRUNK_Y = 12.81
 
@@ -135,7 +137,19 @@ def inspect(path):
     print("cells " + " ".join(sorted(inst.getName() for inst in block.getInsts())))
 
 
+def route(path):
+    db = odb.dbDatabase.create()
+    odb.read_db(db, path)
+    trunk = db.getChip().getBlock().findNet("clknet_trunk")
+    if trunk.getWire() is not None:
+        sys.exit("trunk_repair_case: clknet_trunk already has a wire")
+    wire_trunk(trunk, db.getTech(), "clean")
+    odb.write_db(db, path)
+
+
 if sys.argv[1] == "inspect":
     inspect(sys.argv[2])
+elif sys.argv[1] == "route":
+    route(sys.argv[2])
 else:
     make(sys.argv[1], sys.argv[2])
