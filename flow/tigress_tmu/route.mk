@@ -195,7 +195,7 @@ for round in $$(seq $(1) $(2)); do \
     ECO_NETS=$(TOP_ROUTE_DIR)/5_3_nets_$$round.txt REPAIR_HOOKS=flow/$(TOP)/repair_hooks.tcl \
     $(TOP_ROUTE_OPENROAD) $(FLOW_COMMON)/route_repair.tcl $(call log,$(TOP_ROUTE_DIR),5_3_repair_$$round); \
   if grep -q clean $(TOP_ROUTE_DIR)/5_3_status; then break; fi; \
-  $(call top_eco_route,$(TOP_ROUTE_DIR)/5_3_repair.odb,$(TOP_ROUTE_DIR)/5_4_routed.odb,5_4_route_$$round,$(TOP_ROUTE_DIR)/5_3_nets_$$round.txt); \
+  $(call top_eco_route,$(TOP_ROUTE_DIR)/5_3_repair.odb,$(TOP_ROUTE_DIR)/5_4_routed.odb,5_4_route_$${round},$(TOP_ROUTE_DIR)/5_3_nets_$${round}.txt); \
   $(TOP_ROUTE_PIN) $(OPENROAD_PYTHON) -exit scripts/route_detours.py $(TOP_ROUTE_DIR)/5_4_routed.odb \
     $(TOP_ROUTE_DIR)/5_3_nets_$$round.txt $(TOP_ROUTE_DIR)/reports/5_4_detours_$$round.txt $(TOP_DETOUR) \
     --before $(TOP_ROUTE_DIR)/5_3_eco.odb $(call log,$(TOP_ROUTE_DIR),5_4_detours_$$round); \
