@@ -36,9 +36,11 @@ def trunk_nets(block, ports=False):
 # HOLD
 # On the trunk layers each shape is grown by the rule's extra spacing, so
 # that the other nets keep the double spacing to the held shapes. The copy
-# takes paths and vias, not the router's patches (the Python binding gives
-# no patch rectangles), so the finishing route after the release repairs
-# the few places where another net meets a patch.
+# takes paths, vias and the router's patches (the small rectangles that
+# give a via landing its minimum area). Without the patches, r21's trunks
+# had 1,841 that the route around them did not see: the route after the
+# release began at 91 violations, 85 of them on a patch, and routed the
+# trunks again to clear them (23 shapes off the trunk layers to 36).
 def rule_growth(db, rule):
     """The rule's spacing beyond each layer's own, by layer name."""
     extra = {}
@@ -49,9 +51,45 @@ def rule_growth(db, rule):
     return extra
 
 
+# The Python binding of dbWireDecoder returns no rectangle for a patch
+# (getRect takes its four deltas by reference), so they are read from the
+# wire's own words: a patch is opcode WOP_RECT (14) followed by three
+# operands, the deltas x1, y1, x2, y2 from the decoder's current point, on
+# the current layer. The decoder's count of patches must equal the count
+# of those opcodes.
+WOP_RECT, WOP_OPCODE_MASK = 14, 0x1F
+
+
+def wire_patches(wire, name):
+    """The patches of wire as (layer, x0, y0, x1, y1)."""
+    words = [index for index in range(wire.length()) if (wire.getOpcode(index) & WOP_OPCODE_MASK) == WOP_RECT]
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    patches, point = [], None
+    while True:
+        opcode = decoder.next()
+        if opcode == odb.dbWireDecoder.END_DECODE:
+            break
+        if opcode == odb.dbWireDecoder.POINT:
+            point = decoder.getPoint()[:2]
+        elif opcode == odb.dbWireDecoder.POINT_EXT:
+            point = decoder.getPoint_ext()[:2]
+        elif opcode == odb.dbWireDecoder.RECT:
+            if len(patches) >= len(words) or point is None:
+                sys.exit(f"hold_trunks: net {name}: a patch that the wire's words do not hold")
+            index = words[len(patches)]
+            x1, y1, x2, y2 = (wire.getData(index + offset) for offset in range(4))
+            patches.append((decoder.getLayer(), point[0] + min(x1, x2), point[1] + min(y1, y2),
+                            point[0] + max(x1, x2), point[1] + max(y1, y2)))
+    if len(patches) != len(words):
+        sys.exit(f"hold_trunks: net {name}: {len(words)} patch words, {len(patches)} patches decoded")
+    return patches
+
+
 def hold_net(net, extra):
     """Copy the net's wire into a special wire, grown by extra on each
-    layer, and make the net special. Returns the shapes and vias copied."""
+    layer, and make the net special. Returns the shapes (patches among
+    them) and vias copied."""
     wire = net.getWire()
     if wire is None:
         sys.exit(f"hold_trunks: trunk {net.getName()} has no wire")
@@ -71,6 +109,10 @@ def hold_net(net, extra):
         grow = extra.get(layer.getName(), 0)
         odb.dbSBox_create(swire, layer, shape.xMin() - grow, shape.yMin() - grow,
                           shape.xMax() + grow, shape.yMax() + grow, "NONE")
+        shapes += 1
+    for layer, x0, y0, x1, y1 in wire_patches(wire, net.getName()):
+        grow = extra.get(layer.getName(), 0)
+        odb.dbSBox_create(swire, layer, x0 - grow, y0 - grow, x1 + grow, y1 + grow, "NONE")
         shapes += 1
     # the router refuses guides on a special net
     for guide in list(net.getGuides()):

@@ -65,3 +65,24 @@ def test_release_stops_on_an_unheld_trunk_that_had_a_wire(tmp_path):
     released = release(copy, str(tmp_path / "released.odb"), database)
     assert released.returncode != 0
     assert "trunk clknet_trunk is not held" in released.stdout + released.stderr
+
+
+# The held copy takes the router's patches too: the patch of mode patch on
+# Metal5 (59.5 to 60.5 um by 12.61 to 13.01 um, in database units) stands
+# among the special wire's boxes, grown as the paths are (the case's rule
+# has no layer rules, so by nothing).
+def test_hold_copies_the_patches(tmp_path):
+    database = make_case(tmp_path, "patch")
+    target = str(tmp_path / "held.odb")
+    held = hold(database, target)
+    assert held.returncode == 0, held.stdout + held.stderr
+    shown = inspect(target)
+    assert "box clknet_trunk Metal5 59500 12610 60500 13010" in shown, shown
+
+
+def test_hold_of_a_wire_without_patches_adds_none(tmp_path):
+    database = make_case(tmp_path, "clean")
+    target = str(tmp_path / "held.odb")
+    assert hold(database, target).returncode == 0
+    boxes = [line for line in inspect(target).splitlines() if line.startswith("  box clknet_trunk")]
+    assert len(boxes) == 1, boxes

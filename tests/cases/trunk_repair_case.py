@@ -12,6 +12,7 @@ from odb_case import connect, place, read_kit, um
 #   dip      steps down to Metal3 for 10 um half way, far from its pins
 #   dip2     as dip, and the second trunk steps down too
 #   clean    stays on Metal5
+#   patch    as clean, with a patch (1.0 x 0.4 um) on Metal5 at x = 60 um
 #   long     stays on Metal5 but runs 40 um north and back
 #   unrouted has no wire
 # The second trunk stays on Metal5 except in mode dip2.
@@ -45,6 +46,10 @@ def wire_trunk(net, tech, mode):
         path(metal5, [(80.0, TRUNK_Y + 40.0), (90.0, TRUNK_Y + 40.0)])
         path(metal5, [(90.0, TRUNK_Y + 40.0), (90.0, TRUNK_Y)])
         path(metal5, [(90.0, TRUNK_Y), (151.0, TRUNK_Y)])
+    elif mode == "patch":
+        path(metal5, [(21.0, TRUNK_Y), (60.0, TRUNK_Y)])
+        encoder.addRect(um(-0.5), um(-0.2), um(0.5), um(0.2))
+        encoder.addPoint(um(151.0), um(TRUNK_Y))
     else:
         path(metal5, [(21.0, TRUNK_Y), (151.0, TRUNK_Y)])
     encoder.end()
@@ -134,6 +139,10 @@ def inspect(path):
                         layers.add(shape.shape.getTechLayer().getName())
         special = "special" if net.isSpecial() else "regular"
         print(f"net {name} {special} swires {len(list(net.getSWires()))} layers {','.join(sorted(layers)) or 'none'}")
+        for swire in net.getSWires():
+            for box in swire.getWires():
+                if not box.isVia():
+                    print(f"  box {name} {box.getTechLayer().getName()} {box.xMin()} {box.yMin()} {box.xMax()} {box.yMax()}")
     print("cells " + " ".join(sorted(inst.getName() for inst in block.getInsts())))
 
 
