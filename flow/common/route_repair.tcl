@@ -35,8 +35,9 @@ set setup [sta::worst_slack -max -corner slow]
 set hold [sta::worst_slack -min -corner fast]
 set slews [sta::max_slew_violation_count]
 set loads [sta::max_capacitance_violation_count]
+set fanouts [expr {[llength [eco_fanout_violators]] / 3}]
 set status [open $::env(ECO_STATUS) w]
-if {$setup >= 0 && $hold >= 0 && $slews == 0 && $loads == 0} {
+if {$setup >= 0 && $hold >= 0 && $slews == 0 && $loads == 0 && $fanouts == 0} {
   puts $status clean
   close $status
   puts "extracted routes clean: setup $setup ns, hold $hold ns"
@@ -44,7 +45,7 @@ if {$setup >= 0 && $hold >= 0 && $slews == 0 && $loads == 0} {
 }
 puts $status repaired
 close $status
-puts "extracted routes: setup $setup ns, hold $hold ns, $slews slew and $loads capacitance violations"
+puts "extracted routes: setup $setup ns, hold $hold ns, $slews slew, $loads capacitance and $fanouts fanout violations"
 
 eco_snapshot
 
@@ -61,6 +62,11 @@ set wire_bound {}
 if {![info exists ::env(ECO_WIRE_BOUND)] || $::env(ECO_WIRE_BOUND)} {
   set wire_bound [list -max_wire_length $::env(MAX_WIRE_LENGTH)]
 }
+# The fanout split's buffer is the smallest that drives its limit of
+# loads within the slew limit at the slow corner on a cluster's wires;
+# the timing repair below sizes it as it needs.
+set fanout_buffer sg13g2_buf_2
+puts "[eco_split_fanout $fanout_buffer fanout_split] nets over their fanout limit split"
 repair_design -slew_margin $::env(ELECTRICAL_MARGIN) -cap_margin $::env(ELECTRICAL_MARGIN) {*}$wire_bound
 # Buffering here builds each new tree from the global routes, and stopped a
 # partition round on a net whose incremental route reached one pin of three
@@ -75,6 +81,7 @@ if {![info exists ::env(ECO_SETUP_BUFFERING)] || $::env(ECO_SETUP_BUFFERING)} {
 }
 repair_timing -setup -skip_pin_swap -skip_buffering -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+puts "[eco_split_fanout $fanout_buffer fanout_split] nets over their fanout limit split after timing repair"
 level_after_repair
 
 eco_legalise

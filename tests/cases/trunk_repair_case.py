@@ -2,7 +2,7 @@ import sys
 
 import odb
 
-from odb_case import connect, place, read_kit, um
+from odb_case import connect, make_block, place, read_kit, um
 
 # A small top for the trunk repair: a port net to a buffer, a trunk from
 # that buffer to a second one 130 um east, a second trunk from there to a
@@ -76,13 +76,7 @@ def make(mode, out):
     db = odb.dbDatabase.create()
     lib = read_kit(db)
     tech = db.getTech()
-    chip = odb.dbChip_create(db, tech)
-    block = odb.dbBlock_create(chip, "trunk_repair_case")
-    block.setDieArea(odb.Rect(0, 0, um(400.0), um(75.6)))
-    site = lib.findSite("CoreSite")
-    for row in range(18):
-        odb.dbRow_create(block, f"row{row}", site, um(4.8), um(3.78 * (row + 1)), "R0", "HORIZONTAL", 800,
-                         site.getWidth())
+    block = make_block(db, lib, "trunk_repair_case", 400.0, 75.6, 18, 800)
     rule = odb.dbTechNonDefaultRule_create(tech, "clock_trunk")
 
     first = place(block, "sg13g2_buf_8", "clkbuf_first", 20.0, 11.34, lib)
