@@ -35,11 +35,57 @@ set_routing_layers -signal $::env(SIGNAL_ROUTING)
 set route_options [list -droute_end_iter $::env(ROUTE_ITERATIONS) -output_drc $drc_report -verbose 1]
 detailed_route {*}$route_options
 
+# ANTENNA ROUNDS
+# Nets that still break the rules after the global route's diodes get
+# another diode and are routed again. The diodes are legalised for the
+# padding of their neighbours; repair_antennas places them on legal sites
+# already (a probe on r21's route: no displacement), so every
+# other cell is locked while they are legalised, and the tree cells are
+# held in any case; otherwise the legaliser shifts neighbours and their
+# nets are routed again too. Returns the rounds run.
+proc antenna_rounds {reports route_options} {
+  set rounds 0
+  while {[check_antennas -report_file $reports/$::env(ROUTE_REPORT)_antennas.rpt] && $rounds < $::env(ANTENNA_ROUNDS)} {
+    set held [hold_tree_cells]
+    set before {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        dict set before [$inst getName] 1
+      }
+    }
+    repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    puts "[llength $locked] cells locked while the diodes are legalised"
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    release_tree_cells $held
+    global_connect
+    detailed_route {*}$route_options
+    incr rounds
+  }
+  return $rounds
+}
+
 # ROUTE AROUND HELD TRUNKS
 # With the trunks held as special nets, this run only routes the other nets
-# around them. Antennas and the last violations are left to the route after
-# the trunks are released.
+# around them. The last violations are left to the route after the trunks
+# are released, and so are the antennas unless AROUND_ANTENNAS is 1 (unset
+# counts as 0): then the antenna rounds run here, where their routes cannot
+# move a trunk. In r24 the finishing route's antenna round (18 diodes,
+# 555 violations at its first pass) took the trunks from 23 shapes off
+# their layers to 86.
 if {$::env(ROUTE_AROUND_TRUNKS)} {
+  if {[info exists ::env(AROUND_ANTENNAS)] && $::env(AROUND_ANTENNAS)} {
+    puts "antenna rounds around the held trunks: [antenna_rounds $reports $route_options]"
+  }
   set held 0
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getNonDefaultRule] ne "NULL" && [$net isSpecial]} {
@@ -55,20 +101,8 @@ if {$::env(ROUTE_AROUND_TRUNKS)} {
 }
 
 # ANTENNAS
-# Nets that still break the rules after the global route's diodes get
-# another diode and are routed again. The diodes are placed without regard
-# to the padding of their neighbours, so they are legalised again first,
-# around the held tree cells.
-set rounds 0
-while {[check_antennas -report_file $reports/$::env(ROUTE_REPORT)_antennas.rpt] && $rounds < $::env(ANTENNA_ROUNDS)} {
-  set held [hold_tree_cells]
-  repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
-  detailed_placement
-  release_tree_cells $held
-  global_connect
-  detailed_route {*}$route_options
-  incr rounds
-}
+# The antenna rounds above, on every net, trunks among them.
+set rounds [antenna_rounds $reports $route_options]
 
 # LAST VIOLATIONS
 # The router can stay at a few violations to its last pass. The nets named

@@ -194,6 +194,13 @@ TOP_ECO_TRUNK_REPAIR := 1
 # plain route left 59.
 TOP_ECO_HOLD_TRUNKS := 1
 
+# The main route's antenna rounds run around the held trunks, before the
+# release (flow/common/detailed_route.tcl, AROUND_ANTENNAS). r24's
+# finishing route, with the trunks released, began its antenna round (18
+# diodes) at 555 violations and left 86 shapes off the trunk layers, from
+# 23 after the trunks' repair.
+TOP_AROUND_ANTENNAS := 1
+
 # FINISHING
 # Plain fill only, and the partition's extraction corners: the nominal
 # rules with 12% more capacitance at the slow corner and 12% less at the

@@ -40,7 +40,7 @@ top_detail_scripts = $(FLOW_COMMON)/libs.tcl $(FLOW_COMMON)/checks.tcl $(FLOW_CO
   scripts/trunk_repair.py scripts/check_rules.py scripts/padding.py
 top_detail_env = $(top_stage_env) $(top_route_all_env) $(TOP_RIP_REACH) ECO_NETS= ROUTE_RIP_FIRST= \
   TRUNK_PORTS=$(if $(TOP_TRUNK_PORTS),1,0) TRUNK_GUIDE_GROW=$(TOP_TRUNK_GUIDE_GROW)
-top_trunk_settings = TRUNK_GUIDE_GROW=$(TOP_TRUNK_GUIDE_GROW) $(TOP_TRUNK_PIN_REACH) $(TOP_TRUNK_MACRO_CLEARANCE) $(TOP_RIP_REACH) $(TOP_TRUNK_PORTS) \
+top_trunk_settings = AROUND_ANTENNAS=$(TOP_AROUND_ANTENNAS) TRUNK_GUIDE_GROW=$(TOP_TRUNK_GUIDE_GROW) $(TOP_TRUNK_PIN_REACH) $(TOP_TRUNK_MACRO_CLEARANCE) $(TOP_RIP_REACH) $(TOP_TRUNK_PORTS) \
   TRUNK_REPAIR_ROUNDS=$(TOP_TRUNK_REPAIR_ROUNDS) $(TOP_TRUNK_REPAIR_REACH) $(TOP_TRUNK_REPAIR_MERGE) \
   TRUNK_REPAIR_ITERATIONS=$(TOP_TRUNK_REPAIR_ITERATIONS)
 
@@ -130,7 +130,7 @@ $(TOP_ROUTE_DIR)/5_2_route.odb: $(TOP_ROUTE_DIR)/5_2_route.inputs
 	  echo "5_2_route: signals already routed on these inputs, kept"; \
 	else \
 	  env $(top_detail_env) STAGE_INPUT=$(TOP_ROUTE_DIR)/5_2_2_held.odb STAGE_OUTPUT=$(TOP_ROUTE_DIR)/5_2_3_signals.odb \
-	    ROUTE_REPORT=5_2_3_signals ROUTE_AROUND_TRUNKS=1 \
+	    ROUTE_REPORT=5_2_3_signals ROUTE_AROUND_TRUNKS=1 AROUND_ANTENNAS=$(TOP_AROUND_ANTENNAS) \
 	    $(TOP_ROUTE_OPENROAD) $(FLOW_COMMON)/detailed_route.tcl $(call log,$(TOP_ROUTE_DIR),5_2_3_signals); \
 	  echo $$key > $(TOP_ROUTE_DIR)/5_2_3_signals.key; \
 	fi
