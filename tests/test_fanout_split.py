@@ -49,3 +49,11 @@ def test_an_unread_violation_stops_the_split(tmp_path):
     run = split(tmp_path, 10, MANGLE_REPORT="1")
     assert run.returncode != 0
     assert "FLOW CHECK FAILED: read 1 of 2 fanout violations from the report" in run.stdout, run.stdout
+
+
+# 9 loads: the report leaves the slack of -1 blank; one buffer takes 2.
+def test_nine_loads_with_a_blank_slack(tmp_path):
+    run = split(tmp_path, 9)
+    assert run.returncode == 0, run.stdout + run.stderr
+    assert "driver/X drove 9 loads against 8, 2 moved to 1 sg13g2_buf_2" in run.stdout, run.stdout
+    assert "buffer driver sg13g2_buf_1 loads 8" in run.stdout

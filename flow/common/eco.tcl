@@ -92,12 +92,13 @@ proc eco_release_changed {path {access w}} {
 # centre of at most limit loads. Returns the nets split.
 # The violators as {pin limit fanout ...}, read from report_check_types
 # (sta::max_fanout_violation_count crashes in CheckFanouts::check here).
+# A slack of -1 is printed blank (r24: fanout3519/X, 9 loads).
 proc eco_fanout_violators {} {
   sta::redirect_string_begin
   report_check_types -max_fanout -violators
   set text [sta::redirect_string_end]
   set found {}
-  foreach {match name limit fanout} [regexp -all -inline -line {^(\S+)\s+(\d+)\s+(\d+)\s+-\d+ \(VIOLATED\)$} $text] {
+  foreach {match name limit fanout} [regexp -all -inline {(?:^|\n)(\S+)[ \t]+(\d+)[ \t]+(\d+)[ \t]+(?:-\d+[ \t]+)?\(VIOLATED\)[ \t]*(?=\n|$)} $text] {
     lappend found $name $limit $fanout
   }
   set violated [regexp -all -line {\(VIOLATED\)} $text]
