@@ -49,22 +49,32 @@ proc antenna_rounds {reports route_options} {
     set held [hold_tree_cells]
     set before {}
     foreach inst [[ord::get_db_block] getInsts] {
-      if {[$inst getPlacementStatus] eq "PLACED"} {
-        dict set before [$inst getName] 1
-      }
+      dict set before [$inst getName] [list [$inst getPlacementStatus] [$inst getLocation] [$inst getOrient]]
     }
     repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
-    set locked {}
+    # repair_antennas leaves a held tree cell whose input gets a diode
+    # movable again (r25: two limit-table clock gates, one moved 10 um and
+    # took its trunks' pins away), so every cell that was there before is
+    # locked, whatever its status, and given its status back afterwards.
+    set locked 0
     foreach inst [[ord::get_db_block] getInsts] {
-      if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      if {[dict exists $before [$inst getName]]} {
         $inst setPlacementStatus LOCKED
-        lappend locked $inst
+        incr locked
       }
     }
-    puts "[llength $locked] cells locked while the diodes are legalised"
+    puts "$locked cells locked while the diodes are legalised"
     detailed_placement
-    foreach inst $locked {
-      $inst setPlacementStatus PLACED
+    foreach inst [[ord::get_db_block] getInsts] {
+      set name [$inst getName]
+      if {![dict exists $before $name]} {
+        continue
+      }
+      lassign [dict get $before $name] status location orient
+      if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+        flow_fail "antenna round moved $name"
+      }
+      $inst setPlacementStatus $status
     }
     release_tree_cells $held
     global_connect
