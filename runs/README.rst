@@ -53,6 +53,8 @@ r20 tigress_tmu  global route +0.124   0.000   +0.050 0        n/a   n/a        
 r20 tigress_tmu  route        +0.085   0.000   +0.048 0        0     405,640      50120bb
 r21 tigress_tmu  route        +0.078   0.000   +0.053 0        0     404,820      418f4c9
 r22 tigress_tmu  route        +0.078   0.000   +0.053 0        0     404,820      5f265b4
+r23 tigress_tmu  route        -0.497   -1.745  +0.052 0        n/a   n/a          71eb433
+r24 tigress_tmu  route        +0.080   0.000   +0.051 0        0     404,802      b8865bd
 === ============ ============ ======== ======= ====== ======== ===== ============ =======
 
 Records:
@@ -110,3 +112,12 @@ Records:
 * :doc:`r22_tigress_tmu_eco_repair`, the trunk repair once more after the
   repair rounds: 1 trunk of 21 taken, 58 shapes; a probe of the first
   round routed around the held trunks: 34 shapes against 59.
+* :doc:`r23_tigress_tmu_held_eco`, the repair rounds' routes made around
+  the held trunks: 34 shapes after the rounds (r22: 59), 33 after the
+  trunk repair; the rounds then missed setup (-0.497 ns) on a chain of
+  fanout buffers that ``repair_design`` grew one buffer a round, which the
+  flow's own fanout split mends (probe).
+* :doc:`r24_tigress_tmu_held_patches`, the held trunks keep the router's
+  patches: the route after the release begins at 6 violations (r21: 91),
+  but the finishing route's antenna round left 80 shapes; the repair
+  rounds with the fanout split converge (setup +0.080 ns, hold +0.051 ns).

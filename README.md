@@ -18,7 +18,16 @@ registers' clock taps were kept within 300 um, 0524405), clock slew
 42.8 ps, DRC, LVS and IR clean. The rules script reads 0 / 58 / 0 on it
 (r21: 59; r20: 39; r19: 140; r18: 106; r17: 242; release 1.0: 325): the
 trunks' route now leaves 23 shapes where r20's left 38, but the repair
-rounds' routes took four trunks off the fence (26 shapes). The partition `tmu_group`, built
+rounds' routes took four trunks off the fence (26 shapes). Since then the
+repair rounds route around the held trunks (r23: 33 shapes after them,
+against 59), the held trunks keep the router's patches, so that the route
+after their release begins clean (r24: 6 violations, against 91), and
+the rounds split nets over the fanout limit themselves; r24 (b8865bd)
+passes the sign-off command with 31 checks, setup +0.080 ns and hold
++0.051 ns, but its finishing route's antenna round took the trunks to 77
+shapes. The flow at the head of main runs those antenna rounds around the
+held trunks; its run (r25) had not ended when these figures were written.
+The partition `tmu_group`, built
 by the flow at d8e09ec, passes the sign-off command (r10, again in r18) and
 the rules script reads 0 / 0 / 0 on it. The top's RTL changed after the
 freeze (revision 1 and the limit tables' gates, see
@@ -50,7 +59,7 @@ Figures name the run and commit behind them.
 | Compare-to-log latency | at most 9 cycles | 8 cycles | bench `+test=workload`, 70759cf |
 | Bench, coverage, mutants (top's draw) | pass, 90%, 85% and 70% | 12 runs pass, 100% lines and 99.6% branches, 30 of 30 and 20 of 20 | `signoff --only lock,design,bench,coverage,mutants`, 4ce8c23; r17's sign-off run, 114ef0f |
 | `signoff`, partition | SIGNOFF PASS | SIGNOFF PASS (29 items), again from a clean clone, and again on the r10 database after the top's RTL change (30 checks) | [r10](runs/r10_tmu_group_rebuild.rst), d8e09ec; [r15](runs/r15_release.rst), 029ab1f; [r18](runs/r18_tigress_tmu_taps.rst), 0524405 |
-| `signoff`, top | SIGNOFF PASS | SIGNOFF PASS (30 checks) on main at r22, r21, r20, r19 and r18; r17 missed the mclk port skew (0.600 ns) and levels; SIGNOFF PASS at r14, r15 and r16 on the RTL of release 1.0 | [r22](runs/r22_tigress_tmu_eco_repair.rst), 5f265b4; [r21](runs/r21_tigress_tmu_grown_guides.rst), 418f4c9; [r20](runs/r20_tigress_tmu_trunk_repair.rst), 50120bb; [r16](runs/r16_tigress_tmu_sibling.rst), de914cb |
+| `signoff`, top | SIGNOFF PASS | SIGNOFF PASS (31 checks) at r24 (setup +0.080 ns, hold +0.051 ns, port skew 0.317 ns, clock slew 44.5 ps, IR 0.051% and 0.059%, 90.83 mW); SIGNOFF PASS (30 checks) on main at r22, r21, r20, r19 and r18; r23 missed setup (-0.497 ns) before sign-off; r17 missed the mclk port skew (0.600 ns) and levels; SIGNOFF PASS at r14, r15 and r16 on the RTL of release 1.0 | [r24](runs/r24_tigress_tmu_held_patches.rst), b8865bd; [r22](runs/r22_tigress_tmu_eco_repair.rst), 5f265b4; [r21](runs/r21_tigress_tmu_grown_guides.rst), 418f4c9; [r20](runs/r20_tigress_tmu_trunk_repair.rst), 50120bb; [r16](runs/r16_tigress_tmu_sibling.rst), de914cb |
 | `make signoff` from a clean checkout | every step passes | 12 of 13 steps pass; the top's rules script fails (325 trunk shapes) | [r15](runs/r15_release.rst), 029ab1f |
 | Setup (slow) and hold (fast), partition, extracted | met | +0.320 ns, +0.036 ns | [r10](runs/r10_tmu_group_rebuild.rst), d8e09ec |
 | Setup and hold, top, at global route | met | +0.102 ns, +0.050 ns on r10's views | [r11](runs/r11_tigress_tmu_trunks.rst), af87919 |
@@ -66,7 +75,7 @@ Figures name the run and commit behind them.
 | Power at the workload's activity, top with its partitions | none | 90.82 mW (r21: 90.82 mW; r20: 90.84 mW) | [r22](runs/r22_tigress_tmu_eco_repair.rst), 5f265b4 |
 | Power at the workload's activity, partition | none | 19.19 mW | [r10](runs/r10_tmu_group_rebuild.rst), d8e09ec |
 | Rules script, partition (padding, trunks, reserved tracks) | 0, 0, 0 | 0, 0, 0 | [r10](runs/r10_tmu_group_rebuild.rst), `runs/rules/tmu_group`, d8e09ec |
-| Rules script, top | 0, 0, 0 | 0, 58, 0 (r21: 0, 59, 0; r20: 0, 39, 0; r19: 0, 140, 0; r18: 0, 106, 0; r17: 0, 242, 0; r16: 0, 310, 0; release 1.0, r14 and r15: 0, 325, 0; r12: 0, 451, 0) | [r22](runs/r22_tigress_tmu_eco_repair.rst), `runs/rules/tigress_tmu`, 5f265b4 |
+| Rules script, top | 0, 0, 0 | 0, 58, 0 (r24: 0, 77, 0; r23 after its repair rounds: 33 shapes; r21: 0, 59, 0; r20: 0, 39, 0; r19: 0, 140, 0; r18: 0, 106, 0; r17: 0, 242, 0; r16: 0, 310, 0; release 1.0, r14 and r15: 0, 325, 0; r12: 0, 451, 0) | [r22](runs/r22_tigress_tmu_eco_repair.rst), `runs/rules/tigress_tmu`, 5f265b4; [r24](runs/r24_tigress_tmu_held_patches.rst), b8865bd; [r23](runs/r23_tigress_tmu_held_eco.rst), 71eb433 |
 | Scan chains of the top, longest | about 500 | 478 flops (r14); every chain of the final netlists shifts (r14, r17 to r22) | [r14](runs/r14_tigress_tmu_fixes.rst), 029ab1f; [r22](runs/r22_tigress_tmu_eco_repair.rst), 5f265b4 |
 | Partition utilization at global placement | 56% | 56.0% (`make figures` on the r10 partition; r02: 55.7%) | [r10](runs/r10_tmu_group_rebuild.rst), d8e09ec |
 | Outline, partition and top | fixed at RTL freeze | 759.84 x 1286.25 um, 3154.56 x 1608.81 um (1.96) | [r09](runs/r09_tigress_tmu_revision1.rst) |
@@ -157,6 +166,20 @@ Closed:
   (418f4c9): in r21 the trunks' route left 74 shapes (r20: 82) and its
   repair 23 (38); after the finishing route and its repair 33 (39). The
   repair runs once more after the repair rounds (5f265b4, r22).
+* The repair rounds' and the fix stage's routes are made as the main
+  route is, around the held trunks and finished after their release
+  (a7ce1ec, `TOP_ECO_HOLD_TRUNKS`): r23's rounds left 34 shapes where
+  r22's left 59.
+* The held trunks keep the router's patches (253b028): r21's 216 trunks
+  had 1,841 that the held copy left out, and 85 of the 91 violations that
+  the route after the release began with stood on one; r24's began at 6.
+* The repair rounds split each net over its fanout limit themselves,
+  before `repair_design` and after timing repair, and count fanout misses
+  in their verdict (b8865bd, 6e5398b, `flow/common/eco.tcl`):
+  `repair_design` had grown a chain of one buffer a round under a net of
+  10 loads, and r23 missed setup by 0.497 ns on it. r24's rounds split
+  three such nets in their first round and converged in three rounds
+  (SIGNOFF PASS).
 * CI runs the model tests, the bench with coverage and mutants, the fail
   counter's unit bench, the four-state simulation, the partition through
   placement with its floorplan fault cases and scan shift, early sign-off
@@ -170,14 +193,20 @@ Open, with the items listed in `signoff/pending`:
   repair, each in the fence's opening at another trunk's pin (21 at an
   `sg13g2_buf_16` pin, 17 in the north strip among the limit checks'
   clock gates), on 13 trunks that the router could not route again alone
-  or with the trunks in their way, or only over the length bound; the
-  finishing route's antenna rounds add 13 on 6 trunks and its repair
-  takes 3 back (r21); the repair rounds' routes took four trunks off the
-  fence (26 shapes, 16 on one limit clock net), and the repair after them
-  took only one back, since among the finished signal routes the others
-  could not be routed again clean (r22). A probe of the first round with
-  its route made around the held trunks left 34 shapes where the flow's
-  route left 59 (r22); the flow does not hold them there yet. At double spacing a
+  or with the trunks in their way, or only over the length bound. In
+  r21 the route after the release added 13 on 6 trunks, on the patches
+  that the held copy had left out (a probe, r24), and its repair took 3
+  back; with the patches held (r24) that route began at 6 violations, but
+  the finishing route's antenna round (18 diodes) began at 555 and left
+  86, and its repair 80. The flow now runs the main route's antenna
+  rounds around the held trunks with every other cell locked (69985d0);
+  the first such run (r25) stopped where `repair_antennas` had left two
+  held clock gates movable and the legaliser moved one 10 um (DRT-0206 on
+  its trunks), which is also what left four nets open in r19's trial.
+  6d62d32 locks every cell that was there before the diodes and fails if
+  one moves; r25's second start had not ended when this was written. The
+  repair rounds' routes, now around the held trunks, add one shape or
+  none (r23, r24). At double spacing a
   trunk fills a 1.68 um band of Metal5 between reserved tracks, so one
   that changes band steps north or south, and in the case described in
   r20 three tree cells in adjacent rows sit under other trunks' TopMetal1
@@ -195,6 +224,14 @@ Open, with the items listed in `signoff/pending`:
   the trunks' own route, 60 after the repair's first round, against 82
   and 38) (r20), guides grown by two gcells (74 shapes, as with one) and
   a third round of single routes after the groups (none taken) (r21).
+* The top's main route leaves nets over the fanout limit of 8 (three in
+  r24, at 10, 9 and 9 loads), from the global route's repair; the repair
+  rounds' split mends them, but the global route's repair is where they
+  come from, and it was not changed.
+* The flow at the head of main (6d62d32) has not yet given a finished
+  top: r25 was still in its main route when these figures were written,
+  so the antenna rounds around the held trunks are judged only by the
+  probe of r24 and r25's first start.
 * Seven to nine nets (9 in r21) of the top's main route run more than three times
   their span (r18 to r21, `reports/5_2_detours.txt`), round the outer
   corners of the log macros, since the channel under them is full on its
