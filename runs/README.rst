@@ -55,6 +55,7 @@ r21 tigress_tmu  route        +0.078   0.000   +0.053 0        0     404,820    
 r22 tigress_tmu  route        +0.078   0.000   +0.053 0        0     404,820      5f265b4
 r23 tigress_tmu  route        -0.497   -1.745  +0.052 0        n/a   n/a          71eb433
 r24 tigress_tmu  route        +0.080   0.000   +0.051 0        0     404,802      b8865bd
+r25 tigress_tmu  route        +0.098   0.000   +0.051 0        0     404,769      6d62d32
 === ============ ============ ======== ======= ====== ======== ===== ============ =======
 
 Records:
@@ -121,3 +122,7 @@ Records:
   patches: the route after the release begins at 6 violations (r21: 91),
   but the finishing route's antenna round left 80 shapes; the repair
   rounds with the fanout split converge (setup +0.080 ns, hold +0.051 ns).
+* :doc:`r25_tigress_tmu_held_antennas`, the main route's antenna rounds
+  around the held trunks, every earlier cell locked for the diodes'
+  legalisation: 28 trunk shapes after the main route (r21: 33) and at the
+  end (r22: 58); SIGNOFF PASS.

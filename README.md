@@ -6,28 +6,24 @@ the drive edge that caused it, removes the deskew of both paths and keeps
 per-pin delay statistics, one measurement per 8.695 ns cycle in each of four
 hardened partitions (`tmu_group`) under the top level `tigress_tmu`.
 
-![Top with its four partitions and two log SRAMs, cells coloured by unit](runs/r22_tigress_tmu_units.png)
+![Top with its four partitions and two log SRAMs, cells coloured by unit](runs/r25_tigress_tmu_units.png)
 
 The design is **not signed off as a whole**: both levels pass the sign-off
 command, but the project's rules script still finds clock trunk shapes off
-their layers at the top. On main (r22, 5f265b4) the top passes the
+their layers at the top. On main (r25, 6d62d32) the top passes the
 sign-off command, **SIGNOFF PASS** with 30 checks, on the RTL with one
-clock gate for each group's limit table (4ce8c23): setup +0.078 ns, hold
-+0.053 ns, mclk port skew 0.325 ns (0.600 ns in r17, before the port
+clock gate for each group's limit table (4ce8c23): setup +0.098 ns, hold
++0.051 ns, mclk port skew 0.324 ns (0.600 ns in r17, before the port
 registers' clock taps were kept within 300 um, 0524405), clock slew
-42.8 ps, DRC, LVS and IR clean. The rules script reads 0 / 58 / 0 on it
-(r21: 59; r20: 39; r19: 140; r18: 106; r17: 242; release 1.0: 325): the
-trunks' route now leaves 23 shapes where r20's left 38, but the repair
-rounds' routes took four trunks off the fence (26 shapes). Since then the
-repair rounds route around the held trunks (r23: 33 shapes after them,
-against 59), the held trunks keep the router's patches, so that the route
-after their release begins clean (r24: 6 violations, against 91), and
-the rounds split nets over the fanout limit themselves; r24 (b8865bd)
-passes the sign-off command with 31 checks, setup +0.080 ns and hold
-+0.051 ns, but its finishing route's antenna round took the trunks to 77
-shapes. The flow at the head of main runs those antenna rounds around the
-held trunks; its run (r25) had not ended when these figures were written.
-The partition `tmu_group`, built
+44.5 ps, DRC, LVS and IR clean. The rules script reads 0 / 28 / 0 on it
+(r24: 77; r22: 58; r21: 59; r20: 39; r19: 140; r18: 106; r17: 242;
+release 1.0: 325): the trunks' own route leaves 23 shapes after its
+repair, and the finishing route 5 more. The repair rounds now route
+around the held trunks (r23: 33 shapes after them, against r22's 59), the
+held trunks keep the router's patches, so that the route after their
+release begins at 6 violations (r24, against 91), the main route's
+antenna rounds run around the held trunks (r25), and the rounds split
+nets over the fanout limit themselves (r24, r25). The partition `tmu_group`, built
 by the flow at d8e09ec, passes the sign-off command (r10, again in r18) and
 the rules script reads 0 / 0 / 0 on it. The top's RTL changed after the
 freeze (revision 1 and the limit tables' gates, see
@@ -59,24 +55,24 @@ Figures name the run and commit behind them.
 | Compare-to-log latency | at most 9 cycles | 8 cycles | bench `+test=workload`, 70759cf |
 | Bench, coverage, mutants (top's draw) | pass, 90%, 85% and 70% | 12 runs pass, 100% lines and 99.6% branches, 30 of 30 and 20 of 20 | `signoff --only lock,design,bench,coverage,mutants`, 4ce8c23; r17's sign-off run, 114ef0f |
 | `signoff`, partition | SIGNOFF PASS | SIGNOFF PASS (29 items), again from a clean clone, and again on the r10 database after the top's RTL change (30 checks) | [r10](runs/r10_tmu_group_rebuild.rst), d8e09ec; [r15](runs/r15_release.rst), 029ab1f; [r18](runs/r18_tigress_tmu_taps.rst), 0524405 |
-| `signoff`, top | SIGNOFF PASS | SIGNOFF PASS (31 checks) at r24 (setup +0.080 ns, hold +0.051 ns, port skew 0.317 ns, clock slew 44.5 ps, IR 0.051% and 0.059%, 90.83 mW); SIGNOFF PASS (30 checks) on main at r22, r21, r20, r19 and r18; r23 missed setup (-0.497 ns) before sign-off; r17 missed the mclk port skew (0.600 ns) and levels; SIGNOFF PASS at r14, r15 and r16 on the RTL of release 1.0 | [r24](runs/r24_tigress_tmu_held_patches.rst), b8865bd; [r22](runs/r22_tigress_tmu_eco_repair.rst), 5f265b4; [r21](runs/r21_tigress_tmu_grown_guides.rst), 418f4c9; [r20](runs/r20_tigress_tmu_trunk_repair.rst), 50120bb; [r16](runs/r16_tigress_tmu_sibling.rst), de914cb |
+| `signoff`, top | SIGNOFF PASS | SIGNOFF PASS (30 checks) on main at r25; SIGNOFF PASS (31 checks) at r24 (setup +0.080 ns, hold +0.051 ns, port skew 0.317 ns, clock slew 44.5 ps, IR 0.051% and 0.059%, 90.83 mW); SIGNOFF PASS (30 checks) on main at r22, r21, r20, r19 and r18; r23 missed setup (-0.497 ns) before sign-off; r17 missed the mclk port skew (0.600 ns) and levels; SIGNOFF PASS at r14, r15 and r16 on the RTL of release 1.0 | [r25](runs/r25_tigress_tmu_held_antennas.rst), 6d62d32; [r24](runs/r24_tigress_tmu_held_patches.rst), b8865bd; [r22](runs/r22_tigress_tmu_eco_repair.rst), 5f265b4; [r21](runs/r21_tigress_tmu_grown_guides.rst), 418f4c9; [r20](runs/r20_tigress_tmu_trunk_repair.rst), 50120bb; [r16](runs/r16_tigress_tmu_sibling.rst), de914cb |
 | `make signoff` from a clean checkout | every step passes | 12 of 13 steps pass; the top's rules script fails (325 trunk shapes) | [r15](runs/r15_release.rst), 029ab1f |
 | Setup (slow) and hold (fast), partition, extracted | met | +0.320 ns, +0.036 ns | [r10](runs/r10_tmu_group_rebuild.rst), d8e09ec |
 | Setup and hold, top, at global route | met | +0.102 ns, +0.050 ns on r10's views | [r11](runs/r11_tigress_tmu_trunks.rst), af87919 |
-| Setup (slow) and hold (slow, fast), top, extracted | met | +0.078, +0.194, +0.053 ns (sign-off: +0.078 and +0.053 ns; r21 the same; r20: +0.085, +0.186, +0.048 ns; r19: +0.064, +0.187, +0.054 ns) | [r22](runs/r22_tigress_tmu_eco_repair.rst), 5f265b4 |
-| Flat timing, setup (slow) and hold (slow, fast) | met | +0.078, +0.085, +0.036 ns (r21: +0.078, +0.085, +0.036 ns; r20: +0.085, +0.085, +0.036 ns; r13 with the kit's Liberty and the flat mean: -0.123, -0.263, -0.187 ns) | [r22](runs/r22_tigress_tmu_eco_repair.rst), 5f265b4 |
+| Setup (slow) and hold (slow, fast), top, extracted | met | +0.098, +0.195, +0.051 ns (sign-off: +0.098 and +0.051 ns; r24: +0.080, +0.195, +0.051 ns; r22: +0.078, +0.194, +0.053 ns; r21 the same; r20: +0.085, +0.186, +0.048 ns; r19: +0.064, +0.187, +0.054 ns) | [r25](runs/r25_tigress_tmu_held_antennas.rst), 6d62d32 |
+| Flat timing, setup (slow) and hold (slow, fast) | met | +0.100, +0.085, +0.036 ns (r24: +0.080, +0.085, +0.036 ns; r22: +0.078, +0.085, +0.036 ns; r21: +0.078, +0.085, +0.036 ns; r20: +0.085, +0.085, +0.036 ns; r13 with the kit's Liberty and the flat mean: -0.123, -0.263, -0.187 ns) | [r25](runs/r25_tigress_tmu_held_antennas.rst), 6d62d32 |
 | Load, top | Liberty limits | 0 over; worst 61.2 fF of 64 fF at a log SRAM output (r13: 3 over) | [r14](runs/r14_tigress_tmu_fixes.rst), 029ab1f |
-| mclk port skew (slow) and clock slew (typ), top | 0.5 ns, 150 ps | 0.325 ns and 42.8 ps at r22 and r21; 0.362 ns and 43.5 ps at r20; 0.341 ns and 45.2 ps at r19; 0.311 ns and 129.2 ps at r18; 0.600 ns (2 of 14 port registers over) and 83.4 ps at r17 (r12: 0.585 ns, 368 ps) | [r22](runs/r22_tigress_tmu_eco_repair.rst), 5f265b4; [r19](runs/r19_tigress_tmu_far_sinks.rst), 60254d8; [r18](runs/r18_tigress_tmu_taps.rst), 8b6f693 |
-| Routing violations, DRC and LVS, top | 0, 0, match | 0, 0, match | [r22](runs/r22_tigress_tmu_eco_repair.rst), 5f265b4 |
+| mclk port skew (slow) and clock slew (typ), top | 0.5 ns, 150 ps | 0.324 ns and 44.5 ps at r25; 0.317 ns and 44.5 ps at r24; 0.325 ns and 42.8 ps at r22 and r21; 0.362 ns and 43.5 ps at r20; 0.341 ns and 45.2 ps at r19; 0.311 ns and 129.2 ps at r18; 0.600 ns (2 of 14 port registers over) and 83.4 ps at r17 (r12: 0.585 ns, 368 ps) | [r25](runs/r25_tigress_tmu_held_antennas.rst), 6d62d32; [r19](runs/r19_tigress_tmu_far_sinks.rst), 60254d8; [r18](runs/r18_tigress_tmu_taps.rst), 8b6f693 |
+| Routing violations, DRC and LVS, top | 0, 0, match | 0, 0, match | [r25](runs/r25_tigress_tmu_held_antennas.rst), 6d62d32 |
 | Top global route overflow on the freeze outline | 0 | 0 after repair, with no adjustment on Metal5 (26 with 0.05 on the new RTL) | [r17](runs/r17_tigress_tmu_table_gate.rst), d613fa9; [r19](runs/r19_tigress_tmu_far_sinks.rst), 60254d8 |
 | Routing violations and antenna nets, partition | 0, 0 | 0, 0 | [r10](runs/r10_tmu_group_rebuild.rst), d8e09ec |
 | Static IR drop, partition (VDD, VSS) | 1.0% | 0.108%, 0.114% | [r10](runs/r10_tmu_group_rebuild.rst), d8e09ec |
-| Static IR drop, top (VDD, VSS) | 1.0% | 0.051%, 0.059% (r21: 0.051%, 0.059%; r20: 0.051%, 0.060%) | [r22](runs/r22_tigress_tmu_eco_repair.rst), 5f265b4 |
-| Power at the workload's activity, top with its partitions | none | 90.82 mW (r21: 90.82 mW; r20: 90.84 mW) | [r22](runs/r22_tigress_tmu_eco_repair.rst), 5f265b4 |
+| Static IR drop, top (VDD, VSS) | 1.0% | 0.051%, 0.059% (r24, r22 and r21 the same; r20: 0.051%, 0.060%) | [r25](runs/r25_tigress_tmu_held_antennas.rst), 6d62d32 |
+| Power at the workload's activity, top with its partitions | none | 90.83 mW (r24: 90.83 mW; r22 and r21: 90.82 mW; r20: 90.84 mW) | [r25](runs/r25_tigress_tmu_held_antennas.rst), 6d62d32 |
 | Power at the workload's activity, partition | none | 19.19 mW | [r10](runs/r10_tmu_group_rebuild.rst), d8e09ec |
 | Rules script, partition (padding, trunks, reserved tracks) | 0, 0, 0 | 0, 0, 0 | [r10](runs/r10_tmu_group_rebuild.rst), `runs/rules/tmu_group`, d8e09ec |
-| Rules script, top | 0, 0, 0 | 0, 58, 0 (r24: 0, 77, 0; r23 after its repair rounds: 33 shapes; r21: 0, 59, 0; r20: 0, 39, 0; r19: 0, 140, 0; r18: 0, 106, 0; r17: 0, 242, 0; r16: 0, 310, 0; release 1.0, r14 and r15: 0, 325, 0; r12: 0, 451, 0) | [r22](runs/r22_tigress_tmu_eco_repair.rst), `runs/rules/tigress_tmu`, 5f265b4; [r24](runs/r24_tigress_tmu_held_patches.rst), b8865bd; [r23](runs/r23_tigress_tmu_held_eco.rst), 71eb433 |
-| Scan chains of the top, longest | about 500 | 478 flops (r14); every chain of the final netlists shifts (r14, r17 to r22) | [r14](runs/r14_tigress_tmu_fixes.rst), 029ab1f; [r22](runs/r22_tigress_tmu_eco_repair.rst), 5f265b4 |
+| Rules script, top | 0, 0, 0 | 0, 28, 0 (r24: 0, 77, 0; r23 after its repair rounds: 33 shapes; r22: 0, 58, 0; r21: 0, 59, 0; r20: 0, 39, 0; r19: 0, 140, 0; r18: 0, 106, 0; r17: 0, 242, 0; r16: 0, 310, 0; release 1.0, r14 and r15: 0, 325, 0; r12: 0, 451, 0) | [r25](runs/r25_tigress_tmu_held_antennas.rst), `runs/rules/tigress_tmu`, 6d62d32; [r24](runs/r24_tigress_tmu_held_patches.rst), b8865bd; [r23](runs/r23_tigress_tmu_held_eco.rst), 71eb433 |
+| Scan chains of the top, longest | about 500 | 478 flops (r14); every chain of the final netlists shifts (r14, r17 to r22, r24, r25) | [r14](runs/r14_tigress_tmu_fixes.rst), 029ab1f; [r25](runs/r25_tigress_tmu_held_antennas.rst), 6d62d32 |
 | Partition utilization at global placement | 56% | 56.0% (`make figures` on the r10 partition; r02: 55.7%) | [r10](runs/r10_tmu_group_rebuild.rst), d8e09ec |
 | Outline, partition and top | fixed at RTL freeze | 759.84 x 1286.25 um, 3154.56 x 1608.81 um (1.96) | [r09](runs/r09_tigress_tmu_revision1.rst) |
 | Channels between partitions | at most 25 um | 24.96 um | [r03](runs/r03_tigress_tmu_place.rst) |
@@ -179,7 +175,12 @@ Closed:
   `repair_design` had grown a chain of one buffer a round under a net of
   10 loads, and r23 missed setup by 0.497 ns on it. r24's rounds split
   three such nets in their first round and converged in three rounds
-  (SIGNOFF PASS).
+  (SIGNOFF PASS), and r25's the same.
+* The main route's antenna rounds run around the held trunks, with every
+  cell that was there before the diodes locked for their legalisation and
+  a stop if one moves (69985d0, 6d62d32, `TOP_AROUND_ANTENNAS`): in r25
+  the finishing route after the release needed no antenna round, and the
+  top signed off with 28 trunk shapes.
 * CI runs the model tests, the bench with coverage and mutants, the fail
   counter's unit bench, the four-state simulation, the partition through
   placement with its floorplan fault cases and scan shift, early sign-off
@@ -187,8 +188,8 @@ Closed:
 
 Open, with the items listed in `signoff/pending`:
 
-* Trunks off their layers at the top: the rules script reads 58 shapes
-  (r22; r21: 59; r20: 39; r19: 140; r18: 106; r17: 242; r16: 310; release
+* Trunks off their layers at the top: the rules script reads 28 shapes
+  (r25; r24: 77; r22: 58; r21: 59; r20: 39; r19: 140; r18: 106; r17: 242; r16: 310; release
   1.0: 325; r12: 451). 23 are left by the trunks' own route after its
   repair, each in the fence's opening at another trunk's pin (21 at an
   `sg13g2_buf_16` pin, 17 in the north strip among the limit checks'
@@ -204,9 +205,10 @@ Open, with the items listed in `signoff/pending`:
   held clock gates movable and the legaliser moved one 10 um (DRT-0206 on
   its trunks), which is also what left four nets open in r19's trial.
   6d62d32 locks every cell that was there before the diodes and fails if
-  one moves; r25's second start had not ended when this was written. The
-  repair rounds' routes, now around the held trunks, add one shape or
-  none (r23, r24). At double spacing a
+  one moves: in r25 the finishing route then needed no antenna round and
+  added 5 shapes on 3 trunks clearing its 6 violations, its repair took 3
+  back, the repair rounds added one and the repair after them took one:
+  28. At double spacing a
   trunk fills a 1.68 um band of Metal5 between reserved tracks, so one
   that changes band steps north or south, and in the case described in
   r20 three tree cells in adjacent rows sit under other trunks' TopMetal1
@@ -225,13 +227,9 @@ Open, with the items listed in `signoff/pending`:
   and 38) (r20), guides grown by two gcells (74 shapes, as with one) and
   a third round of single routes after the groups (none taken) (r21).
 * The top's main route leaves nets over the fanout limit of 8 (three in
-  r24, at 10, 9 and 9 loads), from the global route's repair; the repair
+  r24 and r25, at 10, 9 and 9 loads), from the global route's repair; the repair
   rounds' split mends them, but the global route's repair is where they
   come from, and it was not changed.
-* The flow at the head of main (6d62d32) has not yet given a finished
-  top: r25 was still in its main route when these figures were written,
-  so the antenna rounds around the held trunks are judged only by the
-  probe of r24 and r25's first start.
 * Seven to nine nets (9 in r21) of the top's main route run more than three times
   their span (r18 to r21, `reports/5_2_detours.txt`), round the outer
   corners of the log macros, since the channel under them is full on its
@@ -240,7 +238,7 @@ Open, with the items listed in `signoff/pending`:
   lengthen it (8b6f693).
 * The repair rounds judge hold against zero, so its margin at the top's
   fast corner varies from run to run: +0.004 ns in r18, +0.054 ns in r19,
-  +0.049 ns in r20, +0.053 ns in r21 and r22.
+  +0.049 ns in r20, +0.053 ns in r21 and r22, +0.051 ns in r24 and r25.
 * Hold at the top: r07's 2,508 hold buffers came from the single-gated
   limit table (668), the partitions' outputs (579) and the stream ports of
   groups 0 and 3 (248). With revision 1 the clock tree takes 555. Clocking
