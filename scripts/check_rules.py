@@ -130,13 +130,17 @@ def pin_boxes(net):
     return boxes
 
 
-def near_pin(shape_box, boxes, margin):
+def in_pin_stack(shape_box, boxes, margin):
+    """Whether the shape lies wholly within margin of one pin: the part of
+    a pin's via stack that the trunk rule allows below the trunk layers. A
+    shape that only begins there, such as a run along a lower layer away
+    from the pin, does not."""
     for box in boxes:
         if (
-            shape_box.xMax() >= box.xMin() - margin
-            and shape_box.xMin() <= box.xMax() + margin
-            and shape_box.yMax() >= box.yMin() - margin
-            and shape_box.yMin() <= box.yMax() + margin
+            shape_box.xMin() >= box.xMin() - margin
+            and shape_box.xMax() <= box.xMax() + margin
+            and shape_box.yMin() >= box.yMin() - margin
+            and shape_box.yMax() <= box.yMax() + margin
         ):
             return True
     return False
@@ -161,7 +165,7 @@ def check_trunks(block, level, dbu, report):
             if layer is None or layer.getName() in allowed:
                 continue
             box = odb.Rect(shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
-            if near_pin(box, boxes, margin):
+            if in_pin_stack(box, boxes, margin):
                 continue
             violations += 1
             report.write(f"trunk {net.getName()} {layer.getName()} {box.xMin()} {box.yMin()} {box.xMax()} {box.yMax()}\n")

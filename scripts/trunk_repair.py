@@ -94,7 +94,7 @@ def off_layer_shapes(net, level, dbu):
     for shape in check_rules.wire_shapes(net.getWire()):
         if shape.isVia() or shape.getTechLayer() is None or shape.getTechLayer().getName() in allowed:
             continue
-        if not check_rules.near_pin(odb.Rect(shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()), boxes, margin):
+        if not check_rules.in_pin_stack(odb.Rect(shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()), boxes, margin):
             count += 1
     return count
 

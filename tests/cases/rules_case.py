@@ -5,7 +5,21 @@ import odb
 from odb_case import connect, place, read_kit, route, um
 
 
+def route_paths(net, paths):
+    """One wire of several paths, each a layer and its points."""
+    wire = odb.dbWire_create(net)
+    encoder = odb.dbWireEncoder()
+    encoder.begin(wire)
+    for layer, points in paths:
+        encoder.newPath(layer, "ROUTED")
+        for x_um, y_um in points:
+            encoder.addPoint(um(x_um), um(y_um))
+    encoder.end()
+
+
 def main():
+    # clean: every rule kept; faulty: each rule broken once; drop: the
+    # clock trunk runs on Metal2 from its pin's via stack 10 um away from it
     mode, out = sys.argv[1], sys.argv[2]
     faulty = mode == "faulty"
     db = odb.dbDatabase.create()
@@ -28,7 +42,17 @@ def main():
     odb.dbBTerm_create(root, "mclk").setIoType("INPUT")
     connect(root, buffer, "A")
     trunk_layer = tech.findLayer("Metal2" if faulty else "Metal4")
-    route(root, trunk_layer, [(76.0, 37.0), (76.0, 20.0)])
+    if faulty:
+        route(root, trunk_layer, [(76.0, 37.0), (76.0, 20.0)])
+    else:
+        # A Metal2 piece of the via stack at the buffer's input, within
+        # 1.5 um of it, or in the drop case a run that starts there
+        pin = buffer.findITerm("A").getBBox()
+        x_um = round((pin.xMin() + pin.xMax()) / 2 / 480) * 0.48
+        y_um = (pin.yMin() + pin.yMax()) / 2000
+        reach = 10.0 if mode == "drop" else 1.0
+        route_paths(root, [(trunk_layer, [(76.0, 37.0), (76.0, 20.0)]),
+                           (tech.findLayer("Metal2"), [(x_um, y_um), (x_um, y_um + reach)])])
     leaf = odb.dbNet_create(block, "clock_leaf")
     connect(leaf, buffer, "X")
     connect(leaf, first, "CLK")
