@@ -9,8 +9,15 @@ hardened partitions (`tmu_group`) under the top level `tigress_tmu`.
 ![Top with its four partitions and two log SRAMs, cells coloured by unit](runs/r25_tigress_tmu_units.png)
 
 The design is **not signed off as a whole**: both levels pass the sign-off
-command, but the project's rules script still finds clock trunk shapes off
-their layers at the top. On main (r25, 6d62d32) the top passes the
+command, but the project's rules script finds clock trunk shapes off their
+layers at both levels. From 7bcc54c the script passes a trunk shape below
+the trunk layers only if it lies wholly within 1.5 um of one of the net's
+pins; before, a shape that only touched that margin passed, so runs along
+a lower layer that began at a pin's via stack went unreported (51.6 um of
+Metal3 at the top, 13.6 um of Metal2 in the partition). By the strict test
+the top reads 0 / 126 / 0 and the partition 0 / 37 / 0 on their
+signed-off databases (r25 and r10); the figures below that say 28 and 0
+are the earlier, looser test's. On main (r25, 6d62d32) the top passes the
 sign-off command, **SIGNOFF PASS** with 30 checks, on the RTL with one
 clock gate for each group's limit table (4ce8c23): setup +0.098 ns, hold
 +0.051 ns, mclk port skew 0.324 ns (0.600 ns in r17, before the port
@@ -24,8 +31,9 @@ held trunks keep the router's patches, so that the route after their
 release begins at 6 violations (r24, against 91), the main route's
 antenna rounds run around the held trunks (r25), and the rounds split
 nets over the fanout limit themselves (r24, r25). The partition `tmu_group`, built
-by the flow at d8e09ec, passes the sign-off command (r10, again in r18) and
-the rules script reads 0 / 0 / 0 on it. The top's RTL changed after the
+by the flow at d8e09ec, passes the sign-off command (r10, again in r18);
+the rules script read 0 / 0 / 0 on it by the looser test and reads
+0 / 37 / 0 by the strict one (7bcc54c). The top's RTL changed after the
 freeze (revision 1 and the limit tables' gates, see
 `doc/specification.rst`).
 
@@ -70,8 +78,8 @@ Figures name the run and commit behind them.
 | Static IR drop, top (VDD, VSS) | 1.0% | 0.051%, 0.059% (r24, r22 and r21 the same; r20: 0.051%, 0.060%) | [r25](runs/r25_tigress_tmu_held_antennas.rst), 6d62d32 |
 | Power at the workload's activity, top with its partitions | none | 90.83 mW (r24: 90.83 mW; r22 and r21: 90.82 mW; r20: 90.84 mW) | [r25](runs/r25_tigress_tmu_held_antennas.rst), 6d62d32 |
 | Power at the workload's activity, partition | none | 19.19 mW | [r10](runs/r10_tmu_group_rebuild.rst), d8e09ec |
-| Rules script, partition (padding, trunks, reserved tracks) | 0, 0, 0 | 0, 0, 0 | [r10](runs/r10_tmu_group_rebuild.rst), `runs/rules/tmu_group`, d8e09ec |
-| Rules script, top | 0, 0, 0 | 0, 28, 0 (r24: 0, 77, 0; r23 after its repair rounds: 33 shapes; r22: 0, 58, 0; r21: 0, 59, 0; r20: 0, 39, 0; r19: 0, 140, 0; r18: 0, 106, 0; r17: 0, 242, 0; r16: 0, 310, 0; release 1.0, r14 and r15: 0, 325, 0; r12: 0, 451, 0) | [r25](runs/r25_tigress_tmu_held_antennas.rst), `runs/rules/tigress_tmu`, 6d62d32; [r24](runs/r24_tigress_tmu_held_patches.rst), b8865bd; [r23](runs/r23_tigress_tmu_held_eco.rst), 71eb433 |
+| Rules script, partition (padding, trunks, reserved tracks) | 0, 0, 0 | 0, 37, 0 by the strict test of 7bcc54c on r10's database (0, 0, 0 by the looser test before it) | [r10](runs/r10_tmu_group_rebuild.rst), `runs/rules/tmu_group`, d8e09ec; script 7bcc54c |
+| Rules script, top | 0, 0, 0 | 0, 126, 0 by the strict test of 7bcc54c on r25's database; by the looser test before it 0, 28, 0 (r24: 0, 77, 0; r23 after its repair rounds: 33 shapes; r22: 0, 58, 0; r21: 0, 59, 0; r20: 0, 39, 0; r19: 0, 140, 0; r18: 0, 106, 0; r17: 0, 242, 0; r16: 0, 310, 0; release 1.0, r14 and r15: 0, 325, 0; r12: 0, 451, 0) | [r25](runs/r25_tigress_tmu_held_antennas.rst), `runs/rules/tigress_tmu`, 6d62d32; [r24](runs/r24_tigress_tmu_held_patches.rst), b8865bd; [r23](runs/r23_tigress_tmu_held_eco.rst), 71eb433 |
 | Scan chains of the top, longest | about 500 | 478 flops (r14); every chain of the final netlists shifts (r14, r17 to r22, r24, r25) | [r14](runs/r14_tigress_tmu_fixes.rst), 029ab1f; [r25](runs/r25_tigress_tmu_held_antennas.rst), 6d62d32 |
 | Partition utilization at global placement | 56% | 56.0% (`make figures` on the r10 partition; r02: 55.7%) | [r10](runs/r10_tmu_group_rebuild.rst), d8e09ec |
 | Outline, partition and top | fixed at RTL freeze | 759.84 x 1286.25 um, 3154.56 x 1608.81 um (1.96) | [r09](runs/r09_tigress_tmu_revision1.rst) |
@@ -110,7 +118,8 @@ Closed:
   the round's route does not lengthen it (8b6f693).
 * The partition (r10): rebuilt from its floorplan with the pin gap under
   `mclk`, its tie cells beside the SRAM pins they drive, SIGNOFF PASS and
-  rules 0 / 0 / 0. The floorplan picture of each routed level, cells
+  rules 0 / 0 / 0 by the looser test of the rules script (0 / 37 / 0 by
+  the strict test, see Open). The floorplan picture of each routed level, cells
   coloured by unit (`scripts/floorplan_image.py`, `6_units.png`).
 * The top's clock pins are on TopMetal1, so its clock port nets take the
   trunk rule. The SDCs set the fanout limit of 8.
@@ -188,7 +197,13 @@ Closed:
 
 Open, with the items listed in `signoff/pending`:
 
-* Trunks off their layers at the top: the rules script reads 28 shapes
+* Trunks off their layers by the strict test of the rules script
+  (7bcc54c): 126 shapes at the top (r25) and 37 in the partition (r10).
+  98 of the top's and all of the partition's are pieces that begin at a
+  pin's via stack and run on past 1.5 um from it (up to 51.6 um at the
+  top, 13.6 um in the partition, most of them less than 1 um past it),
+  which the looser test passed; the other 28 are those below.
+* Trunks off their layers at the top by the looser test: 28 shapes
   (r25; r24: 77; r22: 58; r21: 59; r20: 39; r19: 140; r18: 106; r17: 242; r16: 310; release
   1.0: 325; r12: 451). 23 are left by the trunks' own route after its
   repair, each in the fence's opening at another trunk's pin (21 at an
