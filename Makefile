@@ -23,6 +23,7 @@ design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(op
 
 # PARTITION tmu_group
 include flow/tmu_group/config.mk
+include flow/common/trunk_repair.mk
 
 GROUP_DIR := build/$(GROUP)
 GROUP_RTL ?= $(call design_files,designs/$(GROUP).json)
@@ -262,18 +263,35 @@ $(GROUP_DIR)/5_route.odb: $(GROUP_DIR)/5_route.inputs
 	done
 	mv $(GROUP_DIR)/5_3_eco.odb $@
 
+# Trunk repair on the routed database (flow/common/trunk_repair.mk): the
+# trunks that the rules script names, each routed again alone behind the
+# fence with every other net held, in rounds, then with the trunks in their
+# way.
+group_trunk_scripts = $(FLOW_COMMON)/libs.tcl $(FLOW_COMMON)/checks.tcl $(FLOW_COMMON)/route_trunks.tcl \
+  scripts/trunk_fence.py scripts/trunk_repair.py scripts/hold_trunks.py scripts/check_rules.py scripts/padding.py
+
+$(GROUP_DIR)/5_6_trunks.inputs: $(GROUP_DIR)/5_route.odb FORCE
+	$(call stamp,$@,$< $(group_trunk_scripts),$(group_route_all_env) $(GROUP_RIP_REACH) TRUNK_PIN_REACH=$(TRUNK_PIN_REACH) \
+	  ROUNDS=$(GROUP_TRUNK_REPAIR_ROUNDS) ITERATIONS=$(GROUP_TRUNK_REPAIR_ITERATIONS) $(GROUP_TRUNK_REPAIR_REACH) \
+	  $(GROUP_TRUNK_REPAIR_MERGE))
+
+$(GROUP_DIR)/5_6_trunks.odb: $(GROUP_DIR)/5_6_trunks.inputs
+	cp $(GROUP_DIR)/5_route.odb $(GROUP_DIR)/5_6_repair.odb
+	$(call trunk_repair,GROUP,$(GROUP_DIR)/5_6_repair.odb,5_6_trunks)
+	mv $(GROUP_DIR)/5_6_repair.odb $@
+
 # Finishing: fill, database, DEF and netlist, parasitics at three corners,
 # timing of both modes
 GROUP_PARASITICS := $(GROUP_DIR)/views/$(GROUP)
 group_final_scripts = $(FLOW_COMMON)/libs.tcl $(FLOW_COMMON)/checks.tcl $(FLOW_COMMON)/report.tcl flow/$(GROUP)/final.tcl \
   flow/$(GROUP)/extract.tcl flow/$(GROUP)/final_timing.tcl $(GROUP_SDC)
 
-$(GROUP_DIR)/6_final.inputs: $(GROUP_DIR)/5_route.odb FORCE
+$(GROUP_DIR)/6_final.inputs: $(GROUP_DIR)/5_6_trunks.odb FORCE
 	$(call stamp,$@,$< $(group_final_scripts),$(group_final_env))
 
 $(GROUP_DIR)/6_final.odb: $(GROUP_DIR)/6_final.inputs
 	mkdir -p $(GROUP_DIR)/views
-	env $(group_env) $(group_final_env) STAGE_INPUT=$(GROUP_DIR)/5_route.odb STAGE_OUTPUT=$@.tmp \
+	env $(group_env) $(group_final_env) STAGE_INPUT=$(GROUP_DIR)/5_6_trunks.odb STAGE_OUTPUT=$@.tmp \
 	  DEF_OUTPUT=$(GROUP_DIR)/6_final.def NETLIST_OUTPUT=$(GROUP_PARASITICS).v \
 	  $(GROUP_PIN) $(OPENROAD) flow/$(GROUP)/final.tcl $(call log,$(GROUP_DIR),6_1_fill)
 	env $(group_env) $(group_final_env) STAGE_INPUT=$@.tmp SPEF_PREFIX=$(GROUP_PARASITICS) \
@@ -317,7 +335,7 @@ $(GROUP_DIR)/6_final.png: $(GROUP_DIR)/6_final.odb scripts/layout_image.py
 
 .PHONY: group-cts group-route group-final group-views group-rules group-topmetal2 group-signoff
 group-cts: $(GROUP_DIR)/4_cts.odb
-group-route: $(GROUP_DIR)/5_route.odb
+group-route: $(GROUP_DIR)/5_6_trunks.odb
 group-final: $(GROUP_DIR)/6_final.odb $(GROUP_DIR)/6_final.gds $(GROUP_DIR)/6_final.png $(GROUP_DIR)/6_units.png
 
 # Views for the top, from the routed database and its parasitics

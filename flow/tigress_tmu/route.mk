@@ -44,58 +44,13 @@ top_trunk_settings = AROUND_ANTENNAS=$(TOP_AROUND_ANTENNAS) TRUNK_GUIDE_GROW=$(T
   TRUNK_REPAIR_ROUNDS=$(TOP_TRUNK_REPAIR_ROUNDS) $(TOP_TRUNK_REPAIR_REACH) $(TOP_TRUNK_REPAIR_MERGE) \
   TRUNK_REPAIR_ITERATIONS=$(TOP_TRUNK_REPAIR_ITERATIONS)
 
-# One route again on database $(1), in place, with logs named after $(2):
-# the trunks in shell variable $(3) (a comma between two) routed alone
-# (scripts/trunk_repair.py) and merged with merge's options $(4); adds one
-# to shell variable taken if the new route is taken.
-define top_trunk_route_again
-$(TOP_ROUTE_PIN) $(OPENROAD_PYTHON) -exit scripts/trunk_repair.py prepare $(1) "$$$(3)" \
-  $(TOP_ROUTE_DIR)/$(2)_scratch.odb $(TOP_ROUTE_DIR)/$(2)_net.txt $(TOP_TRUNK_REPAIR_REACH) \
-  $(call log,$(TOP_ROUTE_DIR),$(2)_prepare); \
-$(TOP_ROUTE_PIN) $(OPENROAD_PYTHON) -exit scripts/trunk_fence.py $(TOP_ROUTE_DIR)/$(2)_scratch.odb \
-  $(TOP_ROUTE_DIR)/$(2)_fence.txt $(TOP_TRUNK_PIN_REACH) $(TOP_TRUNK_MACRO_CLEARANCE) $(TOP_TRUNK_PORTS) \
-  --nets $(TOP_ROUTE_DIR)/$(2)_net.txt $(call log,$(TOP_ROUTE_DIR),$(2)_fence); \
-env $(top_detail_env) STAGE_INPUT=$(TOP_ROUTE_DIR)/$(2)_scratch.odb STAGE_OUTPUT=$(TOP_ROUTE_DIR)/$(2)_routed.odb \
-  ROUTE_REPORT=$(2)_one TRUNK_FENCE=$(TOP_ROUTE_DIR)/$(2)_fence.txt ROUTE_ITERATIONS=$(TOP_TRUNK_REPAIR_ITERATIONS) \
-  $(TOP_ROUTE_OPENROAD) $(FLOW_COMMON)/route_trunks.tcl $(call log,$(TOP_ROUTE_DIR),$(2)_route); \
-$(TOP_ROUTE_PIN) $(OPENROAD_PYTHON) -exit scripts/trunk_repair.py merge $(1) $(TOP_ROUTE_DIR)/$(2)_routed.odb \
-  $(TOP_ROUTE_DIR)/$(2)_net.txt $(TOP_ROUTE_DIR)/reports/$(2)_one_drc.rpt $(1).tmp top \
-  $(TOP_ROUTE_DIR)/reports/$(2)_repair.txt $(TOP_TRUNK_REPAIR_MERGE) $(4) $(call log,$(TOP_ROUTE_DIR),$(2)_merge); \
-if grep -q "new route taken" $(TOP_ROUTE_DIR)/logs/$(2)_merge.log; then taken=$$((taken + 1)); fi; \
-mv $(1).tmp $(1)
-endef
-
-# Trunk repair on database $(1), in place, with reports and logs named
-# after $(2): the rules script names the trunks off their layers, and each
-# is routed again alone, for up to TOP_TRUNK_REPAIR_ROUNDS rounds while a
-# round takes a new route. Then each trunk of the last round that the
-# router found blocked by other trunks is routed again together with them,
-# once.
-define top_trunk_repair
-: > $(TOP_ROUTE_DIR)/reports/$(2)_repair.txt; \
-for round in $$(seq 1 $(TOP_TRUNK_REPAIR_ROUNDS)); do \
-  rules=$(TOP_ROUTE_DIR)/reports/$(2)_rules_$$round; rm -rf $$rules; status=0; \
-  $(TOP_ROUTE_PIN) $(OPENROAD_PYTHON) -exit scripts/check_rules.py top $(1) $$rules \
-    > $(TOP_ROUTE_DIR)/logs/$(2)_rules_$$round.log 2>&1 || status=$$?; \
-  if [ $$status -gt 1 ] || [ ! -s $$rules/summary.rpt ]; then tail -5 $(TOP_ROUTE_DIR)/logs/$(2)_rules_$$round.log; exit 1; fi; \
-  echo "$(2) round $$round: $$(grep '^trunks' $$rules/summary.rpt)" | tee -a $(TOP_ROUTE_DIR)/reports/$(2)_repair.txt; \
-  $(TOP_ROUTE_PIN) $(OPENROAD_PYTHON) -exit scripts/trunk_repair.py plan $(1) $$rules/trunks.rpt \
-    $(TOP_ROUTE_DIR)/$(2)_trunks.txt $(call log,$(TOP_ROUTE_DIR),$(2)_plan_$$round); \
-  taken=0; : > $(TOP_ROUTE_DIR)/$(2)_partners.txt; \
-  while read -r trunk; do \
-    $(call top_trunk_route_again,$(1),$(2),trunk,--partners $(TOP_ROUTE_DIR)/$(2)_partners.txt); \
-  done < $(TOP_ROUTE_DIR)/$(2)_trunks.txt; \
-  echo "$(2) round $$round: $$taken new routes taken" | tee -a $(TOP_ROUTE_DIR)/reports/$(2)_repair.txt; \
-  if [ $$taken -eq 0 ]; then break; fi; \
-done; \
-sort -u $(TOP_ROUTE_DIR)/$(2)_partners.txt > $(TOP_ROUTE_DIR)/$(2)_groups.txt; taken=0; \
-echo "$(2) together: $$(wc -l < $(TOP_ROUTE_DIR)/$(2)_groups.txt) groups" | tee -a $(TOP_ROUTE_DIR)/reports/$(2)_repair.txt; \
-while read -r group; do \
-  $(call top_trunk_route_again,$(1),$(2),group,); \
-done < $(TOP_ROUTE_DIR)/$(2)_groups.txt; \
-echo "$(2) together: $$taken new routes taken" | tee -a $(TOP_ROUTE_DIR)/reports/$(2)_repair.txt; \
-rm -f $(TOP_ROUTE_DIR)/$(2)_scratch.odb $(TOP_ROUTE_DIR)/$(2)_routed.odb
-endef
+# Trunk repair at this level (flow/common/trunk_repair.mk)
+TOP_REPAIR_DIR = $(TOP_ROUTE_DIR)
+TOP_REPAIR_PIN = $(TOP_ROUTE_PIN)
+TOP_REPAIR_OPENROAD = $(TOP_ROUTE_OPENROAD)
+TOP_REPAIR_ENV = $(top_detail_env)
+TOP_FENCE_ARGS = $(TOP_TRUNK_PIN_REACH) $(TOP_TRUNK_MACRO_CLEARANCE) $(TOP_TRUNK_PORTS)
+TOP_RULES_LEVEL := top
 
 $(TOP_ROUTE_DIR)/5_2_route.inputs: $(TOP_ROUTE_DIR)/5_1_global.odb FORCE
 	$(call stamp,$@,$< $(VIEWS) $(top_detail_scripts),$(top_route_all_env) $(top_trunk_settings))
@@ -119,7 +74,7 @@ $(TOP_ROUTE_DIR)/5_2_route.odb: $(TOP_ROUTE_DIR)/5_2_route.inputs
 	    echo $$key > $(TOP_ROUTE_DIR)/5_2_1_first.key; \
 	  fi; \
 	  cp $(TOP_ROUTE_DIR)/5_2_1_first.odb $(TOP_ROUTE_DIR)/5_2_1_repair.odb; \
-	  $(call top_trunk_repair,$(TOP_ROUTE_DIR)/5_2_1_repair.odb,5_2_1_trunks); \
+	  $(call trunk_repair,TOP,$(TOP_ROUTE_DIR)/5_2_1_repair.odb,5_2_1_trunks); \
 	  mv $(TOP_ROUTE_DIR)/5_2_1_repair.odb $(TOP_ROUTE_DIR)/5_2_1_trunks.odb; \
 	  $(TOP_ROUTE_PIN) $(OPENROAD_PYTHON) -exit scripts/hold_trunks.py hold $(TOP_ROUTE_DIR)/5_2_1_trunks.odb \
 	    $(TOP_ROUTE_DIR)/5_2_2_held.odb $(TOP_TRUNK_PORTS) $(call log,$(TOP_ROUTE_DIR),5_2_2_hold); \
@@ -143,7 +98,7 @@ $(TOP_ROUTE_DIR)/5_2_route.odb: $(TOP_ROUTE_DIR)/5_2_route.inputs
 	  || env $(top_detail_env) STAGE_INPUT=$(TOP_ROUTE_DIR)/5_2_5_finish.odb \
 	  STAGE_OUTPUT=$(TOP_ROUTE_DIR)/5_2_5_finish.odb ROUTE_REPORT=5_2_route_again ROUTE_AROUND_TRUNKS=0 ROUTE_RIP_FIRST=$(TOP_ROUTE_DIR)/reports/5_2_route_drc.rpt \
 	  $(TOP_ROUTE_OPENROAD) $(FLOW_COMMON)/detailed_route.tcl $(call log,$(TOP_ROUTE_DIR),5_2_route_again)
-	$(call top_trunk_repair,$(TOP_ROUTE_DIR)/5_2_5_finish.odb,5_2_5_finish)
+	$(call trunk_repair,TOP,$(TOP_ROUTE_DIR)/5_2_5_finish.odb,5_2_5_finish)
 	mv $(TOP_ROUTE_DIR)/5_2_5_finish.odb $@
 
 # Repair on the extracted routes, in rounds as in the partition
@@ -241,7 +196,7 @@ $(TOP_ROUTE_DIR)/5_route.odb: $(TOP_ROUTE_DIR)/5_route.inputs
 	  cat $(TOP_ROUTE_DIR)/reports/5_3_repair_*.txt; \
 	fi
 	if [ "$(TOP_ECO_TRUNK_REPAIR)" = 1 ]; then \
-	  $(call top_trunk_repair,$(TOP_ROUTE_DIR)/5_3_eco.odb,5_5_eco); \
+	  $(call trunk_repair,TOP,$(TOP_ROUTE_DIR)/5_3_eco.odb,5_5_eco); \
 	fi
 	for round in $$(seq 1 $(TOP_TRUNK_CLEANUP_ROUNDS)); do \
 	  rm -rf $(TOP_ROUTE_DIR)/reports/5_5_rules_$$round; status=0; \
