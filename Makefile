@@ -358,7 +358,7 @@ group-topmetal2: $(GROUP_DIR)/6_final.gds
 	echo "TopMetal2 check fails on a planted square, as it must"
 
 group-signoff: $(GROUP_DIR)/6_final.odb $(GROUP_DIR)/6_final.gds
-	signoff run signoff/$(GROUP).toml --out build/signoff/$(GROUP)
+	$(GROUP_PIN) signoff run signoff/$(GROUP).toml $(SIGNOFF_ARGS) --out build/signoff/$(GROUP)
 
 # Early sign-off: constraints in every mode on the placed database
 group-early: $(GROUP_DIR)/3_place.odb
