@@ -130,18 +130,36 @@ def pin_boxes(net):
     return boxes
 
 
+def subtract(piece, cut):
+    """The parts of rectangle piece (x0, y0, x1, y1) outside rectangle cut."""
+    x0, y0, x1, y1 = piece
+    cx0, cy0, cx1, cy1 = cut
+    if cx0 >= x1 or cx1 <= x0 or cy0 >= y1 or cy1 <= y0:
+        return [piece]
+    parts = []
+    if cy0 > y0:
+        parts.append((x0, y0, x1, cy0))
+    if cy1 < y1:
+        parts.append((x0, cy1, x1, y1))
+    low, high = max(y0, cy0), min(y1, cy1)
+    if cx0 > x0:
+        parts.append((x0, low, cx0, high))
+    if cx1 < x1:
+        parts.append((cx1, low, x1, high))
+    return parts
+
+
 def in_pin_stack(shape_box, boxes, margin):
-    """Whether the shape lies wholly within margin of one pin: the part of
-    a pin's via stack that the trunk rule allows below the trunk layers. A
-    shape that only begins there, such as a run along a lower layer away
-    from the pin, does not."""
+    """Whether every point of the shape lies within margin of one of the
+    pins: the via stacks that the trunk rule allows below the trunk layers,
+    and a piece between two pins whose margins meet. A shape that only
+    begins there, such as a run along a lower layer away from the pins, does
+    not."""
+    pieces = [(shape_box.xMin(), shape_box.yMin(), shape_box.xMax(), shape_box.yMax())]
     for box in boxes:
-        if (
-            shape_box.xMin() >= box.xMin() - margin
-            and shape_box.xMax() <= box.xMax() + margin
-            and shape_box.yMin() >= box.yMin() - margin
-            and shape_box.yMax() <= box.yMax() + margin
-        ):
+        cut = (box.xMin() - margin, box.yMin() - margin, box.xMax() + margin, box.yMax() + margin)
+        pieces = [part for piece in pieces for part in subtract(piece, cut)]
+        if not pieces:
             return True
     return False
 

@@ -15,6 +15,7 @@ def openroad_python(*arguments):
     ("clean", 0, ("padding 0 of 2", "trunks 0 shapes", "reserved 0 of 1")),
     ("faulty", 1, ("padding 2 of 2", "trunks 1 shapes", "reserved 1 of 1")),
     ("drop", 1, ("padding 0 of 2", "trunks 1 shapes", "reserved 0 of 1")),
+    ("bridge", 0, ("padding 0 of 2", "trunks 0 shapes", "reserved 0 of 1")),
 ])
 def test_rules_script(tmp_path, mode, code, counts):
     database = str(tmp_path / f"{mode}.odb")

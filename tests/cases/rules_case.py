@@ -19,7 +19,8 @@ def route_paths(net, paths):
 
 def main():
     # clean: every rule kept; faulty: each rule broken once; drop: the
-    # clock trunk runs on Metal2 from its pin's via stack 10 um away from it
+    # clock trunk runs on Metal2 from its pin's via stack 10 um away from it;
+    # bridge: the trunk joins two of its pins, 1.1 um apart, on Metal3
     mode, out = sys.argv[1], sys.argv[2]
     faulty = mode == "faulty"
     db = odb.dbDatabase.create()
@@ -51,8 +52,19 @@ def main():
         x_um = round((pin.xMin() + pin.xMax()) / 2 / 480) * 0.48
         y_um = (pin.yMin() + pin.yMax()) / 2000
         reach = 10.0 if mode == "drop" else 1.0
-        route_paths(root, [(trunk_layer, [(76.0, 37.0), (76.0, 20.0)]),
-                           (tech.findLayer("Metal2"), [(x_um, y_um), (x_um, y_um + reach)])])
+        paths = [(trunk_layer, [(76.0, 37.0), (76.0, 20.0)]),
+                 (tech.findLayer("Metal2"), [(x_um, y_um), (x_um, y_um + reach)])]
+        if mode == "bridge":
+            # A mirrored buffer to the west, its input 1.14 um from the
+            # first's: the Metal3 piece between them reaches more than
+            # 1.5 um from each pin, but every point of it lies within
+            # 1.5 um of one of them.
+            twin = place(block, "sg13g2_buf_8", "clock_buffer_twin", 72.0, 3.78, lib)
+            twin.setOrient("MY")
+            twin.setLocation(um(72.0 - 6.24), um(3.78))
+            connect(root, twin, "A")
+            paths.append((tech.findLayer("Metal3"), [(70.6, y_um), (73.4, y_um)]))
+        route_paths(root, paths)
     leaf = odb.dbNet_create(block, "clock_leaf")
     connect(leaf, buffer, "X")
     connect(leaf, first, "CLK")
