@@ -207,3 +207,7 @@ TOP_AROUND_ANTENNAS := 1
 # fast one.
 top_final_env = FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1" \
   RCX_RULES=$(PLATFORM_DIR)/IHP_rcx_patterns.rules SPEF_SCALES="slow 1.12 typ 1.0 fast 0.88"
+
+# Nets whose wires the last step of the repair on the routed database takes
+# off, to route them again among all the others (flow/tigress_tmu/rip_nets.txt).
+TOP_RIP_NETS := flow/tigress_tmu/rip_nets.txt

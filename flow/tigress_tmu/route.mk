@@ -106,7 +106,7 @@ top_eco_scripts = $(FLOW_COMMON)/libs.tcl $(FLOW_COMMON)/rc.tcl $(FLOW_COMMON)/c
   $(FLOW_COMMON)/report.tcl flow/$(TOP)/lift.tcl flow/$(TOP)/repair_hooks.tcl flow/$(GROUP)/extract.tcl \
   $(FLOW_COMMON)/route_repair.tcl $(FLOW_COMMON)/trunks.tcl $(FLOW_COMMON)/detailed_route.tcl scripts/padding.py \
   scripts/route_detours.py $(FLOW_COMMON)/trunk_cleanup.tcl scripts/check_rules.py $(FLOW_COMMON)/eco.tcl \
-  $(FLOW_COMMON)/route_fix.tcl $(TOP_SDC)
+  $(FLOW_COMMON)/route_fix.tcl $(TOP_RIP_NETS) $(TOP_SDC)
 
 # The route of a repair round or of the fix stage: database $(1) to $(2),
 # reports and logs named after $(3), the changed nets in file $(4). With
@@ -214,6 +214,13 @@ $(TOP_ROUTE_DIR)/5_route.odb: $(TOP_ROUTE_DIR)/5_route.inputs
 	    $(TOP_RIP_REACH) ROUTE_RIP_FIRST= \
 	    $(TOP_ROUTE_OPENROAD) $(FLOW_COMMON)/detailed_route.tcl $(call log,$(TOP_ROUTE_DIR),5_5_route_$$round); \
 	done
+	if grep -q '^[^#]' $(TOP_RIP_NETS); then \
+	  grep '^[^#]' $(TOP_RIP_NETS) | sed 's/^/net:/' > $(TOP_ROUTE_DIR)/5_5_rip.txt; \
+	  env $(top_stage_env) $(top_route_all_env) $(top_eco_env) STAGE_INPUT=$(TOP_ROUTE_DIR)/5_3_eco.odb \
+	    STAGE_OUTPUT=$(TOP_ROUTE_DIR)/5_3_eco.odb ROUTE_REPORT=5_5_rip ROUTE_AROUND_TRUNKS=0 ECO_NETS= \
+	    $(TOP_RIP_REACH) ROUTE_RIP_FIRST=$(TOP_ROUTE_DIR)/5_5_rip.txt \
+	    $(TOP_ROUTE_OPENROAD) $(FLOW_COMMON)/detailed_route.tcl $(call log,$(TOP_ROUTE_DIR),5_5_rip); \
+	fi
 	mv $(TOP_ROUTE_DIR)/5_3_eco.odb $@
 
 # Finishing: fill, database, DEF and netlist, parasitics at three corners,
