@@ -19,7 +19,7 @@ Run with OpenROAD's Python:
   trunk_repair.py plan DATABASE TRUNK_REPORT TRUNKS
   trunk_repair.py prepare DATABASE NET[,NET...] SCRATCH NETS [--reach UM]
   trunk_repair.py merge DATABASE ROUTED NETS DRC_REPORT TARGET LEVEL LOG
-                  [--growth PERCENT] [--slack UM] [--partners FILE]
+                  [--growth PERCENT] [--slack UM] [--partners FILE] [--replace]
 
 plan: TRUNKS lists the trunks that TRUNK_REPORT (check_rules.py's
 trunks.rpt) names, most shapes first; a clock port net without a wire is
@@ -33,7 +33,10 @@ merge: TARGET is DATABASE with the new wires of the trunks in NETS from
 ROUTED if DRC_REPORT (the router's violations) names none of them, the
 rules script's test finds fewer shapes of them off the trunk layers of
 LEVEL than in DATABASE, and no length grew by more than the larger of
---growth and --slack; LOG gets a line a trunk. With --partners, a trunk
+--growth and --slack; LOG gets a line a trunk. With --replace, the new
+routes are taken without fewer shapes off the trunk layers than before, if
+they have no more: for a trunk routed again for a violation that the
+router did not name. With --partners, a trunk
 routed alone and kept for violations that name other trunks appends a line
 to FILE: its name and theirs, a comma between two, for a route together.
 """
@@ -208,7 +211,7 @@ def merge(arguments):
             verdicts.append(f"{where[name]}violations")
         elif after > bound:
             verdicts.append(f"{where[name]}{after / dbu:.1f} um against {before / dbu:.1f} um")
-    if not verdicts and off_after >= off_before:
+    if not verdicts and (off_after > off_before or (off_after == off_before and not arguments.replace)):
         verdicts.append(f"{off_after} shapes off the trunk layers against {off_before}")
     taken = not verdicts
     with open(arguments.log, "a") as log:
@@ -253,6 +256,7 @@ def main():
     command.add_argument("log")
     command.add_argument("--growth", type=float, default=10.0)
     command.add_argument("--slack", type=float, default=20.0)
+    command.add_argument("--replace", action="store_true")
     command.add_argument("--partners")
     arguments = parser.parse_args()
     {"plan": plan, "prepare": prepare, "merge": merge}[arguments.command](arguments)

@@ -155,3 +155,16 @@ def test_merge_writes_partners(tmp_path, routed_mode, drc, partners):
     log, _ = merge(tmp_path, "dip", routed_mode, ["clknet_trunk"], drc, "--partners", str(listed))
     assert log.startswith("first route kept clknet_trunk"), log
     assert listed.read_text() == partners
+
+
+# With --replace, a new route with as many shapes off the trunk layers is
+# taken (a trunk routed again for a violation that the router missed), but
+# not one with more.
+@pytest.mark.parametrize("database_mode, routed_mode, verdict, layers", [
+    ("dip", "dip", "routed again clknet_trunk", "Metal3,Metal5"),
+    ("clean", "dip", "first route kept clknet_trunk: 1 shapes off the trunk layers against 0", "Metal5"),
+])
+def test_merge_replace(tmp_path, database_mode, routed_mode, verdict, layers):
+    log, shown = merge(tmp_path, database_mode, routed_mode, ["clknet_trunk"], "", "--replace")
+    assert log.startswith(verdict), log
+    assert f"net clknet_trunk regular swires 0 layers {layers}" in shown

@@ -208,6 +208,9 @@ TOP_AROUND_ANTENNAS := 1
 top_final_env = FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1" \
   RCX_RULES=$(PLATFORM_DIR)/IHP_rcx_patterns.rules SPEF_SCALES="slow 1.12 typ 1.0 fast 0.88"
 
-# Nets whose wires the last step of the repair on the routed database takes
-# off, to route them again among all the others (flow/tigress_tmu/rip_nets.txt).
+# Trunks that the last step of the repair on the routed database routes
+# again, each alone behind the fence with every other net held, as the trunk
+# repair does; the new route replaces the old one if it is clean, within the
+# length bound and has no more shapes off the trunk layers, and the stage
+# fails otherwise (flow/tigress_tmu/rip_nets.txt).
 TOP_RIP_NETS := flow/tigress_tmu/rip_nets.txt
