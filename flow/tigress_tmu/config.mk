@@ -211,6 +211,7 @@ top_final_env = FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fil
 # Trunks that the last step of the repair on the routed database routes
 # again, each alone behind the fence with every other net held, as the trunk
 # repair does; the new route replaces the old one if it is clean, within the
-# length bound and has no more shapes off the trunk layers, and the stage
-# fails otherwise (flow/tigress_tmu/rip_nets.txt).
+# length bound and has no more shapes off the trunk layers. A trunk that
+# keeps its route loses its wire and is routed from its guides among all
+# the other nets, without the fence (flow/tigress_tmu/rip_nets.txt).
 TOP_RIP_NETS := flow/tigress_tmu/rip_nets.txt

@@ -215,13 +215,20 @@ $(TOP_ROUTE_DIR)/5_route.odb: $(TOP_ROUTE_DIR)/5_route.inputs
 	    $(TOP_ROUTE_OPENROAD) $(FLOW_COMMON)/detailed_route.tcl $(call log,$(TOP_ROUTE_DIR),5_5_route_$$round); \
 	done
 	if grep -q '^[^#]' $(TOP_RIP_NETS); then \
-	  : > $(TOP_ROUTE_DIR)/reports/5_5_rip_repair.txt; taken=0; \
+	  : > $(TOP_ROUTE_DIR)/reports/5_5_rip_repair.txt; : > $(TOP_ROUTE_DIR)/5_5_rip.txt; \
 	  for trunk in $$(grep '^[^#]' $(TOP_RIP_NETS)); do \
+	    taken=0; \
 	    $(call trunk_route_again,TOP,$(TOP_ROUTE_DIR)/5_3_eco.odb,5_5_rip,trunk,--replace); \
+	    if [ $$taken -eq 0 ]; then echo "net:$$trunk" >> $(TOP_ROUTE_DIR)/5_5_rip.txt; fi; \
 	  done; \
 	  cat $(TOP_ROUTE_DIR)/reports/5_5_rip_repair.txt; \
-	  if [ $$taken -ne $$(grep -c '^[^#]' $(TOP_RIP_NETS)) ]; then echo "a trunk of $(TOP_RIP_NETS) kept its route"; exit 1; fi; \
 	  rm -f $(TOP_ROUTE_DIR)/5_5_rip_scratch.odb $(TOP_ROUTE_DIR)/5_5_rip_routed.odb; \
+	  if [ -s $(TOP_ROUTE_DIR)/5_5_rip.txt ]; then \
+	    env $(top_stage_env) $(top_route_all_env) $(top_eco_env) STAGE_INPUT=$(TOP_ROUTE_DIR)/5_3_eco.odb \
+	      STAGE_OUTPUT=$(TOP_ROUTE_DIR)/5_3_eco.odb ROUTE_REPORT=5_5_rip ROUTE_AROUND_TRUNKS=0 ECO_NETS= \
+	      $(TOP_RIP_REACH) ROUTE_RIP_FIRST=$(TOP_ROUTE_DIR)/5_5_rip.txt \
+	      $(TOP_ROUTE_OPENROAD) $(FLOW_COMMON)/detailed_route.tcl $(call log,$(TOP_ROUTE_DIR),5_5_rip); \
+	  fi; \
 	fi
 	mv $(TOP_ROUTE_DIR)/5_3_eco.odb $@
 
