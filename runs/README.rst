@@ -56,6 +56,8 @@ r22 tigress_tmu  route        +0.078   0.000   +0.053 0        0     404,820    
 r23 tigress_tmu  route        -0.497   -1.745  +0.052 0        n/a   n/a          71eb433
 r24 tigress_tmu  route        +0.080   0.000   +0.051 0        0     404,802      b8865bd
 r25 tigress_tmu  route        +0.098   0.000   +0.051 0        0     404,769      6d62d32
+r26 tigress_tmu  route        +0.087   0.000   +0.051 0        0     404,871      7bcc54c
+r27 tmu_group    route        +0.072   0.000   +0.050 0        0     359,962      c4d0498
 === ============ ============ ======== ======= ====== ======== ===== ============ =======
 
 Records:
@@ -126,3 +128,13 @@ Records:
   around the held trunks, every earlier cell locked for the diodes'
   legalisation: 28 trunk shapes after the main route (r21: 33) and at the
   end (r22: 58); SIGNOFF PASS.
+* :doc:`r26_tigress_tmu_strict_repair`, the top's trunk repair judged by
+  the rules script's strict test: 81 shapes after the trunks' repair and 86
+  after the main route and the repair rounds by the point test, against
+  r25's 112 and 122; the sign-off command then found two of the repair's
+  trunks 0.64 um apart on TopMetal1, and routing one of them again among the
+  other nets took the top to 103.
+* :doc:`r27_tmu_group_trunk_stage`, the partition built from synthesis with
+  the current flow and a trunk repair stage on its routed database: 16
+  shapes by the point test (r10: 30), setup +0.072 ns and hold +0.050 ns;
+  SIGNOFF PASS.

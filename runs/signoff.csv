@@ -1,31 +1,31 @@
 name,figure,value
 tigress_tmu,bench_capture_latency_cycles,8
 tigress_tmu,bench_measurements_msps,460.03
-tigress_tmu,cell_area_um2,404769
+tigress_tmu,cell_area_um2,404871
 tigress_tmu,core_area_um2,5.0286e+06
 tigress_tmu,die_area_um2,5.07509e+06
 tigress_tmu,excepted_endpoints,5048
 tigress_tmu,exceptions,15
-tigress_tmu,hold_slack_ns,0.050769
+tigress_tmu,hold_slack_ns,0.051032
 tigress_tmu,max_delays_ns,68.695
 tigress_tmu,period_ns,8.695
-tigress_tmu,power_mw,90.83
-tigress_tmu,setup_slack_ns,0.097597
+tigress_tmu,power_mw,90.8657
+tigress_tmu,setup_slack_ns,0.086955
 tigress_tmu,synth_cells,16828
 tigress_tmu,timed_endpoints,18435
-tigress_tmu,wire_length_um,1.5907e+06
+tigress_tmu,wire_length_um,1.59069e+06
 tmu_group,bench_capture_latency_cycles,8
 tmu_group,bench_measurements_msps,460.03
-tmu_group,cell_area_um2,359612
+tmu_group,cell_area_um2,359962
 tmu_group,core_area_um2,958537
 tmu_group,die_area_um2,977344
 tmu_group,excepted_endpoints,3720
 tmu_group,exceptions,8
-tmu_group,hold_slack_ns,0.036236
+tmu_group,hold_slack_ns,0.050482
 tmu_group,max_delays_ns,48.695
 tmu_group,period_ns,8.695
-tmu_group,power_mw,19.1943
-tmu_group,setup_slack_ns,0.320013
+tmu_group,power_mw,19.2048
+tmu_group,setup_slack_ns,0.072179
 tmu_group,synth_cells,18811
 tmu_group,timed_endpoints,14538
-tmu_group,wire_length_um,1.26736e+06
+tmu_group,wire_length_um,1.26803e+06

@@ -6,36 +6,39 @@ the drive edge that caused it, removes the deskew of both paths and keeps
 per-pin delay statistics, one measurement per 8.695 ns cycle in each of four
 hardened partitions (`tmu_group`) under the top level `tigress_tmu`.
 
-![Top with its four partitions and two log SRAMs, cells coloured by unit](runs/r25_tigress_tmu_units.png)
+![Top with its four partitions and two log SRAMs, cells coloured by unit](runs/r26_tigress_tmu_units.png)
 
 The design is **not signed off as a whole**: both levels pass the sign-off
 command, but the project's rules script finds clock trunk shapes off their
-layers at both levels. From 7bcc54c the script passes a trunk shape below
-the trunk layers only if it lies wholly within 1.5 um of one of the net's
-pins; before, a shape that only touched that margin passed, so runs along
-a lower layer that began at a pin's via stack went unreported (51.6 um of
-Metal3 at the top, 13.6 um of Metal2 in the partition). By the strict test
-the top reads 0 / 126 / 0 and the partition 0 / 37 / 0 on their
-signed-off databases (r25 and r10); the figures below that say 28 and 0
-are the earlier, looser test's. On main (r25, 6d62d32) the top passes the
-sign-off command, **SIGNOFF PASS** with 30 checks, on the RTL with one
-clock gate for each group's limit table (4ce8c23): setup +0.098 ns, hold
-+0.051 ns, mclk port skew 0.324 ns (0.600 ns in r17, before the port
-registers' clock taps were kept within 300 um, 0524405), clock slew
-44.5 ps, DRC, LVS and IR clean. The rules script reads 0 / 28 / 0 on it
-(r24: 77; r22: 58; r21: 59; r20: 39; r19: 140; r18: 106; r17: 242;
-release 1.0: 325): the trunks' own route leaves 23 shapes after its
-repair, and the finishing route 5 more. The repair rounds now route
-around the held trunks (r23: 33 shapes after them, against r22's 59), the
-held trunks keep the router's patches, so that the route after their
-release begins at 6 violations (r24, against 91), the main route's
-antenna rounds run around the held trunks (r25), and the rounds split
-nets over the fanout limit themselves (r24, r25). The partition `tmu_group`, built
-by the flow at d8e09ec, passes the sign-off command (r10, again in r18);
-the rules script read 0 / 0 / 0 on it by the looser test and reads
-0 / 37 / 0 by the strict one (7bcc54c). The top's RTL changed after the
-freeze (revision 1 and the limit tables' gates, see
-`doc/specification.rst`).
+layers at both levels. The script passes a trunk's shape below the trunk
+layers only if every point of it lies within 1.5 um of one of the net's
+pins (c4d0498; 7bcc54c asked for a single pin). Before 7bcc54c a shape
+passed if it only touched that margin, so pieces that began at a pin's via
+stack and ran on along a lower layer went unreported (51.6 um of Metal3 at
+the top in r25, 13.6 um of Metal2 in the partition in r10): by the point
+test r25's top reads 0 / 122 / 0 where the older test read 28, and r10's
+partition 0 / 30 / 0 where it read 0. Trunk figures of runs before r26
+below are the older test's.
+
+On main (figures from r26 and r27, commits 7bcc54c to 0138a2e):
+
+* The partition `tmu_group` is r27, built from synthesis with the current
+  flow, which now ends the repair on its routed database with the trunk
+  repair that the top uses (217a1ed): **SIGNOFF PASS** with 29 checks,
+  setup +0.072 ns, hold +0.050 ns, rules 0 / 16 / 0 (r10: 30).
+* The top is r26 on r27's partition: **SIGNOFF PASS** with 30 checks,
+  setup +0.087 ns, hold +0.051 ns, mclk port skew 0.331 ns, clock slew
+  45.0 ps, DRC, LVS and IR clean; rules 0 / 103 / 0. Its trunk repair,
+  judging routes by the strict test, left 86 shapes (r25: 122); the
+  sign-off command's routing check then found two of the repair's trunks
+  0.64 um apart on TopMetal1, which the router had not named, and one of
+  them, routed again among the other nets since alone behind the fence it
+  kept violations, added 17 (0138a2e, `flow/tigress_tmu/rip_nets.txt`).
+* Flat timing of the whole block meets setup and hold in both modes, every
+  scan chain shifts and neither GDS has a TopMetal2 shape.
+
+The top's RTL changed after the freeze (revision 1 and the limit tables'
+gates, see `doc/specification.rst`).
 
 ## Release 1.0
 
@@ -62,25 +65,25 @@ Figures name the run and commit behind them.
 | Measurement rate | at least 460.0 Msps | 460.03 Msps | bench `+test=workload`, 70759cf |
 | Compare-to-log latency | at most 9 cycles | 8 cycles | bench `+test=workload`, 70759cf |
 | Bench, coverage, mutants (top's draw) | pass, 90%, 85% and 70% | 12 runs pass, 100% lines and 99.6% branches, 30 of 30 and 20 of 20 | `signoff --only lock,design,bench,coverage,mutants`, 4ce8c23; r17's sign-off run, 114ef0f |
-| `signoff`, partition | SIGNOFF PASS | SIGNOFF PASS (29 items), again from a clean clone, and again on the r10 database after the top's RTL change (30 checks) | [r10](runs/r10_tmu_group_rebuild.rst), d8e09ec; [r15](runs/r15_release.rst), 029ab1f; [r18](runs/r18_tigress_tmu_taps.rst), 0524405 |
-| `signoff`, top | SIGNOFF PASS | SIGNOFF PASS (30 checks) on main at r25; SIGNOFF PASS (31 checks) at r24 (setup +0.080 ns, hold +0.051 ns, port skew 0.317 ns, clock slew 44.5 ps, IR 0.051% and 0.059%, 90.83 mW); SIGNOFF PASS (30 checks) on main at r22, r21, r20, r19 and r18; r23 missed setup (-0.497 ns) before sign-off; r17 missed the mclk port skew (0.600 ns) and levels; SIGNOFF PASS at r14, r15 and r16 on the RTL of release 1.0 | [r25](runs/r25_tigress_tmu_held_antennas.rst), 6d62d32; [r24](runs/r24_tigress_tmu_held_patches.rst), b8865bd; [r22](runs/r22_tigress_tmu_eco_repair.rst), 5f265b4; [r21](runs/r21_tigress_tmu_grown_guides.rst), 418f4c9; [r20](runs/r20_tigress_tmu_trunk_repair.rst), 50120bb; [r16](runs/r16_tigress_tmu_sibling.rst), de914cb |
+| `signoff`, partition | SIGNOFF PASS | SIGNOFF PASS (29 checks) on main at r27; before it, on r10, SIGNOFF PASS (29 items), again from a clean clone, and again on the r10 database after the top's RTL change (30 checks) | [r27](runs/r27_tmu_group_trunk_stage.rst), c4d0498; [r10](runs/r10_tmu_group_rebuild.rst), d8e09ec; [r15](runs/r15_release.rst), 029ab1f; [r18](runs/r18_tigress_tmu_taps.rst), 0524405 |
+| `signoff`, top | SIGNOFF PASS | SIGNOFF PASS (30 checks) on main at r26, with r27's partition (a first run failed its routing check, two trunks 0.64 um apart on TopMetal1, and LVS, a GDS streamed with r10's partition); SIGNOFF PASS (30 checks) at r25; SIGNOFF PASS (31 checks) at r24 (setup +0.080 ns, hold +0.051 ns, port skew 0.317 ns, clock slew 44.5 ps, IR 0.051% and 0.059%, 90.83 mW); SIGNOFF PASS (30 checks) on main at r22, r21, r20, r19 and r18; r23 missed setup (-0.497 ns) before sign-off; r17 missed the mclk port skew (0.600 ns) and levels; SIGNOFF PASS at r14, r15 and r16 on the RTL of release 1.0 | [r26](runs/r26_tigress_tmu_strict_repair.rst), 7bcc54c, 0138a2e; [r25](runs/r25_tigress_tmu_held_antennas.rst), 6d62d32; [r24](runs/r24_tigress_tmu_held_patches.rst), b8865bd; [r22](runs/r22_tigress_tmu_eco_repair.rst), 5f265b4; [r21](runs/r21_tigress_tmu_grown_guides.rst), 418f4c9; [r20](runs/r20_tigress_tmu_trunk_repair.rst), 50120bb; [r16](runs/r16_tigress_tmu_sibling.rst), de914cb |
 | `make signoff` from a clean checkout | every step passes | 12 of 13 steps pass; the top's rules script fails (325 trunk shapes) | [r15](runs/r15_release.rst), 029ab1f |
-| Setup (slow) and hold (fast), partition, extracted | met | +0.320 ns, +0.036 ns | [r10](runs/r10_tmu_group_rebuild.rst), d8e09ec |
+| Setup (slow) and hold (fast), partition, extracted | met | +0.072 ns, +0.050 ns (r10: +0.320 ns, +0.036 ns) | [r27](runs/r27_tmu_group_trunk_stage.rst), c4d0498; [r10](runs/r10_tmu_group_rebuild.rst), d8e09ec |
 | Setup and hold, top, at global route | met | +0.102 ns, +0.050 ns on r10's views | [r11](runs/r11_tigress_tmu_trunks.rst), af87919 |
-| Setup (slow) and hold (slow, fast), top, extracted | met | +0.098, +0.195, +0.051 ns (sign-off: +0.098 and +0.051 ns; r24: +0.080, +0.195, +0.051 ns; r22: +0.078, +0.194, +0.053 ns; r21 the same; r20: +0.085, +0.186, +0.048 ns; r19: +0.064, +0.187, +0.054 ns) | [r25](runs/r25_tigress_tmu_held_antennas.rst), 6d62d32 |
-| Flat timing, setup (slow) and hold (slow, fast) | met | +0.100, +0.085, +0.036 ns (r24: +0.080, +0.085, +0.036 ns; r22: +0.078, +0.085, +0.036 ns; r21: +0.078, +0.085, +0.036 ns; r20: +0.085, +0.085, +0.036 ns; r13 with the kit's Liberty and the flat mean: -0.123, -0.263, -0.187 ns) | [r25](runs/r25_tigress_tmu_held_antennas.rst), 6d62d32 |
+| Setup (slow) and hold (slow, fast), top, extracted | met | +0.087, +0.193, +0.051 ns at sign-off (r25: +0.098, +0.195, +0.051 ns) | [r26](runs/r26_tigress_tmu_strict_repair.rst), 7bcc54c, 0138a2e |
+| Flat timing, setup (slow) and hold (slow, fast) | met | +0.072, +0.141, +0.051 ns with r27's partition (r25: +0.100, +0.085, +0.036 ns) | [r26](runs/r26_tigress_tmu_strict_repair.rst), 7bcc54c, 0138a2e |
 | Load, top | Liberty limits | 0 over; worst 61.2 fF of 64 fF at a log SRAM output (r13: 3 over) | [r14](runs/r14_tigress_tmu_fixes.rst), 029ab1f |
-| mclk port skew (slow) and clock slew (typ), top | 0.5 ns, 150 ps | 0.324 ns and 44.5 ps at r25; 0.317 ns and 44.5 ps at r24; 0.325 ns and 42.8 ps at r22 and r21; 0.362 ns and 43.5 ps at r20; 0.341 ns and 45.2 ps at r19; 0.311 ns and 129.2 ps at r18; 0.600 ns (2 of 14 port registers over) and 83.4 ps at r17 (r12: 0.585 ns, 368 ps) | [r25](runs/r25_tigress_tmu_held_antennas.rst), 6d62d32; [r19](runs/r19_tigress_tmu_far_sinks.rst), 60254d8; [r18](runs/r18_tigress_tmu_taps.rst), 8b6f693 |
-| Routing violations, DRC and LVS, top | 0, 0, match | 0, 0, match | [r25](runs/r25_tigress_tmu_held_antennas.rst), 6d62d32 |
+| mclk port skew (slow) and clock slew (typ), top | 0.5 ns, 150 ps | 0.331 ns and 45.0 ps at r26; 0.324 ns and 44.5 ps at r25; 0.317 ns and 44.5 ps at r24; 0.325 ns and 42.8 ps at r22 and r21; 0.362 ns and 43.5 ps at r20; 0.341 ns and 45.2 ps at r19; 0.311 ns and 129.2 ps at r18; 0.600 ns (2 of 14 port registers over) and 83.4 ps at r17 (r12: 0.585 ns, 368 ps) | [r26](runs/r26_tigress_tmu_strict_repair.rst), 7bcc54c, 0138a2e; [r25](runs/r25_tigress_tmu_held_antennas.rst), 6d62d32; [r19](runs/r19_tigress_tmu_far_sinks.rst), 60254d8; [r18](runs/r18_tigress_tmu_taps.rst), 8b6f693 |
+| Routing violations, DRC and LVS, top | 0, 0, match | 0, 0, match | [r26](runs/r26_tigress_tmu_strict_repair.rst), 7bcc54c, 0138a2e |
 | Top global route overflow on the freeze outline | 0 | 0 after repair, with no adjustment on Metal5 (26 with 0.05 on the new RTL) | [r17](runs/r17_tigress_tmu_table_gate.rst), d613fa9; [r19](runs/r19_tigress_tmu_far_sinks.rst), 60254d8 |
-| Routing violations and antenna nets, partition | 0, 0 | 0, 0 | [r10](runs/r10_tmu_group_rebuild.rst), d8e09ec |
-| Static IR drop, partition (VDD, VSS) | 1.0% | 0.108%, 0.114% | [r10](runs/r10_tmu_group_rebuild.rst), d8e09ec |
-| Static IR drop, top (VDD, VSS) | 1.0% | 0.051%, 0.059% (r24, r22 and r21 the same; r20: 0.051%, 0.060%) | [r25](runs/r25_tigress_tmu_held_antennas.rst), 6d62d32 |
-| Power at the workload's activity, top with its partitions | none | 90.83 mW (r24: 90.83 mW; r22 and r21: 90.82 mW; r20: 90.84 mW) | [r25](runs/r25_tigress_tmu_held_antennas.rst), 6d62d32 |
-| Power at the workload's activity, partition | none | 19.19 mW | [r10](runs/r10_tmu_group_rebuild.rst), d8e09ec |
-| Rules script, partition (padding, trunks, reserved tracks) | 0, 0, 0 | 0, 37, 0 by the strict test of 7bcc54c on r10's database (0, 0, 0 by the looser test before it) | [r10](runs/r10_tmu_group_rebuild.rst), `runs/rules/tmu_group`, d8e09ec; script 7bcc54c |
-| Rules script, top | 0, 0, 0 | 0, 126, 0 by the strict test of 7bcc54c on r25's database; by the looser test before it 0, 28, 0 (r24: 0, 77, 0; r23 after its repair rounds: 33 shapes; r22: 0, 58, 0; r21: 0, 59, 0; r20: 0, 39, 0; r19: 0, 140, 0; r18: 0, 106, 0; r17: 0, 242, 0; r16: 0, 310, 0; release 1.0, r14 and r15: 0, 325, 0; r12: 0, 451, 0) | [r25](runs/r25_tigress_tmu_held_antennas.rst), `runs/rules/tigress_tmu`, 6d62d32; [r24](runs/r24_tigress_tmu_held_patches.rst), b8865bd; [r23](runs/r23_tigress_tmu_held_eco.rst), 71eb433 |
-| Scan chains of the top, longest | about 500 | 478 flops (r14); every chain of the final netlists shifts (r14, r17 to r22, r24, r25) | [r14](runs/r14_tigress_tmu_fixes.rst), 029ab1f; [r25](runs/r25_tigress_tmu_held_antennas.rst), 6d62d32 |
+| Routing violations and antenna nets, partition | 0, 0 | 0, 0 | [r27](runs/r27_tmu_group_trunk_stage.rst), c4d0498 |
+| Static IR drop, partition (VDD, VSS) | 1.0% | 0.108%, 0.114% (r10 the same) | [r27](runs/r27_tmu_group_trunk_stage.rst), c4d0498 |
+| Static IR drop, top (VDD, VSS) | 1.0% | 0.051%, 0.059% (r25, r24, r22 and r21 the same; r20: 0.051%, 0.060%) | [r26](runs/r26_tigress_tmu_strict_repair.rst), 7bcc54c, 0138a2e |
+| Power at the workload's activity, top with its partitions | none | 90.87 mW (r25 and r24: 90.83 mW; r22 and r21: 90.82 mW) | [r26](runs/r26_tigress_tmu_strict_repair.rst), 7bcc54c, 0138a2e |
+| Power at the workload's activity, partition | none | 19.20 mW (r10: 19.19 mW) | [r27](runs/r27_tmu_group_trunk_stage.rst), c4d0498 |
+| Rules script, partition (padding, trunks, reserved tracks) | 0, 0, 0 | 0, 16, 0 by the point test of c4d0498 (r10's database: 0, 30, 0 by it, 0, 37, 0 by the single-pin test of 7bcc54c, 0, 0, 0 by the test before) | [r27](runs/r27_tmu_group_trunk_stage.rst), c4d0498, `runs/rules/tmu_group` |
+| Rules script, top | 0, 0, 0 | 0, 103, 0 by the point test of c4d0498 (86 before the route of `rip_nets.txt`; r25: 0, 122, 0 by it, 0, 126, 0 by the single-pin test); by the test before 7bcc54c r25 read 0, 28, 0 (r24: 0, 77, 0; r23 after its repair rounds: 33 shapes; r22: 0, 58, 0; r21: 0, 59, 0; r20: 0, 39, 0; r19: 0, 140, 0; r18: 0, 106, 0; r17: 0, 242, 0; r16: 0, 310, 0; release 1.0, r14 and r15: 0, 325, 0; r12: 0, 451, 0) | [r26](runs/r26_tigress_tmu_strict_repair.rst), 7bcc54c, 0138a2e, `runs/rules/tigress_tmu`; [r25](runs/r25_tigress_tmu_held_antennas.rst), 6d62d32 |
+| Scan chains of the top, longest | about 500 | 478 flops (r14); every chain of the final netlists shifts (r14, r17 to r22, r24 to r26) | [r14](runs/r14_tigress_tmu_fixes.rst), 029ab1f; [r26](runs/r26_tigress_tmu_strict_repair.rst), 7bcc54c, 0138a2e |
 | Partition utilization at global placement | 56% | 56.0% (`make figures` on the r10 partition; r02: 55.7%) | [r10](runs/r10_tmu_group_rebuild.rst), d8e09ec |
 | Outline, partition and top | fixed at RTL freeze | 759.84 x 1286.25 um, 3154.56 x 1608.81 um (1.96) | [r09](runs/r09_tigress_tmu_revision1.rst) |
 | Channels between partitions | at most 25 um | 24.96 um | [r03](runs/r03_tigress_tmu_place.rst) |
@@ -110,7 +113,9 @@ Closed:
   held while the other nets route and then released with their guides;
   trunks and tree cells held through the global route's repair rounds and
   every legalisation; in the partition, after the repair on the extracted
-  routes, every trunk that the rules script names is routed again. One
+  routes, every trunk that the rules script names is routed again among
+  the other nets, and then alone behind the fence, as at the top
+  (217a1ed, `flow/common/trunk_repair.mk`, r27). One
   detailed route, one
   repair-round and one cleanup script serve both levels, and each repair
   round reports the detour of every net it routed again and fails above
@@ -118,8 +123,10 @@ Closed:
   the round's route does not lengthen it (8b6f693).
 * The partition (r10): rebuilt from its floorplan with the pin gap under
   `mclk`, its tie cells beside the SRAM pins they drive, SIGNOFF PASS and
-  rules 0 / 0 / 0 by the looser test of the rules script (0 / 37 / 0 by
-  the strict test, see Open). The floorplan picture of each routed level, cells
+  rules 0 / 0 / 0 by the looser test of the rules script (0 / 30 / 0 by
+  the point test). It was built again from synthesis with the current
+  flow as r27 (c4d0498), whose netlist and databases to global route are
+  r10's byte for byte: SIGNOFF PASS, rules 0 / 16 / 0. The floorplan picture of each routed level, cells
   coloured by unit (`scripts/floorplan_image.py`, `6_units.png`).
 * The top's clock pins are on TopMetal1, so its clock port nets take the
   trunk rule. The SDCs set the fanout limit of 8.
@@ -190,6 +197,14 @@ Closed:
   a stop if one moves (69985d0, 6d62d32, `TOP_AROUND_ANTENNAS`): in r25
   the finishing route after the release needed no antenna round, and the
   top signed off with 28 trunk shapes.
+* The rules script's trunk test is point by point (c4d0498): a shape below
+  the trunk layers passes only if every point of it lies within 1.5 um of
+  one of its net's pins. Its cases: a run of 10 um from a pin's via stack
+  fails, and a piece between two pins whose margins meet passes
+  (`tests/cases/rules_case.py`).
+* The top's repair on the routed database ends by routing again the
+  trunks that `flow/tigress_tmu/rip_nets.txt` names, alone behind the
+  fence if that comes clean and otherwise among the other nets (0138a2e).
 * CI runs the model tests, the bench with coverage and mutants, the fail
   counter's unit bench, the four-state simulation, the partition through
   placement with its floorplan fault cases and scan shift, early sign-off
@@ -197,12 +212,32 @@ Closed:
 
 Open, with the items listed in `signoff/pending`:
 
-* Trunks off their layers by the strict test of the rules script
-  (7bcc54c): 126 shapes at the top (r25) and 37 in the partition (r10).
-  98 of the top's and all of the partition's are pieces that begin at a
-  pin's via stack and run on past 1.5 um from it (up to 51.6 um at the
-  top, 13.6 um in the partition, most of them less than 1 um past it),
-  which the looser test passed; the other 28 are those below.
+* Trunks off their layers by the point test of the rules script: 103
+  shapes at the top (r26) and 16 in the partition (r27). At the top the
+  trunk repair, judging its routes by the strict test, left 81 after the
+  trunks' own route (r25: 112) and 86 after the main route and the repair
+  rounds (r25: 122), all in the north strip: 33 on the limit checks'
+  gated clocks, 19 on the clock tree's delay chain. Their causes are those
+  below, and the clock gates' short outputs, routed in 7 to 10 um on the
+  lower layers, come back at 31 to 53 um on the trunk layers, over the
+  repair's bound of 20 um more. 17 more are on `clknet_3_7_0_mclk_regs`,
+  routed again among the other nets for a spacing that the trunk repair's
+  route together with `clknet_5_30_0_mclk_regs` broke on TopMetal1 and the
+  router did not name; alone behind the fence either kept violations. In
+  the partition the 16 are pieces of 1.2 to 5 um between a clock gate's
+  output and the buffer beside it, or between two gates' clock inputs, on
+  9 trunks that its trunk repair stage could not route again alone without
+  violations.
+* The trunk repair's merged routes are not checked by a route of the whole
+  database at the partition, and at the top only where a repair round
+  follows: the TopMetal1 spacing of r26 was seen by the sign-off command's
+  routing check alone.
+* The top was repaired on the routed database with r10's partition views
+  and signed off with r27's; the route of `rip_nets.txt` ran by hand on the
+  database that r26's make run left, with the recipe's commands, and a
+  clean build at 0138a2e, whose trunk repair would judge by the point test
+  rather than the single-pin test r26 ran with, is not known to give the
+  same database.
 * Trunks off their layers at the top by the looser test: 28 shapes
   (r25; r24: 77; r22: 58; r21: 59; r20: 39; r19: 140; r18: 106; r17: 242; r16: 310; release
   1.0: 325; r12: 451). 23 are left by the trunks' own route after its
@@ -242,18 +277,23 @@ Open, with the items listed in `signoff/pending`:
   and 38) (r20), guides grown by two gcells (74 shapes, as with one) and
   a third round of single routes after the groups (none taken) (r21).
 * The top's main route leaves nets over the fanout limit of 8 (three in
-  r24 and r25, at 10, 9 and 9 loads), from the global route's repair; the repair
-  rounds' split mends them, but the global route's repair is where they
-  come from, and it was not changed.
-* Seven to nine nets (9 in r21) of the top's main route run more than three times
-  their span (r18 to r21, `reports/5_2_detours.txt`), round the outer
+  r24 and r25, at 10, 9 and 9 loads, two in r26, and three in r27's
+  partition); the repair rounds' split mends them. The loads over 8 are
+  antenna diodes: in r25 `fanout1937` drove 8 loads after the clock tree
+  and 10 after the global route, two of them `sg13g2_antennanp`, and the
+  diode placement does not look at the fanout limit.
+* Seven to nine nets (9 in r21 and r26) of the top's main route run more than three times
+  their span (r18 to r21, r26, `reports/5_2_detours.txt`), among them in
+  r26 a trunk, `clknet_5_25_0_mclk_regs` (1,221.4 um for a span of
+  344.8 um), round the outer
   corners of the log macros, since the channel under them is full on its
   horizontal layers.
   A repair round may route such a net again on its old path, but not
   lengthen it (8b6f693).
 * The repair rounds judge hold against zero, so its margin at the top's
   fast corner varies from run to run: +0.004 ns in r18, +0.054 ns in r19,
-  +0.049 ns in r20, +0.053 ns in r21 and r22, +0.051 ns in r24 and r25.
+  +0.049 ns in r20, +0.053 ns in r21 and r22, +0.051 ns in r24 to r26
+  (r27's partition: +0.050 ns).
 * Hold at the top: r07's 2,508 hold buffers came from the single-gated
   limit table (668), the partitions' outputs (579) and the stream ports of
   groups 0 and 3 (248). With revision 1 the clock tree takes 555. Clocking
