@@ -178,26 +178,32 @@ $(GROUP_DIR)/5_1_global.odb: $(GROUP_DIR)/5_1_global.inputs
 	mv $@.tmp $@
 
 # Detailed route, trunks first: the trunks alone behind a fence on the
-# layers below theirs, then held as special nets while the other nets route
-# around them, then released for a finishing route with antenna repair. A
+# layers below theirs, with the trunk repair after it, then held as special
+# nets while the other nets route around them, then released for a
+# finishing route with antenna repair. A
 # finishing route that keeps violations is written, and a second router
 # session starts from it: the partition's mclk port net kept a short
 # against the reserved lane under its pin through every retry of the first
 # session, and a new session, with its own pin access, cleared it.
 group_detail_scripts = $(FLOW_COMMON)/libs.tcl $(FLOW_COMMON)/checks.tcl $(FLOW_COMMON)/trunks.tcl \
   $(FLOW_COMMON)/route_trunks.tcl $(FLOW_COMMON)/detailed_route.tcl scripts/trunk_fence.py scripts/hold_trunks.py \
-  scripts/padding.py
+  scripts/padding.py scripts/trunk_repair.py scripts/check_rules.py
 group_detail_env = $(group_env) $(group_route_all_env) $(GROUP_RIP_REACH) ECO_NETS= ROUTE_RIP_FIRST=
 
 $(GROUP_DIR)/5_2_route.inputs: $(GROUP_DIR)/5_1_global.odb FORCE
-	$(call stamp,$@,$< $(group_detail_scripts),$(group_route_all_env) $(GROUP_RIP_REACH))
+	$(call stamp,$@,$< $(group_detail_scripts),$(group_route_all_env) $(GROUP_RIP_REACH) \
+	  ROUNDS=$(GROUP_TRUNK_REPAIR_ROUNDS) ITERATIONS=$(GROUP_TRUNK_REPAIR_ITERATIONS) $(GROUP_TRUNK_REPAIR_REACH) \
+	  $(GROUP_TRUNK_REPAIR_MERGE))
 
 $(GROUP_DIR)/5_2_route.odb: $(GROUP_DIR)/5_2_route.inputs
 	$(GROUP_PIN) $(OPENROAD_PYTHON) -exit scripts/trunk_fence.py $(GROUP_DIR)/5_1_global.odb \
 	  $(GROUP_DIR)/5_2_fence.txt $(TRUNK_PIN_REACH) $(call log,$(GROUP_DIR),5_2_0_fence)
-	env $(group_detail_env) STAGE_INPUT=$(GROUP_DIR)/5_1_global.odb STAGE_OUTPUT=$(GROUP_DIR)/5_2_1_trunks.odb \
+	env $(group_detail_env) STAGE_INPUT=$(GROUP_DIR)/5_1_global.odb STAGE_OUTPUT=$(GROUP_DIR)/5_2_1_first.odb \
 	  ROUTE_REPORT=5_2_1_trunks TRUNK_FENCE=$(GROUP_DIR)/5_2_fence.txt \
 	  $(GROUP_PIN) $(OPENROAD) $(FLOW_COMMON)/route_trunks.tcl $(call log,$(GROUP_DIR),5_2_1_trunks)
+	cp $(GROUP_DIR)/5_2_1_first.odb $(GROUP_DIR)/5_2_1_repair.odb
+	$(call trunk_repair,GROUP,$(GROUP_DIR)/5_2_1_repair.odb,5_2_1_trunks)
+	mv $(GROUP_DIR)/5_2_1_repair.odb $(GROUP_DIR)/5_2_1_trunks.odb
 	$(GROUP_PIN) $(OPENROAD_PYTHON) -exit scripts/hold_trunks.py hold $(GROUP_DIR)/5_2_1_trunks.odb \
 	  $(GROUP_DIR)/5_2_2_held.odb $(call log,$(GROUP_DIR),5_2_2_hold)
 	env $(group_detail_env) STAGE_INPUT=$(GROUP_DIR)/5_2_2_held.odb STAGE_OUTPUT=$(GROUP_DIR)/5_2_3_signals.odb \

@@ -97,15 +97,17 @@ TRUNK_PIN_REACH := 1.4
 # and pins within 5 um with it when its nets are routed again.
 GROUP_RIP_REACH := RIP_REACH=5
 
-# Trunk repair on the routed database (flow/common/trunk_repair.mk), as at
-# the top: each trunk that the rules script names after the repair rounds
-# and the cleanup is routed again alone, with the fence open only at its
-# own pins and every other routed net held, and the new route is taken
-# only if it is clean, has fewer shapes off the trunk layers and is at
-# most 10% or 20 um longer. By the strict test of the rules script
-# (7bcc54c) r10's database has 37 shapes off Metal4 and Metal5, every one
-# a piece that begins at a pin's via stack and runs on past 1.5 um from it,
-# which the cleanup's routes among the other nets leave.
+# Trunk repair (flow/common/trunk_repair.mk), as at the top, on the
+# trunks' own route and on the routed database: each trunk that the rules
+# script names is routed again alone, with the fence open only at its own
+# pins and every other routed net held, and the new route is taken only if
+# it is clean, has fewer shapes off the trunk layers and is at most 10% or
+# 20 um longer. By the strict test of the rules script (7bcc54c) r10's
+# database has 37 shapes off Metal4 and Metal5, every one a piece that
+# begins at a pin's via stack and runs on past 1.5 um from it. On the
+# routed database a clock gate's output to the buffer beside it finds
+# Metal4 taken by signals and stays below it, while on the trunks' own
+# route, with no signals yet, it climbs (28 shapes to 2 on r27's route).
 GROUP_REPAIR_DIR = $(GROUP_DIR)
 GROUP_REPAIR_PIN = $(GROUP_PIN)
 GROUP_REPAIR_OPENROAD = $(GROUP_PIN) $(OPENROAD)
