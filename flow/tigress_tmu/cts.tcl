@@ -767,10 +767,12 @@ detailed_placement
 source [file join $::env(FLOW_COMMON) trunks.tcl]
 source [file join [file dirname [info script]] strap_rows.tcl]
 lassign [tree_cells_off_straps $::env(TRUNK_PIN_REACH)] under moved
+lassign [buffers_to_gates $::env(TRUNK_PIN_REACH)] pairs paired
 set held [hold_tree_cells]
 detailed_placement
 release_tree_cells $held
 puts "tree cells with trunk pins under Metal5 straps: $under, moved $moved, left [tree_cells_under_straps $::env(TRUNK_PIN_REACH)]"
+puts "clock gates that drive one buffer: $pairs, buffers moved over the gate's output: $paired"
 check_placement -verbose
 check_strip
 
