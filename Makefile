@@ -146,6 +146,7 @@ group-floorplan-faults: $(GROUP_DIR)/3_place.odb
 # slow corner and hold repair at the fast one
 group_cts_scripts = $(FLOW_COMMON)/libs.tcl $(FLOW_COMMON)/rc.tcl $(FLOW_COMMON)/checks.tcl $(FLOW_COMMON)/repair.tcl \
   flow/$(GROUP)/cts.tcl flow/$(GROUP)/cts_repair.tcl $(FLOW_COMMON)/report.tcl scripts/padding.py \
+  $(FLOW_COMMON)/trunks.tcl $(FLOW_COMMON)/gate_buffers.tcl \
   scripts/check_floorplan.py $(GROUP_SDC)
 
 $(GROUP_DIR)/4_cts.inputs: $(GROUP_DIR)/3_place.odb FORCE

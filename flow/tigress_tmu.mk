@@ -158,7 +158,7 @@ top_cts_env = CLOCK_PORT=mclk CTS_ROOT_BUFFER=sg13g2_buf_16 CTS_BUFFERS="sg13g2_
   PORT_TAP_REACH=300 PORT_TAP_LIMIT=0.35 CTS_LEAF_REACH=200
 top_cts_scripts = $(FLOW_COMMON)/libs.tcl $(FLOW_COMMON)/rc.tcl $(FLOW_COMMON)/checks.tcl $(FLOW_COMMON)/repair.tcl \
   flow/$(TOP)/cts.tcl flow/$(TOP)/cts_repair.tcl flow/$(TOP)/lift.tcl flow/$(TOP)/strap_rows.tcl \
-  $(FLOW_COMMON)/trunks.tcl $(FLOW_COMMON)/report.tcl scripts/padding.py \
+  $(FLOW_COMMON)/trunks.tcl $(FLOW_COMMON)/gate_buffers.tcl $(FLOW_COMMON)/report.tcl scripts/padding.py \
   $(TOP_SDC)
 
 .PHONY: top-cts

@@ -765,9 +765,11 @@ detailed_placement
 # Tree cells whose trunk pins reach no free Metal5 band move a row or two,
 # and are held while the other cells make room for them.
 source [file join $::env(FLOW_COMMON) trunks.tcl]
+source [file join $::env(FLOW_COMMON) gate_buffers.tcl]
 source [file join [file dirname [info script]] strap_rows.tcl]
 lassign [tree_cells_off_straps $::env(TRUNK_PIN_REACH)] under moved
-lassign [buffers_to_gates $::env(TRUNK_PIN_REACH)] pairs paired
+set straps [metal5_straps $block Metal5]
+lassign [buffers_to_gates [list buffer_reaches_bands $straps $dbu $::env(TRUNK_PIN_REACH)]] pairs paired
 set held [hold_tree_cells]
 detailed_placement
 release_tree_cells $held

@@ -5,6 +5,7 @@ source [file join $::env(FLOW_COMMON) checks.tcl]
 source [file join $::env(FLOW_COMMON) repair.tcl]
 source [file join $::env(FLOW_COMMON) report.tcl]
 source [file join $::env(FLOW_COMMON) trunks.tcl]
+source [file join $::env(FLOW_COMMON) gate_buffers.tcl]
 source [file join [file dirname [info script]] lift.tcl]
 source [file join [file dirname [info script]] strap_rows.tcl]
 

@@ -33,6 +33,20 @@ global_connect
 # DETAILED PLACEMENT
 detailed_placement
 optimize_mirroring
+
+# CLOCK GATES AND THEIR BUFFERS
+# As at the top, but after the mirroring, which can flip a buffer and take
+# its input from over the gate's output. In r28, 15 of the 16 gates that
+# drive one buffer had its input 0.4 to 4.7 um to the side and 2.1 to
+# 13.9 um above or below their output (one shape off the trunk layers left
+# at the end).
+source [file join $::env(FLOW_COMMON) trunks.tcl]
+source [file join $::env(FLOW_COMMON) gate_buffers.tcl]
+lassign [buffers_to_gates] pairs paired
+set held [hold_tree_cells]
+detailed_placement
+release_tree_cells $held
+puts "clock gates that drive one buffer: $pairs, buffers moved over the gate's output: $paired"
 check_placement -verbose
 
 # TIMING
