@@ -6,8 +6,9 @@
 # of both pins (33 shapes off the trunk layers in r26) or failed on the
 # trunk layers, where the buffer's own trunk takes the band above both pins.
 # The buffer moves to the row above or below the gate with its input over
-# the gate's output, so that the two pins stand at most 3 um apart and the
-# connection between them lies within 1.5 um of one or the other. Other
+# the gate's output, or else beside the gate in its own row, so that the two
+# pins stand at most 3 um apart and the connection between them lies within
+# 1.5 um of one or the other. Other
 # tree cells and fixed cells keep their places, and a legalisation with the
 # tree cells held must follow. Command prefix accept, if given, judges the
 # buffer at its new place (at the top, whether its other trunk pins still
@@ -84,8 +85,9 @@ proc pin_gap {a b} {
   return [list $dx $dy]
 }
 
-# Whether a net has two pins, one over the other at most 3 um apart, so
-# that a connection between them lies within 1.5 um of one or the other
+# Whether a net has two pins, one over the other or beside it, at most 3 um
+# apart, so that a connection between them lies within 1.5 um of one or
+# the other
 proc pins_in_reach {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -97,7 +99,8 @@ proc pins_in_reach {net} {
     return 0
   }
   lassign [pin_gap [[lindex $pins 0] getBBox] [[lindex $pins 1] getBBox]] dx dy
-  return [expr {$dx == 0 && $dy <= round(3.0 * [[$net getBlock] getDbUnitsPerMicron])}]
+  set reach [expr {round(3.0 * [[$net getBlock] getDbUnitsPerMicron])}]
+  return [expr {($dx == 0 && $dy <= $reach) || ($dy == 0 && $dx <= $reach)}]
 }
 
 proc pin_centre_x {box} {
@@ -142,17 +145,52 @@ proc buffers_to_gates {{accept {}}} {
     set gate_y [lindex [$gate getLocation] 1]
     set target_x [pin_centre_x [$output getBBox]]
     set placed 0
+    # The buffer's own row orientation with its input centred over the
+    # output comes first, in both rows. Then the buffer flipped, so that
+    # its body lies on the other side of its input, and shifted a site or
+    # two either way while the pins still overlap. Last, in the gate's own
+    # row, a site to either side of the gate (stacked gates leave no room
+    # above or below).
+    set gate_box [$gate getBBox]
+    set tries {}
     foreach step [expr {$y >= $gate_y ? {1 -1} : {-1 1}}] {
+      lappend tries [list $step 0 0]
+    }
+    foreach step [expr {$y >= $gate_y ? {1 -1} : {-1 1}}] {
+      foreach flip {0 1} {
+        foreach sites {0 -1 1 -2 2} {
+          if {$flip || $sites} {
+            lappend tries [list $step $flip $sites]
+          }
+        }
+      }
+    }
+    foreach flip {0 1} {
+      foreach side {right left} {
+        lappend tries [list 0 $flip $side]
+      }
+    }
+    foreach try $tries {
+      lassign $try step flip sites
       set row_y [expr {$gate_y + $step * $height}]
       if {![dict exists $rows $row_y]} {
         continue
       }
       foreach row [dict get $rows $row_y] {
         lassign $row rx0 rx1 row_orient
+        if {$flip} {
+          set row_orient [dict get {R0 MY MX R180} $row_orient]
+        }
         $buffer setOrient $row_orient
         $buffer setLocation $x $row_y
-        set shift [expr {$target_x - [pin_centre_x [$input getBBox]]}]
-        set new_x [expr {$rx0 + round(($x + $shift - $rx0) / double($site)) * $site}]
+        if {$sites eq "right"} {
+          set new_x [expr {[$gate_box xMax] + $site}]
+        } elseif {$sites eq "left"} {
+          set new_x [expr {[$gate_box xMin] - $site - $width}]
+        } else {
+          set shift [expr {$target_x - [pin_centre_x [$input getBBox]]}]
+          set new_x [expr {$rx0 + (round(($x + $shift - $rx0) / double($site)) + $sites) * $site}]
+        }
         if {$new_x < $rx0 || $new_x + $width > $rx1
             || [row_overlaps $occupied $row_y $new_x [expr {$new_x + $width}] $buffer $site]} {
           continue
