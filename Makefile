@@ -189,16 +189,17 @@ $(GROUP_DIR)/5_1_global.odb: $(GROUP_DIR)/5_1_global.inputs
 group_detail_scripts = $(FLOW_COMMON)/libs.tcl $(FLOW_COMMON)/checks.tcl $(FLOW_COMMON)/trunks.tcl \
   $(FLOW_COMMON)/route_trunks.tcl $(FLOW_COMMON)/detailed_route.tcl scripts/trunk_fence.py scripts/hold_trunks.py \
   scripts/padding.py scripts/trunk_repair.py scripts/check_rules.py
-group_detail_env = $(group_env) $(group_route_all_env) $(GROUP_RIP_REACH) ECO_NETS= ROUTE_RIP_FIRST=
+group_detail_env = $(group_env) $(group_route_all_env) $(GROUP_RIP_REACH) ECO_NETS= ROUTE_RIP_FIRST= \
+  TRUNK_PORTS=$(if $(GROUP_TRUNK_PORTS),1,0)
 
 $(GROUP_DIR)/5_2_route.inputs: $(GROUP_DIR)/5_1_global.odb FORCE
 	$(call stamp,$@,$< $(group_detail_scripts),$(group_route_all_env) $(GROUP_RIP_REACH) \
 	  ROUNDS=$(GROUP_TRUNK_REPAIR_ROUNDS) ITERATIONS=$(GROUP_TRUNK_REPAIR_ITERATIONS) $(GROUP_TRUNK_REPAIR_REACH) \
-	  $(GROUP_TRUNK_REPAIR_MERGE))
+	  $(GROUP_TRUNK_REPAIR_MERGE) $(GROUP_TRUNK_PORTS))
 
 $(GROUP_DIR)/5_2_route.odb: $(GROUP_DIR)/5_2_route.inputs
 	$(GROUP_PIN) $(OPENROAD_PYTHON) -exit scripts/trunk_fence.py $(GROUP_DIR)/5_1_global.odb \
-	  $(GROUP_DIR)/5_2_fence.txt $(TRUNK_PIN_REACH) $(call log,$(GROUP_DIR),5_2_0_fence)
+	  $(GROUP_DIR)/5_2_fence.txt $(GROUP_FENCE_ARGS) $(call log,$(GROUP_DIR),5_2_0_fence)
 	env $(group_detail_env) STAGE_INPUT=$(GROUP_DIR)/5_1_global.odb STAGE_OUTPUT=$(GROUP_DIR)/5_2_1_first.odb \
 	  ROUTE_REPORT=5_2_1_trunks TRUNK_FENCE=$(GROUP_DIR)/5_2_fence.txt \
 	  $(GROUP_PIN) $(OPENROAD) $(FLOW_COMMON)/route_trunks.tcl $(call log,$(GROUP_DIR),5_2_1_trunks)
@@ -206,12 +207,13 @@ $(GROUP_DIR)/5_2_route.odb: $(GROUP_DIR)/5_2_route.inputs
 	$(call trunk_repair,GROUP,$(GROUP_DIR)/5_2_1_repair.odb,5_2_1_trunks)
 	mv $(GROUP_DIR)/5_2_1_repair.odb $(GROUP_DIR)/5_2_1_trunks.odb
 	$(GROUP_PIN) $(OPENROAD_PYTHON) -exit scripts/hold_trunks.py hold $(GROUP_DIR)/5_2_1_trunks.odb \
-	  $(GROUP_DIR)/5_2_2_held.odb $(call log,$(GROUP_DIR),5_2_2_hold)
+	  $(GROUP_DIR)/5_2_2_held.odb $(GROUP_TRUNK_PORTS) $(call log,$(GROUP_DIR),5_2_2_hold)
 	env $(group_detail_env) STAGE_INPUT=$(GROUP_DIR)/5_2_2_held.odb STAGE_OUTPUT=$(GROUP_DIR)/5_2_3_signals.odb \
 	  ROUTE_REPORT=5_2_3_signals ROUTE_AROUND_TRUNKS=1 \
 	  $(GROUP_PIN) $(OPENROAD) $(FLOW_COMMON)/detailed_route.tcl $(call log,$(GROUP_DIR),5_2_3_signals)
 	$(GROUP_PIN) $(OPENROAD_PYTHON) -exit scripts/hold_trunks.py release $(GROUP_DIR)/5_2_3_signals.odb \
-	  $(GROUP_DIR)/5_2_4_released.odb $(GROUP_DIR)/5_2_1_trunks.odb $(call log,$(GROUP_DIR),5_2_4_release)
+	  $(GROUP_DIR)/5_2_4_released.odb $(GROUP_DIR)/5_2_1_trunks.odb $(GROUP_TRUNK_PORTS) \
+	  $(call log,$(GROUP_DIR),5_2_4_release)
 	env $(group_detail_env) STAGE_INPUT=$(GROUP_DIR)/5_2_4_released.odb STAGE_OUTPUT=$(GROUP_DIR)/5_2_5_finish.odb \
 	  ROUTE_REPORT=5_2_route ROUTE_AROUND_TRUNKS=0 \
 	  $(GROUP_PIN) $(OPENROAD) $(FLOW_COMMON)/detailed_route.tcl > $(GROUP_DIR)/logs/5_2_route.log 2>&1 \
@@ -280,7 +282,7 @@ group_trunk_scripts = $(FLOW_COMMON)/libs.tcl $(FLOW_COMMON)/checks.tcl $(FLOW_C
 $(GROUP_DIR)/5_6_trunks.inputs: $(GROUP_DIR)/5_route.odb FORCE
 	$(call stamp,$@,$< $(group_trunk_scripts),$(group_route_all_env) $(GROUP_RIP_REACH) TRUNK_PIN_REACH=$(TRUNK_PIN_REACH) \
 	  ROUNDS=$(GROUP_TRUNK_REPAIR_ROUNDS) ITERATIONS=$(GROUP_TRUNK_REPAIR_ITERATIONS) $(GROUP_TRUNK_REPAIR_REACH) \
-	  $(GROUP_TRUNK_REPAIR_MERGE))
+	  $(GROUP_TRUNK_REPAIR_MERGE) $(GROUP_TRUNK_PORTS))
 
 $(GROUP_DIR)/5_6_trunks.odb: $(GROUP_DIR)/5_6_trunks.inputs
 	cp $(GROUP_DIR)/5_route.odb $(GROUP_DIR)/5_6_repair.odb

@@ -14,8 +14,7 @@ set_placement_padding -masters $padded -left $::env(PAD_SITES) -right $::env(PAD
 # special for this run, which the router leaves alone. The router refuses
 # guides on special nets, so theirs are set aside and put back afterwards.
 # With TRUNK_PORTS set, the clock port nets, whose pins lie on a trunk
-# layer, route with the trunks; otherwise they route with the other nets,
-# as the partition's mclk net does.
+# layer, route with the trunks; otherwise they route with the other nets.
 set ports [expr {[info exists ::env(TRUNK_PORTS)] && $::env(TRUNK_PORTS)}]
 set others {}
 set kept_guides {}

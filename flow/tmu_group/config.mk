@@ -108,11 +108,18 @@ GROUP_RIP_REACH := RIP_REACH=5
 # routed database a clock gate's output to the buffer beside it finds
 # Metal4 taken by signals and stays below it, while on the trunks' own
 # route, with no signals yet, it climbs (28 shapes to 2 on r27's route).
+# The mclk pin is on Metal5, a trunk layer, so the mclk port net routes
+# with the trunks behind the fence and is held with them, as the top's
+# clock port nets are. Routed with the other nets, it left 4 shapes off
+# the trunk layers once the clock gates' buffers had moved (r28), and the
+# trunk repair stage, whose fence took no port net, stopped on it.
+GROUP_TRUNK_PORTS := --ports
+
 GROUP_REPAIR_DIR = $(GROUP_DIR)
 GROUP_REPAIR_PIN = $(GROUP_PIN)
 GROUP_REPAIR_OPENROAD = $(GROUP_PIN) $(OPENROAD)
 GROUP_REPAIR_ENV = $(group_detail_env)
-GROUP_FENCE_ARGS = $(TRUNK_PIN_REACH)
+GROUP_FENCE_ARGS = $(TRUNK_PIN_REACH) $(GROUP_TRUNK_PORTS)
 GROUP_RULES_LEVEL := partition
 GROUP_TRUNK_REPAIR_ROUNDS := 2
 GROUP_TRUNK_REPAIR_ITERATIONS := 10
