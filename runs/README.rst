@@ -58,6 +58,7 @@ r24 tigress_tmu  route        +0.080   0.000   +0.051 0        0     404,802    
 r25 tigress_tmu  route        +0.098   0.000   +0.051 0        0     404,769      6d62d32
 r26 tigress_tmu  route        +0.087   0.000   +0.051 0        0     404,871      7bcc54c
 r27 tmu_group    route        +0.072   0.000   +0.050 0        0     359,962      c4d0498
+r28 tmu_group    route        +0.052   0.000   +0.051 0        0     360,325      05edd1e
 === ============ ============ ======== ======= ====== ======== ===== ============ =======
 
 Records:
@@ -138,3 +139,7 @@ Records:
   the current flow and a trunk repair stage on its routed database: 16
   shapes by the point test (r10: 30), setup +0.072 ns and hold +0.050 ns;
   SIGNOFF PASS.
+* :doc:`r28_tmu_group_gate_buffers`, the partition's trunk repair on the
+  trunks' own route, the clock gates' buffers moved over the gates'
+  outputs and the mclk port net routed with the trunks: rules 0 / 0 / 0,
+  setup +0.052 ns and hold +0.051 ns; SIGNOFF PASS.
