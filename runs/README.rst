@@ -59,6 +59,7 @@ r25 tigress_tmu  route        +0.098   0.000   +0.051 0        0     404,769    
 r26 tigress_tmu  route        +0.087   0.000   +0.051 0        0     404,871      7bcc54c
 r27 tmu_group    route        +0.072   0.000   +0.050 0        0     359,962      c4d0498
 r28 tmu_group    route        +0.052   0.000   +0.051 0        0     360,325      05edd1e
+r29 tigress_tmu  route        +0.057   0.000   +0.051 0        0     405,957      a5f38ab
 === ============ ============ ======== ======= ====== ======== ===== ============ =======
 
 Records:
@@ -143,3 +144,7 @@ Records:
   trunks' own route, the clock gates' buffers moved over the gates'
   outputs and the mclk port net routed with the trunks: rules 0 / 0 / 0,
   setup +0.052 ns and hold +0.051 ns; SIGNOFF PASS.
+* :doc:`r29_tigress_tmu_gate_buffers`, the top built from its floorplan on
+  r27's views with the clock gates' buffers over their outputs: 145 shapes
+  after the trunks' own route (r26: 180) and 55 at the end (r26: 103), none
+  on a clock gate's output; SIGNOFF PASS with r28's partition.
