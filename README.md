@@ -6,34 +6,31 @@ the drive edge that caused it, removes the deskew of both paths and keeps
 per-pin delay statistics, one measurement per 8.695 ns cycle in each of four
 hardened partitions (`tmu_group`) under the top level `tigress_tmu`.
 
-![Top with its four partitions and two log SRAMs, cells coloured by unit](runs/r26_tigress_tmu_units.png)
+![Top with its four partitions and two log SRAMs, cells coloured by unit](runs/r29_tigress_tmu_units.png)
 
 The design is **not signed off as a whole**: both levels pass the sign-off
-command, but the project's rules script finds clock trunk shapes off their
-layers at both levels. The script passes a trunk's shape below the trunk
-layers only if every point of it lies within 1.5 um of one of the net's
-pins (c4d0498; 7bcc54c asked for a single pin). Before 7bcc54c a shape
-passed if it only touched that margin, so pieces that began at a pin's via
-stack and ran on along a lower layer went unreported (51.6 um of Metal3 at
-the top in r25, 13.6 um of Metal2 in the partition in r10): by the point
-test r25's top reads 0 / 122 / 0 where the older test read 28, and r10's
-partition 0 / 30 / 0 where it read 0. Trunk figures of runs before r26
-below are the older test's.
+command and the project's rules script passes the partition, but at the top
+the script finds clock trunk shapes off their layers. The script passes a
+trunk's shape below the trunk layers only if every point of it lies within
+1.5 um of one of the net's pins (c4d0498). Before 7bcc54c a shape passed if
+it only touched that margin, so pieces that began at a pin's via stack and
+ran on along a lower layer went unreported: by the point test r25's top
+reads 0 / 122 / 0 where the older test read 28. Trunk figures of runs before
+r26 below are the older test's.
 
-On main (figures from r26 and r27, commits 7bcc54c to 0138a2e):
+On main (figures from r28, commit 05edd1e, and r29, commit a5f38ab):
 
-* The partition `tmu_group` is r27, built from synthesis with the current
-  flow, which now ends the repair on its routed database with the trunk
-  repair that the top uses (217a1ed): **SIGNOFF PASS** with 29 checks,
-  setup +0.072 ns, hold +0.050 ns, rules 0 / 16 / 0 (r10: 30).
-* The top is r26 on r27's partition: **SIGNOFF PASS** with 30 checks,
-  setup +0.087 ns, hold +0.051 ns, mclk port skew 0.331 ns, clock slew
-  45.0 ps, DRC, LVS and IR clean; rules 0 / 103 / 0. Its trunk repair,
-  judging routes by the strict test, left 86 shapes (r25: 122); the
-  sign-off command's routing check then found two of the repair's trunks
-  0.64 um apart on TopMetal1, which the router had not named, and one of
-  them, routed again among the other nets since alone behind the fence it
-  kept violations, added 17 (0138a2e, `flow/tigress_tmu/rip_nets.txt`).
+* The partition `tmu_group` is r28: **SIGNOFF PASS** with 29 checks,
+  setup +0.052 ns, hold +0.051 ns, rules **0 / 0 / 0** (r27: 16). Its
+  trunk repair now runs on the trunks' own route too, the clock gates'
+  buffers stand over the gates' outputs, and its mclk port net routes with
+  the trunks.
+* The top is r29, built from its floorplan at a5f38ab on r27's partition
+  views and signed off on r28's partition: **SIGNOFF PASS** with 30
+  checks, setup +0.057 ns, hold +0.051 ns, mclk port skew 0.359 ns, clock
+  slew 43.4 ps, DRC, LVS and IR clean; rules 0 / 55 / 0 (r26: 103). The
+  clock gates' buffers stand over the gates' outputs, which took the 33
+  shapes that r26 had there.
 * Flat timing of the whole block meets setup and hold in both modes, every
   scan chain shifts and neither GDS has a TopMetal2 shape.
 
@@ -65,25 +62,25 @@ Figures name the run and commit behind them.
 | Measurement rate | at least 460.0 Msps | 460.03 Msps | bench `+test=workload`, 70759cf |
 | Compare-to-log latency | at most 9 cycles | 8 cycles | bench `+test=workload`, 70759cf |
 | Bench, coverage, mutants (top's draw) | pass, 90%, 85% and 70% | 12 runs pass, 100% lines and 99.6% branches, 30 of 30 and 20 of 20 | `signoff --only lock,design,bench,coverage,mutants`, 4ce8c23; r17's sign-off run, 114ef0f |
-| `signoff`, partition | SIGNOFF PASS | SIGNOFF PASS (29 checks) on main at r27; before it, on r10, SIGNOFF PASS (29 items), again from a clean clone, and again on the r10 database after the top's RTL change (30 checks) | [r27](runs/r27_tmu_group_trunk_stage.rst), c4d0498; [r10](runs/r10_tmu_group_rebuild.rst), d8e09ec; [r15](runs/r15_release.rst), 029ab1f; [r18](runs/r18_tigress_tmu_taps.rst), 0524405 |
-| `signoff`, top | SIGNOFF PASS | SIGNOFF PASS (30 checks) on main at r26, with r27's partition (a first run failed its routing check, two trunks 0.64 um apart on TopMetal1, and LVS, a GDS streamed with r10's partition); SIGNOFF PASS (30 checks) at r25; SIGNOFF PASS (31 checks) at r24 (setup +0.080 ns, hold +0.051 ns, port skew 0.317 ns, clock slew 44.5 ps, IR 0.051% and 0.059%, 90.83 mW); SIGNOFF PASS (30 checks) on main at r22, r21, r20, r19 and r18; r23 missed setup (-0.497 ns) before sign-off; r17 missed the mclk port skew (0.600 ns) and levels; SIGNOFF PASS at r14, r15 and r16 on the RTL of release 1.0 | [r26](runs/r26_tigress_tmu_strict_repair.rst), 7bcc54c, 0138a2e; [r25](runs/r25_tigress_tmu_held_antennas.rst), 6d62d32; [r24](runs/r24_tigress_tmu_held_patches.rst), b8865bd; [r22](runs/r22_tigress_tmu_eco_repair.rst), 5f265b4; [r21](runs/r21_tigress_tmu_grown_guides.rst), 418f4c9; [r20](runs/r20_tigress_tmu_trunk_repair.rst), 50120bb; [r16](runs/r16_tigress_tmu_sibling.rst), de914cb |
+| `signoff`, partition | SIGNOFF PASS | SIGNOFF PASS (29 checks) on main at r28; at r27 (29 checks); before them, on r10, SIGNOFF PASS (29 items), again from a clean clone, and again on the r10 database after the top's RTL change (30 checks) | [r28](runs/r28_tmu_group_gate_buffers.rst), 05edd1e; [r27](runs/r27_tmu_group_trunk_stage.rst), c4d0498; [r10](runs/r10_tmu_group_rebuild.rst), d8e09ec; [r15](runs/r15_release.rst), 029ab1f; [r18](runs/r18_tigress_tmu_taps.rst), 0524405 |
+| `signoff`, top | SIGNOFF PASS | SIGNOFF PASS (30 checks) on main at r29, with r28's partition; SIGNOFF PASS (30 checks) at r26, with r27's partition (a first run failed its routing check, two trunks 0.64 um apart on TopMetal1, and LVS, a GDS streamed with r10's partition); SIGNOFF PASS (30 checks) at r25; SIGNOFF PASS (31 checks) at r24 (setup +0.080 ns, hold +0.051 ns, port skew 0.317 ns, clock slew 44.5 ps, IR 0.051% and 0.059%, 90.83 mW); SIGNOFF PASS (30 checks) on main at r22, r21, r20, r19 and r18; r23 missed setup (-0.497 ns) before sign-off; r17 missed the mclk port skew (0.600 ns) and levels; SIGNOFF PASS at r14, r15 and r16 on the RTL of release 1.0 | [r29](runs/r29_tigress_tmu_gate_buffers.rst), a5f38ab; [r26](runs/r26_tigress_tmu_strict_repair.rst), 7bcc54c, 0138a2e; [r25](runs/r25_tigress_tmu_held_antennas.rst), 6d62d32; [r24](runs/r24_tigress_tmu_held_patches.rst), b8865bd; [r22](runs/r22_tigress_tmu_eco_repair.rst), 5f265b4; [r21](runs/r21_tigress_tmu_grown_guides.rst), 418f4c9; [r20](runs/r20_tigress_tmu_trunk_repair.rst), 50120bb; [r16](runs/r16_tigress_tmu_sibling.rst), de914cb |
 | `make signoff` from a clean checkout | every step passes | 12 of 13 steps pass; the top's rules script fails (325 trunk shapes) | [r15](runs/r15_release.rst), 029ab1f |
-| Setup (slow) and hold (fast), partition, extracted | met | +0.072 ns, +0.050 ns (r10: +0.320 ns, +0.036 ns) | [r27](runs/r27_tmu_group_trunk_stage.rst), c4d0498; [r10](runs/r10_tmu_group_rebuild.rst), d8e09ec |
+| Setup (slow) and hold (fast), partition, extracted | met | +0.052 ns, +0.051 ns (r27: +0.072 ns, +0.050 ns; r10: +0.320 ns, +0.036 ns) | [r28](runs/r28_tmu_group_gate_buffers.rst), 05edd1e; [r27](runs/r27_tmu_group_trunk_stage.rst), c4d0498 |
 | Setup and hold, top, at global route | met | +0.102 ns, +0.050 ns on r10's views | [r11](runs/r11_tigress_tmu_trunks.rst), af87919 |
-| Setup (slow) and hold (slow, fast), top, extracted | met | +0.087, +0.193, +0.051 ns at sign-off (r25: +0.098, +0.195, +0.051 ns) | [r26](runs/r26_tigress_tmu_strict_repair.rst), 7bcc54c, 0138a2e |
-| Flat timing, setup (slow) and hold (slow, fast) | met | +0.072, +0.141, +0.051 ns with r27's partition (r25: +0.100, +0.085, +0.036 ns) | [r26](runs/r26_tigress_tmu_strict_repair.rst), 7bcc54c, 0138a2e |
+| Setup (slow) and hold (slow, fast), top, extracted | met | +0.057, +0.207, +0.051 ns at sign-off (r26: +0.087, +0.193, +0.051 ns) | [r29](runs/r29_tigress_tmu_gate_buffers.rst), a5f38ab |
+| Flat timing, setup (slow) and hold (slow, fast) | met | +0.052, +0.127, +0.051 ns with r28's partition (r26 with r27's: +0.072, +0.141, +0.051 ns) | [r29](runs/r29_tigress_tmu_gate_buffers.rst), a5f38ab |
 | Load, top | Liberty limits | 0 over; worst 61.2 fF of 64 fF at a log SRAM output (r13: 3 over) | [r14](runs/r14_tigress_tmu_fixes.rst), 029ab1f |
-| mclk port skew (slow) and clock slew (typ), top | 0.5 ns, 150 ps | 0.331 ns and 45.0 ps at r26; 0.324 ns and 44.5 ps at r25; 0.317 ns and 44.5 ps at r24; 0.325 ns and 42.8 ps at r22 and r21; 0.362 ns and 43.5 ps at r20; 0.341 ns and 45.2 ps at r19; 0.311 ns and 129.2 ps at r18; 0.600 ns (2 of 14 port registers over) and 83.4 ps at r17 (r12: 0.585 ns, 368 ps) | [r26](runs/r26_tigress_tmu_strict_repair.rst), 7bcc54c, 0138a2e; [r25](runs/r25_tigress_tmu_held_antennas.rst), 6d62d32; [r19](runs/r19_tigress_tmu_far_sinks.rst), 60254d8; [r18](runs/r18_tigress_tmu_taps.rst), 8b6f693 |
-| Routing violations, DRC and LVS, top | 0, 0, match | 0, 0, match | [r26](runs/r26_tigress_tmu_strict_repair.rst), 7bcc54c, 0138a2e |
+| mclk port skew (slow) and clock slew (typ), top | 0.5 ns, 150 ps | 0.359 ns and 43.4 ps at r29; 0.331 ns and 45.0 ps at r26; 0.324 ns and 44.5 ps at r25; 0.317 ns and 44.5 ps at r24; 0.325 ns and 42.8 ps at r22 and r21; 0.362 ns and 43.5 ps at r20; 0.341 ns and 45.2 ps at r19; 0.311 ns and 129.2 ps at r18; 0.600 ns (2 of 14 port registers over) and 83.4 ps at r17 (r12: 0.585 ns, 368 ps) | [r29](runs/r29_tigress_tmu_gate_buffers.rst), a5f38ab; [r26](runs/r26_tigress_tmu_strict_repair.rst), 7bcc54c, 0138a2e; [r25](runs/r25_tigress_tmu_held_antennas.rst), 6d62d32; [r19](runs/r19_tigress_tmu_far_sinks.rst), 60254d8; [r18](runs/r18_tigress_tmu_taps.rst), 8b6f693 |
+| Routing violations, DRC and LVS, top | 0, 0, match | 0, 0, match | [r29](runs/r29_tigress_tmu_gate_buffers.rst), a5f38ab |
 | Top global route overflow on the freeze outline | 0 | 0 after repair, with no adjustment on Metal5 (26 with 0.05 on the new RTL) | [r17](runs/r17_tigress_tmu_table_gate.rst), d613fa9; [r19](runs/r19_tigress_tmu_far_sinks.rst), 60254d8 |
-| Routing violations and antenna nets, partition | 0, 0 | 0, 0 | [r27](runs/r27_tmu_group_trunk_stage.rst), c4d0498 |
-| Static IR drop, partition (VDD, VSS) | 1.0% | 0.108%, 0.114% (r10 the same) | [r27](runs/r27_tmu_group_trunk_stage.rst), c4d0498 |
-| Static IR drop, top (VDD, VSS) | 1.0% | 0.051%, 0.059% (r25, r24, r22 and r21 the same; r20: 0.051%, 0.060%) | [r26](runs/r26_tigress_tmu_strict_repair.rst), 7bcc54c, 0138a2e |
-| Power at the workload's activity, top with its partitions | none | 90.87 mW (r25 and r24: 90.83 mW; r22 and r21: 90.82 mW) | [r26](runs/r26_tigress_tmu_strict_repair.rst), 7bcc54c, 0138a2e |
-| Power at the workload's activity, partition | none | 19.20 mW (r10: 19.19 mW) | [r27](runs/r27_tmu_group_trunk_stage.rst), c4d0498 |
-| Rules script, partition (padding, trunks, reserved tracks) | 0, 0, 0 | 0, 16, 0 by the point test of c4d0498 (r10's database: 0, 30, 0 by it, 0, 37, 0 by the single-pin test of 7bcc54c, 0, 0, 0 by the test before) | [r27](runs/r27_tmu_group_trunk_stage.rst), c4d0498, `runs/rules/tmu_group` |
-| Rules script, top | 0, 0, 0 | 0, 103, 0 by the point test of c4d0498 (86 before the route of `rip_nets.txt`; r25: 0, 122, 0 by it, 0, 126, 0 by the single-pin test); by the test before 7bcc54c r25 read 0, 28, 0 (r24: 0, 77, 0; r23 after its repair rounds: 33 shapes; r22: 0, 58, 0; r21: 0, 59, 0; r20: 0, 39, 0; r19: 0, 140, 0; r18: 0, 106, 0; r17: 0, 242, 0; r16: 0, 310, 0; release 1.0, r14 and r15: 0, 325, 0; r12: 0, 451, 0) | [r26](runs/r26_tigress_tmu_strict_repair.rst), 7bcc54c, 0138a2e, `runs/rules/tigress_tmu`; [r25](runs/r25_tigress_tmu_held_antennas.rst), 6d62d32 |
-| Scan chains of the top, longest | about 500 | 478 flops (r14); every chain of the final netlists shifts (r14, r17 to r22, r24 to r26) | [r14](runs/r14_tigress_tmu_fixes.rst), 029ab1f; [r26](runs/r26_tigress_tmu_strict_repair.rst), 7bcc54c, 0138a2e |
+| Routing violations and antenna nets, partition | 0, 0 | 0, 0 | [r28](runs/r28_tmu_group_gate_buffers.rst), 05edd1e |
+| Static IR drop, partition (VDD, VSS) | 1.0% | 0.111%, 0.113% (r27: 0.108%, 0.114%) | [r28](runs/r28_tmu_group_gate_buffers.rst), 05edd1e |
+| Static IR drop, top (VDD, VSS) | 1.0% | 0.050%, 0.057% (r26 to r21: 0.051%, 0.059%) | [r29](runs/r29_tigress_tmu_gate_buffers.rst), a5f38ab |
+| Power at the workload's activity, top with its partitions | none | 91.02 mW (r26: 90.87 mW; r25 and r24: 90.83 mW) | [r29](runs/r29_tigress_tmu_gate_buffers.rst), a5f38ab |
+| Power at the workload's activity, partition | none | 19.24 mW (r27: 19.20 mW; r10: 19.19 mW) | [r28](runs/r28_tmu_group_gate_buffers.rst), 05edd1e |
+| Rules script, partition (padding, trunks, reserved tracks) | 0, 0, 0 | 0, 0, 0 by the point test (r27: 0, 16, 0; r10's database: 0, 30, 0 by it, 0, 0, 0 by the test before 7bcc54c) | [r28](runs/r28_tmu_group_gate_buffers.rst), 05edd1e, `runs/rules/tmu_group` |
+| Rules script, top | 0, 0, 0 | 0, 55, 0 by the point test of c4d0498 (r26: 0, 103, 0, of which 86 before the route of `rip_nets.txt`; r25: 0, 122, 0 by it, 0, 126, 0 by the single-pin test); by the test before 7bcc54c r25 read 0, 28, 0 (r24: 0, 77, 0; r23 after its repair rounds: 33 shapes; r22: 0, 58, 0; r21: 0, 59, 0; r20: 0, 39, 0; r19: 0, 140, 0; r18: 0, 106, 0; r17: 0, 242, 0; r16: 0, 310, 0; release 1.0, r14 and r15: 0, 325, 0; r12: 0, 451, 0) | [r29](runs/r29_tigress_tmu_gate_buffers.rst), a5f38ab, `runs/rules/tigress_tmu`; [r26](runs/r26_tigress_tmu_strict_repair.rst), 7bcc54c, 0138a2e, `runs/rules/tigress_tmu`; [r25](runs/r25_tigress_tmu_held_antennas.rst), 6d62d32 |
+| Scan chains of the top, longest | about 500 | 478 flops (r14); every chain of the final netlists shifts (r14, r17 to r22, r24 to r26, r29) | [r14](runs/r14_tigress_tmu_fixes.rst), 029ab1f; [r29](runs/r29_tigress_tmu_gate_buffers.rst), a5f38ab |
 | Partition utilization at global placement | 56% | 56.0% (`make figures` on the r10 partition; r02: 55.7%) | [r10](runs/r10_tmu_group_rebuild.rst), d8e09ec |
 | Outline, partition and top | fixed at RTL freeze | 759.84 x 1286.25 um, 3154.56 x 1608.81 um (1.96) | [r09](runs/r09_tigress_tmu_revision1.rst) |
 | Channels between partitions | at most 25 um | 24.96 um | [r03](runs/r03_tigress_tmu_place.rst) |
@@ -115,7 +112,8 @@ Closed:
   every legalisation; in the partition, after the repair on the extracted
   routes, every trunk that the rules script names is routed again among
   the other nets, and then alone behind the fence, as at the top
-  (217a1ed, `flow/common/trunk_repair.mk`, r27). One
+  (217a1ed, `flow/common/trunk_repair.mk`, r27), and the trunks' own
+  route gets the same repair before the signals route (8cf6852, r28). One
   detailed route, one
   repair-round and one cleanup script serve both levels, and each repair
   round reports the detour of every net it routed again and fails above
@@ -126,8 +124,18 @@ Closed:
   rules 0 / 0 / 0 by the looser test of the rules script (0 / 30 / 0 by
   the point test). It was built again from synthesis with the current
   flow as r27 (c4d0498), whose netlist and databases to global route are
-  r10's byte for byte: SIGNOFF PASS, rules 0 / 16 / 0. The floorplan picture of each routed level, cells
-  coloured by unit (`scripts/floorplan_image.py`, `6_units.png`).
+  r10's byte for byte: SIGNOFF PASS, rules 0 / 16 / 0. As r28 (05edd1e)
+  it passes the rules script: SIGNOFF PASS, rules 0 / 0 / 0. The floorplan
+  picture of each routed level, cells coloured by unit
+  (`scripts/floorplan_image.py`, `6_units.png`).
+* A clock gate that drives one buffer has that buffer in the next row with
+  its input over the gate's output, or beside the gate where stacked gates
+  fill the rows above and below, so that the short trunk between them
+  stays within 1.5 um of a pin (a5f38ab, f2ef576, 4db993a,
+  `flow/common/gate_buffers.tcl`): all 36 such pairs at the top and 15 of
+  16 in the partition, and the 33 shapes of r26 on those outputs are gone
+  (r29). The partition's mclk port net, whose pin is on Metal5, routes with
+  the trunks behind the fence (05edd1e), as the top's clock port nets do.
 * The top's clock pins are on TopMetal1, so its clock port nets take the
   trunk rule. The SDCs set the fanout limit of 8.
 * The revised top routed to GDS three times (r12, r13, r14). At r14
@@ -205,6 +213,7 @@ Closed:
 * The top's repair on the routed database ends by routing again the
   trunks that `flow/tigress_tmu/rip_nets.txt` names, alone behind the
   fence if that comes clean and otherwise among the other nets (0138a2e).
+  The list names nets of one database and is empty from a5f38ab.
 * CI runs the model tests, the bench with coverage and mutants, the fail
   counter's unit bench, the four-state simulation, the partition through
   placement with its floorplan fault cases and scan shift, early sign-off
@@ -212,32 +221,24 @@ Closed:
 
 Open, with the items listed in `signoff/pending`:
 
-* Trunks off their layers by the point test of the rules script: 103
-  shapes at the top (r26) and 16 in the partition (r27). At the top the
-  trunk repair, judging its routes by the strict test, left 81 after the
-  trunks' own route (r25: 112) and 86 after the main route and the repair
-  rounds (r25: 122), all in the north strip: 33 on the limit checks'
-  gated clocks, 19 on the clock tree's delay chain. Their causes are those
-  below, and the clock gates' short outputs, routed in 7 to 10 um on the
-  lower layers, come back at 31 to 53 um on the trunk layers, over the
-  repair's bound of 20 um more. 17 more are on `clknet_3_7_0_mclk_regs`,
-  routed again among the other nets for a spacing that the trunk repair's
-  route together with `clknet_5_30_0_mclk_regs` broke on TopMetal1 and the
-  router did not name; alone behind the fence either kept violations. In
-  the partition the 16 are pieces of 1.2 to 5 um between a clock gate's
-  output and the buffer beside it, or between two gates' clock inputs, on
-  9 trunks that its trunk repair stage could not route again alone without
-  violations.
+* Trunks off their layers at the top by the point test of the rules
+  script: 55 shapes on 28 trunks (r29; r26: 103), all in the north strip:
+  29 on the register tree's trunks, 9 on the tree's delay chain, 6 on the
+  limit checks' subtrees, 6 on the upper mclk nets and a leaf, 5 on hclk
+  and its root. The trunks' own route left 145, its repair 62 and the
+  repair after the repair rounds 55. In its last round 26 of these trunks,
+  routed again alone, came back with violations, most against the fence or
+  the reserved Metal5 lanes beside their pins, and 2 over the length
+  bound. Their causes are those below.
 * The trunk repair's merged routes are not checked by a route of the whole
   database at the partition, and at the top only where a repair round
   follows: the TopMetal1 spacing of r26 was seen by the sign-off command's
   routing check alone.
-* The top was repaired on the routed database with r10's partition views
-  and signed off with r27's; the route of `rip_nets.txt` ran by hand on the
-  database that r26's make run left, with the recipe's commands, and a
-  clean build at 0138a2e, whose trunk repair would judge by the point test
-  rather than the single-pin test r26 ran with, is not known to give the
-  same database.
+* The top (r29) was placed, routed and repaired on r27's partition views
+  and signed off with r28's partition (views written again, GDS streamed
+  again), so a `make` on main builds the top again from its floorplan; that
+  build is not known to give r29's database. The sign-off command passed
+  it, and flat timing with r28's partition meets.
 * Trunks off their layers at the top by the looser test: 28 shapes
   (r25; r24: 77; r22: 58; r21: 59; r20: 39; r19: 140; r18: 106; r17: 242; r16: 310; release
   1.0: 325; r12: 451). 23 are left by the trunks' own route after its
@@ -277,14 +278,16 @@ Open, with the items listed in `signoff/pending`:
   and 38) (r20), guides grown by two gcells (74 shapes, as with one) and
   a third round of single routes after the groups (none taken) (r21).
 * The top's main route leaves nets over the fanout limit of 8 (three in
-  r24 and r25, at 10, 9 and 9 loads, two in r26, and three in r27's
-  partition); the repair rounds' split mends them. The loads over 8 are
+  r24 and r25, at 10, 9 and 9 loads, two in r26, four in r29 at 9 to 11
+  loads, three in r27's partition and one in r28's at 10); the repair
+  rounds' split mends them. The loads over 8 are
   antenna diodes: in r25 `fanout1937` drove 8 loads after the clock tree
   and 10 after the global route, two of them `sg13g2_antennanp`, and the
   diode placement does not look at the fanout limit.
-* Seven to nine nets (9 in r21 and r26) of the top's main route run more than three times
-  their span (r18 to r21, r26, `reports/5_2_detours.txt`), among them in
-  r26 a trunk, `clknet_5_25_0_mclk_regs` (1,221.4 um for a span of
+* Seven to nine nets (9 in r21 and r26, 7 in r29) of the top's main route
+  run more than three times their span (r18 to r21, r26, r29,
+  `reports/5_2_detours.txt`), among them in r26 and r29 a trunk,
+  `clknet_5_25_0_mclk_regs` (1,221.4 and 1,190.1 um for a span of
   344.8 um), round the outer
   corners of the log macros, since the channel under them is full on its
   horizontal layers.
@@ -292,8 +295,8 @@ Open, with the items listed in `signoff/pending`:
   lengthen it (8b6f693).
 * The repair rounds judge hold against zero, so its margin at the top's
   fast corner varies from run to run: +0.004 ns in r18, +0.054 ns in r19,
-  +0.049 ns in r20, +0.053 ns in r21 and r22, +0.051 ns in r24 to r26
-  (r27's partition: +0.050 ns).
+  +0.049 ns in r20, +0.053 ns in r21 and r22, +0.051 ns in r24 to r26 and
+  r29 (r27's partition: +0.050 ns, r28's: +0.051 ns).
 * Hold at the top: r07's 2,508 hold buffers came from the single-gated
   limit table (668), the partitions' outputs (579) and the stream ports of
   groups 0 and 3 (248). With revision 1 the clock tree takes 555. Clocking
