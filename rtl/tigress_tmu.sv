@@ -56,7 +56,6 @@ module tigress_tmu (
 
   // RESETS
   logic mclk_rst_n;
-  logic hclk_rst_n;
 
   // RUN CONTROL
   logic [3:0] group_run_start;
@@ -157,19 +156,14 @@ module tigress_tmu (
   logic [31:0]       low_rdata;
   logic [31:0]       high_rdata;
 
-  // RESET SYNCHRONISERS
+  // RESET SYNCHRONISER
+  // hrst_n needs none. AHB-Lite releases HRESETn synchronously to HCLK, and
+  // the slave must take a transfer in the first cycle after the release.
   tmu_reset_sync u_mclk_reset_sync (
     .clk       (mclk),
     .rst_n_in  (mrst_n),
     .test_mode (test_mode),
     .rst_n_out (mclk_rst_n)
-  );
-
-  tmu_reset_sync u_hclk_reset_sync (
-    .clk       (hclk),
-    .rst_n_in  (hrst_n),
-    .test_mode (test_mode),
-    .rst_n_out (hclk_rst_n)
   );
 
   // PARTITIONS
@@ -295,8 +289,7 @@ module tigress_tmu (
   // AHB SLAVE AND BRIDGE
   tmu_ahb_slave u_ahb_slave (
     .clk           (hclk),
-    .rst_n         (hclk_rst_n),
-    .in_reset      (hclk_reset_flag),
+    .rst_n         (hrst_n),
     .mclk_in_reset (mclk_in_reset),
     .hsel          (ahb_hsel),
     .haddr         (ahb_haddr),
@@ -317,7 +310,7 @@ module tigress_tmu (
 
   tmu_bridge_hclk u_bridge_hclk (
     .clk             (hclk),
-    .rst_n           (hclk_rst_n),
+    .rst_n           (hrst_n),
     .in_reset        (hclk_reset_flag),
     .mclk_in_reset   (mclk_in_reset),
     .request         (request),
@@ -411,7 +404,7 @@ module tigress_tmu (
     .mclk         (mclk),
     .mclk_rst_n   (mclk_rst_n),
     .hclk         (hclk),
-    .hclk_rst_n   (hclk_rst_n),
+    .hclk_rst_n   (hrst_n),
     .status_write (irq_status_write),
     .mask_write   (irq_mask_write),
     .write_data   ({access_wdata[2], access_wdata[0]}),

@@ -2,7 +2,6 @@
 module tmu_ahb_slave (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        in_reset,        // own domain in reset or in its first cycle out
   input  logic        mclk_in_reset,
 
   // AHB-LITE
@@ -84,17 +83,18 @@ module tmu_ahb_slave (
   assign request_write = write_q;
 
   // RESPONSE
+  // hreadyout is high in reset, as AHB-Lite requires of every slave.
   assign error_first = hresp & ~hreadyout;
   assign error_start = (phase_valid & rejected) | (reply_valid & reply_error);
   assign reply_ok = reply_valid & ~reply_error;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      hreadyout <= 1'b0;
+      hreadyout <= 1'b1;
       hresp <= 1'b0;
       hrdata <= '0;
     end else begin
-      hreadyout <= ~new_transfer & (hreadyout | in_reset | reply_ok | error_first);
+      hreadyout <= ~new_transfer & (hreadyout | reply_ok | error_first);
       hresp <= error_start | error_first;
       hrdata <= (reply_ok & ~write_q) ? reply_data : 32'd0;
     end

@@ -42,12 +42,14 @@ module tmu_bridge_hclk (
 
   // MCLK RESET VIEW
   // Two flops against three on the acknowledge path, so the mclk reset is
-  // seen no later than the acknowledge toggle that it clears.
+  // seen no later than the acknowledge toggle that it clears. The view has
+  // no hclk reset, so a transfer in the first cycle after an hclk reset
+  // already sees the mclk side as it is.
   tmu_sync #(
     .RESET_VALUE (1'b1)
   ) u_mclk_reset_sync (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (1'b1),
     .data_in  (mclk_reset_flag),
     .data_out (mclk_in_reset)
   );

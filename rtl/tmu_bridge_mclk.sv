@@ -74,9 +74,16 @@ module tmu_bridge_mclk (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
-      access_start <= 1'b0;
     end else begin
       busy <= start | (busy & ~access_done);
+    end
+  end
+
+  // access_start enables a log read, so it is reset at the clock edge.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      access_start <= 1'b0;
+    end else begin
       access_start <= start;
     end
   end

@@ -60,7 +60,9 @@ module tmu_group_config
   logic [31:0]              read_value;
 
   // REQUEST REGISTER
-  always_ff @(posedge clk or negedge reset_n) begin
+  // Reset at the clock edge, since the request drives the deskew macros'
+  // enables and address.
+  always_ff @(posedge clk) begin
     if (!reset_n) begin
       request_valid <= 1'b0;
       request_write <= 1'b0;

@@ -25,6 +25,7 @@ module tmu_group_run_control
   logic                      drain_limit;
   logic                      drain_end;
   logic [3:0]                start_delay;
+  logic [2:0]                limit_delay;      // drain ended by its time limit, 1 to 3 edges ago
   logic                      busy_delay1;
   logic                      busy_delay2;
 
@@ -44,17 +45,47 @@ module tmu_group_run_control
   assign drain_limit = drain_count == DrainCountBits'(DRAIN_LIMIT - 1);
   assign drain_end = draining & (drain_limit | ((drain_count >= DrainCountBits'(2)) & ~any_pending));
 
-  always_ff @(posedge clk or negedge reset_n) begin
+  // The run state reaches the deskew and pending store macros through idle
+  // and the record valids, so it is reset at the clock edge. An asynchronous
+  // clear could move a macro input inside the macro's hold window.
+  always_ff @(posedge clk) begin
     if (!reset_n) begin
       running <= 1'b0;
       draining <= 1'b0;
-      pending_left <= 1'b0;
-      drain_count <= '0;
     end else begin
       running <= start_sample | (running & ~stop_taken);
       draining <= ~start_sample & (stop_taken | (draining & ~drain_end));
-      pending_left <= ~start_sample & (pending_left | (drain_end & drain_limit & any_pending));
+    end
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      drain_count <= '0;
+    end else begin
       drain_count <= draining ? drain_count + 1'b1 : '0;
+    end
+  end
+
+  // PENDING LEFT
+  // A compare clears its pending bit three edges after it is accepted, so
+  // the pair table is read three edges after a drain ends by its time limit.
+  // By then every compare of the run has cleared its bit, and no record
+  // accepted after the drain sets or clears one.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      limit_delay <= '0;
+    end else if (start_sample) begin
+      limit_delay <= '0;
+    end else begin
+      limit_delay <= {limit_delay[1:0], drain_end & drain_limit};
+    end
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      pending_left <= 1'b0;
+    end else begin
+      pending_left <= ~start_sample & (pending_left | (limit_delay[2] & any_pending));
     end
   end
 
@@ -75,7 +106,9 @@ module tmu_group_run_control
   // IDLE
   // Two more edges after the drain let the last compare of the run update
   // its bin before a configuration write can reach the bins.
-  always_ff @(posedge clk or negedge reset_n) begin
+  // After a drain ended by its time limit, idle also waits for pending_left,
+  // so a status word that reads idle has its final pending_left.
+  always_ff @(posedge clk) begin
     if (!reset_n) begin
       busy_delay1 <= 1'b0;
       busy_delay2 <= 1'b0;
@@ -85,6 +118,6 @@ module tmu_group_run_control
     end
   end
 
-  assign idle = ~(running | draining | busy_delay1 | busy_delay2);
+  assign idle = ~(running | draining | busy_delay1 | busy_delay2 | (|limit_delay));
 
 endmodule

@@ -35,7 +35,8 @@ module tmu_group_stream_in
   end
 
   // INPUT REGISTERS
-  always_ff @(posedge clk or negedge reset_n) begin
+  // Reset at the clock edge, since the valids reach the deskew macros' enables.
+  always_ff @(posedge clk) begin
     if (!reset_n) begin
       drive_accepted <= 1'b0;
       compare_accepted <= 1'b0;

@@ -53,15 +53,24 @@ module tmu_log_writer (
   logic [41:0] entry;
 
   // CAPTURE REGISTER
+  // enable, count and timestamp reach the log macros' inputs, so they are
+  // reset at the clock edge. An asynchronous clear could move a macro input
+  // inside the macro's hold window and corrupt the entry being written.
   assign restart = capture_write & capture_data[0] & ~enable;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      enable <= 1'b0;
+    end else if (capture_write) begin
+      enable <= capture_data[0];
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      enable <= 1'b0;
       group <= 2'd0;
       fails_only <= 1'b0;
     end else if (capture_write) begin
-      enable <= capture_data[0];
       group <= capture_data[2:1];
       fails_only <= capture_data[3];
     end
@@ -81,7 +90,7 @@ module tmu_log_writer (
   assign full_event = log_write & count[8:0] == 9'h1FF;
   assign count_next = restart ? '0 : count + 10'(log_write);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       count <= '0;
     end else begin
@@ -111,7 +120,7 @@ module tmu_log_writer (
   // first entry can be written, so that entries of the previous run written
   // up to then keep their own time base. The value 11 is the distance from
   // the start pin to that first write.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       timestamp_load <= 1'b0;
       timestamp <= '0;

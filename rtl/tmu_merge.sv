@@ -42,8 +42,9 @@ module tmu_merge (
 
   // HEAD
   // At most one FIFO of the four holds an entry at any edge, and an empty
-  // FIFO's head is zero, so a plain OR merges the pair.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // FIFO's head is zero, so a plain OR merges the pair. head_valid is the
+  // log's write enable, so it is reset at the clock edge.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
     end else begin

@@ -215,13 +215,20 @@ module tmu_pair_stage
   assign drive_entry = {drive_record_stage2[VECTOR_MSB:TagLsb], corrected_drive_time, drive_record_stage2[POLARITY_BIT], drive_record_stage2[TSET_MSB:TSET_LSB]};
 
   // PAIR STAGE REGISTERS
-  always_ff @(posedge clk or negedge reset_n) begin
+  // pair_valid is the store's write enable, so it is reset at the clock edge.
+  always_ff @(posedge clk) begin
     if (!reset_n) begin
       pair_valid <= 1'b0;
+    end else begin
+      pair_valid <= drive_valid_stage2;
+    end
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
       result_valid <= 1'b0;
       result_bin_valid <= 1'b0;
     end else begin
-      pair_valid <= drive_valid_stage2;
       result_valid <= compare_matched;
       result_bin_valid <= compare_matched & delay_in_range;
     end

@@ -118,12 +118,6 @@ reason = "asserted asynchronously, released through the two-flop synchroniser u_
 
 [[crossing]]
 scheme = "reset"
-from = ["hrst_n"]
-to = ["u_hclk_reset_sync.stage1_reg", "u_hclk_reset_sync.stage2_reg"]
-reason = "asserted asynchronously, released through the two-flop synchroniser u_hclk_reset_sync"
-
-[[crossing]]
-scheme = "reset"
 from = ["hclk_reset_flag_reg", "mclk_reset_flag_reg"]
 reason = "each domain's reset flag reaches the other domain only through the bridge's reset synchroniser"
 

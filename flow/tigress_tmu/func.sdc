@@ -89,12 +89,15 @@ set_output_delay {*}$hclk_outside -max 2.5 $hclk_scan_out
 set_output_delay {*}$hclk_outside -min 0.0 $hclk_scan_out
 
 # RESETS
-# mrst_n and hrst_n assert asynchronously and are released through the
-# reset synchronisers, in the partitions too, so only their setup side is
-# bounded, by one period of their own clock.
-set_false_path -hold -from [get_ports {mrst_n hrst_n}]
+# mrst_n asserts asynchronously and is released through the reset
+# synchronisers, in the partitions too, so only its setup side is bounded,
+# by one period of mclk. hrst_n is released synchronously to hclk, as
+# AHB-Lite requires, and resets the hclk flops directly, so its recovery and
+# removal are timed at the AHB input budget.
+set_false_path -hold -from [get_ports mrst_n]
 set_max_delay 8.695 -ignore_clock_latency -from [get_ports mrst_n]
-set_max_delay 20.0 -ignore_clock_latency -from [get_ports hrst_n]
+set_input_delay {*}$hclk_outside -max 10.0 [get_ports hrst_n]
+set_input_delay {*}$hclk_outside -min 0.0 [get_ports hrst_n]
 
 # CROSSINGS
 # The bridge and the interrupt cross between the clocks through two-flop
