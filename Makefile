@@ -391,7 +391,7 @@ include formal/formal.mk
 
 # TESTS
 # Every step runs even after a failure, and the last line counts them.
-CI_STEPS := model-tests bench-signoff limit-saturation four-state group-place group-floorplan-faults group-scan-shift group-early top-early top-scan-shift
+CI_STEPS := model-tests bench-signoff limit-saturation four-state group-place group-floorplan-faults group-scan-shift group-early top-early top-scan-shift macro-resets
 SIGNOFF_CI_DIR := build/signoff/ci
 
 .PHONY: test model-tests bench-signoff
@@ -497,7 +497,7 @@ flat-timing: $(SCAN_SHIFT_DIR)/$(TOP).v $(SCAN_SHIFT_DIR)/$(GROUP).v
 # and the project's own checks on the final databases. Every step runs even
 # after a failure.
 SIGNOFF_STEPS := group-signoff group-rules group-topmetal2 top-signoff top-rules top-topmetal2 \
-  final-flat-timing final-scan-shift four-state figures handoff formal limit-saturation
+  final-flat-timing final-scan-shift final-macro-resets four-state figures handoff formal limit-saturation
 final_netlists = SCAN_SHIFT_DIR=build/scan_shift_final GROUP_SHIFT_SOURCE=$(GROUP_DIR)/6_final.odb \
   TOP_SHIFT_SOURCE=$(TOP_DIR)/6_final.odb
 
@@ -511,3 +511,24 @@ final-flat-timing: $(GROUP_DIR)/6_final.odb $(TOP_DIR)/6_final.odb
 
 final-scan-shift: $(GROUP_DIR)/6_final.odb $(TOP_DIR)/6_final.odb
 	$(MAKE) group-scan-shift top-scan-shift $(final_netlists)
+
+# SRAM INPUTS
+# No flop with an asynchronous reset, and no reset port, may reach an SRAM
+# macro input through logic alone, since an asynchronous clear would move
+# the input inside the macro's hold window. CI reads the placed databases,
+# make signoff the final ones.
+.PHONY: macro-resets group-macro-resets top-macro-resets final-macro-resets
+GROUP_RESETS_SOURCE ?= $(GROUP_DIR)/3_place.odb
+TOP_RESETS_SOURCE ?= $(TOP_DIR)/3_place.odb
+MACRO_RESETS_CHECK = $(OPENROAD_PYTHON) -exit scripts/check_macro_resets.py
+
+macro-resets: group-macro-resets top-macro-resets
+
+group-macro-resets: $(GROUP_RESETS_SOURCE)
+	$(GROUP_PIN) $(MACRO_RESETS_CHECK) $< $(GROUP_DIR)/reports/macro_resets.txt mrst_n
+
+top-macro-resets: $(TOP_RESETS_SOURCE)
+	$(TOP_PIN) $(MACRO_RESETS_CHECK) $< $(TOP_DIR)/reports/macro_resets.txt mrst_n hrst_n
+
+final-macro-resets: $(GROUP_DIR)/6_final.odb $(TOP_DIR)/6_final.odb
+	$(MAKE) macro-resets GROUP_RESETS_SOURCE=$(GROUP_DIR)/6_final.odb TOP_RESETS_SOURCE=$(TOP_DIR)/6_final.odb
