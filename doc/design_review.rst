@@ -86,7 +86,9 @@ Revision 1 moves the limits and fail counters into the groups' limit checks
 (see :doc:`specification`, Revision 1). DR-15 to DR-17 were found in the
 revised plan before its RTL. DR-18 to DR-24 were found in the specified
 design, where it departs from the plan in structure, by working cases
-through the specification and the interface.
+through the specification and the interface. DR-25 and DR-26 are faults of
+the RTL against the AHB-Lite reset rules and against the pairing rule that
+a drive is measured, counted missing or left pending, never two of these.
 
 ===== ======== ====================================== ========================================== ==========================================
 ID    Severity Failing case                           Fix                                        Covered by
@@ -132,8 +134,27 @@ DR-22 low      About 3,500 mclk flops on six top      The DR-18 change removes 6
 DR-23 low      No result is ever checked at the FAIL  The interface gives the old run's last     ``access`` (FAIL read at t+8, t+9 and
                clear edge t+9, so the specified count check at t+8, the new run's first at t+10, t+10) and the model tests
                of 1 at that edge cannot be produced.  and a count of 0 after t+9.
-DR-24 low      An asynchronous reset 0.2 to 0.4 ns    None yet. The flops that drive the deskew  Open, listed in the README
-               after a deskew write edge changes the  macros' inputs are to lose their
-               macro's address and data inside its    asynchronous reset at the next partition
-               hold window.                           RTL change.
+DR-24 low      An asynchronous reset 0.2 to 0.4 ns    No flop that drives an SRAM macro input    Flow check scripts/check_macro_resets.py
+               after a deskew write edge changes the  (deskew tables, pending store, log) has an (``make group-macro-resets`` and
+               macro's address and data inside its    asynchronous reset. Those flops, 19 in the ``top-macro-resets``), which traces every
+               hold window.                           partition and 34 at the top, are cleared   macro input back to its flops and finds
+                                                      at the next mclk edge by the synchronised  the 19 and 34 flops on the netlists before
+                                                      reset. The table write boundary of DR-19   the fix and none after
+                                                      moves from A+4 to A+3.
+DR-25 high     An interconnect drives HREADY from its No hclk reset synchroniser. ``hrst_n``     ``hrst`` (HREADY from a default slave, a
+               default slave after ``hrst_n`` rises,  resets the hclk flops directly and is      LIMIT write at the first edge after the
+               and the master writes LIMIT of pin 0   released synchronously to hclk, as         release and later, read back,
+               in the first cycle. The slave, held in AHB-Lite requires, and ``func`` times it   ``ahb_hreadyout`` high at every edge in
+               reset by its synchroniser with         as an AHB input. ``ahb_hreadyout`` is high reset)
+               ``ahb_hreadyout`` low, answers OKAY    in reset. The hclk view of the mclk reset
+               without taking the write, and a later  has no hclk reset.
+               read returns 0xFFFF0000.
+DR-26 medium   A drive of pin 2, vector 5, is pending The pair table is read for                 ``runs`` (compare at u+1024, u+1025 and
+               at ``run_stop`` and its compare is     ``pending_left`` three edges after a drain u+1026, status word 0x4, a drive left
+               accepted at u+1024. The compare is     ends by its limit, after every compare     unmatched, 0xC) and the model tests of the
+               measured, yet the limit end reads the  accepted before the end. ``idle`` rises at same cases and of a request at D+2 and D+3
+               pair table as it stood after u+1023    that edge, one later than after other
+               and sets ``pending_left``, so the      drains, and a run start in between cancels
+               status word reads 0xC and the drive is the decision.
+               counted both ways.
 ===== ======== ====================================== ========================================== ==========================================

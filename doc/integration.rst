@@ -180,15 +180,17 @@ AHB outputs     ``ahb_hreadyout``, ``ahb_hresp``,        hclk             10.0 /
                 ``ahb_hrdata``, ``irq``
 =============== ======================================== ===== ========== =========== ================================
 
-The other inputs carry no budget:
+The resets and test controls are constrained by mode:
 
 ============================= ========================== ==========================
 Ports                         ``func``                   ``shift``
 ============================= ========================== ==========================
 ``mrst_n``                    max delay 8.695 ns, no     max delay 40 ns, no hold
                               hold check                 check
-``hrst_n``                    max delay 20 ns, no hold   max delay 40 ns, no hold
-                              check                      check
+``hrst_n``                    AHB input budget, 10.0 /   max delay 40 ns, no hold
+                              0.0 ns after ``hclk``,     check
+                              recovery and removal
+                              checked
 ``scan_en``, ``test_mode``    held at 0                  held at 1
 ============================= ========================== ==========================
 
@@ -204,10 +206,11 @@ Ports                         ``func``                   ``shift``
 Resets
 ------
 
-Both resets are asynchronous and low active. Each asserts at once and is
-released through a two-flop synchroniser in its own domain (each partition
-has its own for ``mrst_n``). They are independent, and each may be applied
-alone or together with the other.
+Both resets are low active and assert asynchronously. ``mrst_n`` is
+released through a two-flop synchroniser, in the top and in each partition.
+``hrst_n`` resets the hclk registers directly and must be released
+synchronously to ``hclk``, as AHB-Lite requires of HRESETn. The resets are
+independent, and each may be applied alone or together with the other.
 
 ========== ========================== =================== ===============================================
 Reset      Resets                     Shortest low time   After release
@@ -215,26 +218,28 @@ Reset      Resets                     Shortest low time   After release
 ``mrst_n`` every mclk register of the 16 hclk periods     ``drv<g>_ready`` and ``cmp<g>_ready`` rise
            top and every partition    (320 ns, 37 mclk    within three mclk edges, and the bridge takes
                                       periods)            its first access no earlier than the sixth.
-``hrst_n`` every hclk register        16 hclk periods     ``ahb_hreadyout`` rises at the third hclk edge,
-                                      (320 ns)            and the first transfer is taken at the fourth.
+``hrst_n`` every hclk register        16 hclk periods     a transfer whose address phase is sampled at the
+                                      (320 ns)            first hclk edge after the release, or at any
+                                                          later one, is taken.
 ========== ========================== =================== ===============================================
 
-* Both clocks must run during a reset.
-* While the hclk side is in reset, ``ahb_hreadyout``, ``ahb_hresp`` and
-  ``irq`` are low, so the interconnect sees the slave as not ready and no
-  transfer is taken.
+* Both clocks must run during a reset. Outside a reset either clock may
+  stop, and an AHB transfer waits until both run.
+* While ``hrst_n`` is low, ``ahb_hreadyout`` is high and ``ahb_hresp``,
+  ``ahb_hrdata`` and ``irq`` are low. No special HREADY handling is needed,
+  so a standard AHB-Lite interconnect that drives HREADY from its default
+  slave after reset works.
 * While the mclk side is in reset, ``drv<g>_ready`` and ``cmp<g>_ready`` are
   low, and every AHB transfer gets an ERROR response once the hclk side sees
   the reset.
-* ``test_mode`` high bypasses the reset synchronisers for scan.
+* ``test_mode`` high bypasses the mclk reset synchronisers for scan.
 * The SRAM contents (deskew tables, pending store and log) are kept through
-  a reset. After every mclk reset the host must read back or reload the
-  deskew tables. Note that a reset asserted just after an mclk edge that
-  writes a deskew entry can change the macro's address and data inside its
-  hold window, so the reload is needed whatever the reset met.
+  a reset. The flops that drive the macros' inputs are reset at the next
+  mclk edge, so every entry written before an mclk reset reads back as
+  written. A deskew write that an mclk reset ends with an ERROR may or may
+  not have taken effect, so the host must read back or rewrite that entry.
 * The Liberty view gives ``mrst_n`` and ``hrst_n`` recovery and removal
-  checks. The SDCs bound them by one period of their own clock and drop
-  their hold check.
+  checks. The SDC settings of both are in the table under Port budgets.
 
 The minimum length is derived in the specification (Clocks and resets), and
 the behaviour at each edge is given in the interface (Resets).

@@ -64,20 +64,30 @@ so the run as seen at the stream ports is shifted by three edges:
   drain that follows the run. Other compares are accepted and dropped.
 * The drain starts at edge u+3. It ends at the first edge, no earlier than
   u+6, that finds no pending bit set in the pair table, and at the latest at
-  edge u+3+1024. A compare accepted at an edge before the drain ends belongs
-  to the run. If no drive is left pending at ``run_stop``, the drain ends at
-  edge u+6, so compares accepted up to edge u+5 are measured.
-* When the drain ends by its time limit with pending bits still set, the
-  sticky status bit ``pending_left`` of the partition is set. Those drives are
-  not counted as missing edges.
+  edge u+3+1024. A drain that lasts to edge u+1027 ends there by its time
+  limit, even when that edge finds no pending bit. A compare accepted at an
+  edge before the drain ends belongs to the run. If no drive is left
+  pending at ``run_stop``, the drain ends at edge u+6, so compares accepted
+  up to edge u+5 are measured.
+* A compare clears its pending bit three edges after it is accepted, so a
+  drain whose last pending drive is matched by a compare accepted at edge m
+  ends no earlier than edge m+4.
+* When the drain ends by its time limit at edge D, the partition looks at
+  the pair table at edge D+3, by which every compare of the run (accepted
+  up to D-1) has cleared its bit. If a drive of the run is still pending
+  there, the sticky status bit ``pending_left`` is set at that edge. Those
+  drives are not counted as missing edges. A run start sampled by the
+  partition at edge D, D+1 or D+2 cancels the decision.
 
 Every per-run statistic (pending bits, bins, missing-edge and
 unmatched-compare counters, the top's fail counters and the log timestamps)
 starts afresh with the run. The bins are kept instead when the partition's
-``keep_bins`` control bit is set. Each is cleared at the edge at which the run's
-first record reaches it, so a statistic holds exactly the records of its own
-run. The host must read the statistics of a run before it starts the next
-one. A new ``run_start`` during a drain ends the drain at once.
+``keep_bins`` control bit is set. Each is cleared at the edge at which a
+record accepted at t+3 would reach it, whether or not one comes (the pending
+bits and the partition's counters at t+6, the bins at t+7, FAIL at t+9), so
+a statistic holds exactly the records of its own run. The host must read
+the statistics of a run before it starts the next one. A new ``run_start``
+during a drain ends the drain at once.
 
 Pairing
 -------
@@ -131,7 +141,7 @@ Field        Bits    Update by a measurement of delay d
 ============ ======= ============================================
 min          16      min(min, d), cleared to 65535
 max          16      max(max, d), cleared to 0
-sum          40      sum + d, cleared to 0
+sum          40      sum + d modulo 2^40, cleared to 0
 count        24      count + 1, cleared to 0
 overflow     1       set when count reaches 2^24-1, cleared to 0
 ============ ======= ============================================
@@ -241,8 +251,10 @@ A read of word 0 copies the whole bin into a snapshot register in the same
 edge, and words 1 to 3 read that snapshot. So words 0 to 3 read in that
 order always belong together, even while the bin is being updated. The
 snapshot holds the bin as it stood before any update taken at the same edge.
-A write to word w sets those bits of the bin (word 0 sets overflow and
-count) and does not touch the snapshot.
+The partition has one snapshot register for all bins, so words 1 to 3 read
+the bin whose word 0 was read last. It resets to zero. A write to word w
+sets those bits of the bin (word 0 sets overflow and count) and does not
+touch the snapshot.
 
 Status word:
 
@@ -252,9 +264,18 @@ Bit  Name          Meaning
 0    running       the partition's run state
 1    draining      the drain after a run
 2    idle          RW* accesses are accepted
-3    pending_left  sticky, set when a drain ended by its time limit, cleared
-                   at run start
+3    pending_left  sticky, set three edges after a drain ends by its time
+                   limit with a drive of the run still pending, cleared at
+                   run start
 ==== ============= ==========================================================
+
+After a drain that ends by its time limit, ``idle`` rises at the edge that
+decides ``pending_left``, so a status word that reads idle shows the final
+``pending_left``. For example, with one drive of pin 2, vector 5, accepted
+at t+3 and still pending at ``run_stop``, its compare accepted at u+1024,
+u+1025 or u+1026 is measured, and group 0's status word (byte address
+0x1A40) reads 0x4 after the drain. With the drive left unmatched it reads
+0xC.
 
 Control word, reset 0:
 
@@ -277,9 +298,12 @@ partition is idle. The partition, not the top, decides this.
 
 * With the last run over, a request sampled by the partition at edge t+2 or
   earlier is still accepted. One sampled at edge t+3 or later gets an error
-  until the run and its drain are over.
+  until the run and its drain are over. Every RW* write accepted at edge t+2
+  or earlier takes effect as if it were made before ``run_start``.
 * After ``run_stop`` with no drive left pending, the drain ends at edge u+6.
-  A request sampled by the partition at edge u+8 or later is accepted.
+  A request sampled by the partition at the second edge after the drain
+  ends, or at the third after a drain that ends by its time limit, or later,
+  is accepted (u+8 when the drain ends at u+6).
 
 At the top, a window or DESKEW_DATA access that the mclk side takes at edge
 A (see Register access timing) is sampled by the partition at edge A+3.
@@ -299,9 +323,10 @@ Port           Dir   Width Meaning
 mclk           in    1     measurement clock, 115 MHz
 hclk           in    1     AHB clock, 50 MHz, asynchronous to mclk
 mrst_n         in    1     mclk domain reset, asynchronous, low active
-hrst_n         in    1     hclk domain reset, asynchronous, low active
+hrst_n         in    1     hclk domain reset, low active, asynchronous
+                           assertion, released synchronously to hclk
 scan_en        in    1     scan shift enable
-test_mode      in    1     bypasses the reset synchronisers
+test_mode      in    1     bypasses the mclk reset synchronisers
 scan_in        in    35    scan chain inputs
 scan_out       out   35    scan chain outputs
 drv<g>_valid   in    1     group g drive stream, g = 0 to 3
@@ -337,7 +362,10 @@ The slave accepts 32-bit accesses only. A transfer (``ahb_hsel`` high,
 ``ahb_htrans`` NONSEQ or SEQ, ``ahb_hready`` high) with ``ahb_hsize`` other
 than 2, an address not word aligned, an unmapped address, or a write to a
 read-only register gets an ERROR response and changes nothing. IDLE and BUSY
-transfers get a zero-wait OKAY.
+transfers get a zero-wait OKAY. A transfer whose address phase is sampled
+at any hclk edge at which ``hrst_n`` is high, the first edge after its
+release included, is taken like any other, so the interconnect needs no
+special ``ahb_hready`` handling after a reset.
 
 Every register lives in the mclk domain, so each valid transfer crosses the
 clock-domain bridge and ``ahb_hreadyout`` is low in its data phase until the
@@ -392,6 +420,9 @@ Address         Access Register
 0x8000-0x8FFF   RO     capture log, entry i word w at 0x8000 + 8i + 4w
 =============== ====== ====================================================
 
+Bits outside the listed fields of a register or configuration word read as
+zero, and writes to them are ignored.
+
 An access to a group window is passed to that partition's configuration bus
 and answered with its ``cfg_error`` and ``cfg_rdata``. The reset order
 keeps every request away from a partition in reset (see Resets), so
@@ -420,9 +451,7 @@ Bits   Name         Meaning
 19:16  reserved     read as zero
 ====== ============ ==========================================================
 
-Every other bit of STATUS reads as zero. Bits 19:16 held FIFO overflow
-flags in the first build. They are reserved because no result can find its
-FIFO occupied (see Capture log).
+Every other bit of STATUS reads as zero.
 
 IRQ_STATUS and IRQ_MASK have one bit for each event. A status bit is set by
 its event and cleared by writing 1 to it.
@@ -437,8 +466,9 @@ Bit  Name         Event
 ==== ============ ============================================================
 
 A bit whose event comes at the edge of a write that clears it stays set.
-``irq`` is high while any bit of IRQ_STATUS AND IRQ_MASK is set. It is an
-hclk flop and follows the register within four hclk cycles.
+``irq`` is an hclk flop, high while any bit of IRQ_STATUS AND IRQ_MASK is
+set. It changes at the third or fourth hclk edge after the mclk edge that
+follows a change of IRQ_STATUS AND IRQ_MASK, or after ``mrst_n`` falls.
 
 LIMIT of pin p, reset 0xFFFF0000: bits 31:16 high, bits 15:0 low. A result
 fails when its range flag is set, or delay < low, or delay > high. The
@@ -545,13 +575,16 @@ e+8  log write
 Resets
 ------
 
-Each domain has its own reset. ``mrst_n`` resets every mclk register of the
-top and every partition, and ``hrst_n`` every hclk register. Each asserts
-asynchronously and is released through a two-flop synchroniser in its own
-domain (each partition has its own). With ``test_mode`` high the
-synchronisers are bypassed. SRAM contents (deskew tables, pending store data
-and the log) are kept through a reset. The bin map, limits and registers
-take their reset values.
+Each domain has its own reset, low active and asserted asynchronously.
+``mrst_n`` resets every mclk register of the top and every partition. It is
+released through a two-flop synchroniser in the top and in each partition,
+which ``test_mode`` high bypasses. ``hrst_n`` resets every hclk register
+directly and must be released synchronously to ``hclk``, as AHB-Lite
+requires of HRESETn. The flops that drive SRAM macro inputs are reset at the
+next mclk edge instead, so an mclk reset never changes a macro input between
+clock edges. SRAM contents (deskew tables, pending store data and the log)
+are kept through a reset, and every entry written before an mclk reset reads
+back as written. The bin map, limits and registers take their reset values.
 
 A reset of the mclk domain alone:
 
@@ -563,23 +596,22 @@ A reset of the mclk domain alone:
   reset, and ends a transfer that is waiting for the mclk side with an
   ERROR. No write is ever performed twice or at another address.
 
-A deskew table keeps its contents through the reset, so a table write that
-meets an mclk reset needs care. A window or DESKEW_DATA write taken by the
-mclk side at edge A reaches the table's macro at edge A+4. An mclk reset
-asserted before edge A+4 leaves the entry unchanged, and one asserted at
-edge A+4 or later leaves it written. The transfer ends with an ERROR in both
-cases when the reset comes before the answer leaves the mclk side at edge
-A+9, and DESKEW_ADDR is reset. A window write to a bin, the bin map or the
-control word reaches its register at edge A+5, which the reset clears in
-any case. After an mclk reset the host must read back or reload the deskew
-tables.
+A table write that meets an mclk reset needs care. A window or DESKEW_DATA
+write taken by the mclk side at edge A is sampled by the partition at edge
+A+3 and reaches the table's macro at edge A+4. An mclk reset asserted before
+edge A+3 leaves the entry unchanged, and one asserted after edge A+3 leaves
+it written. The transfer ends with an ERROR in both cases when the reset
+comes before the answer leaves the mclk side at edge A+9, and DESKEW_ADDR is
+reset. A window write to a bin, the bin map or the control word reaches its
+register at edge A+5, which the reset clears in any case. The host must
+read back or rewrite the entry of a deskew write that an mclk reset ended
+with an ERROR.
 
 A reset of the hclk domain alone:
 
 * leaves the run, the statistics and every mclk register alone;
-* holds ``ahb_hreadyout`` low and ``ahb_hresp`` and ``irq`` low while the
-  slave is in reset, so no transfer is taken until the slave is out of
-  reset;
+* holds ``ahb_hreadyout`` high and ``ahb_hresp``, ``ahb_hrdata`` and
+  ``irq`` low while ``hrst_n`` is low;
 * drops a transfer in progress. A write that had reached the mclk side takes
   effect, one that had not does not, and no access is performed twice or at
   another address.
@@ -588,28 +620,28 @@ Each side of the bridge sees the other side's reset through a synchroniser
 of its own, so no register of one domain is cleared asynchronously by the
 other domain's reset. While a side sees the other in reset, it takes no
 request and keeps its handshake toggles equal to the other side's reset
-values.
+values. The hclk side's synchroniser is not reset by ``hrst_n``, so a
+transfer taken right after an hclk reset sees the mclk side as it is. It
+gets an ERROR only while the mclk side is in reset.
 
 The minimum length of each reset is 16 hclk periods (320 ns, which is 37
 mclk periods), for both ``mrst_n`` and ``hrst_n``, alone or together. It
 covers the other side's synchroniser (three cycles of its clock), the
-longest mclk access (ten mclk cycles, a window access) and the own
-synchroniser's release, with margin. Both clocks must run during a reset.
-
-The first AHB transfer after ``hrst_n`` rises is taken at the first edge at
-which ``ahb_hreadyout`` is high. ``ahb_hreadyout`` rises at the third hclk
-edge after the rise, once the slave's reset synchroniser has released it, so
-the first transfer is taken at the fourth edge. The first stream record
-after ``mrst_n`` rises is taken at the first edge at which ready is high.
+longest mclk access (ten mclk cycles, a window access) and the release of
+the mclk reset synchroniser, with margin. Both clocks must run during a
+reset. Outside a reset either clock may stop, and an AHB transfer waits
+until both run.
 
 ``mrst_n`` resets the top and every partition together, and nothing else
 lowers ``drv<g>_ready``. Let r be the first mclk edge after ``mrst_n``
-rises. Every partition's ``drv_ready`` is high by edge r+3, while the
-bridge's mclk side, which must first see its own release and then a request
-toggle through its synchroniser, takes its first access at edge A = r+6 at
-the earliest. That access reaches the partition's ``cfg_req`` at edge A+2.
-So ``cfg_req`` is never high while ``drv_ready`` of its partition is low,
-and no request reaches a partition in reset.
+rises. Every partition's ``drv_ready`` is high by edge r+3, and the first
+stream record is taken at the first edge at which ready is high. A pulse on
+``run_start`` or ``run_stop`` before edge r+3 may be ignored. The bridge's
+mclk side, which must first see its own release and then a request toggle
+through its synchroniser, takes its first access at edge A = r+6 at the
+earliest. That access reaches the partition's ``cfg_req`` at edge A+2. So
+``cfg_req`` is never high while ``drv_ready`` of its partition is low, and
+no request reaches a partition in reset.
 
 Requests that meet
 ------------------
@@ -661,7 +693,7 @@ results taken at F-1 and F, log full never written
 at F
 log read after enable is cleared     answered, every entry already written
 mclk reset during a window or        ERROR, entry written when the reset comes
-DESKEW_DATA write                    at A+4 or later, unchanged before
+DESKEW_DATA write                    after A+3, unchanged when it comes before
 reset of one domain during a bridge  see Resets
 transfer
 run_start and run_stop at one edge   run_stop ignored

@@ -356,13 +356,38 @@ taking requests and keeps its toggles equal to the reset values, and no
 register of one domain is ever cleared asynchronously by the other domain's
 reset.
 
+Only ``mrst_n`` has reset synchronisers, ``u_mclk_reset_sync`` in the top
+and one in each partition, which ``test_mode`` bypasses. AHB-Lite releases
+HRESETn synchronously to HCLK and expects a transfer to be taken in the
+first cycle after the release, so ``hrst_n`` resets the hclk flops directly
+and the ``func`` SDC times it as an AHB input. The hclk side's synchroniser
+of the mclk reset flag has no reset. A transfer in the first cycle after an
+hclk reset therefore sees the mclk side as it is.
+
+No flop with an asynchronous reset drives an SRAM macro input, because an
+asynchronous clear just after a clock edge would move the macro's address,
+data or enable inside its hold window. These flops are cleared at the next
+mclk edge by the synchronised reset instead:
+
+* in the partition, the configuration request register, the stream inputs'
+  record-accepted flags, the pair stage's store write enable and the run
+  state (running, draining and the flops that delay idle);
+* at the top, the log writer's capture enable, entry count and timestamp,
+  the merge stages' head valid and the bridge's ``access_start``.
+
+The flow check ``scripts/check_macro_resets.py`` (make targets
+``group-macro-resets`` and ``top-macro-resets``) traces every macro input
+back through combinational cells. It fails on a flop with a live
+asynchronous reset or set, on a reset port and on an untraced partition
+output.
+
 The minimum reset length of 16 hclk periods (320 ns) is derived from the
 slowest chain that a reset must clear: the far side's synchroniser (3 hclk
 periods, 60 ns), the longest mclk access already taken by the mclk side
 (10 mclk periods, 87 ns, a window access), the request toggle being held at
 its reset value for the far side's three flops (3 hclk periods, 60 ns) and
-the own synchroniser's release (2 periods of the own clock). That is
-247 ns, and 320 ns leaves margin for a metastable stage in each
+the release of the mclk reset synchroniser (2 mclk periods, 17 ns). That is
+224 ns, and 320 ns leaves margin for a metastable stage in each
 synchroniser.
 
 Scan is full. Each chain holds one clock domain and at most about 500 flops.
@@ -419,8 +444,10 @@ test.
 
 Revision 1 changed the top's RTL after the freeze, for the reasons in the
 run records r06 (the north strip that global routing needed) and r07 (the
-slow-corner setup miss on the register file's read paths). The partition's
-RTL is unchanged.
+slow-corner setup miss on the register file's read paths). It left the
+partition's RTL unchanged. The fixes of DR-24 to DR-26 (see
+:doc:`design_review`) change the reset logic of both levels and the
+partition's drain control.
 
 Floorplan
 ---------

@@ -44,6 +44,12 @@ PAIR_TABLE_LAG = 4
 # gives the first accepted request at u+8.
 IDLE_GUARD = 2
 
+# A compare clears its pending bit three edges after it is accepted, so
+# pending_left after a drain that ends by its time limit at edge D is read
+# from the pair table at D+3. idle waits for it, which puts the first
+# accepted request at D+3 instead of D+2.
+PENDING_LEFT_LAG = 3
+
 # REGISTER ACCESS TIMING
 # Edges from the edge A that takes a transfer on the mclk side to its answer.
 LOCAL_ACCESS = 1
@@ -356,6 +362,7 @@ class TmuPartition:
         self.draining = False
         self.drain_start = None
         self.pending_left = False
+        self.limit_end = None
 
         self.busy_history = deque([False] * IDLE_GUARD, maxlen=IDLE_GUARD)
         self.pending_history = deque([0] * PAIR_TABLE_LAG, maxlen=PAIR_TABLE_LAG)
@@ -379,6 +386,7 @@ class TmuPartition:
         result = self._retire(edge)
 
         self.busy_history.append(self.run_on or self.draining)
+        self._decide_pending_left(edge)
         self._advance_run(bool(run_start), bool(run_stop), edge)
         return result
 
@@ -439,6 +447,15 @@ class TmuPartition:
             self.bins[index].fold(result.delay)
 
     # RUN CONTROL
+    def _decide_pending_left(self, edge):
+        # The state after this step is what edge+1 sees, so the decision
+        # at D+3 is taken here at D+2. Records after the drain leave the
+        # pending bits alone.
+        if self.limit_end is None or edge < self.limit_end + PENDING_LEFT_LAG - 1:
+            return
+        self.limit_end = None
+        self.pending_left = self.pending_count > 0
+
     def _advance_run(self, run_start, run_stop, edge):
         next_edge = edge + 1
         if run_start:
@@ -446,6 +463,7 @@ class TmuPartition:
             self.draining = False
             self.drain_start = None
             self.pending_left = False
+            self.limit_end = None
             self.pending = [False] * SLOTS
             self.pending_count = 0
             self._schedule(next_edge + RESULT_LATENCY, ("clear", None))
@@ -454,16 +472,19 @@ class TmuPartition:
             self.draining = True
             self.drain_start = next_edge
         elif self.draining:
+            # A drain that lasts to its limit ends by the limit, even when
+            # the pending check at that edge finds nothing.
             seen_pending = self.pending_history[0]
-            if next_edge >= self.drain_start + DRAIN_MIN and seen_pending == 0:
+            if next_edge >= self.drain_start + DRAIN_LIMIT:
                 self.draining = False
-            elif next_edge >= self.drain_start + DRAIN_LIMIT:
+                self.limit_end = next_edge
+            elif next_edge >= self.drain_start + DRAIN_MIN and seen_pending == 0:
                 self.draining = False
-                self.pending_left = True
 
     @property
     def idle(self):
-        return not (self.run_on or self.draining or any(self.busy_history))
+        return not (self.run_on or self.draining or any(self.busy_history)
+                    or self.limit_end is not None)
 
     @property
     def status(self):

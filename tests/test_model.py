@@ -9,9 +9,9 @@ ROOT = Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT))
 
 from model.tmu_model import (  # noqa: E402
-    COUNT_MAX, DELAY_MAX, DRAIN_LIMIT, FAIL_MAX, LIMIT_RESET, LOG_ENTRIES, LOG_LATENCY, TIME_MASK,
-    TMU_BINS, Bin, CaptureLog, GroupStatus, LogEntry, Record, Result, TmuPartition, TmuTop,
-    access_cycles, acting_offset, pack_record, unpack_record,
+    COUNT_MAX, DELAY_MAX, DRAIN_LIMIT, FAIL_MAX, LIMIT_RESET, LOG_ENTRIES, LOG_LATENCY,
+    PENDING_LEFT_LAG, TIME_MASK, TMU_BINS, Bin, CaptureLog, GroupStatus, LogEntry, Record, Result,
+    TmuPartition, TmuTop, access_cycles, acting_offset, pack_record, unpack_record,
 )
 
 CASES = ROOT / "tests" / "cases"
@@ -1088,15 +1088,20 @@ def test_drain_limit_sets_pending_left():
     bench.starts.add(start)
     bench.stops.add(stop)
     bench.drive(5, Record.timed(0, pin=1, vector=33))
+    drain_end = stop + 3 + DRAIN_LIMIT
     statuses = {}
-    for edge in (stop + 3 + DRAIN_LIMIT - 1, stop + 3 + DRAIN_LIMIT):
+    for edge in range(drain_end - 1, drain_end + 4):
         bench.at(edge, lambda top: statuses.setdefault(
             top.edge + 1, GroupStatus.from_word(top.ahb_read(window(0, 0x290))[1])))
-    bench.run_to(stop + 3 + DRAIN_LIMIT + 10)
+    bench.run_to(drain_end + 10)
 
-    assert statuses[stop + 3 + DRAIN_LIMIT - 1].draining
-    ended = statuses[stop + 3 + DRAIN_LIMIT]
-    assert not ended.draining and ended.pending_left and not ended.idle
+    assert statuses[drain_end - 1].draining
+    ended = statuses[drain_end]
+    assert not ended.draining and not ended.pending_left and not ended.idle
+
+    # pending_left and idle rise together, three edges after the drain
+    assert not statuses[drain_end + 2].pending_left and not statuses[drain_end + 2].idle
+    assert statuses[drain_end + 3].pending_left and statuses[drain_end + 3].idle
     assert bench.group_status().idle and bench.group_status().pending_left
     assert bench.missing(1) == 0
 
@@ -1110,6 +1115,76 @@ def test_drain_limit_sets_pending_left():
     bench.run_to(second + 20)
     assert bench.missing(1) == 0
     assert [result.delay for _, _, result in bench.results] == [40]
+
+
+def limit_drain_bench(compare_lag=None, start=0, stop=10):
+    """Drive of pin 2 vector 5 at t+3, pending at run_stop, its compare
+    accepted compare_lag edges after u, or never."""
+    bench = Bench()
+    bench.starts.add(start)
+    bench.stops.add(stop)
+    drive, compare = pair(5, drive_time=3000, delay=321, pin=2)
+    bench.drive(start + 3, drive)
+    if compare_lag is not None:
+        bench.compare(stop + compare_lag, compare)
+    return bench, stop + 3 + DRAIN_LIMIT
+
+
+@pytest.mark.parametrize("compare_lag, word", [
+    (1023, 0x4), (1024, 0x4), (1025, 0x4), (1026, 0x4), (1027, 0xC), (None, 0xC),
+])
+def test_pending_left_after_compares_of_the_drain(compare_lag, word):
+    bench, drain_end = limit_drain_bench(compare_lag)
+    bench.run_to(drain_end + 20)
+    measured = compare_lag is not None and compare_lag <= 1026
+
+    assert bench.read(window(0, 0x290)) == word
+    assert [result.delay for _, _, result in bench.results] == ([321] if measured else [])
+    assert bench.bin(4)["count"] == int(measured)
+    assert bench.missing(2) == 0
+    assert bench.unmatched(2) == 0
+
+
+@pytest.mark.parametrize("compare_lag", [1023, None])
+@pytest.mark.parametrize("sample_offset", range(0, 6))
+def test_table_access_after_time_limit_drain(compare_lag, sample_offset):
+    """The drain ends at its limit D whether or not the last check finds a
+    pending bit, and RW* requests wait until D+3."""
+    bench, drain_end = limit_drain_bench(compare_lag)
+    sample_edge = drain_end + sample_offset
+    outcome = {}
+
+    def write_new(top):
+        ok, _ = top.ahb_write(window(0, 0x100), NEW_DESKEW)
+        status = GroupStatus.from_word(top.ahb_read(window(0, 0x290))[1])
+        outcome.update(ok=ok, status=status)
+
+    bench.at(sample_edge, write_new)
+    bench.run_to(drain_end + 10)
+
+    accepted = sample_offset >= PENDING_LEFT_LAG
+    assert outcome["ok"] == accepted
+    assert outcome["status"].idle == accepted
+    assert outcome["status"].pending_left == (accepted and compare_lag is None)
+    assert bench.read(window(0, 0x100)) == (NEW_DESKEW if accepted else OLD_DESKEW)
+
+
+@pytest.mark.parametrize("start_offset", [0, 1, 2])
+def test_run_start_cancels_pending_left(start_offset):
+    """A run start sampled by the partition at D, D+1 or D+2 leaves
+    pending_left clear."""
+    bench, drain_end = limit_drain_bench()
+    restart = drain_end + start_offset - 2
+    bench.starts.add(restart)
+    statuses = {}
+    for edge in range(drain_end - 1, drain_end + 8):
+        bench.at(edge, lambda top: statuses.setdefault(
+            top.edge + 1, GroupStatus.from_word(top.ahb_read(window(0, 0x290))[1])))
+    bench.run_to(drain_end + 8)
+
+    assert not any(status.pending_left for status in statuses.values())
+    assert statuses[restart + 3].running
+    assert bench.missing(2) == 0
 
 
 def test_run_start_during_drain():
