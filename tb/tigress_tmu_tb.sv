@@ -107,6 +107,13 @@ module tigress_tmu_tb;
     forced_held <= forced_line;
   end
 
+  // INTERCONNECT
+  // ahb_hready follows this slave only in the data phase of a transfer that
+  // selected it, and the default slave, which is always ready, otherwise.
+  // The select register is reset by hrst_n like the rest of the bus, so
+  // ahb_hready is high in reset and in the first cycle after it.
+  logic data_select = 1'b0;
+
   // DUT OUTPUTS
   wire [34:0] scan_out;
   wire [3:0] drv_ready;
@@ -115,7 +122,12 @@ module tigress_tmu_tb;
   wire hresp;
   wire [31:0] hrdata;
   wire irq;
-  wire hready = override_held ? forced_held : hreadyout;
+  wire hready = override_held ? forced_held : (data_select ? hreadyout : 1'b1);
+
+  always @(posedge hclk_line or negedge hrst_n) begin
+    if (!hrst_n) data_select <= 1'b0;
+    else if (hready) data_select <= ahb_hsel;
+  end
 
   always @(drv_ready) for (int g = 0; g < 4; g++) port.drv_ready[g] = drv_ready[g];
   always @(cmp_ready) for (int g = 0; g < 4; g++) port.cmp_ready[g] = cmp_ready[g];

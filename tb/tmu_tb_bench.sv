@@ -135,6 +135,8 @@ class tmu_bench;
   logic [10:0] deskew_addr_model = 11'd0;
   int drain_low [GROUPS];
   int drain_high [GROUPS];
+  int idle_low [GROUPS];              // first edge of RW* access after the drain
+  int idle_high [GROUPS];
 
   task model_reset_mclk();
     for (int g = 0; g < GROUPS; g++) begin
@@ -312,7 +314,9 @@ class tmu_bench;
     bus_idle_drive();
   endtask
 
-  task bus_execute();
+  // With at_edge set, the caller is at a falling hclk edge, and the first
+  // address phase is driven there rather than at the next one.
+  task bus_execute(bit at_edge = 1'b0);
     int issue = 0;
     int active = -1;
     int waited = 0;
@@ -320,7 +324,8 @@ class tmu_bench;
     bit resp_now;
     logic [31:0] rdata_now;
     while (issue < bus.size() || active >= 0) begin
-      @(negedge port.hclk);
+      if (!at_edge) @(negedge port.hclk);
+      at_edge = 1'b0;
       if (port.hrst_n !== 1'b1) begin
         bus_abort();
         return;
@@ -438,9 +443,6 @@ class tmu_bench;
   // AHB MONITOR
   bit trace = 1'b0;
   bit monitor_on = 1'b0;
-  // hreadyout rises at the third hclk edge after hrst_n, so the first
-  // transfer is taken at the fourth.
-  int hreadyout_release_edges = 4;
   int irq_expect = -1;
 
   task ahb_monitor();
@@ -448,7 +450,6 @@ class tmu_bench;
     bit data_write = 1'b0;
     bit error_first = 1'b0;
     int waits = 0;
-    int since_release;
     bit sel;
     logic [1:0] trans;
     bit write;
@@ -457,7 +458,6 @@ class tmu_bench;
     bit resp;
     logic [31:0] rdata;
     bit irq_now;
-    int last_low_edge = 0;
     forever begin
       @(negedge port.hclk);
       #(1.5);
@@ -475,16 +475,20 @@ class tmu_bench;
       rdata = port.ahb_hrdata;
       irq_now = port.irq;
       if (port.hrst_n !== 1'b1) begin
-        if (ready_out !== 1'b0 || resp !== 1'b0 || irq_now !== 1'b0) fail($sformatf("slave in hclk reset drives hreadyout %b hresp %b irq %b", ready_out, resp, irq_now));
+        // A reset asserted in this very time step has not yet acted on the
+        // outputs, so they are read again a little later.
+        #(0.1);
+        ready_out = port.ahb_hreadyout;
+        resp = port.ahb_hresp;
+        rdata = port.ahb_hrdata;
+        irq_now = port.irq;
+        if (ready_out !== 1'b1 || resp !== 1'b0 || irq_now !== 1'b0) fail($sformatf("slave in hclk reset drives hreadyout %b hresp %b irq %b", ready_out, resp, irq_now));
         if (rdata !== 32'd0) fail($sformatf("hrdata %h during hclk reset", rdata));
         in_data = 1'b0;
         error_first = 1'b0;
         waits = 0;
-        last_low_edge = hclk_edge;
         continue;
       end
-      // A release in this very time step may not have reached the tracker.
-      since_release = (hrst_release_edge < last_low_edge) ? 1 : hclk_edge + 1 - hrst_release_edge;
       if (^{ready_out, resp, rdata, irq_now} === 1'bx) fail("AHB slave outputs unknown");
       if (irq_expect >= 0 && irq_now !== irq_expect[0]) fail($sformatf("irq is %b, expected %0d", irq_now, irq_expect));
       if (in_data) begin
@@ -502,8 +506,7 @@ class tmu_bench;
       end else begin
         if (resp) fail("hresp high outside a data phase");
         if (rdata !== 32'd0) fail($sformatf("hrdata %h outside a data phase", rdata));
-        if (!ready_out && since_release >= hreadyout_release_edges) fail($sformatf("hreadyout low with no transfer in its data phase (%0d hclk edges after reset)", since_release));
-        if (ready_out && since_release < hreadyout_release_edges && !port.test_mode) fail($sformatf("hreadyout high %0d hclk edges after reset, before its synchroniser released it", since_release));
+        if (!ready_out) fail($sformatf("hreadyout low with no transfer in its data phase (%0d hclk edges after the hclk reset)", hclk_edge - hrst_release_edge));
         error_first = 1'b0;
       end
       if (bus_ready) begin
@@ -567,9 +570,10 @@ class tmu_bench;
     port.mrst_n = 1'b1;
   endtask
 
+  // hrst_n is released at a falling hclk edge, where the master changes the
+  // other AHB inputs.
   task release_hclk_reset();
     @(negedge port.hclk);
-    #(1.0);
     port.hrst_n = 1'b1;
   endtask
 
@@ -794,6 +798,8 @@ class tmu_bench;
       foreach (accepted[i]) if (accepted[i].group == g && accepted[i].edge_number >= t + 3) events.push_back(accepted[i]);
       drain_low[g] = NEVER;
       drain_high[g] = -NEVER;
+      idle_low[g] = NEVER;
+      idle_high[g] = -NEVER;
       for (int l = 0; l < 2; l++) begin
         model[g].problem = "";
         model[g].bin_set = kept;
@@ -801,6 +807,8 @@ class tmu_bench;
         if (model[g].problem != "") fail(model[g].problem);
         if (model[g].drain_end < drain_low[g]) drain_low[g] = model[g].drain_end;
         if (model[g].drain_end > drain_high[g]) drain_high[g] = model[g].drain_end;
+        if (model[g].idle_from < idle_low[g]) idle_low[g] = model[g].idle_from;
+        if (model[g].idle_from > idle_high[g]) idle_high[g] = model[g].idle_from;
         if (l == 0) first_digest = model[g].digest();
         else if (model[g].digest() != first_digest) fail($sformatf("bench schedule of group %0d depends on the drain check lag", g));
       end
@@ -1409,13 +1417,13 @@ class tmu_bench;
     settle_run(t, u);
 
     // OUTCOME
-    if (at_start ? (high <= t + 2 || low >= t + 3) : (high < drain_low[group] + 2 || low >= drain_high[group] + 2)) table_strict++;
+    if (at_start ? (high <= t + 2 || low >= t + 3) : (high < idle_low[group] || low >= idle_high[group])) table_strict++;
     if (at_start) begin
       if (!x.error && low > t + 2) fail($sformatf("table access sampled by the partition at mclk edges %0d to %0d got OKAY, run started at %0d", low, high, t));
       if (x.error && high <= t + 2) fail($sformatf("table access sampled by the partition at mclk edges %0d to %0d got ERROR before the run at %0d", low, high, t));
     end else begin
-      if (!x.error && high < drain_low[group] + 2) fail($sformatf("table access sampled by the partition at mclk edges %0d to %0d got OKAY, drain ended at %0d", low, high, drain_low[group]));
-      if (x.error && low >= drain_high[group] + 2) fail($sformatf("table access sampled by the partition at mclk edges %0d to %0d got ERROR, drain ended at %0d", low, high, drain_high[group]));
+      if (!x.error && high < idle_low[group]) fail($sformatf("table access sampled by the partition at mclk edges %0d to %0d got OKAY, drain ended at %0d", low, high, drain_low[group]));
+      if (x.error && low >= idle_high[group]) fail($sformatf("table access sampled by the partition at mclk edges %0d to %0d got ERROR, drain ended at %0d", low, high, drain_high[group]));
     end
     if (!writing && !x.error && x.rdata !== old_value) fail($sformatf("table read got %h, entry holds %h", x.rdata, old_value));
     if (writing && !x.error && !at_start) begin
@@ -1833,9 +1841,9 @@ class tmu_bench;
   endtask
 
   // DESKEW_DATA write met by an mclk reset asserted between edges
-  // A+reset_after and A+reset_after+1. The write reaches the table at A+4,
-  // so the entry is written when reset_after is 4 or more. The transfer
-  // ends with an ERROR and DESKEW_ADDR takes its reset value.
+  // A+reset_after and A+reset_after+1. The partition samples the write at
+  // A+3, so the entry is written when reset_after is 3 or more. The
+  // transfer ends with an ERROR and DESKEW_ADDR takes its reset value.
   task deskew_write_at_reset(int phase, int reset_after);
     int group = rng.below(GROUPS);
     int compare_table = rng.below(2);
@@ -1863,10 +1871,69 @@ class tmu_bench;
     wait_hclk(8);
     model_reset_mclk();
     settle_irq();
-    note_deskew(group, compare_table, index, (reset_after >= 4) ? new_value : old_value);
+    note_deskew(group, compare_table, index, (reset_after >= GROUP_SAMPLED) ? new_value : old_value);
     read_expect(table_address(group, compare_table, index), model_deskew(group, compare_table, index),
                 $sformatf("deskew entry after a DESKEW_DATA write met by an mclk reset after edge A+%0d", reset_after));
     read_expect(ADDR_DESKEW_ADDR, 32'd0, "DESKEW_ADDR after an mclk reset");
+  endtask
+
+  // A table write sampled by the partition at D+after, where the drain
+  // ends at D, either by its time limit with a drive left pending or at u+6
+  // with nothing pending. The partition takes RW* accesses again from D+3
+  // after the time limit and from D+2 otherwise.
+  task idle_after_drain(bit by_limit, int after);
+    int group = rng.below(GROUPS);
+    int compare_table = rng.below(2);
+    int index = rng.below(TABLE_ENTRIES);
+    int pin = rng.below(PINS);
+    int tsets [$] = '{access_tsets[0], access_tsets[1]};
+    bit loader = rng.chance(50);
+    bit accepted = after >= (by_limit ? 3 : 2);
+    string how = by_limit ? "by its time limit" : "with nothing pending";
+    int sampled;
+    int drain_end;
+    int t;
+    int u;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [15:0] vector = 16'(rng.word());
+    logic [37:0] drive_time = random_time();
+    slot_t slot;
+    xfer_t x;
+    ensure_deskew(group, compare_table, index);
+    old_value = model_deskew(group, compare_table, index);
+    new_value = old_value ^ (rng.word() | 32'd1);
+    if (loader) begin
+      deskew_addr_model = {2'(group), 1'(compare_table), 8'(index)};
+      write_word(ADDR_DESKEW_ADDR, {21'd0, deskew_addr_model});
+    end
+
+    // RUN
+    next_slot(-1, by_limit ? 1120 : 80, slot);
+    sampled = slot.a + GROUP_SAMPLED;
+    drain_end = sampled - after;
+    u = drain_end - (by_limit ? 3 + DRAIN_LIMIT : 6);
+    t = u - 24;
+    plan_start(t);
+    prune_accepted(t - 64);
+    if (by_limit) plan_pair(group, t + 3, -1, (pin + 1) % PINS, rng.below(2), tsets[rng.below(2)], 0, tsets[0], vector + 16'h8000, drive_time, 0);
+    plan_pin_pairs(group, pin, t + 5, u - 4, tsets, vector, drive_time);
+    plan_stop(u);
+    slot_access(slot, make_xfer(1'b1, loader ? ADDR_DESKEW_DATA : table_address(group, compare_table, index), new_value), x);
+    settle_run(t, u);
+    if (drain_low[group] != drain_end || drain_high[group] != drain_end || model[group].limit_end != by_limit)
+      fail($sformatf("bench: drain modelled to end at %0d..%0d, planned at %0d %s", drain_low[group], drain_high[group], drain_end, how));
+
+    // OUTCOME
+    if (x.error == accepted)
+      fail($sformatf("table write sampled by group %0d at D+%0d, after a drain ended %s at D = %0d, got %s", group, after, how, drain_end, x.error ? "ERROR" : "OKAY"));
+    if (accepted) begin
+      note_deskew(group, compare_table, index, new_value);
+      if (loader) deskew_addr_model[7:0] = deskew_addr_model[7:0] + 8'd1;
+    end
+    read_expect(table_address(group, compare_table, index), model_deskew(group, compare_table, index), $sformatf("table entry after a write at D+%0d", after));
+    read_expect(ADDR_DESKEW_ADDR, {21'd0, deskew_addr_model}, $sformatf("DESKEW_ADDR after a write at D+%0d", after));
+    check_group(group, 1'b0);
   endtask
 
   // Answer times of the log, LIMIT and a partition in every phase, and of
@@ -1992,13 +2059,19 @@ class tmu_bench;
     check_answer_path();
     check_fails();
 
+    // RW* ACCESS AFTER A DRAIN
+    idle_after_drain(1'b1, 2);
+    idle_after_drain(1'b1, 3);
+    idle_after_drain(1'b0, 1);
+    idle_after_drain(1'b0, 2);
+
     // MCLK RESET DURING A TABLE WRITE
     // The reset may move the bridge's handshake, so the phase is found again
     // before the second write.
-    deskew_write_at_reset(0, 3);
+    deskew_write_at_reset(0, GROUP_SAMPLED - 1);
     phase_known[0] = 1'b0;
     anchor_phase(0);
-    deskew_write_at_reset(0, 4);
+    deskew_write_at_reset(0, GROUP_SAMPLED);
     check_fails();
   endtask
 
@@ -2276,6 +2349,8 @@ class tmu_bench;
   // `cycle` of a transfer (0 is its address phase, then its data phase
   // cycles). With the mclk reset alone a second transfer is made while the
   // reset is seen on the hclk side, and it must end with an immediate ERROR.
+  // Both resets are released at the falling hclk edge that follows the
+  // minimum length, so the task returns at that edge.
   task reset_in_transfer(bit mclk_side, bit hclk_side, int cycle, xfer_t request, output xfer_t result, output xfer_t during);
     realtime phase = 1.0 + rng.below(1800) / 100.0;
     xfer_t probe;
@@ -2308,6 +2383,7 @@ class tmu_bench;
         reset_pulse_started = 1'b1;
         if (mclk_side) plan_filler(mclk_edge + 2, mclk_edge + 2 + 37 + 24);
         #(RESET_NS);
+        @(negedge port.hclk);
         if (mclk_side) port.mrst_n = 1'b1;
         if (hclk_side) port.hrst_n = 1'b1;
       end
@@ -2458,6 +2534,10 @@ class tmu_bench;
     int pins [$];
     int t;
     int u;
+    int reset_edge;
+    int written;
+    accepted_t events [$];
+    result_t result;
     logic [15:0] vector;
     logic [37:0] drive_time;
     for (int g = 0; g < GROUPS; g++) load_deskew(g, tsets, 5000);
@@ -2492,6 +2572,7 @@ class tmu_bench;
     wait_until_edge(t + rng.between(40, 200));
     #(rng.below(800) / 100.0);
     irq_expect = -1;
+    reset_edge = mclk_edge;
     port.mrst_n = 1'b0;
     plan_filler(mclk_edge + 2, mclk_edge + 2 + 37 + 24);
     #(RESET_NS);
@@ -2499,10 +2580,28 @@ class tmu_bench;
     wait_mclk(1);
     check_records_after_reset();
     clear_plans();
+
+    // Group 0's entries written up to the edge before the reset, one edge
+    // clear of the assertion, are expected back as written.
+    foreach (accepted[i]) begin
+      if (accepted[i].group == 0 && accepted[i].edge_number >= t + 3 && accepted[i].edge_number < reset_edge - LOG_LATENCY) events.push_back(accepted[i]);
+    end
+    model[0].run(events, t, -1, -1, 4);
+    log_model.delete();
+    foreach (model[0].results[i]) begin
+      result = model[0].results[i];
+      result.fail = 1'b1;
+      log_model.push_back(log_entry(0, result, t));
+    end
+    written = log_model.size();
+    if (written < 8) fail("bench: fewer than eight log entries before the mclk reset");
+
     wait_hclk(8);
     model_reset_mclk();
     settle_irq();
     check_mclk_reset_values("after a reset in mid-traffic");
+    check_log(0, 4);
+    check_log(written - 4, 4);
     check_fails();
     check_limits();
     check_groups(1'b0);
@@ -2576,6 +2675,7 @@ class tmu_bench;
     xfer_t result;
     xfer_t during;
     xfer_t first;
+    int sampled;
     if (kind >= 3) begin
       ensure_deskew(group, compare_table, index);
       ensure_deskew(group, compare_table, index + 1);
@@ -2595,12 +2695,11 @@ class tmu_bench;
     reset_in_transfer(1'b0, 1'b1, cycle, request, result, during);
 
     // ACCESS IN THE FIRST CYCLE AFTER THE RESET
-    bus.delete();
-    bus_read(ADDR_ID);
-    bus_execute();
-    first = bus[0];
+    // The address phase is sampled at the first or second hclk edge after
+    // the release.
+    sampled = 1 + cycle % 2;
+    first_after_release(make_xfer(1'b0, ADDR_ID, 32'd0), sampled, first);
     if (first.error || first.rdata !== {ID_VALUE[31:8], 8'(bins_built)}) fail($sformatf("first read after the hclk reset got error %0d data %h", first.error, first.rdata));
-    if (first.h_addr - hrst_release_edge != hreadyout_release_edges) fail($sformatf("first transfer after the hclk reset taken %0d hclk edges after the release", first.h_addr - hrst_release_edge));
     if (!result.aborted && !result.done) fail("bench: transfer neither done nor dropped");
     wait_hclk(2);
     settle_irq();
@@ -2643,6 +2742,72 @@ class tmu_bench;
       read_expect(table_address(group, compare_table, index + 1), model_deskew(group, compare_table, index + 1), "table entry after the one accessed");
       read_expect(table_address(0, 0, 0), sentinel, "drive deskew entry 0 of group 0");
     end
+  endtask
+
+  // A transfer whose address phase is sampled at hclk edge `sampled` after
+  // the release of hrst_n, 1 being the first. The caller is at the falling
+  // edge that released it, and the master is idle until the transfer.
+  task first_after_release(xfer_t request, int sampled, output xfer_t result);
+    int released = hclk_edge;
+    if (port.hrst_n !== 1'b1 || port.hclk !== 1'b0) fail("bench: first transfer not started at the falling edge that released hrst_n");
+    bus_idle_drive();
+    repeat (sampled - 1) begin
+      @(negedge port.hclk);
+      bus_idle_drive();
+    end
+    bus.delete();
+    bus.push_back(request);
+    bus_execute(1'b1);
+    result = bus[0];
+    if (result.aborted || !result.done) fail($sformatf("first transfer after the hclk reset, to %h, not completed", request.addr));
+    if (result.h_addr != released + sampled)
+      fail($sformatf("first transfer after the hclk reset, presented at hclk edge %0d after the release, taken at edge %0d", sampled, result.h_addr - released));
+  endtask
+
+  // The master stays idle through an hclk reset of the minimum length and
+  // then writes LIMIT of pin 0 in its first transfer, sampled at hclk edge
+  // `sampled` after the release. The default slave holds ahb_hready high
+  // until then. With mclk_low set, mrst_n is low from the start of the hclk
+  // reset until after the write, which must then end with an ERROR.
+  localparam logic [31:0] FIRST_WRITE = 32'h0000_1007;
+
+  task first_write_after_hrst(int sampled, bit mclk_low);
+    logic [31:0] old_limit = rng.word();
+    xfer_t x;
+    if (old_limit == FIRST_WRITE) old_limit = ~old_limit;
+    write_word(ADDR_LIMIT, old_limit);
+    limit_model[0] = old_limit;
+
+    // RESET
+    @(negedge port.hclk);
+    bus_idle_drive();
+    irq_expect = -1;
+    if (mclk_low) port.mrst_n = 1'b0;
+    port.hrst_n = 1'b0;
+    for (int i = 0; i < 16; i++) begin
+      @(posedge port.hclk);
+      if (port.ahb_hreadyout !== 1'b1 || port.ahb_hresp !== 1'b0 || port.ahb_hrdata !== 32'd0 || port.irq !== 1'b0)
+        fail($sformatf("hclk edge %0d of the hclk reset samples hreadyout %b hresp %b hrdata %h irq %b", i + 1, port.ahb_hreadyout, port.ahb_hresp, port.ahb_hrdata, port.irq));
+      if (port.ahb_hready !== 1'b1) fail("bench: the default slave let ahb_hready fall in the hclk reset");
+      @(negedge port.hclk);
+      bus_idle_drive();
+    end
+    port.hrst_n = 1'b1;
+
+    // FIRST TRANSFER
+    first_after_release(make_xfer(1'b1, ADDR_LIMIT, FIRST_WRITE), sampled, x);
+    if (mclk_low) begin
+      if (!x.error) fail($sformatf("write sampled at hclk edge %0d after an hclk reset, with mclk in reset, got OKAY", sampled));
+      @(negedge port.mclk);
+      port.mrst_n = 1'b1;
+      wait_hclk(8);
+      model_reset_mclk();
+    end else begin
+      if (x.error) fail($sformatf("write of LIMIT sampled at hclk edge %0d after an hclk reset got ERROR", sampled));
+      limit_model[0] = FIRST_WRITE;
+    end
+    read_expect(ADDR_LIMIT, limit_model[0], $sformatf("LIMIT of pin 0 written in the first transfer after an hclk reset, at hclk edge %0d", sampled));
+    settle_irq();
   endtask
 
   task test_hrst();
@@ -2698,6 +2863,11 @@ class tmu_bench;
     for (int kind = 3; kind < 5; kind++) begin
       for (int cycle = 0; cycle <= cycles[kind] + 1; cycle++) hrst_case(kind, cycle);
     end
+
+    // FIRST TRANSFER AFTER THE RESET
+    first_write_after_hrst(2, 1'b0);
+    first_write_after_hrst(1, 1'b0);
+    first_write_after_hrst(rng.between(3, 8), 1'b0);
   endtask
 
   // REGISTER CHECKS
@@ -2787,6 +2957,7 @@ class tmu_bench;
     xfer_t request;
     xfer_t result;
     xfer_t during;
+    xfer_t first;
     ensure_deskew(group, compare_table, index);
     ensure_deskew(group, compare_table, index + 1);
     old_value = model_deskew(group, compare_table, index);
@@ -2799,11 +2970,8 @@ class tmu_bench;
       request = make_xfer(1'b0, table_address(group, compare_table, index), 32'd0);
     end
     reset_in_transfer(1'b1, 1'b1, cycle, request, result, during);
-    bus.delete();
-    bus_read(ADDR_ID);
-    bus_execute();
-    if (bus[0].h_addr - hrst_release_edge != hreadyout_release_edges) fail($sformatf("first transfer after both resets taken %0d hclk edges after the release", bus[0].h_addr - hrst_release_edge));
-    if (!bus[0].error && bus[0].rdata !== {ID_VALUE[31:8], 8'(bins_built)}) fail("ID read in the first cycle after both resets");
+    first_after_release(make_xfer(1'b0, ADDR_ID, 32'd0), 1 + cycle % 2, first);
+    if (!first.error && first.rdata !== {ID_VALUE[31:8], 8'(bins_built)}) fail("ID read in the first cycle after both resets");
     check_records_after_reset();
     clear_plans();
     wait_hclk(8);
@@ -2872,7 +3040,7 @@ class tmu_bench;
       port.hrst_n = 1'b0;
       #(RESET_NS);
       port.mrst_n = 1'b1;
-      port.hrst_n = 1'b1;
+      release_hclk_reset();
     end
     wait_hclk(10);
     clear_plans();
@@ -2898,6 +3066,14 @@ class tmu_bench;
     for (int cycle = 0; cycle <= write_cycles + 1; cycle++) both_case(0, cycle);
     for (int cycle = 0; cycle <= read_cycles + 1; cycle++) both_case(1, cycle);
 
+    // FIRST TRANSFER AFTER AN HCLK RESET
+    // The hclk side sees the mclk side as it is, so the write is taken with
+    // mclk out of reset and refused with mclk in reset.
+    first_write_after_hrst(1 + rng.below(2), 1'b0);
+    first_write_after_hrst(1, 1'b1);
+    first_write_after_hrst(2, 1'b1);
+    first_write_after_hrst(1 + rng.below(2), 1'b0);
+
     // TEST MODE
     irq_expect = -1;
     port.mrst_n = 1'b0;
@@ -2906,7 +3082,7 @@ class tmu_bench;
     port.test_mode = 1'b1;
     #(RESET_NS / 2);
     port.mrst_n = 1'b1;
-    port.hrst_n = 1'b1;
+    release_hclk_reset();
     wait_hclk(8);
     model_reset_mclk();
     read_expect(ADDR_ID, {ID_VALUE[31:8], 8'(bins_built)}, "ID in test mode");
@@ -2924,7 +3100,7 @@ class tmu_bench;
     port.test_mode = 1'b0;
     #(RESET_NS / 2);
     port.mrst_n = 1'b1;
-    port.hrst_n = 1'b1;
+    release_hclk_reset();
     wait_hclk(10);
     model_reset_mclk();
     settle_irq();
@@ -3292,6 +3468,80 @@ class tmu_bench;
     return {28'd0, pending_left, idle, draining, running};
   endfunction
 
+  // A drive of pin 2, vector 5, accepted by group 0 at t+3 and still
+  // pending at run_stop, with its compare accepted at u+offset. The drain
+  // ends by its time limit at u+1027. A compare accepted before that edge is
+  // measured and clears its bit before pending_left is decided, and one
+  // accepted at u+1027 is dropped and leaves the drive pending.
+  task limit_drain_case(int offset, int tsets [$]);
+    int t;
+    int u;
+    int drain_end;
+    int polarity = rng.below(2);
+    int bin;
+    bit measured = offset < 3 + DRAIN_LIMIT;
+    logic [31:0] final_status = measured ? 32'h4 : 32'hc;
+    logic [15:0] status_address = 16'h1a40;
+    string what = $sformatf("group 0 with its compare at u+%0d", offset);
+    start_capture(0, 1'b0);
+    open_run(t);
+    u = t + 20;
+    drain_end = u + 3 + DRAIN_LIMIT;
+    plan_pair(0, t + 3, u + offset, 2, polarity, tsets[rng.below(2)], rng.below(2), tsets[rng.below(2)], 16'd5, random_time(), rng.between(0, 65535));
+    plan_stop(u);
+
+    // STATUS AROUND THE END OF THE DRAIN
+    // The drain ends, then idle rises together with pending_left, so no read
+    // may show idle with another pending_left than the final one.
+    wait_until_edge(drain_end - 20);
+    bus.delete();
+    repeat (8) bus_read(status_address);
+    bus_run_okay("status reads at the end of a drain");
+    foreach (bus[i]) begin
+      if (bus[i].rdata !== group_status(1'b0, 1'b1, 1'b0, 1'b0) && bus[i].rdata !== 32'd0 && bus[i].rdata !== final_status)
+        fail($sformatf("status of %s read %h between mclk edges %0d and %0d, drain ending at %0d", what, bus[i].rdata, bus[i].m_addr, bus[i].m_done, drain_end));
+    end
+
+    // OUTCOME
+    settle_run(t, u);
+    if (drain_low[0] != drain_end || drain_high[0] != drain_end || model[0].results.size() != int'(measured))
+      fail($sformatf("bench: drain of %s modelled to end at %0d..%0d with %0d results", what, drain_low[0], drain_high[0], model[0].results.size()));
+    read_expect(status_address, final_status, {"status after the drain of ", what});
+    bin = model[0].bin_of(2, polarity);
+    if (bin < bins_built) read_expect(bin_address(0, bin, 0), 32'(measured), {"bin count after the drain of ", what});
+    check_group(0, 1'b0);
+    log_model.delete();
+    expect_log_group(0, t, 1'b0);
+    finish_capture({"log of ", what});
+  endtask
+
+  // A run start sampled by the partition at D, D+1 or D+2 of a drain that
+  // ends by its time limit at D cancels the pending_left decision.
+  task limit_drain_restart(int tsets [$]);
+    int pins [$];
+    int t;
+    int u;
+    int t2;
+    int u2;
+    logic [15:0] vector = 16'(rng.word());
+    logic [37:0] drive_time = random_time();
+    all_pins(pins);
+    open_run(t);
+    u = t + 20;
+    plan_pair(0, t + 3, -1, 2, rng.below(2), tsets[rng.below(2)], 0, tsets[0], 16'd5, drive_time, 0);
+    plan_stop(u);
+    t2 = u + 1 + DRAIN_LIMIT + rng.below(3);
+    plan_start(t2);
+    plan_stream(0, t2 + 3, t2 + 20, 2, tsets, pins, 0, vector, drive_time);
+    u2 = t2 + 40;
+    plan_stop(u2);
+    wait_until_edge(t2 + 8);
+    read_expect(group_address(0, WORD_GROUP_STATUS), group_status(1'b1, 1'b0, 1'b0, 1'b0),
+                $sformatf("status in a run started %0d edges after the drain reached its time limit", t2 + 2 - (u + 3 + DRAIN_LIMIT)));
+    settle_run(t2, u2);
+    check_group(0, 1'b0);
+  endtask
+
   task test_runs();
     int tsets [$] = '{7, 8};
     int lags [GROUPS] = '{2, 3, 5, 7};
@@ -3395,6 +3645,10 @@ class tmu_bench;
     plan_stop(u2);
     settle_run(t2, u2);
     check_group(2, 1'b0);
+
+    // PENDING_LEFT AFTER THE LAST COMPARES
+    for (int offset = DRAIN_LIMIT; offset <= DRAIN_LIMIT + 3; offset++) limit_drain_case(offset, tsets);
+    limit_drain_restart(tsets);
 
     // RUN START DURING A DRAIN
     open_run(t);

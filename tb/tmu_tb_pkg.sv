@@ -261,6 +261,8 @@ package tmu_tb_pkg;
     bit pending_left;
     bit keep_bins;
     int drain_end;
+    bit limit_end;        // the drain ended by its time limit
+    int idle_from;        // first edge at which an RW* request is accepted again
     int live;
     int drives_taken;
     int compares_taken;
@@ -303,6 +305,8 @@ package tmu_tb_pkg;
       results.delete();
       pending_left = 1'b0;
       drain_end = NEVER;
+      limit_end = 1'b0;
+      idle_from = NEVER;
       live = 0;
       drives_taken = 0;
       compares_taken = 0;
@@ -370,6 +374,10 @@ package tmu_tb_pkg;
     // was not stopped), next_start the edge of a later run_start (or < 0).
     // lag is the number of edges between a record's acceptance and the drain
     // check that first sees its pending bit.
+    // A drain that reaches its time limit at edge D decides pending_left at
+    // D+3 from every compare of the run, those up to D-1 included, and turns
+    // idle there, one edge later than after a drain that ends otherwise. A
+    // run start sampled by the partition by then cancels the decision.
     function void run(accepted_t events [$], int t, int u, int next_start, int lag);
       int first = t + 3;
       int drive_last = NEVER;
@@ -392,14 +400,19 @@ package tmu_tb_pkg;
           break;
         end
         if (u >= 0 && edge_number >= u + 6) begin
+          if (edge_number >= u + 3 + DRAIN_LIMIT) begin
+            drain_end = edge_number;
+            limit_end = 1'b1;
+            if (next_start < 0 || next_start > edge_number) begin
+              pending_left = live > 0;
+              idle_from = edge_number + 3;
+            end
+            break;
+          end
           seen = (edge_number - lag < first) ? 0 : count_after[edge_number - lag];
           if (seen == 0) begin
             drain_end = edge_number;
-            break;
-          end
-          if (edge_number >= u + 3 + DRAIN_LIMIT) begin
-            drain_end = edge_number;
-            pending_left = 1'b1;
+            idle_from = edge_number + 2;
             break;
           end
         end
