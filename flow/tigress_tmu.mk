@@ -6,9 +6,10 @@ TOP_RTL ?= $(call design_files,design.json)
 TOP_SDC := flow/$(TOP)/func.sdc flow/$(TOP)/shift.sdc
 TOP_SYNTH_LIBS := $(foreach macro,$(GROUP_MACROS) $(TOP_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
 
-# The top runs on eight cores.
-TOP_THREADS := 8
-TOP_CPUS ?= 3-10
+# The top is built after its partition, so it takes twelve of the fifteen
+# cores and leaves three for the partition's sign-off and the side checks.
+TOP_THREADS := 12
+TOP_CPUS ?= 3-14
 TOP_PIN := taskset -c $(TOP_CPUS)
 TOP_OPENROAD := $(TOP_PIN) openroad -no_init -threads $(TOP_THREADS) -exit
 TOP_OPENROAD_PYTHON := $(TOP_PIN) openroad -python -no_init -threads $(TOP_THREADS)
