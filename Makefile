@@ -289,18 +289,46 @@ $(GROUP_DIR)/5_6_trunks.odb: $(GROUP_DIR)/5_6_trunks.inputs
 	$(call trunk_repair,GROUP,$(GROUP_DIR)/5_6_repair.odb,5_6_trunks)
 	mv $(GROUP_DIR)/5_6_repair.odb $@
 
+# ECO on the trunk-repaired database: one more repair round on its extracted
+# wires, with the partition's hook that buffers a slow driver which sizing
+# cannot mend (flow/tmu_group/repair_hooks.tcl). A clean database passes
+# unchanged.
+group_final_eco_scripts = $(group_eco_scripts) flow/$(GROUP)/repair_hooks.tcl
+
+$(GROUP_DIR)/5_7_eco.inputs: $(GROUP_DIR)/5_6_trunks.odb FORCE
+	$(call stamp,$@,$< $(group_final_eco_scripts),$(group_route_all_env) $(GROUP_DETOUR) $(GROUP_RIP_REACH))
+
+$(GROUP_DIR)/5_7_eco.odb: $(GROUP_DIR)/5_7_eco.inputs
+	env $(group_env) $(group_route_all_env) STAGE_INPUT=$(GROUP_DIR)/5_6_trunks.odb SPEF_PREFIX=$(GROUP_DIR)/5_7_route \
+	  $(GROUP_PIN) $(OPENROAD) flow/$(GROUP)/extract.tcl $(call log,$(GROUP_DIR),5_7_extract)
+	env $(group_env) $(group_route_all_env) STAGE_INPUT=$(GROUP_DIR)/5_6_trunks.odb SPEF_PREFIX=$(GROUP_DIR)/5_7_route \
+	  STAGE_OUTPUT=$(GROUP_DIR)/5_7_repair.odb ECO_REPORT=5_7_repair ECO_STATUS=$(GROUP_DIR)/5_7_status \
+	  ECO_NETS=$(GROUP_DIR)/5_7_nets.txt REPAIR_HOOKS=flow/$(GROUP)/repair_hooks.tcl \
+	  $(GROUP_PIN) $(OPENROAD) $(FLOW_COMMON)/route_repair.tcl $(call log,$(GROUP_DIR),5_7_repair)
+	cat $(GROUP_DIR)/reports/5_7_repair.txt
+	if grep -q clean $(GROUP_DIR)/5_7_status; then \
+	  cp $(GROUP_DIR)/5_6_trunks.odb $@.tmp; \
+	else \
+	  env $(group_env) $(group_route_all_env) STAGE_INPUT=$(GROUP_DIR)/5_7_repair.odb STAGE_OUTPUT=$@.tmp \
+	    ROUTE_REPORT=5_7_route ROUTE_AROUND_TRUNKS=0 ECO_NETS=$(GROUP_DIR)/5_7_nets.txt $(GROUP_RIP_REACH) ROUTE_RIP_FIRST= \
+	    $(GROUP_PIN) $(OPENROAD) $(FLOW_COMMON)/detailed_route.tcl $(call log,$(GROUP_DIR),5_7_route); \
+	  $(GROUP_PIN) $(OPENROAD_PYTHON) -exit scripts/route_detours.py $@.tmp $(GROUP_DIR)/5_7_nets.txt \
+	    $(GROUP_DIR)/reports/5_7_detours.txt $(GROUP_DETOUR) $(call log,$(GROUP_DIR),5_7_detours); \
+	fi
+	mv $@.tmp $@
+
 # Finishing: fill, database, DEF and netlist, parasitics at three corners,
 # timing of both modes
 GROUP_PARASITICS := $(GROUP_DIR)/views/$(GROUP)
 group_final_scripts = $(FLOW_COMMON)/libs.tcl $(FLOW_COMMON)/checks.tcl $(FLOW_COMMON)/report.tcl flow/$(GROUP)/final.tcl \
   flow/$(GROUP)/extract.tcl flow/$(GROUP)/final_timing.tcl $(GROUP_SDC)
 
-$(GROUP_DIR)/6_final.inputs: $(GROUP_DIR)/5_6_trunks.odb FORCE
+$(GROUP_DIR)/6_final.inputs: $(GROUP_DIR)/5_7_eco.odb FORCE
 	$(call stamp,$@,$< $(group_final_scripts),$(group_final_env))
 
 $(GROUP_DIR)/6_final.odb: $(GROUP_DIR)/6_final.inputs
 	mkdir -p $(GROUP_DIR)/views
-	env $(group_env) $(group_final_env) STAGE_INPUT=$(GROUP_DIR)/5_6_trunks.odb STAGE_OUTPUT=$@.tmp \
+	env $(group_env) $(group_final_env) STAGE_INPUT=$(GROUP_DIR)/5_7_eco.odb STAGE_OUTPUT=$@.tmp \
 	  DEF_OUTPUT=$(GROUP_DIR)/6_final.def NETLIST_OUTPUT=$(GROUP_PARASITICS).v \
 	  $(GROUP_PIN) $(OPENROAD) flow/$(GROUP)/final.tcl $(call log,$(GROUP_DIR),6_1_fill)
 	env $(group_env) $(group_final_env) STAGE_INPUT=$@.tmp SPEF_PREFIX=$(GROUP_PARASITICS) \
@@ -344,7 +372,7 @@ $(GROUP_DIR)/6_final.png: $(GROUP_DIR)/6_final.odb scripts/layout_image.py
 
 .PHONY: group-cts group-route group-final group-views group-rules group-topmetal2 group-signoff
 group-cts: $(GROUP_DIR)/4_cts.odb
-group-route: $(GROUP_DIR)/5_6_trunks.odb
+group-route: $(GROUP_DIR)/5_7_eco.odb
 group-final: $(GROUP_DIR)/6_final.odb $(GROUP_DIR)/6_final.gds $(GROUP_DIR)/6_final.png $(GROUP_DIR)/6_units.png
 
 # Views for the top, from the routed database and its parasitics
