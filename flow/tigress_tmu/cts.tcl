@@ -599,7 +599,10 @@ foreach clock_pin $port_clock_pins {
 # then arrived 0.600 ns after the mean at sign-off. A tap within
 # PORT_TAP_REACH comes first: the nearest within PORT_TAP_WINDOW of the
 # mean, else the one closest to the mean within PORT_TAP_LIMIT. Only where
-# no such tap has room does a farther one within the window serve.
+# no such tap has room does a farther one within the window serve, and
+# where none is within the window either, the nearest within the limit,
+# as for a register at the far west end of the strip, 387 um from its
+# nearest such tap while every leaf arrived 0.29 to 0.34 ns before the mean.
 set window [expr {$::env(PORT_TAP_WINDOW) * 1e-9}]
 set limit [expr {$::env(PORT_TAP_LIMIT) * 1e-9}]
 set tap_reach [expr {int($::env(PORT_TAP_REACH) * [$block getDbUnitsPerMicron])}]
@@ -643,7 +646,7 @@ foreach members $clusters {
     } elseif {$off <= $window} {
       set rank [list 2 $distance]
     } else {
-      continue
+      set rank [list 3 $distance]
     }
     if {$best eq "" || [lindex $rank 0] < [lindex $best_rank 0] \
         || ([lindex $rank 0] == [lindex $best_rank 0] && [lindex $rank 1] < [lindex $best_rank 1])} {
