@@ -77,6 +77,15 @@ output_ns = [0.0, 10.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
+# hrst_n is released synchronously to hclk, as AHB-Lite requires of HRESETn,
+# so it has the AHB input budget in the functional mode.
+[[timing.port]]
+name = "hrst_n"
+modes = ["func"]
+input_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
 [[timing.port]]
 name = "irq"
 modes = ["shift"]
