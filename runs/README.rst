@@ -60,6 +60,7 @@ r26 tigress_tmu  route        +0.087   0.000   +0.051 0        0     404,871    
 r27 tmu_group    route        +0.072   0.000   +0.050 0        0     359,962      c4d0498
 r28 tmu_group    route        +0.052   0.000   +0.051 0        0     360,325      05edd1e
 r29 tigress_tmu  route        +0.057   0.000   +0.051 0        0     405,957      a5f38ab
+r30 tmu_group    route        +0.145   0.000   +0.052 0        0     364,397      b86d3ae
 === ============ ============ ======== ======= ====== ======== ===== ============ =======
 
 Records:
@@ -148,3 +149,8 @@ Records:
   r27's views with the clock gates' buffers over their outputs: 145 shapes
   after the trunks' own route (r26: 180) and 55 at the end (r26: 103), none
   on a clock gate's output; SIGNOFF PASS with r28's partition.
+* :doc:`r30_tmu_group_reset_repairs`, the partition on the repaired RTL
+  (synchronous clears at the SRAM inputs, ``pending_left`` after the
+  drain's last compares) with an ECO stage that buffers a slow driver:
+  setup +0.145 ns, rules 0 / 1 / 0, SIGNOFF FAIL on its die area, 11.76 um
+  taller than the frozen outline.

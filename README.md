@@ -6,11 +6,17 @@ the drive edge that caused it, removes the deskew of both paths and keeps
 per-pin delay statistics, one measurement per 8.695 ns cycle in each of four
 hardened partitions (`tmu_group`) under the top level `tigress_tmu`.
 
-![Top with its four partitions and two log SRAMs, cells coloured by unit](runs/r29_tigress_tmu_units.png)
+![Top with its four partitions and two log SRAMs, cells coloured by unit (r29, on the RTL before 941f12f)](runs/r29_tigress_tmu_units.png)
 
-The design is **not signed off as a whole**: both levels pass the sign-off
-command and the project's rules script passes the partition, but at the top
-the script finds clock trunk shapes off their layers. The script passes a
+The design is **not signed off as a whole**. The RTL carries three repairs
+from 941f12f: the AHB-Lite slave is ready in an hclk reset and takes a
+transfer in the first cycle after it, `pending_left` counts the compares
+accepted before the drain ended, and no flop with an asynchronous reset
+drives an SRAM input. The partition built on that RTL (r30) misses its die
+area goal and has one trunk shape, and the top has not been built on it yet.
+The last databases that passed the sign-off command at both levels (r28,
+r29) are of the earlier RTL, and at the top the rules script finds clock
+trunk shapes off their layers there. The script passes a
 trunk's shape below the trunk layers only if every point of it lies within
 1.5 um of one of the net's pins (c4d0498). Before 7bcc54c a shape passed if
 it only touched that margin, so pieces that began at a pin's via stack and
@@ -18,14 +24,21 @@ ran on along a lower layer went unreported: by the point test r25's top
 reads 0 / 122 / 0 where the older test read 28. Trunk figures of runs before
 r26 below are the older test's.
 
-On main (figures from r28, commit 05edd1e, and r29, commit a5f38ab):
+On main (figures from r30, commit b86d3ae, on the repaired RTL, and from
+r28, commit 05edd1e, and r29, commit a5f38ab, on the earlier RTL):
 
-* The partition `tmu_group` is r28: **SIGNOFF PASS** with 29 checks,
+* The partition on the repaired RTL is r30: every sign-off check passes but
+  the die area goal (**SIGNOFF FAIL**, 986,280 um2 against 977,345 um2: the
+  floorplan sized the height from the grown netlist, 759.84 x 1298.01 um
+  against the frozen 759.84 x 1286.25 um), setup +0.145 ns after the ECO
+  stage of b86d3ae, hold +0.052 ns, rules 0 / 1 / 0. The top was not
+  built on it.
+* On the earlier RTL the partition `tmu_group` is r28: **SIGNOFF PASS** with 29 checks,
   setup +0.052 ns, hold +0.051 ns, rules **0 / 0 / 0** (r27: 16). Its
   trunk repair now runs on the trunks' own route too, the clock gates'
   buffers stand over the gates' outputs, and its mclk port net routes with
   the trunks.
-* The top is r29, built from its floorplan at a5f38ab on r27's partition
+* On the earlier RTL the top is r29, built from its floorplan at a5f38ab on r27's partition
   views and signed off on r28's partition: **SIGNOFF PASS** with 30
   checks, setup +0.057 ns, hold +0.051 ns, mclk port skew 0.359 ns, clock
   slew 43.4 ps, DRC, LVS and IR clean; rules 0 / 55 / 0 (r26: 103). The
@@ -62,10 +75,10 @@ Figures name the run and commit behind them.
 | Measurement rate | at least 460.0 Msps | 460.03 Msps | bench `+test=workload`, 70759cf |
 | Compare-to-log latency | at most 9 cycles | 8 cycles | bench `+test=workload`, 70759cf |
 | Bench, coverage, mutants (top's draw) | pass, 90%, 85% and 70% | 12 runs pass, 100% lines and 99.6% branches, 30 of 30 and 20 of 20 | `signoff --only lock,design,bench,coverage,mutants`, 4ce8c23; r17's sign-off run, 114ef0f |
-| `signoff`, partition | SIGNOFF PASS | SIGNOFF PASS (29 checks) on main at r28; at r27 (29 checks); before them, on r10, SIGNOFF PASS (29 items), again from a clean clone, and again on the r10 database after the top's RTL change (30 checks) | [r28](runs/r28_tmu_group_gate_buffers.rst), 05edd1e; [r27](runs/r27_tmu_group_trunk_stage.rst), c4d0498; [r10](runs/r10_tmu_group_rebuild.rst), d8e09ec; [r15](runs/r15_release.rst), 029ab1f; [r18](runs/r18_tigress_tmu_taps.rst), 0524405 |
+| `signoff`, partition | SIGNOFF PASS | SIGNOFF FAIL at r30 on the repaired RTL, on the die area goal alone (28 checks pass); SIGNOFF PASS (29 checks) at r28 on the earlier RTL; at r27 (29 checks); before them, on r10, SIGNOFF PASS (29 items), again from a clean clone, and again on the r10 database after the top's RTL change (30 checks) | [r30](runs/r30_tmu_group_reset_repairs.rst), b86d3ae; [r28](runs/r28_tmu_group_gate_buffers.rst), 05edd1e; [r27](runs/r27_tmu_group_trunk_stage.rst), c4d0498; [r10](runs/r10_tmu_group_rebuild.rst), d8e09ec; [r15](runs/r15_release.rst), 029ab1f; [r18](runs/r18_tigress_tmu_taps.rst), 0524405 |
 | `signoff`, top | SIGNOFF PASS | SIGNOFF PASS (30 checks) on main at r29, with r28's partition; SIGNOFF PASS (30 checks) at r26, with r27's partition (a first run failed its routing check, two trunks 0.64 um apart on TopMetal1, and LVS, a GDS streamed with r10's partition); SIGNOFF PASS (30 checks) at r25; SIGNOFF PASS (31 checks) at r24 (setup +0.080 ns, hold +0.051 ns, port skew 0.317 ns, clock slew 44.5 ps, IR 0.051% and 0.059%, 90.83 mW); SIGNOFF PASS (30 checks) on main at r22, r21, r20, r19 and r18; r23 missed setup (-0.497 ns) before sign-off; r17 missed the mclk port skew (0.600 ns) and levels; SIGNOFF PASS at r14, r15 and r16 on the RTL of release 1.0 | [r29](runs/r29_tigress_tmu_gate_buffers.rst), a5f38ab; [r26](runs/r26_tigress_tmu_strict_repair.rst), 7bcc54c, 0138a2e; [r25](runs/r25_tigress_tmu_held_antennas.rst), 6d62d32; [r24](runs/r24_tigress_tmu_held_patches.rst), b8865bd; [r22](runs/r22_tigress_tmu_eco_repair.rst), 5f265b4; [r21](runs/r21_tigress_tmu_grown_guides.rst), 418f4c9; [r20](runs/r20_tigress_tmu_trunk_repair.rst), 50120bb; [r16](runs/r16_tigress_tmu_sibling.rst), de914cb |
 | `make signoff` from a clean checkout | every step passes | 12 of 13 steps pass; the top's rules script fails (325 trunk shapes) | [r15](runs/r15_release.rst), 029ab1f |
-| Setup (slow) and hold (fast), partition, extracted | met | +0.052 ns, +0.051 ns (r27: +0.072 ns, +0.050 ns; r10: +0.320 ns, +0.036 ns) | [r28](runs/r28_tmu_group_gate_buffers.rst), 05edd1e; [r27](runs/r27_tmu_group_trunk_stage.rst), c4d0498 |
+| Setup (slow) and hold (fast), partition, extracted | met | +0.145 ns, +0.052 ns at r30 after its ECO stage (its repair rounds ended at -0.017 ns); r28: +0.052 ns, +0.051 ns (r27: +0.072 ns, +0.050 ns; r10: +0.320 ns, +0.036 ns) | [r28](runs/r28_tmu_group_gate_buffers.rst), 05edd1e; [r27](runs/r27_tmu_group_trunk_stage.rst), c4d0498 |
 | Setup and hold, top, at global route | met | +0.102 ns, +0.050 ns on r10's views | [r11](runs/r11_tigress_tmu_trunks.rst), af87919 |
 | Setup (slow) and hold (slow, fast), top, extracted | met | +0.057, +0.207, +0.051 ns at sign-off (r26: +0.087, +0.193, +0.051 ns) | [r29](runs/r29_tigress_tmu_gate_buffers.rst), a5f38ab |
 | Flat timing, setup (slow) and hold (slow, fast) | met | +0.052, +0.127, +0.051 ns with r28's partition (r26 with r27's: +0.072, +0.141, +0.051 ns) | [r29](runs/r29_tigress_tmu_gate_buffers.rst), a5f38ab |
@@ -78,11 +91,11 @@ Figures name the run and commit behind them.
 | Static IR drop, top (VDD, VSS) | 1.0% | 0.050%, 0.057% (r26 to r21: 0.051%, 0.059%) | [r29](runs/r29_tigress_tmu_gate_buffers.rst), a5f38ab |
 | Power at the workload's activity, top with its partitions | none | 91.02 mW (r26: 90.87 mW; r25 and r24: 90.83 mW) | [r29](runs/r29_tigress_tmu_gate_buffers.rst), a5f38ab |
 | Power at the workload's activity, partition | none | 19.24 mW (r27: 19.20 mW; r10: 19.19 mW) | [r28](runs/r28_tmu_group_gate_buffers.rst), 05edd1e |
-| Rules script, partition (padding, trunks, reserved tracks) | 0, 0, 0 | 0, 0, 0 by the point test (r27: 0, 16, 0; r10's database: 0, 30, 0 by it, 0, 0, 0 by the test before 7bcc54c) | [r28](runs/r28_tmu_group_gate_buffers.rst), 05edd1e, `runs/rules/tmu_group` |
+| Rules script, partition (padding, trunks, reserved tracks) | 0, 0, 0 | 0, 1, 0 at r30 (`runs/rules/tmu_group`); r28: 0, 0, 0 by the point test (r27: 0, 16, 0; r10's database: 0, 30, 0 by it, 0, 0, 0 by the test before 7bcc54c) | [r28](runs/r28_tmu_group_gate_buffers.rst), 05edd1e, `runs/rules/tmu_group` |
 | Rules script, top | 0, 0, 0 | 0, 55, 0 by the point test of c4d0498 (r26: 0, 103, 0, of which 86 before the route of `rip_nets.txt`; r25: 0, 122, 0 by it, 0, 126, 0 by the single-pin test); by the test before 7bcc54c r25 read 0, 28, 0 (r24: 0, 77, 0; r23 after its repair rounds: 33 shapes; r22: 0, 58, 0; r21: 0, 59, 0; r20: 0, 39, 0; r19: 0, 140, 0; r18: 0, 106, 0; r17: 0, 242, 0; r16: 0, 310, 0; release 1.0, r14 and r15: 0, 325, 0; r12: 0, 451, 0) | [r29](runs/r29_tigress_tmu_gate_buffers.rst), a5f38ab, `runs/rules/tigress_tmu`; [r26](runs/r26_tigress_tmu_strict_repair.rst), 7bcc54c, 0138a2e, `runs/rules/tigress_tmu`; [r25](runs/r25_tigress_tmu_held_antennas.rst), 6d62d32 |
 | Scan chains of the top, longest | about 500 | 478 flops (r14); every chain of the final netlists shifts (r14, r17 to r22, r24 to r26, r29) | [r14](runs/r14_tigress_tmu_fixes.rst), 029ab1f; [r29](runs/r29_tigress_tmu_gate_buffers.rst), a5f38ab |
 | Partition utilization at global placement | 56% | 56.0% (`make figures` on the r10 partition; r02: 55.7%) | [r10](runs/r10_tmu_group_rebuild.rst), d8e09ec |
-| Outline, partition and top | fixed at RTL freeze | 759.84 x 1286.25 um, 3154.56 x 1608.81 um (1.96) | [r09](runs/r09_tigress_tmu_revision1.rst) |
+| Outline, partition and top | fixed at RTL freeze | 759.84 x 1286.25 um, 3154.56 x 1608.81 um (1.96); r30 on the repaired RTL came out 759.84 x 1298.01 um, over the frozen outline | [r09](runs/r09_tigress_tmu_revision1.rst); [r30](runs/r30_tmu_group_reset_repairs.rst), b86d3ae |
 | Channels between partitions | at most 25 um | 24.96 um | [r03](runs/r03_tigress_tmu_place.rst) |
 
 ## What is closed and what is open
@@ -90,14 +103,30 @@ Figures name the run and commit behind them.
 Closed:
 
 * Specification, interface, integration notes and the design review with
-  its three reviews (DR-1 to DR-24) in `doc/`.
-* Python reference model (`model/`) with 138 tests.
+  its three reviews (DR-1 to DR-26) in `doc/`; the interface states the
+  run pins after an mclk reset, the one snapshot register, the drain end
+  after a last match, the sum modulo 2^40, unlisted bits, access after a
+  drain, stopped clocks outside a reset, the per-run clear edges and the
+  irq timing (cfd56e0).
+* Python reference model (`model/`) with 159 tests.
 * RTL of both levels, with `TMU_BINS` = 8 ([r01](runs/r01_bin_count.rst)).
-  The partition's RTL is frozen from 53c60b2. The top's RTL carries
-  revision 1 (70759cf), with the reasons of r06 and r07.
+  The top's RTL carries revision 1 (70759cf), with the reasons of r06 and
+  r07. Both levels carry the repairs of 941f12f: `hrst_n` resets the hclk
+  registers directly (AHB-Lite releases HRESETn synchronously) and
+  `ahb_hreadyout` is high in reset; `pending_left` is decided three edges
+  after a drain ends by its time limit and idle waits for it; the flops
+  that drive SRAM inputs are cleared at the next mclk edge (DR-24 to
+  DR-26).
+* A flow check that no flop with an asynchronous reset, and no reset port,
+  reaches an SRAM input through logic alone (`make macro-resets`,
+  `scripts/check_macro_resets.py`, c9c7b83): 19 partition and 34 top flops
+  on 1e61638's netlists, none on 941f12f's; its tests see it fail on a
+  flop reset from a port and on the port itself.
 * Self-checking testbench (`tb/`), twelve runs, all passing on the RTL, and
   a unit bench that drives a fail counter past 2^24-1 (`make
-  limit-saturation`).
+  limit-saturation`). The bench's interconnect drives HREADY from a default
+  slave, and the runs `hrst`, `both`, `runs` and `access` hold the cases of
+  the three repairs, which fail on 1e61638's RTL (fa45559).
 * Formal proofs (SBY) that the deskew tables' read-enable mutants cannot be
   seen at any partition port, and that the unreset `res_valid` shows only in
   the first cycle of a reset at the partition's port and never at the top's
@@ -217,7 +246,15 @@ Closed:
 * CI runs the model tests, the bench with coverage and mutants, the fail
   counter's unit bench, the four-state simulation, the partition through
   placement with its floorplan fault cases and scan shift, early sign-off
-  at both levels and the top through placement with its scan shift.
+  at both levels, the top through placement with its scan shift, and the
+  SRAM input check on both placed databases.
+* The partition's flow ends with an ECO stage on the trunk-repaired
+  database (`5_7_eco`, b86d3ae): one more repair round, whose hook buffers
+  a driver with no larger size in the kit on a path that still misses
+  setup (r30: -0.017 to +0.145 ns). The formal miter leaves the first
+  edge's SRAM writes out of its match, since the flops that drive them
+  have no reset before it (5aa17e0); `make formal` passes its 9 runs on
+  941f12f's RTL. The top's flow runs on twelve threads (16becb4).
 
 Open, with the items listed in `signoff/pending`:
 
@@ -308,9 +345,23 @@ Open, with the items listed in `signoff/pending`:
   1 and 2's own nets cross those lines too. Global
   routing converges all the same, at a placement density of 0.5, and only
   58% and 59% of groups 1 and 2's units stand above their partitions.
-* A reset that lands 0.2 to 0.4 ns after a deskew write edge can change the
-  macro's address inside its hold window (DR-24). The fix is a partition
-  RTL change, not made yet.
+* The partition on the repaired RTL (r30) is 11.76 um taller than the
+  frozen outline, since the floorplan sizes its height from the synthesised
+  cell area and the synchronous clears grew the netlist; the next build
+  must hold the frozen outline, and the top is then built on it. Its rules
+  script reads 0 / 1 / 0: 3.08 um of Metal3 on `clknet_leaf_1_mclk`.
+* The top has not been laid out on the repaired RTL. A build on r30's views
+  was stopped in its main route, and its tree stage now lets a port
+  register cluster take the nearest tap within the limit when none is
+  within reach and the window (dfb3bd6): every leaf arrived 0.29 to
+  0.34 ns before the mean. The top's figures below are r29's, on the
+  earlier RTL.
+* The reference model clears the missing-edge and unmatched-compare
+  counters with the bins, one edge later (t+7) than the partition (t+6),
+  so a counter read in that edge can differ between them.
+* One mutant of the top's draw survives (29 of 30): read enable held on
+  during a deskew table write, which shows the written word on an output
+  that nothing reads.
 * The sign-off command cannot reach a fail counter's saturation through the
   ports in its bench time, so it is covered by the unit bench and the
   model, not by the sign-off's bench.
@@ -330,8 +381,10 @@ is what CI runs (`.ci/run`): the model tests, the testbench with coverage
 and mutants through `signoff run signoff/tigress_tmu.toml --only
 lock,design,bench,coverage,mutants`, the fail counter's unit bench, the
 four-state simulation, the partition flow through placement with its
-floorplan checks and their fault cases, scan shift, and early sign-off at
-both levels. `make group-final` and `make top-final` build each level to
+floorplan checks and their fault cases, scan shift, early sign-off at
+both levels, the top through placement with its scan shift, and the check
+that no asynchronously reset flop reaches an SRAM input (`make
+macro-resets`) on both placed databases. `make group-final` and `make top-final` build each level to
 GDS, and `make signoff` builds both from this checkout and runs the
 sign-off command, the project's own checks (rules, TopMetal2, flat timing,
 scan shift, four-state, figures, formal proofs, the unit bench) and the
