@@ -10,7 +10,10 @@ group_synth_env = SYNTH_TOP=$(GROUP) SYNTH_PERIOD_PS=8695 SYNTH_DRIVER=sg13g2_bu
 # repair, at the target utilization of the free area. Scan flops, the
 # restored ABC buffers and placement repair took 8 to 16 bins from 1.00 to
 # 1.27 times the synthesized area at global placement.
-group_floorplan_env = FP_DIE_WIDTH=760 FP_CORE_MARGIN_SITES=10 FP_CORE_MARGIN_ROWS=1 \
+# The outline is the one frozen at RTL freeze, 759.84 x 1286.25 um. Sized
+# from the netlist of 941f12f, whose synchronous clears grew it, the height
+# came out 1298.01 um (r30), over the die area goal.
+group_floorplan_env = FP_DIE_WIDTH=760 FP_DIE_HEIGHT=1286.25 FP_CORE_MARGIN_SITES=10 FP_CORE_MARGIN_ROWS=1 \
   FP_UTILIZATION=0.56 FP_GROWTH=1.27 FP_MACRO_HALO=10 FP_MACRO_GAP=11.34 \
   FP_WEST_MACROS="u_store_low:RM_IHPSG13_2P_512x32_c2_bm_bist u_drive_deskew:RM_IHPSG13_1P_256x32_c2_bm_bist" \
   FP_EAST_MACROS="u_store_high:RM_IHPSG13_2P_512x32_c2_bm_bist u_compare_deskew:RM_IHPSG13_1P_256x32_c2_bm_bist"
