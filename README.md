@@ -347,8 +347,11 @@ Open, with the items listed in `signoff/pending`:
   58% and 59% of groups 1 and 2's units stand above their partitions.
 * The partition on the repaired RTL (r30) is 11.76 um taller than the
   frozen outline, since the floorplan sizes its height from the synthesised
-  cell area and the synchronous clears grew the netlist; the next build
-  must hold the frozen outline, and the top is then built on it. Its rules
+  cell area and the synchronous clears grew the netlist. From 3db7bfe the
+  floorplan holds the frozen outline (56.7% with growth, within the 56%
+  +/- 2% target); a partition build on it was started and has not
+  finished, so no figure of it stands here, and the top is to be built on
+  it next. Its rules
   script reads 0 / 1 / 0: 3.08 um of Metal3 on `clknet_leaf_1_mclk`.
 * The top has not been laid out on the repaired RTL. A build on r30's views
   was stopped in its main route, and its tree stage now lets a port
