@@ -26,6 +26,7 @@ TIMESTAMP_MASK = (1 << 20) - 1
 # TIMING IN MCLK EDGES
 RUN_PIPE = 2                  # run pins to partition run pins
 RESULT_LATENCY = 4            # compare acceptance to res_valid
+COUNTER_LATENCY = 3           # record acceptance to the missing-edge and unmatched-compare counters
 CHECK_LATENCY = 2             # res_valid to limit check and FIFO write
 LOG_LATENCY = RESULT_LATENCY + CHECK_LATENCY + 2    # merge buffer, then log write
 EVENT_LAG = 2                 # check edge to the IRQ_STATUS fail bit
@@ -398,7 +399,7 @@ class TmuPartition:
         stored = self.store[slot]
         retire_edge = edge + RESULT_LATENCY
         if not (self.pending[slot] and stored.tag == compare.tag):
-            self._schedule(retire_edge, ("unmatched", compare.group_pin))
+            self._schedule(edge + COUNTER_LATENCY, ("unmatched", compare.group_pin))
             return
 
         self.pending[slot] = False
@@ -412,7 +413,7 @@ class TmuPartition:
     def _take_drive(self, drive, edge):
         slot = drive.slot
         if self.pending[slot]:
-            self._schedule(edge + RESULT_LATENCY, ("missing", drive.group_pin))
+            self._schedule(edge + COUNTER_LATENCY, ("missing", drive.group_pin))
         else:
             self.pending[slot] = True
             self.pending_count += 1
@@ -422,12 +423,15 @@ class TmuPartition:
     # STATISTICS
     def _retire(self, edge):
         result = None
-        events = sorted(self.events.pop(edge, []), key=lambda event: event[0] != "clear")
+        # A clear takes effect before the counts and results of its own
+        # edge, which belong to the new run.
+        events = sorted(self.events.pop(edge, []), key=lambda event: not event[0].startswith("clear"))
         for kind, value in events:
-            if kind == "clear":
+            if kind == "clear_bins":
                 if not self.keep_bins:
                     for accumulator in self.bins:
                         accumulator.clear()
+            elif kind == "clear_counters":
                 self.missing = [0] * PINS
                 self.unmatched = [0] * PINS
             elif kind == "missing":
@@ -466,7 +470,10 @@ class TmuPartition:
             self.limit_end = None
             self.pending = [False] * SLOTS
             self.pending_count = 0
-            self._schedule(next_edge + RESULT_LATENCY, ("clear", None))
+            # The counters are cleared with the pair table, one edge before
+            # the bins, each at the edge a record of the new run would reach it.
+            self._schedule(next_edge + COUNTER_LATENCY, ("clear_counters", None))
+            self._schedule(next_edge + RESULT_LATENCY, ("clear_bins", None))
         elif run_stop and self.run_on:
             self.run_on = False
             self.draining = True

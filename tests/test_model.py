@@ -1237,6 +1237,24 @@ def test_statistics_cleared_when_first_record_arrives():
     assert bench.read(fail_address(0)) == 0
 
 
+def test_counters_cleared_one_edge_before_the_bins():
+    # interface, Runs: the partition's counters at t+6, the bins at t+7
+    bench = Bench()
+    bench.starts.update({0, 30})
+    bench.drive(3, Record.timed(0, vector=0))
+    drive, compare = pair(0, drive_time=100, delay=20)
+    bench.drive(4, drive)
+    bench.compare(5, compare)
+    bench.compare(6, Record.timed(50, vector=7))
+    bench.stops.add(12)
+    bench.run_to(30 + 5)
+    assert (bench.missing(0), bench.unmatched(0), bench.bin(0)["count"]) == (1, 1, 1)
+    bench.run_to(30 + 6)
+    assert (bench.missing(0), bench.unmatched(0), bench.bin(0)["count"]) == (0, 0, 1)
+    bench.run_to(30 + 7)
+    assert bench.bin(0)["count"] == 0
+
+
 def test_run_start_and_stop_at_one_edge():
     bench = Bench()
     bench.starts.update({0, 8})

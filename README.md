@@ -108,7 +108,9 @@ Closed:
   after a last match, the sum modulo 2^40, unlisted bits, access after a
   drain, stopped clocks outside a reset, the per-run clear edges and the
   irq timing (cfd56e0).
-* Python reference model (`model/`) with 159 tests.
+* Python reference model (`model/`) with 160 tests; it counts missing
+  edges and unmatched compares three edges after acceptance and clears
+  those counters at t+6, one edge before the bins, as the partition does.
 * RTL of both levels, with `TMU_BINS` = 8 ([r01](runs/r01_bin_count.rst)).
   The top's RTL carries revision 1 (70759cf), with the reasons of r06 and
   r07. Both levels carry the repairs of 941f12f: `hrst_n` resets the hclk
@@ -359,9 +361,6 @@ Open, with the items listed in `signoff/pending`:
   within reach and the window (dfb3bd6): every leaf arrived 0.29 to
   0.34 ns before the mean. The top's figures below are r29's, on the
   earlier RTL.
-* The reference model clears the missing-edge and unmatched-compare
-  counters with the bins, one edge later (t+7) than the partition (t+6),
-  so a counter read in that edge can differ between them.
 * One mutant of the top's draw survives (29 of 30): read enable held on
   during a deskew table write, which shows the written word on an output
   that nothing reads.
