@@ -183,8 +183,9 @@ res_data       out   41    measurement
 
 A record is accepted at an edge where valid and ready are both high. Ready
 is a registered output. It falls at the first mclk edge after ``mrst_n``
-falls, stays low while the partition is in reset and rises within three
-edges after ``mrst_n`` rises.
+falls (at power-up, it is undefined until the first mclk edge), stays low
+while the partition is in reset and rises within three edges after
+``mrst_n`` rises.
 
 The partition's ``run_start`` and ``run_stop`` come from the top, which
 registers the pins and passes them over one more stage, so the partition
@@ -195,7 +196,10 @@ one cycle with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata``. ``cfg_ack`` is
 high for exactly one cycle, one to four edges after the edge that samples
 the request, with ``cfg_error`` and ``cfg_rdata``. ``cfg_rdata`` is zero on
 a write or an error. The master sends no new request before the
-acknowledge, and none to a partition whose ``drv_ready`` is low.
+acknowledge, and none to a partition whose ``drv_ready`` is low, except
+that a request taken by the top at the first mclk edge after ``mrst_n``
+falls reaches ``cfg_req`` one cycle later, when ``drv_ready`` is already
+low. The partition, then in reset, drops it.
 
 ``res_data`` carries one measurement at an edge where ``res_valid`` is high.
 There is no back-pressure. The compare accepted at edge e gives its result
@@ -426,8 +430,8 @@ zero, and writes to them are ignored.
 
 An access to a group window is passed to that partition's configuration bus
 and answered with its ``cfg_error`` and ``cfg_rdata``. The reset order
-keeps every request away from a partition in reset (see Resets), so
-``cfg_req`` is never high while that partition's ``drv_ready`` is low.
+keeps requests away from a partition that is leaving reset (see Resets and
+Partition ports).
 
 CAPTURE, reset 0:
 
@@ -647,9 +651,8 @@ stream record is taken at the first edge at which ready is high. A pulse on
 ``run_start`` or ``run_stop`` before edge r+3 may be ignored. The bridge's
 mclk side, which must first see its own release and then a request toggle
 through its synchroniser, takes its first access at edge A = r+6 at the
-earliest. That access reaches the partition's ``cfg_req`` at edge A+2. So
-``cfg_req`` is never high while ``drv_ready`` of its partition is low, and
-no request reaches a partition in reset.
+earliest. That access reaches the partition's ``cfg_req`` at edge A+2,
+when its ``drv_ready`` has been high for at least five edges.
 
 Requests that meet
 ------------------

@@ -322,7 +322,9 @@ entry in a stage (see Merge stages). The group FIFOs and merge stages are
 therefore one entry deep, with no grant, pop, round-robin or overflow
 logic, and the overflow bits of STATUS, IRQ_STATUS and IRQ_MASK are
 reserved. The group ports no longer sample ``drv_ready``, because the reset
-order already keeps every request away from a partition in reset. Together
+order keeps requests away from a partition that is leaving reset, and a
+partition in reset drops a request itself (see the interface, Partition
+ports). Together
 this removes 633 flops (see Size of the top).
 
 Clocks and resets

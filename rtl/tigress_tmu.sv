@@ -583,9 +583,9 @@ module tigress_tmu (
   );
 
   // PARTITION READY
-  // Every partition leaves reset with the top and is ready two edges before
-  // the first access can reach it, so no request meets a partition that is
-  // not ready.
+  // Every partition is ready before the first access after a reset reaches
+  // it. A request taken at the first edge of an mclk reset reaches cfg_req
+  // once ready is low, and the partition, then in reset, drops it.
   request_when_ready: assert property (@(posedge mclk) disable iff (!mclk_rst_n)
     (group_cfg_req & ~{drv3_ready, drv2_ready, drv1_ready, drv0_ready}) == 4'd0);
 
