@@ -20,6 +20,7 @@ Run with OpenROAD's Python:
   trunk_repair.py prepare DATABASE NET[,NET...] SCRATCH NETS [--reach UM]
   trunk_repair.py merge DATABASE ROUTED NETS DRC_REPORT TARGET LEVEL LOG
                   [--growth PERCENT] [--slack UM] [--partners FILE] [--replace]
+                  [--reach UM]
 
 plan: TRUNKS lists the trunks that TRUNK_REPORT (check_rules.py's
 trunks.rpt) names, most shapes first; a clock port net without a wire is
@@ -33,7 +34,10 @@ merge: TARGET is DATABASE with the new wires of the trunks in NETS from
 ROUTED if DRC_REPORT (the router's violations) names none of them, the
 rules script's test finds fewer shapes of them off the trunk layers of
 LEVEL than in DATABASE, and no length grew by more than the larger of
---growth and --slack; LOG gets a line a trunk. With --replace, the new
+--growth and --slack; LOG gets a line a trunk. With --reach, as given to
+prepare, every new shape must also lie within that reach of the trunks'
+guides: the scratch database holds no wire or cell beyond it, so a route
+that leaves it was made blind to what stands there. With --replace, the new
 routes are taken without fewer shapes off the trunk layers than before, if
 they have no more: for a trunk routed again for a violation that the
 router did not name. With --partners, a trunk
@@ -135,13 +139,12 @@ def prepare(arguments):
             fail(f"{trunk.getName()} has no trunk rule, wire or guides")
         odb.dbWire_destroy(trunk.getWire())
     # With --reach, cells and wires further than that from every guide of
-    # the trunks cannot meet their routes, and leaving them out of the scratch
-    # database spares the router their pin access and region queries.
+    # the trunks are left out of the scratch database, which spares the
+    # router their pin access and region queries. merge then takes no route
+    # that leaves that reach.
     region = None
     if arguments.reach is not None:
-        reach = round(arguments.reach * block.getDbUnitsPerMicron())
-        areas = [(box.xMin() - reach, box.yMin() - reach, box.xMax() + reach, box.yMax() + reach)
-                 for trunk in group for box in (guide.getBox() for guide in trunk.getGuides())]
+        areas = reach_areas(group, arguments.reach, block.getDbUnitsPerMicron())
         region = (min(area[0] for area in areas), min(area[1] for area in areas),
                   max(area[2] for area in areas), max(area[3] for area in areas))
 
@@ -185,6 +188,37 @@ def prepare(arguments):
           f"reach), {removed} cells beyond reach removed")
 
 
+def reach_areas(group, reach_um, dbu):
+    """The trunks' guides, each grown by the reach."""
+    reach = round(reach_um * dbu)
+    return [(box.xMin() - reach, box.yMin() - reach, box.xMax() + reach, box.yMax() + reach)
+            for trunk in group for box in (guide.getBox() for guide in trunk.getGuides())]
+
+
+def outside(box, areas):
+    """Whether part of box lies outside every area: what is left of it
+    after each area is cut away."""
+    pieces = [box]
+    for ax0, ay0, ax1, ay1 in areas:
+        left = []
+        for x0, y0, x1, y1 in pieces:
+            if ax0 >= x1 or ax1 <= x0 or ay0 >= y1 or ay1 <= y0:
+                left.append((x0, y0, x1, y1))
+                continue
+            if x0 < ax0:
+                left.append((x0, y0, ax0, y1))
+            if ax1 < x1:
+                left.append((ax1, y0, x1, y1))
+            if y0 < ay0:
+                left.append((max(x0, ax0), y0, min(x1, ax1), ay0))
+            if ay1 < y1:
+                left.append((max(x0, ax0), ay1, min(x1, ax1), y1))
+        pieces = left
+        if not pieces:
+            return False
+    return True
+
+
 # MERGE
 def merge(arguments):
     db, block = read_block(arguments.database)
@@ -196,6 +230,7 @@ def merge(arguments):
     nets = [find_net(block, name, arguments.database) for name in names]
     news = [find_net(routed_block, name, arguments.routed) for name in names]
     where = {name: f"{name} " if len(names) > 1 else "" for name in names}
+    areas = reach_areas(nets, arguments.reach, dbu) if arguments.reach is not None else None
     verdicts = []
     off_before = off_after = 0
     for name, net, new in zip(names, nets, news):
@@ -207,8 +242,13 @@ def merge(arguments):
         after = wire_length(new)
         off_after += off_layer_shapes(new, arguments.level, dbu)
         bound = max(before * (1 + arguments.growth / 100), before + arguments.slack * dbu)
+        beyond = 0 if areas is None else sum(
+            outside((shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()), areas)
+            for shape in check_rules.wire_shapes(new.getWire()))
         if name in named:
             verdicts.append(f"{where[name]}violations")
+        elif beyond:
+            verdicts.append(f"{where[name]}{beyond} shapes beyond the reach of its guides")
         elif after > bound:
             verdicts.append(f"{where[name]}{after / dbu:.1f} um against {before / dbu:.1f} um")
     if not verdicts and (off_after > off_before or (off_after == off_before and not arguments.replace)):
@@ -258,6 +298,7 @@ def main():
     command.add_argument("--slack", type=float, default=20.0)
     command.add_argument("--replace", action="store_true")
     command.add_argument("--partners")
+    command.add_argument("--reach", type=float)
     arguments = parser.parse_args()
     {"plan": plan, "prepare": prepare, "merge": merge}[arguments.command](arguments)
 

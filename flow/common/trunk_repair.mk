@@ -24,7 +24,7 @@ env $($(1)_REPAIR_ENV) STAGE_INPUT=$($(1)_REPAIR_DIR)/$(3)_scratch.odb STAGE_OUT
   $($(1)_REPAIR_OPENROAD) $(FLOW_COMMON)/route_trunks.tcl $(call log,$($(1)_REPAIR_DIR),$(3)_route); \
 $($(1)_REPAIR_PIN) $(OPENROAD_PYTHON) -exit scripts/trunk_repair.py merge $(2) $($(1)_REPAIR_DIR)/$(3)_routed.odb \
   $($(1)_REPAIR_DIR)/$(3)_net.txt $($(1)_REPAIR_DIR)/reports/$(3)_one_drc.rpt $(2).tmp $($(1)_RULES_LEVEL) \
-  $($(1)_REPAIR_DIR)/reports/$(3)_repair.txt $($(1)_TRUNK_REPAIR_MERGE) $(5) $(call log,$($(1)_REPAIR_DIR),$(3)_merge); \
+  $($(1)_REPAIR_DIR)/reports/$(3)_repair.txt $($(1)_TRUNK_REPAIR_MERGE) $($(1)_TRUNK_REPAIR_REACH) $(5) $(call log,$($(1)_REPAIR_DIR),$(3)_merge); \
 if grep -q "new route taken" $($(1)_REPAIR_DIR)/logs/$(3)_merge.log; then taken=$$((taken + 1)); fi; \
 mv $(2).tmp $(2)
 endef
