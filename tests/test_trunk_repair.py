@@ -168,3 +168,17 @@ def test_merge_replace(tmp_path, database_mode, routed_mode, verdict, layers):
     log, shown = merge(tmp_path, database_mode, routed_mode, ["clknet_trunk"], "", "--replace")
     assert log.startswith(verdict), log
     assert f"net clknet_trunk regular swires 0 layers {layers}" in shown
+
+
+# With --reach, as prepare had it, a new route with a shape beyond that
+# reach of the trunk's guides (14.4 to 158.4 um by 7.2 to 21.6 um) is not
+# taken: the scratch database held nothing there. The long route's detour
+# reaches 52.8 um north, within 40 um but not 20.
+@pytest.mark.parametrize("routed_mode, reach, verdict", [
+    ("clean", "20", "routed again clknet_trunk"),
+    ("long", "20", "first route kept clknet_trunk: 3 shapes beyond the reach of its guides"),
+    ("long", "40", "first route kept clknet_trunk: 211.0 um against 130.6 um"),
+])
+def test_merge_reach(tmp_path, routed_mode, reach, verdict):
+    log, _ = merge(tmp_path, "dip", routed_mode, ["clknet_trunk"], "", "--reach", reach)
+    assert log.startswith(verdict), log
