@@ -67,6 +67,9 @@ r31 tmu_group    route        -0.181   -0.580  +0.051 0        0     371,097    
 r32 tmu_group    placement    +0.163   0.000   n/a    n/a      n/a   n/a          f320bec
 r32 tmu_group    global route +0.088   0.000   +0.052 0        n/a   n/a          f320bec
 r32 tmu_group    route        +0.228   0.000   +0.021 0        0     364,553      f320bec
+r33 tigress_tmu  placement    +0.049   0.000   n/a    n/a      n/a   n/a          15c7aff
+r33 tigress_tmu  global route +0.102   0.000   +0.050 0        n/a   n/a          15c7aff
+r33 tigress_tmu  route        +0.050   0.000   +0.051 0        0     405,260      b0fe115
 === ============ ============ ======== ======= ====== ======== ===== ============ =======
 
 Records:
@@ -166,3 +169,7 @@ Records:
 * :doc:`r32_tmu_group_range_flag`, the partition with the pair stage's
   range flag decided from the carry into bit 16: setup +0.228 ns routed
   with no repair round, rules 0 / 0 / 0, SIGNOFF PASS with 29 checks.
+* :doc:`r33_tigress_tmu_edge_reset`, the top on the edge-reset RTL: setup
+  +0.050 ns and hold +0.051 ns, rules 0 / 44 / 0 (r29: 55), SIGNOFF FAIL on
+  one short between two trunks that the trunk repair had routed again, one
+  of them beyond the reach of its scratch database.
