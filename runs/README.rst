@@ -70,6 +70,7 @@ r32 tmu_group    route        +0.228   0.000   +0.021 0        0     364,553    
 r33 tigress_tmu  placement    +0.049   0.000   n/a    n/a      n/a   n/a          15c7aff
 r33 tigress_tmu  global route +0.102   0.000   +0.050 0        n/a   n/a          15c7aff
 r33 tigress_tmu  route        +0.050   0.000   +0.051 0        0     405,260      b0fe115
+r34 tigress_tmu  route        +0.059   0.000   +0.051 0        0     405,420      71ccdfd
 === ============ ============ ======== ======= ====== ======== ===== ============ =======
 
 Records:
@@ -173,3 +174,7 @@ Records:
   +0.050 ns and hold +0.051 ns, rules 0 / 44 / 0 (r29: 55), SIGNOFF FAIL on
   one short between two trunks that the trunk repair had routed again, one
   of them beyond the reach of its scratch database.
+* :doc:`r34_tigress_tmu_reach`, the top with the trunk repair's routes held
+  to the reach of their scratch database: setup +0.059 ns and hold
+  +0.051 ns, rules 0 / 52 / 0, SIGNOFF PASS with 30 checks, with the
+  partition signed off again at the same commit.
