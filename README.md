@@ -131,11 +131,13 @@ Figures name the run and commit behind them.
 Closed:
 
 * Specification, interface, integration notes and the design review with
-  its three reviews (DR-1 to DR-26) in `doc/`; the interface states the
+  its reviews (DR-1 to DR-27) in `doc/`; the interface states the
   run pins after an mclk reset, the one snapshot register, the drain end
   after a last match, the sum modulo 2^40, unlisted bits, access after a
   drain, stopped clocks outside a reset, the per-run clear edges and the
-  irq timing (cfd56e0).
+  irq timing (cfd56e0), and the one request that reaches `cfg_req` while
+  `drv_ready` is low, at the start of an mclk reset, which the partition
+  drops (b0fe115).
 * Python reference model (`model/`) with 160 tests; it counts missing
   edges and unmatched compares three edges after acceptance and clears
   those counters at t+6, one edge before the bins, as the partition does.
@@ -156,7 +158,7 @@ Closed:
   data, enable or clear of a flop that does; at the top the partitions'
   request inputs count as SRAM inputs. On 1d3d750's RTL it finds 586
   sources in the placed partition and 298 in the synthesised top, none on
-  the current RTL's synthesised netlists. Its tests see it fail on a flop
+  the current RTL's netlists, placed in CI and final at both levels (r34). Its tests see it fail on a flop
   reset from a port, on the port itself, on a flop one stage behind, on a
   clear straight from the reset port and on a named endpoint.
 * Self-checking testbench (`tb/`), twelve runs, all passing on the RTL, and
