@@ -165,9 +165,9 @@ The group port acts on a request in one of two ways:
 The port does not look at the partition's ``drv_ready``. One ``mrst_n``
 resets the top and every partition, every partition is ready three edges
 after the reset is released, and the bridge cannot take its first access
-before the sixth (see Resets in :doc:`interface`). So no request can reach
-a partition in reset, and no net runs from the partition's south edge up to
-its port.
+before the sixth (see Resets in :doc:`interface`). So no request reaches a
+partition that is leaving reset, and no net runs from the partition's south
+edge up to its port.
 
 The return register holds acknowledge, error and read word, all zero except
 in the cycle of an acknowledge. The partition's error (a deskew access

@@ -47,7 +47,7 @@ module tmu_group_port #(
   logic [31:0] request_wdata;
 
   // REQUEST STAGE
-  // No request can reach a partition in reset: mrst_n resets the top with
+  // No request reaches a partition leaving reset: mrst_n resets the top with
   // the partitions, which are ready three edges after its release, and the
   // bridge takes its first access six edges after it at the earliest. The
   // request feeds the partition's request register, which drives its
