@@ -97,21 +97,24 @@ TOP_TRUNK_PORTS := --ports
 # Trunk repair (scripts/trunk_repair.py): each trunk that the rules script
 # finds off its layers after the trunks' own route, and again after the
 # finishing route, is routed again alone, with the fence open only at its
-# own pins and every other routed net held; cells and wires beyond 20 um of
+# own pins and every other routed net held; cells and wires beyond 60 um of
 # its guides are left out of that route, which stops after 10 passes. The
 # trunk keeps its first route unless the new one is free of violations,
-# stays on the trunk layers and is at most 10% or 20 um longer, whichever
-# is more. A second round takes the trunks still named, since the routes
-# taken in the first can free room for them. A trunk of the last round that
-# the router found blocked by other trunks' wires is then routed again
-# together with them, each with the fence open at its own pins, and the new
-# routes are taken if none has a violation, all are within the bound and
-# they have fewer shapes off the trunk layers between them than before. On
-# r20's trunk route, 2 of 16 such groups came clean and 4 more fell to one
-# shape from two to four.
+# stays on the trunk layers and within that reach of its guides, and is at
+# most 10% or 20 um longer, whichever is more. At a reach of 20 um r34's
+# three repairs kept out 30 routes that left it, made where the router saw
+# no other wire; at 60 um it sees what stands where they went (r35). A
+# second round takes the trunks still named, since the routes taken in the
+# first can free room for them. A trunk of the last round that the router
+# found blocked by other trunks' wires is then routed again together with
+# them, each with the fence open at its own pins, and the new routes are
+# taken if none has a violation, all are within the bound and they have
+# fewer shapes off the trunk layers between them than before. On r20's trunk
+# route, 2 of 16 such groups came clean and 4 more fell to one shape from
+# two to four.
 TOP_TRUNK_REPAIR_ROUNDS := 2
 TOP_TRUNK_REPAIR_ITERATIONS := 10
-TOP_TRUNK_REPAIR_REACH := --reach 20
+TOP_TRUNK_REPAIR_REACH := --reach 60
 TOP_TRUNK_REPAIR_MERGE := --growth 10 --slack 20
 
 # The trunks' guides on Metal5 and TopMetal1 are grown by one gcell
