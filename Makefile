@@ -167,7 +167,7 @@ $(GROUP_DIR)/4_cts.odb: $(GROUP_DIR)/4_cts.inputs
 
 # Global route with repair and antenna diodes
 group_global_scripts = $(FLOW_COMMON)/libs.tcl $(FLOW_COMMON)/rc.tcl $(FLOW_COMMON)/checks.tcl $(FLOW_COMMON)/repair.tcl \
-  $(FLOW_COMMON)/report.tcl $(FLOW_COMMON)/trunks.tcl flow/$(GROUP)/global_route.tcl scripts/padding.py $(GROUP_SDC)
+  $(FLOW_COMMON)/report.tcl $(FLOW_COMMON)/trunks.tcl $(FLOW_COMMON)/block_diodes.tcl flow/$(GROUP)/global_route.tcl scripts/padding.py $(GROUP_SDC)
 group_route_all_env = $(group_route_env) $(group_layers_env) $(group_place_env) $(group_cts_env) $(group_final_env)
 
 $(GROUP_DIR)/5_1_global.inputs: $(GROUP_DIR)/4_cts.odb FORCE
@@ -228,7 +228,7 @@ $(GROUP_DIR)/5_2_route.odb: $(GROUP_DIR)/5_2_route.inputs
 # rules script finds off their layers are routed again, for at most
 # TRUNK_CLEANUP_ROUNDS rounds.
 group_eco_scripts = $(FLOW_COMMON)/libs.tcl $(FLOW_COMMON)/rc.tcl $(FLOW_COMMON)/checks.tcl $(FLOW_COMMON)/repair.tcl \
-  $(FLOW_COMMON)/report.tcl $(FLOW_COMMON)/trunks.tcl flow/$(GROUP)/extract.tcl $(FLOW_COMMON)/route_repair.tcl \
+  $(FLOW_COMMON)/report.tcl $(FLOW_COMMON)/trunks.tcl flow/$(GROUP)/extract.tcl $(FLOW_COMMON)/route_repair.tcl $(FLOW_COMMON)/block_diodes.tcl \
   $(FLOW_COMMON)/detailed_route.tcl $(FLOW_COMMON)/trunk_cleanup.tcl scripts/check_rules.py scripts/padding.py \
   scripts/route_detours.py $(GROUP_SDC)
 

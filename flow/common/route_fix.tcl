@@ -15,6 +15,7 @@ read_db $::env(STAGE_INPUT)
 set_thread_count $::env(FLOW_THREADS)
 source [file join $::env(FLOW_COMMON) checks.tcl]
 source [file join $::env(FLOW_COMMON) eco.tcl]
+source [file join $::env(FLOW_COMMON) block_diodes.tcl]
 source [file join $::env(FLOW_COMMON) trunks.tcl]
 
 proc level_after_repair {} {}
@@ -224,8 +225,12 @@ if {$corner eq "typ"} {
 }
 
 level_after_repair
+# A buffer that the repair put behind a block's output or ahead of its input
+# gets its diode (flow/common/block_diodes.tcl), legalised with the rest.
+block_diodes
 eco_legalise
 level_after_legalise
+block_diodes_unserved
 global_connect
 set changed [eco_release_changed $::env(ECO_NETS) a]
 global_route -end_incremental

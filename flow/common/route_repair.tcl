@@ -5,6 +5,7 @@ source [file join $::env(FLOW_COMMON) checks.tcl]
 source [file join $::env(FLOW_COMMON) repair.tcl]
 source [file join $::env(FLOW_COMMON) report.tcl]
 source [file join $::env(FLOW_COMMON) eco.tcl]
+source [file join $::env(FLOW_COMMON) block_diodes.tcl]
 
 # A level can add its own constraints and steps around the repair.
 proc level_constraints {} {}
@@ -92,9 +93,13 @@ if {[catch {repair_timing -setup -skip_pin_swap -skip_buffering -skip_gate_cloni
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 puts "[eco_split_fanout $fanout_buffer fanout_split] nets over their fanout limit split after timing repair"
 level_after_repair
+# A buffer that the repair put behind a block's output or ahead of its input
+# gets its diode (flow/common/block_diodes.tcl), legalised with the rest.
+block_diodes
 
 eco_legalise
 level_after_legalise
+block_diodes_unserved
 global_connect
 
 # The nets routed again are listed, so that the route can report their

@@ -63,8 +63,9 @@ top_place_env = PLACE_DENSITY=0.50 PAD_SIGNAL_PINS=5 PAD_SITES=1 SIGNAL_ROUTING=
 # that had one (r17: 26 overflows there after the first repair round,
 # none without). A global route that has not converged
 # after 100 rounds stops the stage. A diode of the
-# same net within 20 um of a partition pin, or of a gate that a partition
-# drives, serves that pin or gate. The south strip's port diodes stand
+# same net within 20 um of a partition pin, or of a gate that a block
+# drives, serves that pin or gate, and within 60 um of an SRAM pin, as in
+# the partition. The south strip's port diodes stand
 # within 12 um of theirs. The global route's antenna repair places diodes
 # only, with 30% margin: in r19 it mended 18 nets with jumpers, the
 # detailed route then found 15 nets over the ratio, and the route after
@@ -72,7 +73,7 @@ top_place_env = PLACE_DENSITY=0.50 PAD_SIGNAL_PINS=5 PAD_SITES=1 SIGNAL_ROUTING=
 # fence (57 shapes off the trunk layers).
 top_route_env = ROUTE_ADJUSTMENTS="Metal2 0.5 Metal3 0.1 Metal4 0.1 Metal5 0" ROUTE_CONGESTION_ITERATIONS=100 \
   ROUTE_SETUP_MARGIN=0.1 ECO_SETUP_MARGIN=0.05 ROUTE_START_SETUP=-0.1 ROUTE_START_HOLD=-0.02 ROUTE_ITERATIONS=64 \
-  ANTENNA_CELL=sg13g2_antennanp ANTENNA_MARGIN=10 GLOBAL_ANTENNA_MARGIN=30 ANTENNA_ROUNDS=3 DIODE_REACH=20 \
+  ANTENNA_CELL=sg13g2_antennanp ANTENNA_MARGIN=10 GLOBAL_ANTENNA_MARGIN=30 ANTENNA_ROUNDS=3 DIODE_REACH=20 SRAM_DIODE_REACH=60 \
   ROUTE_RETRIES=3 \
   TRUNK_FENCE_LAYERS="Metal2 Metal3 Metal4"
 

@@ -5,6 +5,7 @@ source [file join $::env(FLOW_COMMON) checks.tcl]
 source [file join $::env(FLOW_COMMON) repair.tcl]
 source [file join $::env(FLOW_COMMON) trunks.tcl]
 source [file join $::env(FLOW_COMMON) report.tcl]
+source [file join $::env(FLOW_COMMON) block_diodes.tcl]
 source [file join [file dirname [info script]] lift.tcl]
 set ::clock_tree_built 1
 set ::flow_scan_enable_free 1
@@ -22,94 +23,18 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set reports [file join $::env(BUILD_DIR) reports]
 
-# PARTITION PIN DIODES
-# The partitions' abstract has no antenna data, so the checker cannot see a
-# top wire that charges a gate inside a partition, or a top gate that only
-# the partition's driver would discharge. Each partition input gets a diode
-# next to its pin, and each top gate that a partition output drives gets one
-# next to it. A diode of the same net already within DIODE_REACH serves,
+# BLOCK DIODES
+# Each input of a partition or an SRAM, and each gate that one drives, gets
+# its diode (flow/common/block_diodes.tcl), placed by the strips' rule
+# (lift.tcl). A diode of the same net already within DIODE_REACH serves,
 # which covers the stream pins and their port diodes in the south strip.
-proc box_centre {box} {
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc partition_diodes {} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set diode_master [[ord::get_db] findMaster $::env(ANTENNA_CELL)]
-  set reach [expr {$::env(DIODE_REACH) * $dbu}]
-  lassign [strip_bounds] strip_top north_bottom
-
-  # Each target is a net and the point that its diode must stand beside.
-  set targets {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $::env(PARTITION)} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
-        continue
-      }
-      if {[$iterm isInputSignal]} {
-        lappend targets [list $net {*}[box_centre [$iterm getBBox]]]
-        continue
-      }
-      foreach load [$net getITerms] {
-        set master [[$load getInst] getMaster]
-        if {[$load isInputSignal] && ![$master isBlock] && [$master getName] ne $::env(ANTENNA_CELL)} {
-          lappend targets [list $net {*}[box_centre [$load getBBox]]]
-        }
-      }
-    }
-  }
-
-  set added 0
-  set served 0
-  foreach target $targets {
-    lassign $target net x y
-    set near 0
-    foreach iterm [$net getITerms] {
-      if {[[[$iterm getInst] getMaster] getName] eq $::env(ANTENNA_CELL)} {
-        lassign [box_centre [$iterm getBBox]] diode_x diode_y
-        if {abs($diode_x - $x) + abs($diode_y - $y) <= $reach} {
-          set near 1
-          break
-        }
-      }
-    }
-    if {$near} {
-      incr served
-      continue
-    }
-    # A pin on a partition's north edge takes its diode in the bottom row of
-    # the north strip, and the detailed placer finds the site. A stream pin
-    # behind a hold buffer takes one in the south strip's top row, named as
-    # a port cell, since only port cells and stream path buffers stand
-    # there.
-    if {$y < $north_bottom - $reach} {
-      set y [expr {$strip_top - [$diode_master getHeight]}]
-      set name port_partition_diode_$added
-    } else {
-      set y [expr {max($y, $north_bottom)}]
-      set name partition_diode_$added
-    }
-    set diode [odb::dbInst_create $block $diode_master $name]
-    [$diode findITerm A] connect $net
-    $diode setLocation [expr {$x - [$diode_master getWidth] / 2}] $y
-    $diode setPlacementStatus PLACED
-    incr added
-  }
-  puts "partition pin diodes: $added added, $served targets served by a diode already there"
-  return $added
-}
-
-partition_diodes
+block_diodes
 global_connect
 lift_out_of_strip
 detailed_placement
 check_placement -verbose
 check_strip
+block_diodes_unserved
 
 # GLOBAL ROUTE
 # Signals use Metal2 to TopMetal1 and reach the cells' Metal1 pins by vias.
@@ -191,7 +116,12 @@ legalise
 # by up to 160 um and cost 1.3 ns of setup. A round of sizing after it took
 # back 0.2 ns of that and most of the total.
 repair_timing -setup -skip_pin_swap -skip_buffering -setup_margin $::env(ROUTE_SETUP_MARGIN)
+# The buffers that the rounds put behind a block's output or ahead of its
+# input get their diodes before the last legalisation.
+block_diodes
 legalise
+global_connect
+block_diodes_unserved
 report_corners "global route, repaired" $reports/5_1_global.txt a
 
 # ANTENNAS

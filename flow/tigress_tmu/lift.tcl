@@ -23,6 +23,26 @@ proc strip_bounds {} {
   return [list $strip_top $north_bottom]
 }
 
+# A block diode (flow/common/block_diodes.tcl) for a partition's pin or
+# for a gate goes by the strips: one below the north strip's reach takes
+# the south strip's top row, named as a port cell, since only port cells
+# and stream path buffers stand there (a stream pin behind a hold buffer);
+# any other goes no lower than the north strip's bottom row (a pin on a
+# partition's north edge). An SRAM's goes just outside its nearest edge.
+# The detailed placer finds the site.
+proc block_diode_place {x y block master index} {
+  if {$block ne "" && [[$block getMaster] getName] ne $::env(PARTITION)} {
+    return [block_diode_place_default $x $y $block $master $index]
+  }
+  lassign [strip_bounds] strip_top north_bottom
+  set reach [expr {$::env(DIODE_REACH) * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set x [expr {$x - [$master getWidth] / 2}]
+  if {$y < $north_bottom - $reach} {
+    return [list $x [expr {$strip_top - [$master getHeight]}] port_block_diode_$index]
+  }
+  return [list $x [expr {max($y, $north_bottom)}] block_diode_$index]
+}
+
 # The buffers and delay cells reached from a port cell through buffers and
 # delay cells alone
 proc stream_path_cells {} {

@@ -18,7 +18,7 @@ top-final: $(TOP_ROUTE_DIR)/6_final.odb $(TOP_ROUTE_DIR)/6_final.gds $(TOP_ROUTE
 # Global route: diodes at the partitions' pins, global route with repair
 # and antenna diodes
 top_global_scripts = $(FLOW_COMMON)/libs.tcl $(FLOW_COMMON)/rc.tcl $(FLOW_COMMON)/checks.tcl $(FLOW_COMMON)/repair.tcl \
-  $(FLOW_COMMON)/report.tcl $(FLOW_COMMON)/trunks.tcl flow/$(TOP)/lift.tcl flow/$(TOP)/global_route.tcl scripts/padding.py \
+  $(FLOW_COMMON)/report.tcl $(FLOW_COMMON)/trunks.tcl flow/$(TOP)/lift.tcl $(FLOW_COMMON)/block_diodes.tcl flow/$(TOP)/global_route.tcl scripts/padding.py \
   $(TOP_SDC)
 
 $(TOP_ROUTE_DIR)/5_1_global.inputs: $(TOP_ROUTE_INPUT) FORCE
@@ -105,7 +105,7 @@ $(TOP_ROUTE_DIR)/5_2_route.odb: $(TOP_ROUTE_DIR)/5_2_route.inputs
 top_eco_scripts = $(FLOW_COMMON)/libs.tcl $(FLOW_COMMON)/rc.tcl $(FLOW_COMMON)/checks.tcl $(FLOW_COMMON)/repair.tcl \
   $(FLOW_COMMON)/report.tcl flow/$(TOP)/lift.tcl flow/$(TOP)/repair_hooks.tcl flow/$(GROUP)/extract.tcl \
   $(FLOW_COMMON)/route_repair.tcl $(FLOW_COMMON)/trunks.tcl $(FLOW_COMMON)/detailed_route.tcl scripts/padding.py \
-  scripts/route_detours.py $(FLOW_COMMON)/trunk_cleanup.tcl scripts/check_rules.py $(FLOW_COMMON)/eco.tcl \
+  scripts/route_detours.py $(FLOW_COMMON)/trunk_cleanup.tcl scripts/check_rules.py $(FLOW_COMMON)/eco.tcl $(FLOW_COMMON)/block_diodes.tcl \
   $(FLOW_COMMON)/route_fix.tcl $(TOP_RIP_NETS) $(TOP_SDC)
 
 # The route of a repair round or of the fix stage: database $(1) to $(2),

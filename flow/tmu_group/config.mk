@@ -89,10 +89,13 @@ TRUNK_CLEANUP_ROUNDS := 2
 # Detailed routing starts from -0.9 ns setup at global route. On the pair
 # stage's delay paths the global route's estimate read -0.863 ns where the
 # extracted detailed route read -0.177 ns (r31).
+# A diode of the same net within 60 um of an SRAM pin, or within 20 um of a
+# gate that an SRAM drives, serves that pin or gate
+# (flow/common/block_diodes.tcl).
 group_route_env = ROUTE_ADJUSTMENTS="Metal2 0.5 Metal3 0.3 Metal4 0.1 Metal5 0.05" ROUTE_CONGESTION_ITERATIONS=100 \
   ROUTE_SETUP_MARGIN=0.1 ECO_SETUP_MARGIN=0.05 ROUTE_START_SETUP=-0.9 ROUTE_START_HOLD=-0.02 ROUTE_ITERATIONS=64 \
   ELECTRICAL_MARGIN=15 ANTENNA_CELL=sg13g2_antennanp ANTENNA_MARGIN=10 ANTENNA_ROUNDS=3 ROUTE_RETRIES=3 \
-  TRUNK_FENCE_LAYERS="Metal2 Metal3"
+  DIODE_REACH=20 SRAM_DIODE_REACH=60 TRUNK_FENCE_LAYERS="Metal2 Metal3"
 GROUP_DETOUR := --limit 3 --min-span 20
 
 # The trunks are routed alone with Metal2 and Metal3 open only within 1.4 um

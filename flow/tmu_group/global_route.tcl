@@ -5,6 +5,7 @@ source [file join $::env(FLOW_COMMON) checks.tcl]
 source [file join $::env(FLOW_COMMON) repair.tcl]
 source [file join $::env(FLOW_COMMON) trunks.tcl]
 source [file join $::env(FLOW_COMMON) report.tcl]
+source [file join $::env(FLOW_COMMON) block_diodes.tcl]
 set ::clock_tree_built 1
 set ::flow_scan_enable_free 1
 read_sdc_checked $::env(FUNC_SDC)
@@ -12,6 +13,13 @@ set_dont_use $::env(DONT_USE)
 
 set padded [exec python3 scripts/padding.py $::env(KIT_CELL_LEF) $::env(PAD_SIGNAL_PINS)]
 set_placement_padding -masters $padded -left $::env(PAD_SITES) -right $::env(PAD_SITES)
+
+# SRAM DIODES
+# Each SRAM input and each gate behind an SRAM output gets its diode
+# (flow/common/block_diodes.tcl), legalised with every other cell locked.
+block_diodes_legalise [block_diodes]
+global_connect
+block_diodes_unserved
 
 # GLOBAL ROUTE
 # Signals use Metal2 to Metal5 and reach the cells' Metal1 pins by vias.
@@ -79,7 +87,12 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 legalise
 repair_timing -setup -skip_pin_swap -skip_buffering -setup_margin $::env(ROUTE_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+# The buffers that the rounds put behind an SRAM output or ahead of an SRAM
+# input get their diodes before the last legalisation.
+block_diodes
 legalise
+global_connect
+block_diodes_unserved
 report_corners "global route, repaired" $reports/5_1_global.txt a
 release_trunks $held_trunks
 
