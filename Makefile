@@ -394,6 +394,39 @@ group-topmetal2: $(GROUP_DIR)/6_final.gds
 	  echo "TopMetal2 check passed a planted square"; exit 1; fi
 	echo "TopMetal2 check fails on a planted square, as it must"
 
+# ANTENNAS ON THE GDS
+# check_antennas sees no metal inside a macro, so each level's GDS is read by
+# a strict copy of the kit's antenna deck, made at run time: a driver or a
+# diode counts only from the layer that joins it to the gate. A metal ratio
+# up to ANTENNA_ALLOW against the limit of 200 may stand; any other ratio
+# over its limit, any shape of the deck's other rules and a run that stops
+# short fail (scripts/antenna_report.py, tests/test_antenna_report.py).
+ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_DIR := build/antenna
+ANTENNA_ALLOW := 220
+ANTENNA_CPUS ?= 0-2
+ANTENNA_THREADS := 3
+
+$(ANTENNA_DIR)/strict.drc: $(ANTENNA_DECKS)/antenna.drc
+	mkdir -p $(ANTENNA_DIR)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $< > $@.tmp
+	test $$(diff $< $@.tmp | grep -c '^>') -eq 4 || { echo "the strict antenna deck did not take its edits on four lines"; exit 1; }
+	mv $@.tmp $@
+
+# $(1): design, $(2): GDS. The deck reads a relative path from the GDS's folder.
+define antenna_check
+	rm -f $(ANTENNA_DIR)/$(1).lyrdb $(ANTENNA_DIR)/$(1).txt
+	taskset -c $(ANTENNA_CPUS) klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(abspath $(2)) -rd topcell=$(1) \
+	  -rd report=$(abspath $(ANTENNA_DIR))/$(1).lyrdb -rd threads=$(ANTENNA_THREADS) > $(ANTENNA_DIR)/$(1).log 2>&1
+	python3 scripts/antenna_report.py $(ANTENNA_DIR)/$(1).lyrdb $(ANTENNA_DIR)/$(1).log \
+	  --limits $(ANTENNA_DECKS)/sg13g2_tech_default.json --allow $(ANTENNA_ALLOW) --out $(ANTENNA_DIR)/$(1).txt
+endef
+
+.PHONY: group-antenna
+group-antenna: $(GROUP_DIR)/6_final.gds $(ANTENNA_DIR)/strict.drc
+	$(call antenna_check,$(GROUP),$<)
+
 group-signoff: $(GROUP_DIR)/6_final.odb $(GROUP_DIR)/6_final.gds
 	$(GROUP_PIN) signoff run signoff/$(GROUP).toml $(SIGNOFF_ARGS) --out build/signoff/$(GROUP)
 

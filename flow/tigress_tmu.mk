@@ -183,6 +183,11 @@ include flow/tigress_tmu/route.mk
 top-rules: $(TOP_DIR)/6_final.odb
 	$(TOP_OPENROAD_PYTHON) -exit scripts/check_rules.py top $< $(TOP_DIR)/reports/rules
 
+# Antennas on the GDS, as in the partition (Makefile, group-antenna)
+.PHONY: top-antenna
+top-antenna: $(TOP_DIR)/6_final.gds $(ANTENNA_DIR)/strict.drc
+	$(call antenna_check,$(TOP),$<)
+
 top-topmetal2: $(TOP_DIR)/6_final.gds
 	$(TOPMETAL2_CHECK) $< --report $(TOP_DIR)/reports/topmetal2.txt
 
