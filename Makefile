@@ -557,7 +557,7 @@ flat-timing: $(SCAN_SHIFT_DIR)/$(TOP).v $(SCAN_SHIFT_DIR)/$(GROUP).v
 # Both levels from this checkout to GDS, the sign-off command at each level,
 # and the project's own checks on the final databases. Every step runs even
 # after a failure.
-SIGNOFF_STEPS := group-signoff group-rules group-topmetal2 top-signoff top-rules top-topmetal2 \
+SIGNOFF_STEPS := group-signoff group-rules group-topmetal2 group-antenna top-signoff top-rules top-topmetal2 top-antenna \
   final-flat-timing final-scan-shift final-macro-resets four-state figures handoff formal formal-range limit-saturation
 final_netlists = SCAN_SHIFT_DIR=build/scan_shift_final GROUP_SHIFT_SOURCE=$(GROUP_DIR)/6_final.odb \
   TOP_SHIFT_SOURCE=$(TOP_DIR)/6_final.odb
