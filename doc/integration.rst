@@ -389,6 +389,15 @@ net, and ``make handoff`` checks that it fails on a case of each.
   antenna check, which finds no antenna net on the final databases (r10,
   r14). The chip's check adds its own wire to the gate area that the LEF
   gives.
+* The antenna check of the databases reads an SRAM or a partition by its
+  LEF alone, which states none of the metal inside it. Each input of an
+  SRAM or a partition therefore has a diode beside its pin, and so has
+  each gate that one drives (``flow/common/block_diodes.tcl``), and each
+  level's GDS, with the metal and gates inside its macros, is read by a
+  strict copy of the kit's antenna deck in which a driver or a diode
+  counts only from the layer that joins it to the gate (``make
+  group-antenna``, ``make top-antenna``): the partition's GDS of r35 has no
+  net over a ratio; the top's has not been built with the diodes yet (r35).
 
 Metal density
 -------------
@@ -428,7 +437,8 @@ fast corner          cells at -40 C against SRAMs at -55 C, the
                      kit's only fast SRAM view
 top DRC and LVS      the partitions and SRAMs as black boxes         the partition's own run judges its
                                                                      inside (r10)
-top antenna check    the partitions and SRAMs by their LEF data
+top antenna check    the partitions and SRAMs by their LEF data      the strict antenna deck reads the
+                                                                     whole GDS (``make top-antenna``)
 ==================== =============================================== ===================================
 
 Hand-off views

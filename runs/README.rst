@@ -71,6 +71,9 @@ r33 tigress_tmu  placement    +0.049   0.000   n/a    n/a      n/a   n/a        
 r33 tigress_tmu  global route +0.102   0.000   +0.050 0        n/a   n/a          15c7aff
 r33 tigress_tmu  route        +0.050   0.000   +0.051 0        0     405,260      b0fe115
 r34 tigress_tmu  route        +0.059   0.000   +0.051 0        0     405,420      71ccdfd
+r35 tmu_group    global route +0.061   0.000   +0.051 0        n/a   n/a          af931b2
+r35 tmu_group    route        +0.418   0.000   +0.051 0        0     367,700      af931b2
+r35 tigress_tmu  global route +0.101   0.000   +0.050 0        n/a   n/a          af931b2
 === ============ ============ ======== ======= ====== ======== ===== ============ =======
 
 Records:
@@ -178,3 +181,7 @@ Records:
   to the reach of their scratch database: setup +0.059 ns and hold
   +0.051 ns, rules 0 / 52 / 0, SIGNOFF PASS with 30 checks, with the
   partition signed off again at the same commit.
+* :doc:`r35_tmu_group_block_diodes`, diodes beside every SRAM and partition
+  input and every gate behind one: the partition SIGNOFF PASS with no net
+  over an antenna ratio by the strict deck; the top stopped in its fix
+  stage's route on two spacing violations.
