@@ -14,15 +14,32 @@
 # diodes of a pin column up to 60 um from their pins (the partition's tree
 # database at dcdab06). The pass runs before the global route and again
 # after every repair that adds cells, since a buffer that a repair puts
-# behind a block is a new gate that the block drives.
+# behind a block is a new gate that the block drives. Each diode that a
+# pass adds names its target in the property block_diode_for, and serves
+# that target wherever the legaliser puts it: a later pass adds no second
+# diode to a net whose first one was moved beyond reach, which would only
+# route that net again.
 
 proc block_diode_centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Each target as {net x y block}: the net, the pin that its diode must
-# stand beside, and the block whose input that pin is ("" for a gate that a
-# block drives).
+proc block_diode_key {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# The target that a diode was added for, or "" for any other diode.
+proc block_diode_for {inst} {
+  set property [odb::dbStringProperty_find $inst block_diode_for]
+  if {$property eq "NULL"} {
+    return ""
+  }
+  return [$property getValue]
+}
+
+# Each target as {net x y block key}: the net, the pin that its diode must
+# stand beside, the block whose input that pin is ("" for a gate that a
+# block drives), and the pin's name as instance/pin.
 proc block_diode_targets {} {
   set targets {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -35,7 +52,7 @@ proc block_diode_targets {} {
         continue
       }
       if {[$iterm isInputSignal]} {
-        lappend targets [list $net {*}[block_diode_centre [$iterm getBBox]] $inst]
+        lappend targets [list $net {*}[block_diode_centre [$iterm getBBox]] $inst [block_diode_key $iterm]]
         continue
       }
       if {![$iterm isOutputSignal]} {
@@ -44,7 +61,7 @@ proc block_diode_targets {} {
       foreach load [$net getITerms] {
         set master [[$load getInst] getMaster]
         if {[$load isInputSignal] && ![$master isBlock] && [$master getName] ne $::env(ANTENNA_CELL)} {
-          lappend targets [list $net {*}[block_diode_centre [$load getBBox]] ""]
+          lappend targets [list $net {*}[block_diode_centre [$load getBBox]] "" [block_diode_key $load]]
         }
       }
     }
@@ -61,19 +78,26 @@ proc block_diode_reach {owner} {
   return [expr {$reach * [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
 
-# True if a diode, or a tie cell driving the net, stands within reach.
-proc block_diode_served {net x y reach} {
+# How a target is served: "reach" if a diode, or a tie cell driving the
+# net, stands within reach; "own" if only the diode added for this target
+# serves it, beyond reach; "" if nothing serves it.
+proc block_diode_served {net x y reach key} {
+  set served ""
   foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[$master getName] eq $::env(ANTENNA_CELL)
-        || ([string match sg13g2_tie* [$master getName]] && [$iterm isOutputSignal])} {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set diode [expr {[$master getName] eq $::env(ANTENNA_CELL)}]
+    if {$diode || ([string match sg13g2_tie* [$master getName]] && [$iterm isOutputSignal])} {
       lassign [block_diode_centre [$iterm getBBox]] diode_x diode_y
       if {abs($diode_x - $x) + abs($diode_y - $y) <= $reach} {
-        return 1
+        return reach
+      }
+      if {$diode && [block_diode_for $inst] eq $key} {
+        set served own
       }
     }
   }
-  return 0
+  return $served
 }
 
 # Where a diode goes, as {x y name} with x and y its lower left corner: a
@@ -114,8 +138,8 @@ proc block_diodes {} {
   set served 0
   set index 0
   foreach target [block_diode_targets] {
-    lassign $target net x y owner
-    if {[block_diode_served $net $x $y [block_diode_reach $owner]]} {
+    lassign $target net x y owner key
+    if {[block_diode_served $net $x $y [block_diode_reach $owner] $key] ne ""} {
       incr served
       continue
     }
@@ -128,6 +152,7 @@ proc block_diodes {} {
     }
     set diode [odb::dbInst_create $block $master $name]
     [$diode findITerm A] connect $net
+    odb::dbStringProperty_create $diode block_diode_for $key
     $diode setLocation $diode_x $diode_y
     $diode setPlacementStatus PLACED
     lappend added $diode
@@ -157,17 +182,21 @@ proc block_diodes_legalise {added} {
   }
 }
 
-# The targets that no diode or tie cell serves, once the diodes are
-# legalised: the legaliser can take a diode beyond its reach where the
-# sites beside a pin are full. Printed as a count and the first few nets.
+# Once the diodes are legalised, prints the targets that nothing serves
+# (none are expected) and those that only their own diode serves, from
+# beyond reach: the legaliser takes a diode there where the sites beside a
+# pin are full. Counts and the first few nets; returns the first count.
 proc block_diodes_unserved {} {
   set unserved {}
+  set far {}
   foreach target [block_diode_targets] {
-    lassign $target net x y owner
-    if {![block_diode_served $net $x $y [block_diode_reach $owner]]} {
-      lappend unserved [$net getName]
+    lassign $target net x y owner key
+    switch [block_diode_served $net $x $y [block_diode_reach $owner] $key] {
+      ""  { lappend unserved [$net getName] }
+      own { lappend far [$net getName] }
     }
   }
-  puts "block diode targets with no diode within reach: [llength $unserved] [lrange $unserved 0 9]"
+  puts "block diode targets with no diode: [llength $unserved] [lrange $unserved 0 9]"
+  puts "block diode targets served only by their own diode beyond reach: [llength $far] [lrange $far 0 9]"
   return [llength $unserved]
 }
