@@ -396,8 +396,9 @@ net, and ``make handoff`` checks that it fails on a case of each.
   level's GDS, with the metal and gates inside its macros, is read by a
   strict copy of the kit's antenna deck in which a driver or a diode
   counts only from the layer that joins it to the gate (``make
-  group-antenna``, ``make top-antenna``): the partition's GDS of r35 has no
-  net over a ratio; the top's has not been built with the diodes yet (r35).
+  group-antenna``, ``make top-antenna``): the partition's GDS of r36
+  (8c83a15) has no net over a ratio; the top's has not been built with
+  the diodes yet.
 
 Metal density
 -------------

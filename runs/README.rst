@@ -74,6 +74,8 @@ r34 tigress_tmu  route        +0.059   0.000   +0.051 0        0     405,420    
 r35 tmu_group    global route +0.061   0.000   +0.051 0        n/a   n/a          af931b2
 r35 tmu_group    route        +0.418   0.000   +0.051 0        0     367,700      af931b2
 r35 tigress_tmu  global route +0.101   0.000   +0.050 0        n/a   n/a          af931b2
+r36 tmu_group    global route +0.064   0.000   +0.051 0        n/a   n/a          8c83a15
+r36 tmu_group    route        +0.428   0.000   +0.051 0        0     367,086      8c83a15
 === ============ ============ ======== ======= ====== ======== ===== ============ =======
 
 Records:
@@ -185,3 +187,7 @@ Records:
   input and every gate behind one: the partition SIGNOFF PASS with no net
   over an antenna ratio by the strict deck; the top stopped in its fix
   stage's route on two spacing violations.
+* :doc:`r36_block_diode_targets`, a diode that serves the target it was
+  added for wherever the legaliser puts it: the partition SIGNOFF PASS with
+  29 checks, setup +0.428 ns, hold +0.051 ns and no net over an antenna
+  ratio by the strict deck.

@@ -16,16 +16,16 @@ tigress_tmu,timed_endpoints,17966
 tigress_tmu,wire_length_um,1.59555e+06
 tmu_group,bench_capture_latency_cycles,8
 tmu_group,bench_measurements_msps,460.03
-tmu_group,cell_area_um2,367704
+tmu_group,cell_area_um2,367086
 tmu_group,core_area_um2,958537
 tmu_group,die_area_um2,977344
-tmu_group,excepted_endpoints,3692
+tmu_group,excepted_endpoints,3684
 tmu_group,exceptions,8
-tmu_group,hold_slack_ns,0.051171
+tmu_group,hold_slack_ns,0.050569
 tmu_group,max_delays_ns,48.695
 tmu_group,period_ns,8.695
-tmu_group,power_mw,19.2666
-tmu_group,setup_slack_ns,0.417717
+tmu_group,power_mw,19.259
+tmu_group,setup_slack_ns,0.428069
 tmu_group,synth_cells,19270
-tmu_group,timed_endpoints,13461
-tmu_group,wire_length_um,1.28518e+06
+tmu_group,timed_endpoints,13457
+tmu_group,wire_length_um,1.2829e+06

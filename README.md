@@ -18,14 +18,14 @@ an SRAM or a partition and beside each gate that one drives, since the
 sign-off command's antenna check sees no metal inside a macro; a strict
 copy of the kit's antenna deck reads each GDS in its place (`make
 group-antenna`, `make top-antenna`, a `tool:` row in `signoff/pending`).
-The partition built so (r35, af931b2) is **SIGNOFF PASS** with 29 checks,
-setup +0.418 ns, hold +0.051 ns, rules 0 / 0 / 0 and no net over an
-antenna ratio by the strict deck, where dcdab06's GDS had three over 220.
-The top with the diodes is **open**: r35 stopped in its fix stage's route
-on two Metal4 spacing violations, after each diode pass added another
-diode to some 60 nets whose first diode the legaliser had taken beyond
-its reach ([r35](runs/r35_tmu_group_block_diodes.rst)); the top figures
-below are r34's, built without the diodes. The RTL carries three repairs from 941f12f: the
+The partition built so is r36 at 8c83a15, where a diode
+serves the target it was added for wherever the legaliser puts it: **SIGNOFF
+PASS** with 29 checks, setup +0.428 ns, hold +0.051 ns, rules 0 / 0 / 0 and
+no net over an antenna ratio by the strict deck, where dcdab06's GDS had
+three over 220 ([r36](runs/r36_block_diode_targets.rst)). The top with the
+diodes is **open**: it has no final database at 8c83a15 yet, and r35's
+stopped in its fix stage's route ([r35](runs/r35_tmu_group_block_diodes.rst));
+the top figures below are r34's, built without the diodes. The RTL carries three repairs from 941f12f: the
 AHB-Lite slave is ready in an hclk reset and takes a transfer in the first
 cycle after it, `pending_left` counts the compares accepted before the
 drain ended, and no flop with an asynchronous reset drives an SRAM input.
