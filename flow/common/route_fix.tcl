@@ -6,7 +6,11 @@
 #         near them, get a buffer of their own beside their leaf's, on the
 #         same parent trunk;
 #   slow  outputs over their capacitance limit: a buffer is sized up, any
-#         other driver (an SRAM's data output) gets a buffer at its pin.
+#         other driver (an SRAM's data output) gets a buffer at its pin;
+#         then pins over their slew limit, on nets that no capacitance fix
+#         touched: the net's driver, if a buffer, is sized up, and any
+#         other gets a buffer at its output pin (a small gate that drives
+#         an SRAM's input over a long wire).
 # The repair rounds' repair_design judges loads on its own estimates of
 # the incremental global route and leaves these. Every edit is listed in
 # the stage's report, and the changed nets are appended to ECO_NETS for
@@ -195,6 +199,16 @@ if {$corner eq "typ"} {
     flow_fail "read [llength $pins] of $violations capacitance violations from the report"
   }
   puts $report "$violations outputs over their capacitance limit with $::env(FIX_LOAD_MARGIN)% more wire capacitance"
+  # The slew misses are read before any edit, on the same parasitics.
+  set slew_violations [sta::max_slew_violation_count]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set slew_pins [regexp -all -inline -line {^\S+(?=\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\))} $text]
+  if {[llength $slew_pins] != $slew_violations} {
+    flow_fail "read [llength $slew_pins] of $slew_violations slew violations from the report"
+  }
+  set edited_nets [dict create]
   set sizes {1 2 4 8 16}
   foreach name $pins {
     set pin [get_pins -quiet $name]
@@ -205,6 +219,7 @@ if {$corner eq "typ"} {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
     set net [$iterm getNet]
+    dict set edited_nets [$net getName] 1
     if {[regexp {^sg13g2_buf_(\d+)$} $master -> size] && [$net getSigType] ne "CLOCK"} {
       set next [lindex $sizes [expr {[lsearch $sizes $size] + 1}]]
       if {$next eq ""} {
@@ -219,6 +234,49 @@ if {$corner eq "typ"} {
       insert_buffer -net [get_nets [$net getName]] -buffer_cell $::env(FIX_BUFFER) -location $location \
         -buffer_name fix_load
       puts $report "  $name: $::env(FIX_BUFFER) inserted at its pin ([format %.1f [lindex $location 0]], [format %.1f [lindex $location 1]]) on [$net getName]"
+    }
+    incr edits
+  }
+
+  # SLEW
+  puts $report "$slew_violations pins over their slew limit with $::env(FIX_LOAD_MARGIN)% more wire capacitance"
+  foreach name $slew_pins {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      flow_fail "no pin $name in the design"
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {[dict exists $edited_nets [$net getName]]} {
+      puts $report "  $name: its net [$net getName] has been edited above, left"
+      continue
+    }
+    dict set edited_nets [$net getName] 1
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL" || [$net getSigType] eq "CLOCK"} {
+      puts $report "  $name: on [$net getName], a clock net or one without a driver cell, left"
+      continue
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_buf_(\d+)$} $master -> size]} {
+      set next [lindex $sizes [expr {[lsearch $sizes $size] + 1}]]
+      if {$next eq ""} {
+        puts $report "  $name: its driver [$inst getName] is the largest buffer, left"
+        continue
+      }
+      replace_cell [$inst getName] sg13g2_buf_$next
+      puts $report "  $name: its driver [$inst getName] ($master) sized to sg13g2_buf_$next"
+    } else {
+      set box [$driver getBBox]
+      set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+      insert_buffer -net [get_nets [$net getName]] -buffer_cell $::env(FIX_BUFFER) -location $location \
+        -buffer_name fix_slew
+      puts $report "  $name: $::env(FIX_BUFFER) inserted at its driver [$inst getName]/[[$driver getMTerm] getName] ([format %.1f [lindex $location 0]], [format %.1f [lindex $location 1]]) on [$net getName]"
     }
     incr edits
   }
