@@ -76,6 +76,8 @@ r35 tmu_group    route        +0.418   0.000   +0.051 0        0     367,700    
 r35 tigress_tmu  global route +0.101   0.000   +0.050 0        n/a   n/a          af931b2
 r36 tmu_group    global route +0.064   0.000   +0.051 0        n/a   n/a          8c83a15
 r36 tmu_group    route        +0.428   0.000   +0.051 0        0     367,086      8c83a15
+r36 tigress_tmu  global route +0.106   0.000   +0.050 0        n/a   n/a          8c83a15
+r36 tigress_tmu  route        +0.050   0.000   +0.051 0        0     406,841      8c83a15
 === ============ ============ ======== ======= ====== ======== ===== ============ =======
 
 Records:
@@ -190,4 +192,6 @@ Records:
 * :doc:`r36_block_diode_targets`, a diode that serves the target it was
   added for wherever the legaliser puts it: the partition SIGNOFF PASS with
   29 checks, setup +0.428 ns, hold +0.051 ns and no net over an antenna
-  ratio by the strict deck.
+  ratio by the strict deck; the top routed clean with no net over an
+  antenna ratio by the strict deck, and is SIGNOFF FAIL on one slew miss
+  at a log SRAM's A_REN (0.674 ns against 0.595).

@@ -48,5 +48,57 @@ Picture: ``runs/r36_tmu_group_units.png`` (cells coloured by unit).
 Top
 ---
 
-The top at 8c83a15 had not finished when this record was written; its
-figures stay r34's until it has.
+================================ ============== ==============
+Stage                            r35            r36
+================================ ============== ==============
+Block diodes (first pass, later) 734; 106, 73,  734; 33, 14,
+                                 62, 61, 60     1, 1, 0
+Global route, repaired           +0.101,        +0.106,
+                                 +0.050 ns      +0.050 ns
+Fix stage                        5 edits, 69    2 edits, 4
+                                 nets routed    nets routed
+                                 again          again
+Fix stage's route                2 violations   0 violations
+                                 (stopped)
+Final setup (slow), hold (fast)  none           +0.050,
+                                                 +0.051 ns
+================================ ============== ==============
+
+After the first ECO round's diode pass one target had no diode
+(``g_group[0].u_group_port.cfg_rdata[30]``, a gate that the round had put
+in place of another), and the second round's pass gave it one; every
+later pass reports none. 75 targets are served only by their own diode
+from beyond reach, most of them gates behind the partitions' read data
+and behind the log SRAMs' outputs, where the rows are full.
+
+``make SIGNOFF_ARGS=--record top-signoff`` at 8c83a15: **SIGNOFF FAIL**
+tigress_tmu, 29 passed, electrical failed on one pin::
+
+    fail slew/func/slow_1p08V_125C: 1 pins over; worst
+      u_log_high.u_macro/A_REN 0.6735 ns (at most 0.5952)
+
+That pin's net is driven by a ``sg13g2_nor2_1`` some 60 um south of the
+pin, with the pin's block diode a further 19 um south of the driver. The
+flow's own final report shows the same miss
+(``6_final_func_electrical.txt``: limit 0.60, slew 0.67); the fix stage
+judged capacitance at the slow corner but not slew. Every other sign-off
+figure: setup +0.050 ns, hold +0.051 ns, power 90.94 mW, cell area
+406,841 um2, wire 1.600 m; routing, DRC, LVS, IR and antenna (the
+command's own) pass. The figures are left out of ``runs/signoff.csv``,
+which keeps r34's signed-off top.
+
+Own checks on r36's top, all passing: the strict antenna deck reads 0
+items (``runs/antenna/tigress_tmu_8c83a15.txt``; r34's GDS was not read
+with it); flat timing of both netlists meets setup and hold in both modes
+(func slow +0.050 / +0.165 ns, func fast hold +0.051 ns); every scan chain
+of both final netlists shifts; no flop with an asynchronous reset reaches
+an SRAM input; the four-state run passes; the GDS has no TopMetal2 shape.
+The rules script reads 0 / 48 / 0 (r34: 0 / 52 / 0).
+
+Picture: ``runs/r36_tigress_tmu_units.png`` (cells coloured by unit).
+
+From 2d4eeb5 the fix stage also takes, at the slow corner, each pin over
+its slew limit with 5% more wire capacitance: the net's driver is sized
+up if it is a buffer, and any other gets a buffer at its output. Run on
+r36's fix database it inserts a ``sg13g2_buf_4`` at the A_REN net's
+driver and nothing else.

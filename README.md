@@ -23,9 +23,13 @@ serves the target it was added for wherever the legaliser puts it: **SIGNOFF
 PASS** with 29 checks, setup +0.428 ns, hold +0.051 ns, rules 0 / 0 / 0 and
 no net over an antenna ratio by the strict deck, where dcdab06's GDS had
 three over 220 ([r36](runs/r36_block_diode_targets.rst)). The top with the
-diodes is **open**: it has no final database at 8c83a15 yet, and r35's
-stopped in its fix stage's route ([r35](runs/r35_tmu_group_block_diodes.rst));
-the top figures below are r34's, built without the diodes. The RTL carries three repairs from 941f12f: the
+diodes is **open**: r36 at 8c83a15 routed clean, its GDS has no net over
+an antenna ratio by the strict deck, and flat timing, scan shift, the
+SRAM reset check, the four-state run and the TopMetal2 check pass, but it
+is **SIGNOFF FAIL** on one slew miss at a log SRAM's A_REN (0.674 ns
+against 0.595 ns), which the fix stage of 2d4eeb5 takes on and which has
+not been built yet; the top figures below are r34's, built without the
+diodes. The RTL carries three repairs from 941f12f: the
 AHB-Lite slave is ready in an hclk reset and takes a transfer in the first
 cycle after it, `pending_left` counts the compares accepted before the
 drain ended, and no flop with an asynchronous reset drives an SRAM input.
