@@ -397,8 +397,8 @@ net, and ``make handoff`` checks that it fails on a case of each.
   strict copy of the kit's antenna deck in which a driver or a diode
   counts only from the layer that joins it to the gate (``make
   group-antenna``, ``make top-antenna``): the partition's GDS of r36
-  (8c83a15) has no net over a ratio, and so has the top's of r36, which
-  is not signed off (one slew miss at a log SRAM's input).
+  (8c83a15) and the top's of r37 (2d4eeb5), both signed off, have no net
+  over a ratio.
 
 Metal density
 -------------

@@ -78,6 +78,7 @@ r36 tmu_group    global route +0.064   0.000   +0.051 0        n/a   n/a        
 r36 tmu_group    route        +0.428   0.000   +0.051 0        0     367,086      8c83a15
 r36 tigress_tmu  global route +0.106   0.000   +0.050 0        n/a   n/a          8c83a15
 r36 tigress_tmu  route        +0.050   0.000   +0.051 0        0     406,841      8c83a15
+r37 tigress_tmu  route        +0.050   0.000   +0.051 0        0     406,856      2d4eeb5
 === ============ ============ ======== ======= ====== ======== ===== ============ =======
 
 Records:
@@ -195,3 +196,7 @@ Records:
   ratio by the strict deck; the top routed clean with no net over an
   antenna ratio by the strict deck, and is SIGNOFF FAIL on one slew miss
   at a log SRAM's A_REN (0.674 ns against 0.595).
+* :doc:`r37_tigress_tmu_slew_fix`, the fix stage's slew repair on the top
+  with the block diodes: a buffer at the A_REN net's driver, the top
+  SIGNOFF PASS with 30 checks, setup +0.050 ns, hold +0.051 ns and no net
+  over an antenna ratio by the strict deck.

@@ -6,30 +6,27 @@ the drive edge that caused it, removes the deskew of both paths and keeps
 per-pin delay statistics, one measurement per 8.695 ns cycle in each of four
 hardened partitions (`tmu_group`) under the top level `tigress_tmu`.
 
-![Top with its four partitions and two log SRAMs, cells coloured by unit (r34, at 71ccdfd)](runs/r34_tigress_tmu_units.png)
+![Top with its four partitions and two log SRAMs, cells coloured by unit (r37, at 2d4eeb5)](runs/r37_tigress_tmu_units.png)
 
-Both levels on the current RTL are **SIGNOFF PASS** by the installed
-`signoff` command at 71ccdfd: the partition (r32's database, 29 checks) and
-the top with its four partitions (r34, 30 checks). The design is **not
-closed**: the rules script finds 52 clock trunk shapes off their layers at
-the top (0 / 52 / 0), where the requirements ask for zero; the partition
-is at 0 / 0 / 0. From af931b2 the flow puts a diode beside each input of
-an SRAM or a partition and beside each gate that one drives, since the
-sign-off command's antenna check sees no metal inside a macro; a strict
-copy of the kit's antenna deck reads each GDS in its place (`make
-group-antenna`, `make top-antenna`, a `tool:` row in `signoff/pending`).
-The partition built so is r36 at 8c83a15, where a diode
-serves the target it was added for wherever the legaliser puts it: **SIGNOFF
-PASS** with 29 checks, setup +0.428 ns, hold +0.051 ns, rules 0 / 0 / 0 and
-no net over an antenna ratio by the strict deck, where dcdab06's GDS had
-three over 220 ([r36](runs/r36_block_diode_targets.rst)). The top with the
-diodes is **open**: r36 at 8c83a15 routed clean, its GDS has no net over
-an antenna ratio by the strict deck, and flat timing, scan shift, the
-SRAM reset check, the four-state run and the TopMetal2 check pass, but it
-is **SIGNOFF FAIL** on one slew miss at a log SRAM's A_REN (0.674 ns
-against 0.595 ns), which the fix stage of 2d4eeb5 takes on and which has
-not been built yet; the top figures below are r34's, built without the
-diodes. The RTL carries three repairs from 941f12f: the
+Both levels on the current RTL, built with the block diodes, are
+**SIGNOFF PASS** by the installed `signoff` command: the partition r36 at
+8c83a15 (29 checks) and the top with its four partitions r37 at 2d4eeb5
+(30 checks), built on r36's partition; the partition's flow is the same at
+both commits. The design is **not closed**: the rules script finds 48
+clock trunk shapes off their layers at the top (0 / 48 / 0), where the
+requirements ask for zero; the partition is at 0 / 0 / 0. The flow puts a
+diode beside each input of an SRAM or a partition and beside each gate
+that one drives, each diode serving the target it was added for, since
+the sign-off command's antenna check sees no metal inside a macro; a
+strict copy of the kit's antenna deck reads each GDS in its place (`make
+group-antenna`, `make top-antenna`, a `tool:` row in `signoff/pending`)
+and finds no net over a ratio on either level's GDS
+([r36](runs/r36_block_diode_targets.rst),
+[r37](runs/r37_tigress_tmu_slew_fix.rst)); dcdab06's GDS, without the
+diodes, had three over 220 at the partition and one at the top. The fix
+stage of 2d4eeb5 buffers the driver of a pin over its slew limit at the
+slow corner (r36's top missed one, a log SRAM's A_REN, 0.674 ns against
+0.595 ns). The RTL carries three repairs from 941f12f: the
 AHB-Lite slave is ready in an hclk reset and takes a transfer in the first
 cycle after it, `pending_left` counts the compares accepted before the
 drain ended, and no flop with an asynchronous reset drives an SRAM input.
@@ -43,26 +40,34 @@ ran on along a lower layer went unreported: by the point test r25's top
 reads 0 / 122 / 0 where the older test read 28. Trunk figures of runs before
 r26 below are the older test's.
 
-On main (figures from r34, built at 71ccdfd, and r32, built at f320bec and
-signed off again at 71ccdfd, on the current RTL, from r33, r31 and r30 on
-earlier states of the flow or the repaired RTL, and from r28, commit
-05edd1e, and r29, commit a5f38ab, on the earlier RTL):
+On main (figures from r37, built at 2d4eeb5, and r36, built at 8c83a15,
+on the current RTL with the block diodes; from r34, commit 71ccdfd, and
+r32, commit f320bec, on the current RTL without them; from r33, r31 and
+r30 on earlier states of the flow or the repaired RTL, and from r28,
+commit 05edd1e, and r29, commit a5f38ab, on the earlier RTL):
 
-* The top on the current RTL is r34: **SIGNOFF PASS** with 30 checks at
-  71ccdfd, setup +0.059 ns, hold +0.213 ns (slow) and +0.051 ns (fast),
-  mclk port skew 0.331 ns, clock slew 41.5 ps, routing, DRC, LVS and IR
-  clean (0.042% VDD, 0.045% VSS), 90.67 mW; rules **0 / 52 / 0**. Flat timing of the whole
-  block meets setup and hold in both modes (func +0.059 / +0.103 ns slow,
-  +0.021 ns fast hold inside the partition), every scan chain of both
-  final netlists shifts, no flop with an asynchronous reset reaches an SRAM
-  input at either level, the four-state run passes and neither GDS has a
-  TopMetal2 shape.
+* The top on the current RTL is r37: **SIGNOFF PASS** with 30 checks at
+  2d4eeb5, setup +0.050 ns, hold +0.051 ns, mclk port skew 0.349 ns,
+  clock slew 42.5 ps, routing, DRC, LVS and IR clean (0.048%), 90.94 mW;
+  rules **0 / 48 / 0**; no net over an antenna ratio by the strict deck.
+  Flat timing of the whole block meets setup and hold in both modes (func
+  +0.050 / +0.165 ns slow, +0.051 ns fast hold), every scan chain of both
+  final netlists shifts, no flop with an asynchronous reset reaches an
+  SRAM input at either level, the four-state run passes and neither GDS
+  has a TopMetal2 shape.
+* The partition on the current RTL is r36: **SIGNOFF PASS** with 29
+  checks at 8c83a15, setup +0.428 ns, hold +0.051 ns, rules **0 / 0 / 0**,
+  no net over an antenna ratio by the strict deck.
+* Without the block diodes the top was r34: **SIGNOFF PASS** with 30
+  checks at 71ccdfd, setup +0.059 ns, hold +0.051 ns (fast), mclk port
+  skew 0.331 ns, rules 0 / 52 / 0; its GDS was not read with the strict
+  deck.
 * r33, the same top before 71ccdfd, failed the sign-off command's routing
   and LVS checks on one short between two trunks on TopMetal1: the trunk
   repair had taken a route made beyond the reach of its scratch database,
   where that database held no other wire. The merge now keeps such a route
   out (r33 read 0 / 44 / 0 with it).
-* The partition on the current RTL is r32: **SIGNOFF PASS** with 29 checks
+* Without the block diodes the partition was r32: **SIGNOFF PASS** with 29 checks
   (and again at 71ccdfd, every figure equal), setup
   +0.228 ns and hold +0.021 ns (fast) on the extracted routes with no
   repair round needed, route and antenna clean, rules **0 / 0 / 0**, die
@@ -119,25 +124,25 @@ Figures name the run and commit behind them.
 | Measurement rate | at least 460.0 Msps | 460.03 Msps | bench `+test=workload`, 70759cf |
 | Compare-to-log latency | at most 9 cycles | 8 cycles | bench `+test=workload`, 70759cf |
 | Bench, coverage, mutants (top's draw) | pass, 90%, 85% and 70% | 12 runs pass, 100% lines and 99.6% branches, 30 of 30 and 20 of 20 | `signoff --only lock,design,bench,coverage,mutants`, 4ce8c23; r17's sign-off run, 114ef0f |
-| `signoff`, partition | SIGNOFF PASS | SIGNOFF PASS (29 checks) at r32 on the current RTL, and again at 71ccdfd; not signed off at r31 on the edge-reset RTL before f320bec (setup -0.181 ns); SIGNOFF FAIL at r30 on 941f12f's RTL, on the die area goal alone (28 checks pass); SIGNOFF PASS (29 checks) at r28 on the earlier RTL; at r27 (29 checks); before them, on r10, SIGNOFF PASS (29 items), again from a clean clone, and again on the r10 database after the top's RTL change (30 checks) | [r32](runs/r32_tmu_group_range_flag.rst), f320bec; [r31](runs/r31_tmu_group_edge_reset.rst), 51c40c2; [r30](runs/r30_tmu_group_reset_repairs.rst), b86d3ae; [r28](runs/r28_tmu_group_gate_buffers.rst), 05edd1e; [r27](runs/r27_tmu_group_trunk_stage.rst), c4d0498; [r10](runs/r10_tmu_group_rebuild.rst), d8e09ec; [r15](runs/r15_release.rst), 029ab1f; [r18](runs/r18_tigress_tmu_taps.rst), 0524405 |
-| `signoff`, top | SIGNOFF PASS | SIGNOFF PASS (30 checks) at r34 on the current RTL, with r32's partition; SIGNOFF FAIL at r33 (routing and LVS: one short between two trunks, taken by the trunk repair from beyond its reach; levels: the partition's report predated a comment change); SIGNOFF PASS (30 checks) at r29 on the earlier RTL, with r28's partition; SIGNOFF PASS (30 checks) at r26, with r27's partition (a first run failed its routing check, two trunks 0.64 um apart on TopMetal1, and LVS, a GDS streamed with r10's partition); SIGNOFF PASS (30 checks) at r25; SIGNOFF PASS (31 checks) at r24 (setup +0.080 ns, hold +0.051 ns, port skew 0.317 ns, clock slew 44.5 ps, IR 0.051% and 0.059%, 90.83 mW); SIGNOFF PASS (30 checks) on main at r22, r21, r20, r19 and r18; r23 missed setup (-0.497 ns) before sign-off; r17 missed the mclk port skew (0.600 ns) and levels; SIGNOFF PASS at r14, r15 and r16 on the RTL of release 1.0 | [r34](runs/r34_tigress_tmu_reach.rst), 71ccdfd; [r33](runs/r33_tigress_tmu_edge_reset.rst), b0fe115; [r29](runs/r29_tigress_tmu_gate_buffers.rst), a5f38ab; [r26](runs/r26_tigress_tmu_strict_repair.rst), 7bcc54c, 0138a2e; [r25](runs/r25_tigress_tmu_held_antennas.rst), 6d62d32; [r24](runs/r24_tigress_tmu_held_patches.rst), b8865bd; [r22](runs/r22_tigress_tmu_eco_repair.rst), 5f265b4; [r21](runs/r21_tigress_tmu_grown_guides.rst), 418f4c9; [r20](runs/r20_tigress_tmu_trunk_repair.rst), 50120bb; [r16](runs/r16_tigress_tmu_sibling.rst), de914cb |
+| `signoff`, partition | SIGNOFF PASS | SIGNOFF PASS (29 checks) at r36 on the current RTL with the block diodes; SIGNOFF PASS (29 checks) at r32 on the current RTL without them, and again at 71ccdfd; not signed off at r31 on the edge-reset RTL before f320bec (setup -0.181 ns); SIGNOFF FAIL at r30 on 941f12f's RTL, on the die area goal alone (28 checks pass); SIGNOFF PASS (29 checks) at r28 on the earlier RTL; at r27 (29 checks); before them, on r10, SIGNOFF PASS (29 items), again from a clean clone, and again on the r10 database after the top's RTL change (30 checks) | [r36](runs/r36_block_diode_targets.rst), 8c83a15; [r32](runs/r32_tmu_group_range_flag.rst), f320bec; [r31](runs/r31_tmu_group_edge_reset.rst), 51c40c2; [r30](runs/r30_tmu_group_reset_repairs.rst), b86d3ae; [r28](runs/r28_tmu_group_gate_buffers.rst), 05edd1e; [r27](runs/r27_tmu_group_trunk_stage.rst), c4d0498; [r10](runs/r10_tmu_group_rebuild.rst), d8e09ec; [r15](runs/r15_release.rst), 029ab1f; [r18](runs/r18_tigress_tmu_taps.rst), 0524405 |
+| `signoff`, top | SIGNOFF PASS | SIGNOFF PASS (30 checks) at r37 on the current RTL with the block diodes, with r36's partition; SIGNOFF FAIL at r36 (electrical: one slew miss at a log SRAM's A_REN, 0.6735 ns against 0.5952 ns); SIGNOFF PASS (30 checks) at r34 without the diodes, with r32's partition; SIGNOFF FAIL at r33 (routing and LVS: one short between two trunks, taken by the trunk repair from beyond its reach; levels: the partition's report predated a comment change); SIGNOFF PASS (30 checks) at r29 on the earlier RTL, with r28's partition; SIGNOFF PASS (30 checks) at r26, with r27's partition (a first run failed its routing check, two trunks 0.64 um apart on TopMetal1, and LVS, a GDS streamed with r10's partition); SIGNOFF PASS (30 checks) at r25; SIGNOFF PASS (31 checks) at r24 (setup +0.080 ns, hold +0.051 ns, port skew 0.317 ns, clock slew 44.5 ps, IR 0.051% and 0.059%, 90.83 mW); SIGNOFF PASS (30 checks) on main at r22, r21, r20, r19 and r18; r23 missed setup (-0.497 ns) before sign-off; r17 missed the mclk port skew (0.600 ns) and levels; SIGNOFF PASS at r14, r15 and r16 on the RTL of release 1.0 | [r37](runs/r37_tigress_tmu_slew_fix.rst), 2d4eeb5; [r34](runs/r34_tigress_tmu_reach.rst), 71ccdfd; [r33](runs/r33_tigress_tmu_edge_reset.rst), b0fe115; [r29](runs/r29_tigress_tmu_gate_buffers.rst), a5f38ab; [r26](runs/r26_tigress_tmu_strict_repair.rst), 7bcc54c, 0138a2e; [r25](runs/r25_tigress_tmu_held_antennas.rst), 6d62d32; [r24](runs/r24_tigress_tmu_held_patches.rst), b8865bd; [r22](runs/r22_tigress_tmu_eco_repair.rst), 5f265b4; [r21](runs/r21_tigress_tmu_grown_guides.rst), 418f4c9; [r20](runs/r20_tigress_tmu_trunk_repair.rst), 50120bb; [r16](runs/r16_tigress_tmu_sibling.rst), de914cb |
 | `make signoff` from a clean checkout | every step passes | 12 of 13 steps pass; the top's rules script fails (325 trunk shapes) | [r15](runs/r15_release.rst), 029ab1f |
-| Setup (slow) and hold (fast), partition, extracted | met | +0.228 ns, +0.021 ns at r32 on the current RTL, with no repair round; -0.181 ns, +0.051 ns at r31 after its ECO stage; +0.145 ns, +0.052 ns at r30 after its ECO stage (its repair rounds ended at -0.017 ns); r28: +0.052 ns, +0.051 ns (r27: +0.072 ns, +0.050 ns; r10: +0.320 ns, +0.036 ns) | [r32](runs/r32_tmu_group_range_flag.rst), f320bec; [r31](runs/r31_tmu_group_edge_reset.rst), 51c40c2; [r28](runs/r28_tmu_group_gate_buffers.rst), 05edd1e; [r27](runs/r27_tmu_group_trunk_stage.rst), c4d0498 |
+| Setup (slow) and hold (fast), partition, extracted | met | +0.428 ns, +0.051 ns at r36 with the block diodes; +0.228 ns, +0.021 ns at r32 on the current RTL, with no repair round; -0.181 ns, +0.051 ns at r31 after its ECO stage; +0.145 ns, +0.052 ns at r30 after its ECO stage (its repair rounds ended at -0.017 ns); r28: +0.052 ns, +0.051 ns (r27: +0.072 ns, +0.050 ns; r10: +0.320 ns, +0.036 ns) | [r36](runs/r36_block_diode_targets.rst), 8c83a15; [r32](runs/r32_tmu_group_range_flag.rst), f320bec; [r31](runs/r31_tmu_group_edge_reset.rst), 51c40c2; [r28](runs/r28_tmu_group_gate_buffers.rst), 05edd1e; [r27](runs/r27_tmu_group_trunk_stage.rst), c4d0498 |
 | Setup and hold, top, at global route | met | +0.102 ns, +0.050 ns on r32's views (r33, r34), as on r10's (r11) | [r33](runs/r33_tigress_tmu_edge_reset.rst), 15c7aff; [r11](runs/r11_tigress_tmu_trunks.rst), af87919 |
-| Setup (slow) and hold (slow, fast), top, extracted | met | +0.059, +0.213, +0.051 ns at sign-off on the current RTL (r33: +0.050, +0.212, +0.051 ns; r29 on the earlier RTL: +0.057, +0.207, +0.051 ns) | [r34](runs/r34_tigress_tmu_reach.rst), 71ccdfd; [r29](runs/r29_tigress_tmu_gate_buffers.rst), a5f38ab |
-| Flat timing, setup (slow) and hold (slow, fast) | met | +0.059, +0.103, +0.021 ns with r32's partition (the fast hold inside the partition); r29 with r28's: +0.052, +0.127, +0.051 ns | [r34](runs/r34_tigress_tmu_reach.rst), 71ccdfd; [r29](runs/r29_tigress_tmu_gate_buffers.rst), a5f38ab |
+| Setup (slow) and hold (fast), top, extracted | met | +0.050, +0.051 ns at sign-off at r37 with the block diodes; +0.059, +0.213 (slow), +0.051 ns at r34 without them (r33: +0.050, +0.212, +0.051 ns; r29 on the earlier RTL: +0.057, +0.207, +0.051 ns) | [r37](runs/r37_tigress_tmu_slew_fix.rst), 2d4eeb5; [r34](runs/r34_tigress_tmu_reach.rst), 71ccdfd; [r29](runs/r29_tigress_tmu_gate_buffers.rst), a5f38ab |
+| Flat timing, setup (slow) and hold (slow, fast) | met | +0.050, +0.165, +0.051 ns at r37 with r36's partition; +0.059, +0.103, +0.021 ns at r34 with r32's partition (the fast hold inside the partition); r29 with r28's: +0.052, +0.127, +0.051 ns | [r37](runs/r37_tigress_tmu_slew_fix.rst), 2d4eeb5; [r34](runs/r34_tigress_tmu_reach.rst), 71ccdfd; [r29](runs/r29_tigress_tmu_gate_buffers.rst), a5f38ab |
 | Load, top | Liberty limits | 0 over; worst 61.2 fF of 64 fF at a log SRAM output (r13: 3 over) | [r14](runs/r14_tigress_tmu_fixes.rst), 029ab1f |
-| mclk port skew (slow) and clock slew (typ), top | 0.5 ns, 150 ps | 0.331 ns and 41.5 ps at r34; 0.312 ns and 41.5 ps at r33; 0.359 ns and 43.4 ps at r29; 0.331 ns and 45.0 ps at r26; 0.324 ns and 44.5 ps at r25; 0.317 ns and 44.5 ps at r24; 0.325 ns and 42.8 ps at r22 and r21; 0.362 ns and 43.5 ps at r20; 0.341 ns and 45.2 ps at r19; 0.311 ns and 129.2 ps at r18; 0.600 ns (2 of 14 port registers over) and 83.4 ps at r17 (r12: 0.585 ns, 368 ps) | [r34](runs/r34_tigress_tmu_reach.rst), 71ccdfd; [r29](runs/r29_tigress_tmu_gate_buffers.rst), a5f38ab; [r26](runs/r26_tigress_tmu_strict_repair.rst), 7bcc54c, 0138a2e; [r25](runs/r25_tigress_tmu_held_antennas.rst), 6d62d32; [r19](runs/r19_tigress_tmu_far_sinks.rst), 60254d8; [r18](runs/r18_tigress_tmu_taps.rst), 8b6f693 |
-| Routing violations, DRC and LVS, top | 0, 0, match | 0, 0, match at r34 (r33: 1 short, seen by the sign-off command's routing and LVS checks) | [r34](runs/r34_tigress_tmu_reach.rst), 71ccdfd; [r33](runs/r33_tigress_tmu_edge_reset.rst), b0fe115 |
+| mclk port skew (slow) and clock slew (typ), top | 0.5 ns, 150 ps | 0.349 ns and 42.5 ps at r37; 0.331 ns and 41.5 ps at r34; 0.312 ns and 41.5 ps at r33; 0.359 ns and 43.4 ps at r29; 0.331 ns and 45.0 ps at r26; 0.324 ns and 44.5 ps at r25; 0.317 ns and 44.5 ps at r24; 0.325 ns and 42.8 ps at r22 and r21; 0.362 ns and 43.5 ps at r20; 0.341 ns and 45.2 ps at r19; 0.311 ns and 129.2 ps at r18; 0.600 ns (2 of 14 port registers over) and 83.4 ps at r17 (r12: 0.585 ns, 368 ps) | [r37](runs/r37_tigress_tmu_slew_fix.rst), 2d4eeb5; [r34](runs/r34_tigress_tmu_reach.rst), 71ccdfd; [r29](runs/r29_tigress_tmu_gate_buffers.rst), a5f38ab; [r26](runs/r26_tigress_tmu_strict_repair.rst), 7bcc54c, 0138a2e; [r25](runs/r25_tigress_tmu_held_antennas.rst), 6d62d32; [r19](runs/r19_tigress_tmu_far_sinks.rst), 60254d8; [r18](runs/r18_tigress_tmu_taps.rst), 8b6f693 |
+| Routing violations, DRC and LVS, top | 0, 0, match | 0, 0, match at r37 and r34 (r33: 1 short, seen by the sign-off command's routing and LVS checks) | [r37](runs/r37_tigress_tmu_slew_fix.rst), 2d4eeb5; [r34](runs/r34_tigress_tmu_reach.rst), 71ccdfd; [r33](runs/r33_tigress_tmu_edge_reset.rst), b0fe115 |
 | Top global route overflow on the freeze outline | 0 | 0 after repair, with no adjustment on Metal5 (26 with 0.05 on the new RTL) | [r17](runs/r17_tigress_tmu_table_gate.rst), d613fa9; [r19](runs/r19_tigress_tmu_far_sinks.rst), 60254d8 |
 | Routing violations and antenna nets, partition | 0, 0 | 0, 0 | [r28](runs/r28_tmu_group_gate_buffers.rst), 05edd1e |
 | Static IR drop, partition (VDD, VSS) | 1.0% | 0.111%, 0.113% (r27: 0.108%, 0.114%) | [r28](runs/r28_tmu_group_gate_buffers.rst), 05edd1e |
-| Static IR drop, top (VDD, VSS) | 1.0% | 0.042%, 0.045% at r34; r29: 0.050%, 0.057% (r26 to r21: 0.051%, 0.059%) | [r34](runs/r34_tigress_tmu_reach.rst), 71ccdfd; [r29](runs/r29_tigress_tmu_gate_buffers.rst), a5f38ab |
-| Power at the workload's activity, top with its partitions | none | 90.67 mW at r34 (r29: 91.02 mW; r26: 90.87 mW) | [r34](runs/r34_tigress_tmu_reach.rst), 71ccdfd; [r29](runs/r29_tigress_tmu_gate_buffers.rst), a5f38ab |
+| Static IR drop, top (VDD, VSS) | 1.0% | worst 0.048% at r37; 0.042%, 0.045% at r34; r29: 0.050%, 0.057% (r26 to r21: 0.051%, 0.059%) | [r37](runs/r37_tigress_tmu_slew_fix.rst), 2d4eeb5; [r34](runs/r34_tigress_tmu_reach.rst), 71ccdfd; [r29](runs/r29_tigress_tmu_gate_buffers.rst), a5f38ab |
+| Power at the workload's activity, top with its partitions | none | 90.94 mW at r37; 90.67 mW at r34 (r29: 91.02 mW; r26: 90.87 mW) | [r37](runs/r37_tigress_tmu_slew_fix.rst), 2d4eeb5; [r34](runs/r34_tigress_tmu_reach.rst), 71ccdfd; [r29](runs/r29_tigress_tmu_gate_buffers.rst), a5f38ab |
 | Power at the workload's activity, partition | none | 19.24 mW (r27: 19.20 mW; r10: 19.19 mW) | [r28](runs/r28_tmu_group_gate_buffers.rst), 05edd1e |
 | Rules script, partition (padding, trunks, reserved tracks) | 0, 0, 0 | 0, 0, 0 at r32 on its final database (`runs/rules/tmu_group`) and at r31; 0, 1, 0 at r30; r28: 0, 0, 0 by the point test (r27: 0, 16, 0; r10's database: 0, 30, 0 by it, 0, 0, 0 by the test before 7bcc54c) | [r32](runs/r32_tmu_group_range_flag.rst), f320bec, `runs/rules/tmu_group`; [r28](runs/r28_tmu_group_gate_buffers.rst), 05edd1e |
-| Rules script, top | 0, 0, 0 | 0, 52, 0 at r34 on the current RTL (`runs/rules/tigress_tmu`; r33: 0, 44, 0 with the trunk repair's routes from beyond its reach); 0, 55, 0 at r29 on the earlier RTL by the point test of c4d0498 (r26: 0, 103, 0, of which 86 before the route of `rip_nets.txt`; r25: 0, 122, 0 by it, 0, 126, 0 by the single-pin test); by the test before 7bcc54c r25 read 0, 28, 0 (r24: 0, 77, 0; r23 after its repair rounds: 33 shapes; r22: 0, 58, 0; r21: 0, 59, 0; r20: 0, 39, 0; r19: 0, 140, 0; r18: 0, 106, 0; r17: 0, 242, 0; r16: 0, 310, 0; release 1.0, r14 and r15: 0, 325, 0; r12: 0, 451, 0) | [r34](runs/r34_tigress_tmu_reach.rst), 71ccdfd, `runs/rules/tigress_tmu`; [r29](runs/r29_tigress_tmu_gate_buffers.rst), a5f38ab; [r26](runs/r26_tigress_tmu_strict_repair.rst), 7bcc54c, 0138a2e; [r25](runs/r25_tigress_tmu_held_antennas.rst), 6d62d32 |
-| Scan chains of the top, longest | about 500 | 478 flops (r14); every chain of the final netlists shifts (r14, r17 to r22, r24 to r26, r29, r33, r34) | [r14](runs/r14_tigress_tmu_fixes.rst), 029ab1f; [r34](runs/r34_tigress_tmu_reach.rst), 71ccdfd |
+| Rules script, top | 0, 0, 0 | 0, 48, 0 at r37 and r36 with the block diodes; 0, 52, 0 at r34 on the current RTL (`runs/rules/tigress_tmu`; r33: 0, 44, 0 with the trunk repair's routes from beyond its reach); 0, 55, 0 at r29 on the earlier RTL by the point test of c4d0498 (r26: 0, 103, 0, of which 86 before the route of `rip_nets.txt`; r25: 0, 122, 0 by it, 0, 126, 0 by the single-pin test); by the test before 7bcc54c r25 read 0, 28, 0 (r24: 0, 77, 0; r23 after its repair rounds: 33 shapes; r22: 0, 58, 0; r21: 0, 59, 0; r20: 0, 39, 0; r19: 0, 140, 0; r18: 0, 106, 0; r17: 0, 242, 0; r16: 0, 310, 0; release 1.0, r14 and r15: 0, 325, 0; r12: 0, 451, 0) | [r37](runs/r37_tigress_tmu_slew_fix.rst), 2d4eeb5; [r34](runs/r34_tigress_tmu_reach.rst), 71ccdfd, `runs/rules/tigress_tmu`; [r29](runs/r29_tigress_tmu_gate_buffers.rst), a5f38ab; [r26](runs/r26_tigress_tmu_strict_repair.rst), 7bcc54c, 0138a2e; [r25](runs/r25_tigress_tmu_held_antennas.rst), 6d62d32 |
+| Scan chains of the top, longest | about 500 | 478 flops (r14); every chain of the final netlists shifts (r14, r17 to r22, r24 to r26, r29, r33, r34, r36, r37) | [r37](runs/r37_tigress_tmu_slew_fix.rst), 2d4eeb5; [r14](runs/r14_tigress_tmu_fixes.rst), 029ab1f; [r34](runs/r34_tigress_tmu_reach.rst), 71ccdfd |
 | Partition utilization at global placement | 56% | 56.0% (`make figures` on the r10 partition; r02: 55.7%) | [r10](runs/r10_tmu_group_rebuild.rst), d8e09ec |
 | Outline, partition and top | fixed at RTL freeze | 759.84 x 1286.25 um, 3154.56 x 1608.81 um (1.96); r31 and r32 hold the partition's outline (56.6% with growth); r30 came out 759.84 x 1298.01 um, over the frozen outline | [r09](runs/r09_tigress_tmu_revision1.rst); [r32](runs/r32_tmu_group_range_flag.rst), f320bec; [r30](runs/r30_tmu_group_reset_repairs.rst), b86d3ae |
 | Channels between partitions | at most 25 um | 24.96 um | [r03](runs/r03_tigress_tmu_place.rst) |
