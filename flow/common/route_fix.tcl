@@ -1,16 +1,15 @@
 # TARGETED FIXES ON THE EXTRACTED ROUTES
 # The last electrical misses that the repair rounds leave, judged on the
-# extracted routes at the corner where sign-off judges each, one corner a
-# session (FIX_CORNER):
-#   typ   clock pins over the clock-pin slew limit, with their leaf's sinks
-#         near them, get a buffer of their own beside their leaf's, on the
-#         same parent trunk;
-#   slow  outputs over their capacitance limit: a buffer is sized up, any
-#         other driver (an SRAM's data output) gets a buffer at its pin;
-#         then pins over their slew limit, on nets that no capacitance fix
-#         touched: the net's driver, if a buffer, is sized up, and any
-#         other gets a buffer at its output pin (a small gate that drives
-#         an SRAM's input over a long wire).
+# extracted routes at each corner that sign-off judges, one corner a
+# session (FIX_CORNER: typ, slow or fast), with FIX_LOAD_MARGIN percent
+# more wire capacitance:
+#   typ   first, clock pins over the clock-pin slew limit, with their
+#         leaf's sinks near them, get a buffer of their own beside their
+#         leaf's, on the same parent trunk;
+#   each  outputs over their capacitance limit and pins over their slew
+#         limit (flow/common/electrical_fix.tcl): a buffer is sized up,
+#         loads behind the largest buffer move to a buffer of their own,
+#         and any other driver gets a buffer at its output.
 # The repair rounds' repair_design judges loads on its own estimates of
 # the incremental global route and leaves these. Every edit is listed in
 # the stage's report, and the changed nets are appended to ECO_NETS for
@@ -19,6 +18,7 @@ read_db $::env(STAGE_INPUT)
 set_thread_count $::env(FLOW_THREADS)
 source [file join $::env(FLOW_COMMON) checks.tcl]
 source [file join $::env(FLOW_COMMON) eco.tcl]
+source [file join $::env(FLOW_COMMON) electrical_fix.tcl]
 source [file join $::env(FLOW_COMMON) block_diodes.tcl]
 source [file join $::env(FLOW_COMMON) trunks.tcl]
 
@@ -30,10 +30,10 @@ if {$::env(REPAIR_HOOKS) ne ""} {
 
 # ONE CORNER
 set corner $::env(FIX_CORNER)
-set cell_libs {slow sg13g2_stdcell_slow_1p08V_125C typ sg13g2_stdcell_typ_1p20V_25C}
-set sram_libs {slow slow_1p08V_125C typ typ_1p20V_25C}
+set cell_libs {slow sg13g2_stdcell_slow_1p08V_125C typ sg13g2_stdcell_typ_1p20V_25C fast sg13g2_stdcell_fast_1p32V_m40C}
+set sram_libs {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
 if {![dict exists $cell_libs $corner]} {
-  flow_fail "FIX_CORNER $corner is neither slow nor typ"
+  flow_fail "FIX_CORNER $corner is none of slow, typ and fast"
 }
 define_corners $corner
 read_liberty [file join $::env(PLATFORM_DIR) lib [dict get $cell_libs $corner].lib]
@@ -46,24 +46,26 @@ if {[info exists ::env(PARTITION_LIB_DIR)]} {
 source [file join $::env(FLOW_COMMON) rc.tcl]
 
 # PARASITICS
-# Loads are judged on the slow extraction with FIX_LOAD_MARGIN percent more
-# capacitance, so that a load just under its limit here is not over it in
-# sign-off's own extraction.
+# Loads and slews are judged on the corner's extraction with
+# FIX_LOAD_MARGIN percent more capacitance, so that one just under its
+# limit here is not over it in sign-off's own extraction.
 set spef $::env(SPEF_PREFIX)_$corner.spef
-if {$corner eq "slow"} {
-  set channel [open $spef]
-  set text [read $channel]
-  close $channel
-  if {![regexp {\*C_UNIT ([0-9.]+) PF} $text -> unit]} {
-    flow_fail "no C_UNIT line in $spef"
-  }
-  set scale [expr {$unit * (1.0 + $::env(FIX_LOAD_MARGIN) / 100.0)}]
-  regsub {\*C_UNIT [0-9.]+ PF} $text "*C_UNIT $scale PF" text
-  set spef $::env(SPEF_PREFIX)_fix_$corner.spef
-  set channel [open $spef w]
-  puts -nonewline $channel $text
-  close $channel
+set channel [open $spef]
+set text [read $channel]
+close $channel
+if {![regexp {\*C_UNIT ([0-9.]+) PF} $text -> unit]} {
+  flow_fail "no C_UNIT line in $spef"
 }
+set scale [expr {$unit * (1.0 + $::env(FIX_LOAD_MARGIN) / 100.0)}]
+regsub {\*C_UNIT [0-9.]+ PF} $text "*C_UNIT $scale PF" text
+set spef $::env(SPEF_PREFIX)_fix_$corner.spef
+set channel [open $spef w]
+puts -nonewline $channel $text
+close $channel
+# The extraction stands for every net it holds. A net that an edit below
+# changes loses it and is judged on the placement's estimate of its wire,
+# so that a fix can be judged again before the next.
+estimate_parasitics -placement
 read_spef $spef
 set ::clock_tree_built 1
 read_sdc_checked $::env(FUNC_SDC)
@@ -188,99 +190,10 @@ if {$corner eq "typ"} {
       [join [lmap pin $far {get_full_name $pin}] ", "]]
     puts $report "    arrivals before, typical, on the extracted wires: [join [lmap time $before {format %.3f $time}] {, }] ns"
   }
-} else {
-  # CAPACITANCE
-  set violations [sta::max_capacitance_violation_count]
-  sta::redirect_string_begin
-  report_check_types -max_capacitance -violators
-  set text [sta::redirect_string_end]
-  set pins [regexp -all -inline -line {^\S+(?=\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\))} $text]
-  if {[llength $pins] != $violations} {
-    flow_fail "read [llength $pins] of $violations capacitance violations from the report"
-  }
-  puts $report "$violations outputs over their capacitance limit with $::env(FIX_LOAD_MARGIN)% more wire capacitance"
-  # The slew misses are read before any edit, on the same parasitics.
-  set slew_violations [sta::max_slew_violation_count]
-  sta::redirect_string_begin
-  report_check_types -max_slew -violators
-  set text [sta::redirect_string_end]
-  set slew_pins [regexp -all -inline -line {^\S+(?=\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\))} $text]
-  if {[llength $slew_pins] != $slew_violations} {
-    flow_fail "read [llength $slew_pins] of $slew_violations slew violations from the report"
-  }
-  set edited_nets [dict create]
-  set sizes {1 2 4 8 16}
-  foreach name $pins {
-    set pin [get_pins -quiet $name]
-    if {[llength $pin] != 1} {
-      flow_fail "no pin $name in the design"
-    }
-    set iterm [sta::sta_to_db_pin $pin]
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    set net [$iterm getNet]
-    dict set edited_nets [$net getName] 1
-    if {[regexp {^sg13g2_buf_(\d+)$} $master -> size] && [$net getSigType] ne "CLOCK"} {
-      set next [lindex $sizes [expr {[lsearch $sizes $size] + 1}]]
-      if {$next eq ""} {
-        puts $report "  $name: $master is the largest buffer, left"
-        continue
-      }
-      replace_cell [$inst getName] sg13g2_buf_$next
-      puts $report "  $name: $master sized to sg13g2_buf_$next"
-    } else {
-      set box [$iterm getBBox]
-      set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-      insert_buffer -net [get_nets [$net getName]] -buffer_cell $::env(FIX_BUFFER) -location $location \
-        -buffer_name fix_load
-      puts $report "  $name: $::env(FIX_BUFFER) inserted at its pin ([format %.1f [lindex $location 0]], [format %.1f [lindex $location 1]]) on [$net getName]"
-    }
-    incr edits
-  }
-
-  # SLEW
-  puts $report "$slew_violations pins over their slew limit with $::env(FIX_LOAD_MARGIN)% more wire capacitance"
-  foreach name $slew_pins {
-    set pin [get_pins -quiet $name]
-    if {[llength $pin] != 1} {
-      flow_fail "no pin $name in the design"
-    }
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    if {[dict exists $edited_nets [$net getName]]} {
-      puts $report "  $name: its net [$net getName] has been edited above, left"
-      continue
-    }
-    dict set edited_nets [$net getName] 1
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq "NULL" || [$net getSigType] eq "CLOCK"} {
-      puts $report "  $name: on [$net getName], a clock net or one without a driver cell, left"
-      continue
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[regexp {^sg13g2_buf_(\d+)$} $master -> size]} {
-      set next [lindex $sizes [expr {[lsearch $sizes $size] + 1}]]
-      if {$next eq ""} {
-        puts $report "  $name: its driver [$inst getName] is the largest buffer, left"
-        continue
-      }
-      replace_cell [$inst getName] sg13g2_buf_$next
-      puts $report "  $name: its driver [$inst getName] ($master) sized to sg13g2_buf_$next"
-    } else {
-      set box [$driver getBBox]
-      set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-      insert_buffer -net [get_nets [$net getName]] -buffer_cell $::env(FIX_BUFFER) -location $location \
-        -buffer_name fix_slew
-      puts $report "  $name: $::env(FIX_BUFFER) inserted at its driver [$inst getName]/[[$driver getMTerm] getName] ([format %.1f [lindex $location 0]], [format %.1f [lindex $location 1]]) on [$net getName]"
-    }
-    incr edits
-  }
 }
+
+# CAPACITANCE AND SLEW
+incr edits [fix_electrical $report $::env(FIX_LOAD_MARGIN)]
 
 level_after_repair
 # A buffer that the repair put behind a block's output or ahead of its input

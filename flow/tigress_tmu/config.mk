@@ -167,9 +167,10 @@ TOP_ECO_ROUNDS := 2
 # 1 to 5% over their limits, which the rounds' estimates did not see. A
 # clock pin over 95% of the limit and its leaf's sinks within 150 um of it
 # get a buffer of their own at their centre, beside their leaf's buffer on
-# its parent trunk; a load is judged with 5% more wire capacitance than the
-# slow extraction.
-TOP_FIX_CORNERS := typ slow
+# its parent trunk. Slew and capacitance are judged at every corner, each
+# with 5% more wire capacitance than its extraction: an SRAM input's slew
+# limit falls from 0.5952 ns slow to 0.38 ns fast.
+TOP_FIX_CORNERS := typ slow fast
 
 # Repair rounds again after the fix stage, while it changes anything. In
 # r17 its clock buffer lengthened the parent trunk that also clocks the low

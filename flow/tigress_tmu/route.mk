@@ -106,7 +106,7 @@ top_eco_scripts = $(FLOW_COMMON)/libs.tcl $(FLOW_COMMON)/rc.tcl $(FLOW_COMMON)/c
   $(FLOW_COMMON)/report.tcl flow/$(TOP)/lift.tcl flow/$(TOP)/repair_hooks.tcl flow/$(GROUP)/extract.tcl \
   $(FLOW_COMMON)/route_repair.tcl $(FLOW_COMMON)/trunks.tcl $(FLOW_COMMON)/detailed_route.tcl scripts/padding.py \
   scripts/route_detours.py $(FLOW_COMMON)/trunk_cleanup.tcl scripts/check_rules.py $(FLOW_COMMON)/eco.tcl $(FLOW_COMMON)/block_diodes.tcl \
-  $(FLOW_COMMON)/route_fix.tcl $(TOP_RIP_NETS) $(TOP_SDC)
+  $(FLOW_COMMON)/route_fix.tcl $(FLOW_COMMON)/electrical_fix.tcl $(TOP_RIP_NETS) $(TOP_SDC)
 
 # The route of a repair round or of the fix stage: database $(1) to $(2),
 # reports and logs named after $(3), the changed nets in file $(4). With
