@@ -79,6 +79,7 @@ r36 tmu_group    route        +0.428   0.000   +0.051 0        0     367,086    
 r36 tigress_tmu  global route +0.106   0.000   +0.050 0        n/a   n/a          8c83a15
 r36 tigress_tmu  route        +0.050   0.000   +0.051 0        0     406,841      8c83a15
 r37 tigress_tmu  route        +0.050   0.000   +0.051 0        0     406,856      2d4eeb5
+r38 tmu_group    route        +0.428   0.000   +0.051 0        0     367,086      88190f1
 === ============ ============ ======== ======= ====== ======== ===== ============ =======
 
 Records:
@@ -200,3 +201,6 @@ Records:
   with the block diodes: a buffer at the A_REN net's driver, the top
   SIGNOFF PASS with 30 checks, setup +0.050 ns, hold +0.051 ns and no net
   over an antenna ratio by the strict deck.
+* :doc:`r38_fix_all_corners`, the fix stage at every corner with the
+  three kinds of pin that 2d4eeb5 left: the partition from 88190f1 is r36's
+  again, SIGNOFF PASS with every figure equal.

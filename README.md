@@ -26,7 +26,13 @@ and finds no net over a ratio on either level's GDS
 diodes, had three over 220 at the partition and one at the top. The fix
 stage of 2d4eeb5 buffers the driver of a pin over its slew limit at the
 slow corner (r36's top missed one, a log SRAM's A_REN, 0.674 ns against
-0.595 ns). The RTL carries three repairs from 941f12f: the
+0.595 ns). From 88190f1 the fix stage judges slew and capacitance at
+every corner and also mends a pin on a net that its capacitance fix
+edited, behind the largest buffer or on a clock net
+([r38](runs/r38_fix_all_corners.rst)); the partition built at 88190f1 is
+r36's again (SIGNOFF PASS, every figure equal), and the top has **not yet
+been built to the end with that fix stage**, so r37 at 2d4eeb5 is the
+signed-off top. The RTL carries three repairs from 941f12f: the
 AHB-Lite slave is ready in an hclk reset and takes a transfer in the first
 cycle after it, `pending_left` counts the compares accepted before the
 drain ended, and no flop with an asynchronous reset drives an SRAM input.
