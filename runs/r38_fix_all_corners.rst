@@ -47,3 +47,30 @@ power 19.259 mW, cell area 367,086 um2, wire 1.283 m, every figure in
 
     strict antenna deck on the GDS: 0 items, 0 nets over a ratio, 0 other
     rules broken; 0 failing, 0 standing
+
+Top
+---
+
+The top from 88190f1 had routed to its finishing route
+(``5_2_5_finish.odb``) when this record was written; its repair rounds,
+fix stage and sign-off had not run. As a probe, the fix stage ran on a
+copy of that database, extracted at the three corners, outside the build
+(cores 0 to 2), in the flow's order of corners. Its reports:
+
+==== ===================================== ==================================
+typ  0 clock pins over 142.5 ps; 7 outputs  7 edits: a ``sg13g2_buf_4`` at
+     over their capacitance limit, 0 pins   each pin (five log SRAM data
+     over their slew limit                  outputs, one gate)
+slow 2 outputs over their capacitance      3 edits: a buffer at each, and
+     limit, 1 pin over its slew limit      ``u_log_high.u_macro/A_REN``:
+                                           driver ``_20796_``
+                                           (``sg13g2_nor2_1``) gets a
+                                           ``sg13g2_buf_4`` at its output,
+                                           which meets the limit unsized
+fast 0 and 0                               0 edits
+==== ===================================== ==================================
+
+This database precedes the repair rounds, which the flow runs before the
+fix stage, so the counts are not those of a finished run; the probe shows
+the stage running on the full top at each corner and finding the A_REN
+miss that r36 carried to sign-off.
